@@ -1,0 +1,520 @@
+Nakhodka-DRM interface
+======================
+
+Nakhodka-DRM sits between the channel equalizer and the turbo decoder of the
+LTE-M modem. It accepts equalized resource elements (REs) on a 72-bit
+valid/ready stream, combines the repetitions of each hop window, demaps and
+descrambles the final subframe of each window, de-rate-matches the LLRs into a
+soft buffer of two HARQ processes, and streams each finished code block to the
+decoder on a 48-bit valid/ready stream. Software describes every window with a
+descriptor written over APB. This document gives everything that is visible at
+the ports and registers. The arithmetic follows "Physical channels and
+modulation" (TS 36.211) sections 6.3.1, 7.1 and 7.2 and "Multiplexing and
+channel coding" (TS 36.212) sections 5.1.3.2 and 5.1.4.1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - 
+     - core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 25 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - 
+     - APB reset, active low, asynchronous assertion
+   * - ``eq_valid``, ``eq_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - equalizer stream handshake
+   * - ``eq_data``
+     - in
+     - 72
+     - ``clk``
+     - equalizer beat
+   * - ``dec_valid``, ``dec_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - decoder stream handshake
+   * - ``dec_data``
+     - out
+     - 48
+     - ``clk``
+     - decoder beat, two trellis steps
+   * - ``dec_last``
+     - out
+     - 1
+     - ``clk``
+     - final beat of a code block
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - ``pclk``
+     - APB3 address and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB3 response
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, active high, level
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - 
+     - held at 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk``
+     - scan chains, stitched by the flow
+
+Both streams follow the usual valid/ready rules. A transfer happens on a rising
+``clk`` edge where valid and ready are both high. Once ``dec_valid`` is high,
+``dec_data`` and ``dec_last`` hold until the transfer. ``eq_ready`` does not
+depend on ``eq_valid`` in the same cycle, and ``dec_valid`` does not depend on
+``dec_ready``.
+
+Equalizer beat
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [11:0]
+     - RE 0, I
+     - two's complement
+   * - [23:12]
+     - RE 0, Q
+     - two's complement
+   * - [35:24]
+     - RE 1, I
+     - two's complement
+   * - [47:36]
+     - RE 1, Q
+     - two's complement
+   * - [59:48]
+     - gain of the beat's RB and symbol
+     - unsigned
+   * - [63:60]
+     - OFDM symbol, 0 to 13
+     - unsigned
+   * - [66:64]
+     - resource block in the narrowband, 0 to 5
+     - unsigned
+   * - [69:67]
+     - subframe index in the window, modulo 8
+     - unsigned
+   * - [70]
+     - RE 1 valid
+     - 
+   * - [71]
+     - last beat of the subframe
+     - 
+
+A beat carries two REs of one resource block and symbol, or one RE (bit 70
+clear) where the RB holds an odd count in that symbol. A beat never spans two
+RBs, two symbols or two subframes. The REs of a subframe are numbered in
+arrival order from 0, and every subframe of a window brings the same N_RE REs
+in the same order. Every beat of one RB and symbol must carry the same gain.
+
+Decoder beat
+------------
+
+A code block of size K gives D = K + 4 trellis steps, sent as D / 2 beats in
+decoder order. Step k is in bits [23:0] and step k + 1 in bits [47:24] of the
+beat that carries steps k and k + 1 (k even). Each step is {d2, d1, d0}, with
+d0 (systematic) in the low byte. Each value is an 8-bit two's complement LLR
+in the range -127 to 127, positive meaning bit 0. ``dec_last`` is high on the
+beat that carries steps D - 2 and D - 1.
+
+Descriptor
+----------
+
+Every hop window needs one descriptor, pushed through the APB registers
+``DESC0`` to ``DESC2`` and ``PUSH``. Windows are processed in push order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Register and bits
+     - Range
+     - Meaning
+   * - ``harq``
+     - DESC0[0]
+     - 0, 1
+     - HARQ process of the soft buffer
+   * - ``new_block``
+     - DESC0[1]
+     - 
+     - first window of a code block, the process starts from zero
+   * - ``final_window``
+     - DESC0[2]
+     - 
+     - last window of the code block, readout follows
+   * - ``rv``
+     - DESC0[4:3]
+     - 0 to 3
+     - redundancy version
+   * - ``qam16``
+     - DESC0[5]
+     - 
+     - 16QAM when set, QPSK when clear
+   * - ``n_sub``
+     - DESC0[10:6]
+     - 1 to 16
+     - subframes in the window
+   * - ``llr_shift``
+     - DESC0[15:12]
+     - 0 to 15
+     - right shift applied to the LLRs
+   * - ``n_re``
+     - DESC1[9:0]
+     - 24 to 936
+     - REs per subframe
+   * - ``k``
+     - DESC1[26:16]
+     - see below
+     - code block size
+   * - ``c_init``
+     - DESC2[30:0]
+     - any
+     - scrambling initialization
+
+``k`` must be a size of the turbo interleaver table of "Multiplexing and
+channel coding" section 5.1.3.2.3 from 40 to 1,024: 40 to 512 in steps of 8
+and 528 to 1,024 in steps of 16. A push with ``n_sub``, ``n_re`` or ``k``
+out of range is refused. The lower bound on ``n_re`` keeps each combiner
+read-modify-write ahead of the next subframe's read of the same word.
+Unused descriptor bits are ignored. Every window of a block must carry the same
+``harq`` and ``k``.
+
+APB registers
+-------------
+
+The slave is APB3 with 32-bit registers at word addresses. ``apb_pready`` is
+high except while the APB logic leaves reset (see Resets), so accesses
+complete without wait states. An access to an address not in the table
+completes with ``apb_pslverr`` high, and a read of it returns 0. Writes to
+read-only registers are ignored and complete without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``DESC0``
+     - RW
+     - 0
+     - descriptor word 0, bits [15:0] (bits [31:16] read 0)
+   * - 0x004
+     - ``DESC1``
+     - RW
+     - 0
+     - descriptor word 1, bits [9:0] and [26:16] (others read 0)
+   * - 0x008
+     - ``DESC2``
+     - RW
+     - 0
+     - descriptor word 2, bits [30:0] (bit 31 reads 0)
+   * - 0x00C
+     - ``PUSH``
+     - WO
+     - 
+     - any write pushes the staged descriptor, reads return 0
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 
+     - [2:0] descriptors in the FIFO as seen from ``pclk``, [3] FIFO full,
+       [4] core ready, [7:5] cause of the last refused push
+   * - 0x014
+     - ``EVENTS``
+     - W1C
+     - 0
+     - [0] block done, [1] last-flag error, [2] subframe-index error,
+       [3] RE-count error, [4] push refused
+   * - 0x018
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - enables for the ``EVENTS`` bits, same positions
+
+``apb_irq`` is high while any ``EVENTS`` bit and its enable are both set.
+
+``STATUS[4]`` (core ready) is set when both the APB side and the core side of
+the descriptor FIFO are out of reset. ``STATUS[7:5]`` holds the cause of the
+most recent refused push and is cleared only by ``presetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Meaning
+   * - 0
+     - no push refused since reset
+   * - 1
+     - FIFO full
+   * - 2
+     - core not ready (either reset active or not yet released)
+   * - 3
+     - ``n_sub`` out of range
+   * - 4
+     - ``n_re`` out of range
+   * - 5
+     - ``k`` not in the table
+
+A write to ``PUSH`` either takes the staged descriptor into the FIFO and
+completes with ``apb_pslverr`` low, or is refused, completes with
+``apb_pslverr`` high, sets ``EVENTS[4]`` and records its cause. Where several
+causes apply, the lowest cause number is recorded. The staging registers keep
+their contents after a push, so a descriptor that differs in one field needs
+one register write. ``STATUS[2:0]`` counts a descriptor from its push until
+the core side takes it, plus up to two ``pclk`` cycles of synchronization.
+
+Descriptor FIFO
+---------------
+
+The FIFO holds four descriptors. The core takes the next descriptor when it has
+accepted the last beat of the current window, or at once when it holds none, so
+with a descriptor waiting the first beat of the next window is accepted in the
+cycle after the last beat of the previous one.
+
+Operation
+---------
+
+Equalizer stream
+~~~~~~~~~~~~~~~~
+
+``eq_ready`` is low while the core holds no window descriptor. Within a window
+the core accepts two REs per cycle during every combining subframe and during
+QPSK final subframes, and applies back-pressure in two cases only: while the
+LLR buffer (128 LLRs) is too full for the beat's LLRs, and while the
+de-rate-matcher waits on a HARQ process that is still being read out (see
+Ordering rules).
+
+The subframe counter and RE counter of the core delimit the subframes. A
+subframe ends with the beat on which its RE count reaches ``n_re``, whatever
+that beat's last flag says, and the window ends with its ``n_sub``-th
+subframe. Three faults are checked on every accepted beat and reported in
+``EVENTS``. None of them changes how the beat is processed, except as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Event
+     - Outcome
+   * - last flag set on a beat that does not end the subframe, or clear on one
+       that does
+     - ``EVENTS[1]``
+     - beat processed normally
+   * - subframe index not equal to the subframe number in the window modulo 8
+     - ``EVENTS[2]``
+     - beat processed normally
+   * - second RE valid on a beat whose first RE is RE ``n_re`` - 1
+     - ``EVENTS[3]``
+     - the second RE is dropped, the beat ends the subframe
+
+Combining and demapping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a window of ``n_sub`` subframes the core sums, for each RE index n,
+the I and Q values of all subframes (16-bit two's complement sums, exact for
+16 subframes). It also sums, for each RB and symbol, the gain taken from the
+first beat of that RB and symbol in each subframe (16-bit unsigned). The first
+beat of an RB and symbol is the first beat of the subframe, or a beat whose RB
+or symbol differs from the previous beat's. In a window of one subframe the
+sum is the RE's own value and the gain G is the beat's own gain field.
+
+The final subframe of the window is demapped RE by RE with the totals I, Q and
+G. The LLRs of RE n are, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - b0
+     - b1
+     - b2
+     - b3
+   * - QPSK
+     - I
+     - Q
+     - 
+     - 
+   * - 16QAM
+     - I
+     - Q
+     - floor(81 G / 128) - abs(I)
+     - floor(81 G / 128) - abs(Q)
+
+81 / 128 = 0.633 stands for 2 / sqrt(10). Each value x is then scaled by the
+window's ``llr_shift`` s as y = floor((x + 2^(s-1)) / 2^s) for s > 0 and
+y = x for s = 0, and saturated to the range -127 to 127.
+
+Descrambling
+~~~~~~~~~~~~
+
+LLR i of the final subframe (i = Qm n + b for bit b of RE n, Qm = 2 or 4) is
+negated where the scrambling bit c(i) is 1. c is the length-31 Gold sequence
+of "Physical channels and modulation" section 7.2 with x2 initialized from
+``c_init``, restarted at c(0) for the final subframe of every window. The
+window therefore gives E = Qm ``n_re`` LLRs e_0 to e_(E-1).
+
+De-rate-matching
+~~~~~~~~~~~~~~~~
+
+For a block of size K, R = ceil((K + 4) / 32), K_pi = 32 R,
+N_D = K_pi - K - 4 and N_cb = 3 K_pi. The circular buffer w_0 to
+w_(N_cb-1) of "Multiplexing and channel coding" section 5.1.4.1.2 holds the
+subblock-interleaved d0 stream in w_0 to w_(K_pi-1) and the interlaced d1 and
+d2 streams after it, with N_D dummy positions in each stream. Starting at
+k0 = R (24 rv + 2), the window walks the positions (k0 + j) mod N_cb for
+j = 0, 1, 2 and so on, skips dummy positions, and gives e_0, e_1 and so on to
+the positions in turn until all E are placed. A position may receive several
+LLRs of one window where E exceeds the buffer.
+
+Each LLR is added to the value stored at its position in the window's HARQ
+process, saturating to -127 to 127. The first window of a block (``new_block``
+set) starts the process from zero: positions that no window of the block has
+touched read as 0. After the final window of a block has been placed, the
+block is read out in decoder order, step k of stream i being the value at the
+position that holds d_k of stream i.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - readout and the de-rate-matcher on read port 1 of one soft-buffer bank
+     - readout wins, the de-rate-matcher waits, and data are unaffected
+   * - a window on a HARQ process whose previous block is waiting for or in
+       readout
+     - the window's combining subframes proceed; its LLRs wait in the LLR buffer
+       until the readout of that process has finished
+   * - a window whose first positions are still being written by the previous
+       window
+     - the de-rate-matcher holds the new window until the writes have landed,
+       so the result equals strictly sequential processing
+   * - two finished blocks waiting for the decoder port
+     - read out in the order their final windows finished
+   * - ``new_block`` on a process whose current block has no final window yet
+     - the partial block is discarded
+   * - a push to a full FIFO, or while the core is not ready
+     - refused with ``apb_pslverr``, nothing is queued
+   * - beats with no window descriptor held
+     - not accepted (``eq_ready`` low)
+
+A result therefore never depends on timing. The stream of decoder beats is a
+function of the descriptors and beats alone, with back-pressure affecting only
+when beats move.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (eight lanes)
+     - Rate, REs per cycle
+   * - combining subframes, QPSK final subframes
+     - 2
+   * - 16QAM final subframes back to back (one-subframe windows), K = 1,024,
+       936 REs
+     - 1.94, set by eight circular-buffer positions a cycle, dummies included
+   * - one-subframe blocks back to back on alternating processes, K = 1,024,
+       936 REs
+     - 1.82, set by the decoder port (514 beats per 468 input beats)
+   * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK and
+       16QAM in equal number)
+     - at least 1.99
+
+With four lanes the de-rate-matcher places four positions a cycle, so 16QAM
+final subframes run at about one RE per cycle.
+
+Latency is counted from the later of two cycles, the transfer of a block's
+last RE and the transfer of the previous block's last decoder beat, to the
+first cycle in which the block's first decoder beat is presented
+(``dec_valid`` high). It is at most 520 cycles with eight lanes and 980 with
+four.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk`` domain) and ``presetn`` the APB logic
+(``pclk`` domain). Each is asserted asynchronously and released through a
+two-stage synchronizer of its own clock. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - ``eq_ready`` and ``dec_valid`` go low, every window and queued block is
+       discarded, readout stops, the soft buffer reads as zero for both
+       processes, the descriptor FIFO is emptied, ``STATUS[4]`` clears and
+       every push is refused (cause 2). The APB registers keep their contents.
+   * - ``presetn`` low
+     - the APB registers return to their reset values and the descriptor FIFO
+       is emptied. The core finishes the window it already holds, and any
+       queued readout, then waits for descriptors.
+   * - either reset released
+     - pushes are accepted once both sides of the FIFO are out of reset. The
+       core accepts beats once it holds a descriptor pushed after the release.
+   * - ``presetn`` released
+     - ``apb_pready`` is low for an access in the first two ``pclk`` cycles
+       after the release, which completes once the APB logic has left reset.
+
+A push that completes just before ``rst_n`` falls is discarded with the rest
+of the FIFO. Software must treat every descriptor pushed before a core reset as
+lost and push again after ``STATUS[4]`` is set.
+
+The SRAM contents are not cleared by either reset. Combiner words are always
+written before they are read within a window, and the soft buffer relies on its
+written flags, which the core reset clears.
