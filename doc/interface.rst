@@ -149,7 +149,11 @@ A beat carries two REs of one resource block and symbol, or one RE (bit 70
 clear) where the RB holds an odd count in that symbol. A beat never spans two
 RBs, two symbols or two subframes. The REs of a subframe are numbered in
 arrival order from 0, and every subframe of a window brings the same N_RE REs
-in the same order. Every beat of one RB and symbol must carry the same gain.
+in the same order. The beats of one RB and symbol are consecutive, each RB
+and symbol appears at most once in a subframe, and every beat of one RB and
+symbol carries the same gain. The symbol field must be 0 to 13 and the RB field
+0 to 5. A beat outside these ranges shares a gain-table entry with another RB
+and symbol, so the LLRs of both are undefined, but nothing else is affected.
 
 Decoder beat
 ------------
@@ -444,6 +448,9 @@ Where two requests meet on one resource, the outcome is as follows.
      - read out in the order their final windows finished
    * - ``new_block`` on a process whose current block has no final window yet
      - the partial block is discarded
+   * - a window with ``new_block`` clear on a process whose block has been
+       read out
+     - the window adds onto that block's values, as a retransmission would
    * - a push to a full FIFO, or while the core is not ready
      - refused with ``apb_pslverr``, nothing is queued
    * - beats with no window descriptor held

@@ -1,6 +1,45 @@
 Nakhodka-DRM design plan
 ========================
 
+Nakhodka-DRM is the PDSCH repetition combiner and turbo de-rate-matcher of
+the LTE-M modem. It is one flat block, ``nakhodka_drm``, on sky130hd with ten
+SRAM macros, closed at 80 MHz to the long-life view of the kit. The ports,
+registers and everything visible at them are specified in the interface
+specification. This plan gives the function block by
+block, the memories, the clocks and resets, the constraints and the physical
+design, with the main sizes and margins derived.
+
+Data flow
+---------
+
+A hop window is ``n_sub`` subframes (1 to 16) with one scrambling sequence and
+one redundancy version. Each subframe brings the same ``n_re`` REs in the same
+order, at most 936 (13 symbols of 72 REs). Beats move through the core in this
+order:
+
+1. Ingress accepts a beat when a window descriptor is held and the LLR buffer
+   has room for the beat's LLRs. It numbers the REs, delimits subframes by
+   ``n_re`` and checks the last flag, the subframe index and the RE count.
+2. The combiner keeps one 32-bit word ({Q, I}) per RE. RE n goes to macro
+   C(n mod 2) at address floor(n / 2), so the two REs of a beat always use
+   different macros. The first subframe writes, middle subframes read on
+   port 1 and write on port 0, and the final subframe reads and passes the
+   sum on. A one-subframe window bypasses the macros.
+3. The gain table sums the gain of each RB and symbol (84 entries of 16 bits)
+   in clock-gated flip-flops, because both ports of both macros are busy with
+   REs.
+4. The demapper forms the max-log LLRs of the final subframe, scales them by
+   the window's shift and saturates them to 8 bits.
+5. The descrambler negates each LLR whose Gold-sequence bit is 1, eight bits a
+   cycle, from an x2 state loaded already advanced by 1,600 steps.
+6. The LLR buffer (128 LLRs) absorbs the difference between the demapper's
+   eight LLRs a cycle and the de-rate-matcher's positions, dummies included.
+7. The de-rate-matcher walks the circular buffer from k0 in aligned groups of
+   ``LANES`` positions, one group a cycle, skips dummy positions, and adds each
+   LLR to the soft buffer with a saturating read-modify-write.
+8. After a block's final window, readout streams D = K + 4 trellis steps, two
+   per beat, in decoder order.
+
 RTL partitions
 --------------
 
@@ -115,3 +154,242 @@ de-rate-matcher, the soft buffer and readout. Both use the types of
 It takes Qm LLRs of credit for every RE of a final subframe that it accepts
 and returns ``llr_taken`` each cycle, so the LLR stream never overflows the
 buffer and needs no ready signal. The window's ``e`` is Qm ``n_re``.
+
+Soft buffer
+-----------
+
+For a block of size K, R = ceil((K + 4) / 32), K_pi = 32 R,
+N_D = K_pi - K - 4 and N_cb = 3 K_pi. Because every K of the table is a
+multiple of 8, N_D is 4, 12, 20 or 28. At K = 1,024, R = 33, K_pi = 1,056,
+N_D = 28 and N_cb = 3,168, the full circular buffer of a category M1 device
+with eight HARQ processes.
+
+Position w < K_pi is systematic, in column j = floor(w / R) and row
+r = w mod R of the subblock interleaver. A position w >= K_pi is in the
+interlaced part, slot a = floor((w - K_pi) / 2), stream s = (w - K_pi) mod 2
+(0 for d1, 1 for d2), column j = floor(a / R). The eight banks (B0 to B7, each
+a 1024x8 macro) are assigned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bank
+     - Word
+   * - systematic
+     - (w + 1 + 4 [j >= 16]) mod 8
+     - {harq, floor(w / 8)}
+   * - interlaced
+     - 4 s + ((a + 2 [j >= 16]) mod 4)
+     - {harq, floor(w / 8)}
+
+The pattern changes only at w = 16 R, 32 R, 64 R and 96 R, all multiples of
+8, so an aligned group of eight positions always covers eight different banks.
+The lane crossbar is then a compaction of the next LLRs onto the group's
+non-dummy positions followed by one of four fixed lane-to-bank permutations.
+
+A readout beat carries steps k and k + 1 (k even). With m = k + N_D,
+r = floor(m / 32), c = m mod 32 and j = bit-reverse(c), step k sits in column
+j and step k + 1 in column j + 16 of row r. The beat reads both systematic
+entries and both interlaced slots of row r in columns j and j + 16. Slot
+(j, r) holds d1 of step k and d2 of step k + 1, slot (j + 16, r) holds d1 of
+step k + 1 and d2 of step k + 2, which is kept for the next beat. The first
+beat's d2 of step 0 is fetched by a priming read. The model's own test
+enumerates every K of the table and shows that the eight positions of every
+aligned group and the six reads of every readout beat land on distinct banks
+(and the four positions of every group at four lanes).
+
+A new block starts from zero without a clearing pass. A written flag per lane
+group and HARQ process (2 x 396 flags at K = 1,024 and eight lanes) records
+whether the group has been written in the current block. The first write of a
+group stores its LLRs and zeros its other positions, and readout returns zero
+for a group whose flag is clear. A group whose flag is clear is stored without
+a read, so during a new block's first pass read port 1 stays free for the
+other process's readout. Where readout and the lanes both want port 1 of a
+bank, readout wins. The de-rate-matcher does not start a window on a process
+until that process's readout has finished, and it compares the word address of
+every group it issues with the write-backs still in flight, stalling on a
+match, so that a window may start on words that the previous window is still
+writing.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Case analysis
+   * - ``func``
+     - 12.5 ns
+     - 40 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+``clk`` and ``pclk`` are asynchronous. Every crossing between them is a
+two-flop synchronizer, a Gray pointer, data qualified by a synchronized
+pointer, or an event toggle, and is bounded by ``set_max_delay`` rather than
+cut by clock groups. Each reset is asserted asynchronously and released
+through a two-flop synchronizer of its own clock. The descriptor FIFO's
+pointers and pointer synchronizers take the combination of both resets, so a
+reset of either domain empties the FIFO without moving one pointer alone. In
+``test_mode`` the reset synchronizers pass the raw reset, so scan controls
+every asynchronous reset.
+
+Scan uses eight chains, stitched by location after placement, shifted at
+25 MHz. The clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
+``scan_en``.
+
+Long-life view
+--------------
+
+The meters are rated for fifteen years of continuous operation, so the block
+is closed to a view that tightens the kit. A derivation script writes run-time
+copies of the kit's Liberty files at build time, and the constraints add the
+derates. Nothing of the kit is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Kit
+     - Long-life view
+   * - cell delay, slow corner, late
+     - 1.0
+     - 1.05 (OCV) x 1.06 (end of life) = 1.113
+   * - cell delay, early
+     - 1.0
+     - 0.95
+   * - net delay, late and early
+     - 1.0
+     - 1.05 and 0.95
+   * - SRAM delay (typical view only), late
+     - 1.0
+     - 1.10 x 1.06 = 1.166
+   * - max transition, data
+     - 1.5 ns
+     - 1.0 ns
+   * - max transition, clock
+     - 1.5 ns
+     - 0.5 ns
+   * - clock trunk, root to the last buffer before the leaf clusters
+     - default rule
+     - met4 and met5 at double width and spacing
+
+The SRAM views set a 0.04 ns transition limit on address and mask pins that no
+cell meets. The run-time copy lifts it, and those pins are held to the SDC's
+data limit instead. The macros' timing rests on a typical-only model, so every
+macro slack in the reports is an estimate, derated as above.
+
+Timing budget
+-------------
+
+The core is closed at ss_100C_1v60 for setup and at ff_n40C_1v95 and ss for
+hold, with the kit's RC extremes. Of the 12.5 ns period, 0.4 ns is setup
+uncertainty, and the 1.113 derate leaves about 10.9 ns of slow-corner logic
+per stage, or about nine levels of full adders at 1.2 ns each. Hold
+uncertainty is 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input delay
+     - Output delay
+   * - equalizer (``eq_*``)
+     - west
+     - 5.0 ns
+     - 5.0 ns
+   * - decoder (``dec_*``)
+     - east
+     - 6.0 ns
+     - 6.0 ns
+   * - APB (``apb_*``)
+     - south
+     - 16 ns
+     - 18 ns
+   * - scan (``scan_*``, shift mode)
+     - south
+     - 16 ns
+     - 18 ns
+
+Port budgets count from the mean clock arrival at the registers. Every port is
+driven by sky130_fd_sc_hd__buf_2 and loaded with 10 fF.
+
+The SRAMs launch read data after the falling edge (0.36 to 0.51 ns at the
+typical corner, about 0.6 ns derated), so read data has about 5.6 ns to the
+next rising edge and is registered next to the macro as it arrives.
+
+Floorplan
+---------
+
+Utilization is counted as OpenROAD and the sign-off placement figure count
+it: standard cells with taps, plus macros, over the core area. The macros
+alone take 2.195 mm2 (two 512x32 macros of 683.1 x 416.54 um and eight 1024x8
+macros of 455.3 x 446.46 um). With the standard-cell area A of the first
+synthesis, the core at 46% is (2.195 mm2 + A) / 0.46, and at 2:1 its width is
+the square root of twice that area. The plan's estimate of A = 0.42 mm2 gives
+a core of 5.69 mm2, about 3,370 x 1,690 um, of which the macros cover 39%.
+Counting cells alone against the area the macros leave would give about
+3.1 mm2, where a data-flow row of C0, four banks and four 60 um channels
+(2,744 um) does not fit a 2:1 outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+     - Orientation
+   * - north
+     - C1, B4, B5, B6, B7
+     - FS (mirrored)
+   * - south
+     - C0, B0, B1, B2, B3
+     - N
+
+Bank i and bank i + 4 share a column, and both combiner macros sit at the
+west end near the equalizer pins. Read port 1 of every macro faces the spine
+between the rows, which carries the datapath from west to east in pipeline
+order. Write port 0 faces an outer strip, reached through the channels between
+macros. Write-back is not timing-critical, because inside a window a word is
+re-read no sooner than 24 groups later, the window-start compare covers a
+change of window, and the least ``n_re`` accepted covers the combiner.
+
+Channels between macros are at least 60 um wide, and a 60 um channel
+separates C0 and C1 from the west core edge, where their port-0 control pins
+are. Most read-address pins (addr1) sit on a macro's east edge near its port-0
+corner, so read addresses are channel traffic of about 400 um. Macros are
+placed on the routing grid, and soft placement blockages keep the placer out of
+the channel mouths. The macros block met1 to met4, so every signal passes
+through the channels and the spine.
+
+The equalizer pins sit on the west edge at spine height and the decoder pins
+on the east edge at spine height. APB, test, scan, clock and reset pins sit on
+the south edge near its centre. Signals route on met1 to met4, and met5
+carries the power straps and the clock trunk.
+
+Power grid
+----------
+
+Standard cells take met1 rails. Vertical met4 straps run outside the macros
+and horizontal met5 straps run over the whole core. Each macro's met4 ring is
+joined to met5 by a macro grid. The supply enters at the met5 strap ends on the
+west and east edges, where the parent's ring meets the block, and static IR
+drop is analysed with those points alone as sources. Each rail must stay within
+2% of the supply (36 mV at the typical corner), counting 4 mW for each 512x32
+macro and 2.5 mW for each 1024x8 macro, 28 mW in all on top of the logic.
+
+Clock structure
+---------------
+
+The clock root enters on the south edge and rises on met4 through a channel to
+the spine. The trunk runs along the spine on met5 at double width and spacing
+to the last buffers before the leaf clusters. The strap pattern leaves a free
+met5 band along the spine and a free met4 column in that channel for it. Skew
+must stay within 0.6 ns and insertion delay within 3.5 ns at every corner.

@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+CONFIG := signoff/nakhodka_drm.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all check bench bench-mutants early xcheck signoff clean
+
+all: place
+
+include model/model.mk
+include flow/flow.mk
+
+# function checks of the sign-off command
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+bench-mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/4_place.odb --out build/signoff/early
+
+xcheck:
+	bash tb/xcheck/run.sh
+
+# the test command of the README
+check:
+	bash scripts/check.sh
+
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*
