@@ -4,7 +4,9 @@
     "rtl/nakhodka_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/event_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/delay_line.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_1024x8.sv",
     "rtl/apb_regs.sv",
@@ -12,12 +14,15 @@
     "rtl/ingress.sv",
     "rtl/window_ctrl.sv",
     "rtl/combiner.sv",
+    "rtl/gain_entry.sv",
     "rtl/gain_table.sv",
     "rtl/demapper.sv",
     "rtl/descrambler.sv",
     "rtl/symbol_path.sv",
     "rtl/llr_buffer.sv",
+    "rtl/window_setup.sv",
     "rtl/derate_matcher.sv",
+    "rtl/written_flags.sv",
     "rtl/soft_buffer.sv",
     "rtl/readout.sv",
     "rtl/soft_path.sv",
@@ -25,24 +30,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "nakhodka_drm_tb",
-    "files": ["tb/nakhodka_drm_tb.sv"],
+    "files": [
+      "tb/nakhodka_drm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nakhodka_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "re_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "re_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -232,8 +232,9 @@ APB registers
 
 The slave is APB3 with 32-bit registers at word addresses. ``apb_pready`` is
 high except while the APB logic leaves reset (see Resets), so accesses
-complete without wait states. An access to an address not in the table
-completes with ``apb_pslverr`` high, and a read of it returns 0. Writes to
+complete without wait states. An access to an address not in the table,
+or to an address that is not a multiple of 4, completes with ``apb_pslverr``
+high, and a read of it returns 0. Writes to
 read-only registers are ignored and complete without error.
 
 .. list-table::
@@ -283,6 +284,10 @@ read-only registers are ignored and complete without error.
      - enables for the ``EVENTS`` bits, same positions
 
 ``apb_irq`` is high while any ``EVENTS`` bit and its enable are both set.
+An event that arrives in the same cycle as a write of 1 to its ``EVENTS`` bit
+leaves the bit set. Core events cross to ``pclk`` with an acknowledge, so none
+is lost, but events of one kind closer together than one round trip (about
+three ``pclk`` cycles) set the bit once.
 
 ``STATUS[4]`` (core ready) is set when both the APB side and the core side of
 the descriptor FIFO are out of reset. ``STATUS[7:5]`` holds the cause of the
@@ -473,15 +478,25 @@ Throughput and latency
    * - 16QAM final subframes back to back (one-subframe windows), K = 1,024,
        936 REs
      - 1.94, set by eight circular-buffer positions a cycle, dummies included
-   * - one-subframe blocks back to back on alternating processes, K = 1,024,
-       936 REs
+   * - QPSK one-subframe blocks back to back on alternating processes,
+       K = 1,024, 936 REs
      - 1.82, set by the decoder port (514 beats per 468 input beats)
+   * - 16QAM one-subframe blocks back to back on alternating processes,
+       K = 1,024, 936 REs
+     - about 1.53, see below
    * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK and
        16QAM in equal number)
      - at least 1.99
 
 With four lanes the de-rate-matcher places four positions a cycle, so 16QAM
 final subframes run at about one RE per cycle.
+
+A 16QAM window of 936 REs at K = 1,024 gives 3,744 LLRs against 3,084
+non-dummy positions, so about 85 lane groups of its second pass need a read of
+every bank. While the other process's block is read out, readout holds six of
+the eight read ports in every cycle, so those groups wait for the end of that
+readout. Back-to-back 16QAM one-subframe blocks therefore take about 600 cycles
+each instead of 514.
 
 Latency is counted from the later of two cycles, the transfer of a block's
 last RE and the transfer of the previous block's last decoder beat, to the

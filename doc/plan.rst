@@ -103,7 +103,7 @@ de-rate-matcher, the soft buffer and readout. Both use the types of
      - takes the head (only while ``desc_valid``)
    * - ``win_valid``, ``win``, ``win_ready``
      - out, out, in
-     - 1, 27, 1
+     - 1, 28, 1
      - window hand-off to ``soft_path``, before the window's first LLR
    * - ``llr_valid``, ``llr_count``, ``llr_data``
      - out
@@ -131,7 +131,7 @@ de-rate-matcher, the soft buffer and readout. Both use the types of
      - core clock, synchronized core reset
    * - ``win_valid``, ``win``, ``win_ready``
      - in, in, out
-     - 1, 27, 1
+     - 1, 28, 1
      - window hand-off, queue of at least two windows
    * - ``llr_valid``, ``llr_count``, ``llr_data``
      - in

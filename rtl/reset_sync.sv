@@ -1,0 +1,24 @@
+module reset_sync (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic async_rst_n,
+  output logic rst_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // scan drives the reset straight from the pin
+  assign rst_n = test_mode ? async_rst_n : second_stage;
+
+endmodule
