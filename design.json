@@ -62,9 +62,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 2,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=onesub_16qam",
+      "+test=onesub_qpsk",
+      "+test=b2b_blocks",
+      "+test=rv_sweep",
+      "+test=r1_window_change",
+      "+test=odd_rb +dec_stall_pct=30",
+      "+test=short_after_long",
+      "+test=faults +eq_gap_pct=10",
+      "+test=random +eq_gap_pct=25 +dec_stall_pct=40 +seed=7",
+      "+test=reset_core",
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/plan.rst",
