@@ -278,10 +278,12 @@ module readout #(
 
     bank_enable  = 8'd0;
     bank_address = '0;
-    for (int item = 0; item < 6; item++) begin
-      if (item_enable[item]) begin
-        bank_enable[item_bank[item]]             = 1'b1;
-        bank_address[10*item_bank[item] +: 10] = item_word[item];
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int item = 0; item < 6; item++) begin
+        if (item_enable[item] && item_bank[item] == 3'(bank)) begin
+          bank_enable[bank]            = 1'b1;
+          bank_address[10*bank +: 10] = item_word[item];
+        end
       end
     end
   end
