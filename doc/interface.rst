@@ -533,6 +533,10 @@ logic behind it is in reset.
      - ``apb_pready`` is low for an access in the first two ``pclk`` cycles
        after the release, which completes once the APB logic has left reset.
 
+With ``test_mode`` high the reset synchronizers pass ``rst_n`` and
+``presetn`` straight through, so a reset pulse that falls between two clock
+edges still clears every register of its domain.
+
 A push that completes just before ``rst_n`` falls is discarded with the rest
 of the FIFO. Software must treat every descriptor pushed before a core reset as
 lost and push again after ``STATUS[4]`` is set.

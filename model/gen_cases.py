@@ -214,7 +214,7 @@ def case_rv_sweep():
         (0, False, 16, grid(range(2, 14), [3])),
         (2, False, 1, grid(FULL_SYMBOLS, NARROWBAND)),
         (3, True, 1, fitted_layout(600, rng)),
-        (1, True, 16, grid(range(6, 14), [0])),
+        (1, True, 16, grid(range(0, 8), [0])),
     ]
     for index, (rv, qam16, n_sub, layout) in enumerate(plan):
         builder.window(1, 1024, rv, qam16, n_sub, layout, index == 0, index == 3)
@@ -384,22 +384,45 @@ def case_reset_apb():
     return builder, run_model(builder.words, builder.beats)
 
 
-def case_reset_core():
-    builder = reset_traffic(11, False)
-    descriptors = [Descriptor.from_words(*words) for words in builder.words]
-    window_beats = [descriptor.n_sub * descriptor.n_re // 2 for descriptor in descriptors]
-    interrupted = sum(window_beats[:PRE_RESET_WINDOWS - 1])
-    resumed = sum(window_beats[:PRE_RESET_WINDOWS])
+# each stretch of windows between core resets runs on a fresh model, and window 5 is left out
+# because the first reset cuts it
+CORE_RESET_SEGMENTS = ((0, 5), (6, 10), (10, 12))
 
-    before = run_model(builder.words[:PRE_RESET_WINDOWS - 1], builder.beats[:interrupted])
-    after = run_model(builder.words[PRE_RESET_WINDOWS:], builder.beats[resumed:])
-    for block in after.blocks:
-        block.last_beat += resumed
-        block.first_output += len(before.decoder)
-    before.decoder += after.decoder
-    before.blocks += after.blocks
-    before.beats_used = len(builder.beats)
-    return builder, before
+
+def case_reset_core():
+    builder = CaseBuilder(11)
+    for index in range(4):
+        symbols = range(14 - (2 + index % 4), 14)
+        builder.window(index % 2, 40, index % 4, index % 2 == 1, 1, grid(symbols, [index]), True, True)
+    builder.window(0, 1024, 0, False, 1, grid(FULL_SYMBOLS, NARROWBAND), True, True)
+    builder.window(1, 40, 1, True, 4, grid(range(10, 14), [2, 3]), True, True)
+
+    builder.window(1, 40, 0, False, 1, grid(range(10, 14), [3]), False, False, fresh_block=True)
+    builder.window(1, 40, 2, True, 2, grid(range(10, 14), [3]), False, True)
+    builder.window(0, 104, 0, False, 1, grid(FULL_SYMBOLS, [4], 8), True, True)
+    builder.window(1, 1024, 3, False, 1, grid(FULL_SYMBOLS, NARROWBAND), True, True)
+
+    builder.window(1, 40, 2, False, 1, grid(range(9, 14), [1]), False, True, fresh_block=True)
+    builder.window(0, 40, 1, True, 1, grid(range(9, 14), [0]), True, True)
+
+    descriptors = [Descriptor.from_words(*words) for words in builder.words]
+    window_first = [0]
+    for descriptor in descriptors:
+        window_first.append(window_first[-1] + descriptor.n_sub * descriptor.n_re // 2)
+
+    result = None
+    for first, end in CORE_RESET_SEGMENTS:
+        part = run_model(builder.words[first:end], builder.beats[window_first[first]:window_first[end]])
+        if result is None:
+            result = part
+            continue
+        for block in part.blocks:
+            block.last_beat += window_first[first]
+            block.first_output += len(result.decoder)
+        result.decoder += part.decoder
+        result.blocks += part.blocks
+    result.beats_used = len(builder.beats)
+    return builder, result
 
 
 CASES = {

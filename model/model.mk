@@ -16,4 +16,4 @@ cases-check:
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)
 	$(PYTHON) $(MODEL_DIR)/gen_cases.py --out $(MODEL_BUILD)/cases
-	diff -r $(CASES_DIR) $(MODEL_BUILD)/cases
+	for case in $(MODEL_BUILD)/cases/*; do diff -r $(CASES_DIR)/$$(basename $$case) $$case || exit 1; done

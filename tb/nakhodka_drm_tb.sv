@@ -108,6 +108,7 @@ module nakhodka_drm_tb;
   logic [31:0] block_marks [MAX_BLOCKS * 2];
   logic [31:0] beat_faults [MAX_BEATS];
   int window_first [MAX_DESCRIPTORS + 1];
+  byte window_pause [MAX_BEATS];
   int descriptor_count = 0;
   int beat_count = 0;
   int expected_count = 0;
@@ -138,6 +139,7 @@ module nakhodka_drm_tb;
   realtime last_beat_time = 0;
   int fault_pending = 0;
   int faults_seen = 0;
+  int paused = 0;
 
   // decoder sink and scoreboard state
   int dec_index = 0;
@@ -148,6 +150,8 @@ module nakhodka_drm_tb;
   int worst_latency = -1;
   int worst_block = -1;
   int mismatches = 0;
+  bit expect_quiet = 1'b0;
+  int discarded = 0;
 
   // apb bookkeeping
   int push_accepted = 0;
@@ -171,8 +175,8 @@ module nakhodka_drm_tb;
       $display("FIGURE lanes %0d", DEFAULT_LANES);
     end
     report_rate();
-    $display("%s: %0d beats taken of %0d, %0d decoder beats checked of %0d, %0d mismatches, %0d errors",
-             test_name, beats_taken, beat_count, dec_index, expected_count, mismatches, errors);
+    $display("%s: %0d beats taken of %0d, %0d decoder beats checked and %0d discarded of %0d, %0d mismatches, %0d errors",
+             test_name, beats_taken, beat_count, dec_index - discarded, discarded, expected_count, mismatches, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -287,6 +291,17 @@ module nakhodka_drm_tb;
     if (beat != beat_count)
       fail($sformatf("descriptors cover %0d beats, the case has %0d", beat, beat_count));
 
+    // in runs with gaps the last beat of window d waits another d mod 4 cycles, so that the next
+    // window's first lane group queues behind the last LLRs for odd and even numbers of cycles
+    for (int i = 0; i < beat_count; i++)
+      window_pause[i] = 0;
+    if (eq_gap_pct > 0) begin
+      for (int d = 0; d < descriptor_count; d++) begin
+        if (window_first[d + 1] > window_first[d])
+          window_pause[window_first[d + 1] - 1] = byte'(d % 4);
+      end
+    end
+
     for (int b = 0; b < block_count; b++) begin
       if (last_of(b) >= beat_count || first_of(b) >= expected_count || (b > 0 && first_of(b) <= first_of(b - 1)))
         fail($sformatf("block %0d marks out of range: last beat %0d, first decoder beat %0d", b, last_of(b), first_of(b)));
@@ -327,6 +342,7 @@ module nakhodka_drm_tb;
         last_beat_time = $realtime;
         re_count += beats[beat_next][70] ? 2 : 1;
         beats_taken++;
+        expect_quiet = 1'b0;
         if (fault_case && beat_faults[beat_next][2:0] != 3'b000) begin
           fault_pending = int'(beat_faults[beat_next][2:0]);
           eq_hold = 1'b1;
@@ -343,7 +359,11 @@ module nakhodka_drm_tb;
       eq_valid <= 1'b0;
     end else if (eq_valid && !eq_ready)
       ;
-    else if (beat_next < beat_limit && !eq_hold && $urandom_range(99) >= eq_gap_pct) begin
+    else if (beat_next < beat_limit && !eq_hold && paused < int'(window_pause[beat_next])) begin
+      paused++;
+      eq_valid <= 1'b0;
+    end else if (beat_next < beat_limit && !eq_hold && $urandom_range(99) >= eq_gap_pct) begin
+      paused = 0;
       eq_valid <= 1'b1;
       eq_data <= beats[beat_next];
     end else if (eq_spare) begin
@@ -363,6 +383,9 @@ module nakhodka_drm_tb;
     end else begin
       if (dec_held && (!dec_valid || {dec_last, dec_data} != dec_held_beat))
         fail($sformatf("decoder beat %0d changed or dropped before its transfer", dec_index));
+      if (expect_quiet && dec_valid)
+        fail($sformatf("decoder beat presented after a core reset, before any new beat was taken: last %0b data %012h",
+                       dec_last, dec_data));
 
       // latency, counted at the first cycle a block's first beat is presented
       if (dec_valid && block_next < block_count && dec_index == first_of(block_next)) begin
@@ -823,7 +846,7 @@ module nakhodka_drm_tb;
     finish_run();
   end
 
-  // both reset runs hold the equalizer in the middle of window 5, once six descriptors are pushed and taken
+  // both reset runs act in the middle of window 5, once six descriptors are pushed and taken
   function automatic int reset_window_cut();
     return window_first[5] + (window_first[6] - window_first[5]) / 2 + 1;
   endfunction
@@ -839,35 +862,54 @@ module nakhodka_drm_tb;
       fail($sformatf("STATUS reads %08h with window 5 taken, expected an empty FIFO", status));
   endtask
 
+  // a core reset discards the block in readout and any queued block, and the next beat expected is the
+  // first of the first block that the model ran after the reset
+  task automatic cut_readout(input int resume_window, input string what);
+    int cut_block = 0;
+    int resumed = 0;
+    while (cut_block + 1 < block_count && first_of(cut_block + 1) <= dec_index)
+      cut_block++;
+    while (resumed < block_count && last_of(resumed) < window_first[resume_window])
+      resumed++;
+    if (cut_block >= resumed || dec_index <= first_of(cut_block))
+      fail($sformatf("%s outside a readout: decoder beat %0d, block %0d starts at beat %0d", what, dec_index,
+                     cut_block, first_of(cut_block)));
+    else
+      $display("%s cuts block %0d after %0d of its %0d decoder beats", what, cut_block, dec_index - first_of(cut_block),
+               first_of(cut_block + 1) - first_of(cut_block));
+    discarded += (resumed < block_count ? first_of(resumed) : expected_count) - dec_index;
+    dec_index = resumed < block_count ? first_of(resumed) : expected_count;
+    block_next = resumed;
+    dec_held = 1'b0;
+    previous_transfer = -1;
+    expect_quiet = 1'b1;
+  endtask
+
   task automatic run_reset_core();
     int cut;
     int cause;
-    int kept = 0;
-    if (descriptor_count < 7) begin
-      fail("the core reset case needs at least seven descriptors");
+    int pulsed = 0;
+    if (descriptor_count < 12) begin
+      fail("the core reset case needs at least twelve descriptors");
       return;
     end
     power_on_reset();
     write_register(IRQ_ENABLE, 32'h10);
     cut = reset_window_cut();
-    beat_limit = cut;
+    beat_limit = window_first[6];
     for (int d = 0; d < 6; d++)
       push_descriptor(d);
-
-    // blocks that end before window 5 are out before the reset
-    while (kept < block_count && last_of(kept) < window_first[5])
-      kept++;
-    wait_traffic(cut, kept < block_count ? first_of(kept) : expected_count);
     fifo_drained();
 
-    // core reset in the middle of window 5, which is discarded
+    // core reset in the middle of window 5, with beats streaming and window 4's block in readout
+    wait (beat_next >= cut);
     @(posedge clk);
     #1 rst_n = 1'b0;
     $display("core reset at clk cycle %0d, beat %0d of window 5 (beats %0d to %0d)", cycle, beat_next,
              window_first[5], window_first[6] - 1);
     beat_jump = window_first[6];
-    previous_transfer = -1;
-    beat_limit = beat_count;
+    cut_readout(6, "core reset");
+    beat_limit = window_first[10];
     repeat (3) @(posedge pclk);
     expect_register(STATUS, 32'h1F, 32'h0, "STATUS during the core reset");
     stage_descriptor(6);
@@ -899,8 +941,27 @@ module nakhodka_drm_tb;
       wait_core_ready();
       push_descriptor(6);
     end
+    for (int d = 7; d < 10; d++)
+      push_descriptor(d);
 
-    for (int d = 7; d < descriptor_count; d++)
+    // in test mode the reset synchronizers pass rst_n straight through, and a pulse between two clk
+    // edges must clear the core as a long reset does, here while window 9's block is read out
+    while (pulsed < block_count && last_of(pulsed) < window_first[9])
+      pulsed++;
+    wait_traffic(window_first[10], first_of(pulsed) + 16);
+    @(posedge clk);
+    #1 test_mode = 1'b1;
+    #1 rst_n = 1'b0;
+    #1 rst_n = 1'b1;
+    $display("reset pulse in test mode at clk cycle %0d", cycle);
+    cut_readout(10, "reset pulse");
+    beat_limit = beat_count;
+    repeat (3) @(posedge pclk);
+    #1 test_mode = 1'b0;
+    expect_register(STATUS, 32'h0F, 32'h0, "STATUS after the reset pulse");
+    wait_core_ready();
+
+    for (int d = 10; d < descriptor_count; d++)
       push_descriptor(d);
     wait_traffic(beat_count, expected_count);
     closing_checks();
