@@ -1,0 +1,222 @@
+# FLOOR_DB names the database and FLOOR_SETTINGS the flow files that set routing layers and chains.
+# FLOOR_CASE names a Tcl file that alters the loaded design or the settings before the checks.
+
+set database $::env(FLOOR_DB)
+set settings $::env(FLOOR_SETTINGS)
+set failures 0
+
+proc verdict {ok text} {
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::failures
+    }
+}
+
+read_db $database
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+if {[info exists ::env(FLOOR_CASE)]} {
+    source $::env(FLOOR_CASE)
+}
+
+set top_signal_level [[[[ord::get_db] getTech] findLayer met4] getRoutingLevel]
+
+proc um {value} {
+    return [expr {$value / double($::units)}]
+}
+
+# utilization: cells with taps plus macros, over the core, as the placer counts it
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+set utilization_target 46.0
+set utilization_tolerance 2.0
+verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "utilization %.2f%% within %.1f of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+
+# outline
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict [expr {abs($aspect - 2.0) <= 0.1}] [format "core %.1f x %.1f um, aspect %.3f within 5%% of 2:1" [um [$core dx]] [um [$core dy]] $aspect]
+
+# macro rows: south row upright, north row mirrored
+set expected {
+    sky130_sram_2kbyte_1rw1r_32x512_8 *u_c0* R0
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank0* R0
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank1* R0
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank2* R0
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank3* R0
+    sky130_sram_2kbyte_1rw1r_32x512_8 *u_c1* MX
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank4* MX
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank5* MX
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank6* MX
+    sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank7* MX
+}
+set spine_low 0
+set spine_high [$core yMax]
+foreach {master pattern orient} $expected {
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        verdict 0 "[llength $found] instances of $master match $pattern"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    verdict [expr {[$inst getOrient] eq $orient && [$inst isFixed]}] \
+        "[$inst getName] is [$inst getOrient] and [$inst getPlacementStatus], expected $orient and fixed"
+    if {$orient eq "R0"} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+}
+verdict [expr {$spine_low < $spine_high}] [format "spine from %.2f to %.2f um between the rows" [um $spine_low] [um $spine_high]]
+
+# keep-outs: a halo on every macro, no row inside it, soft blockages at channel mouths
+foreach inst $macros {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        verdict 0 "[$inst getName] has no halo"
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - [$halo xMin]}]
+    set y1 [expr {[$box yMin] - [$halo yMin]}]
+    set x2 [expr {[$box xMax] + [$halo xMax]}]
+    set y2 [expr {[$box yMax] + [$halo yMax]}]
+    set intruders 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > $x1 && [$row_box xMin] < $x2 && [$row_box yMax] > $y1 && [$row_box yMin] < $y2} {
+            incr intruders
+        }
+    }
+    set mouths 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set area [$blockage getBBox]
+        if {[$area xMax] == [$box xMin] || [$area xMin] == [$box xMax]} {
+            incr mouths
+        }
+    }
+    verdict [expr {$intruders == 0 && [$halo xMin] > 0 && [$halo yMin] > 0 && $mouths >= 2}] \
+        [format "%s halo %.2f x %.2f um, %d rows inside it, %d soft blockages at its channel" \
+            [$inst getName] [um [$halo xMin]] [um [$halo yMin]] $intruders $mouths]
+}
+
+# pin sides
+set die [$block getDieArea]
+set misplaced {}
+set counted 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    set pins [$term getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    if {[string match eq_* $name]} {
+        set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high}]
+        set side "west at spine height"
+    } elseif {[string match dec_* $name]} {
+        set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high}]
+        set side "east at spine height"
+    } else {
+        set ok [expr {[$box yMin] == [$die yMin]}]
+        set side south
+    }
+    foreach pin $pins {
+        set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+        if {[$layer getRoutingLevel] > $top_signal_level} {
+            set ok 0
+            set side "$side on met1 to met4"
+        }
+    }
+    if {!$ok} {
+        lappend misplaced "$name not $side"
+    }
+    incr counted
+}
+verdict [expr {![llength $misplaced]}] "$counted signal pins on their edges [lrange $misplaced 0 4]"
+
+# routing layers in the flow settings
+set limits {}
+foreach file $settings {
+    set channel [open $file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {set_routing_layers.*-signal\s+\S+-(\S+)} $line -> top]} {
+            lappend limits $file:$top
+        }
+        if {[regexp {MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> top]} {
+            lappend limits $file:$top
+        }
+    }
+    close $channel
+}
+set high {}
+foreach limit $limits {
+    set layer [[[ord::get_db] getTech] findLayer [lindex [split $limit :] end]]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_signal_level} {
+        lappend high $limit
+    }
+}
+verdict [expr {[llength $limits] && ![llength $high]}] "signal layer limits $limits reach no higher than met4"
+
+set wires_above 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getGeometries] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
+            incr wires_above
+        }
+    }
+}
+verdict [expr {$wires_above == 0}] "$wires_above signal wire shapes above met4"
+
+# scan chains, once stitched
+set chain_setting 0
+foreach file $settings {
+    set channel [open $file r]
+    regexp {set_dft_config[^\n]*-max_chains\s+(\d+)} [read $channel] -> chain_setting
+    close $channel
+}
+verdict [expr {$chain_setting == 8}] "flow settings ask for $chain_setting scan chains, expected 8"
+set stitched 0
+foreach term [$block getBTerms] {
+    if {![string match scan_in* [$term getName]]} continue
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]]} {
+        incr stitched
+    }
+}
+if {$stitched} {
+    verdict [expr {$stitched == 8}] "$stitched scan inputs start a chain, expected 8"
+} else {
+    puts "NOTE scan chains are not stitched yet, their count is not checked"
+}
+
+if {$failures} {
+    puts "floor check: $failures failed"
+    exit 1
+}
+puts "floor check: all passed"
