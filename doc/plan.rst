@@ -155,6 +155,77 @@ It takes Qm LLRs of credit for every RE of a final subframe that it accepts
 and returns ``llr_taken`` each cycle, so the LLR stream never overflows the
 buffer and needs no ready signal. The window's ``e`` is Qm ``n_re``.
 
+Pipeline
+--------
+
+Cycle counts are from the transfer of an equalizer beat. The macros launch
+read data after the falling edge, so every macro read is registered in its
+wrapper at the next rising edge and counts one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ingress
+     - transfer, RE number, subframe counters, fault checks, first beat of an
+       RB and symbol
+   * - 1
+     - ingress
+     - skid buffer output, LLR credit, window hand-off, descrambler bits
+   * - 2
+     - combiner, gain table
+     - read address on port 1, gain-table read
+   * - 3
+     - combiner, gain table
+     - macro read registered, gain sum
+   * - 4
+     - combiner
+     - sums of I and Q, G, gain-table write
+   * - 5
+     - combiner, demapper
+     - port-0 write-back, 16QAM threshold floor(81 G / 128)
+   * - 6 to 8
+     - demapper, descrambler
+     - magnitudes, threshold minus magnitude, rounding, shift, saturation,
+       negation, LLR output register
+
+A combiner word is written back three cycles after it is read, well inside the
+twelve cycles that the least ``n_re`` (24 REs) leaves before the next
+subframe reads it again.
+
+The de-rate-matcher prepares each window in two cycles while the previous one
+is still walking, and then runs seven stages: walk (column starts and dummy
+positions), count (LLRs remaining, lane assignment, flag lookup), issue,
+port-1 address, read, saturating add and port-0 write. A write lands four
+cycles after its issue. Readout runs five stages (step, column, product j R,
+slot, launch) to the read addresses, then the read, the crossbar and a
+five-entry output buffer, so an output beat appears four cycles after launch.
+From a block's last LLR to its first decoder beat takes 33 cycles at eight
+lanes and 49 at four, measured on the partition alone.
+
+.. list-table:: Storage
+   :header-rows: 1
+
+   * - Unit
+     - Storage
+   * - combiner
+     - C0 and C1, sky130_sram_2kbyte_1rw1r_32x512_8
+   * - gain table
+     - 84 x 16 flip-flops, one sky130_fd_sc_hd__sdlclkp gate per entry
+   * - descrambler
+     - 62 flip-flops (x1 and x2)
+   * - LLR buffer
+     - 128 x 8 flip-flops
+   * - written flags
+     - 2 x 396 flip-flops at eight lanes, 2 x 792 at four
+   * - soft buffer
+     - B0 to B7, sky130_sram_1kbyte_1rw1r_8x1024_8
+   * - descriptor FIFO
+     - 4 x 67 flip-flops in the ``pclk`` domain
+
 Soft buffer
 -----------
 
@@ -393,3 +464,40 @@ the spine. The trunk runs along the spine on met5 at double width and spacing
 to the last buffers before the leaf clusters. The strap pattern leaves a free
 met5 band along the spine and a free met4 column in that channel for it. Skew
 must stay within 0.6 ns and insertion delay within 3.5 ns at every corner.
+
+Verification
+------------
+
+A bit-exact Python model of the interface specification is the reference. Its
+own tests include the enumeration of every code block size of the turbo
+interleaver table, which shows distinct banks for every lane group at eight
+and four lanes and for every readout beat, a circular buffer built directly
+from the matrix description of "Multiplexing and channel coding" section
+5.1.4.1, and the Gold sequence against its recursion. The model writes the
+stimulus and expected output of the twelve bench cases.
+
+The self-checking testbench compares every decoder beat with the model and
+checks the handshakes, the register map, every refusal cause, the events and
+the interrupt. Its twelve runs cover the sustained workload (which prints the
+locked throughput and latency figures), one-subframe windows in both
+modulations, back-to-back one-subframe blocks, every rv with K from 40 to
+1,024, the three window-change cases of the design review, RBs of 9 and 11
+REs, a short block behind a long one, beat faults, random traffic with
+back-pressure on both streams, and each reset alone in mid-traffic. The
+function checks of the sign-off command run the bench on the RTL, measure
+coverage (100% of lines and branches) and draw mutants (29 of 30 and 20 of 20
+in control logic caught). The one survivor, the gain table's ``update_valid``
+without reset, changes the design only until the first clock edge after reset
+asserts, and no test at the ports shows it.
+
+A four-state simulation in Icarus (tb/xcheck) holds the control outputs known
+after reset.
+
+Known weakness
+--------------
+
+The descriptor FIFO's read side is cleared asynchronously by ``presetn``, as
+the reset scheme requires. If ``presetn`` asserts within the setup window of
+the clock edge on which the core takes a descriptor, the core can capture a
+partly changed descriptor. The APB side is expected to assert ``presetn``
+only with the block idle or the core in reset.
