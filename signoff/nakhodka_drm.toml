@@ -1,9 +1,12 @@
 include = "signoff/nakhodka_drm.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -29,3 +32,57 @@ name = ["u_symbol_path/u_combiner/u_c*/u_macro/addr0*", "u_symbol_path/u_combine
         "u_soft_path/u_soft_buffer/u_bank*/u_macro/addr0*", "u_soft_path/u_soft_buffer/u_bank*/u_macro/addr1*",
         "u_soft_path/u_soft_buffer/u_bank*/u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask transition to 0.04 ns, which no cell meets; the pins are held to the SDC's 1.0 ns data limit"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.write_gray", "u_desc_fifo.write_bin[2]"]
+reason = "Gray write pointer of the descriptor FIFO into the clk domain; its top bit is shared with the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.read_gray", "u_desc_fifo.read_bin[2]"]
+reason = "Gray read pointer of the descriptor FIFO into the pclk domain; its top bit is shared with the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_sync.toggle"]
+reason = "one toggle per core event into the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_sync.toggle_seen"]
+reason = "acknowledge of each event toggle back into the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_fifo.words"]
+reason = "FIFO words written in the pclk domain and read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_joint_core_reset.second_stage"]
+reason = "the core side of the FIFO out of reset, synchronized into pclk before pushes are accepted"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer of the domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset ports straight through, so that scan controls every asynchronous reset"
+
+# unused bit 31
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "no register has a bit 31, so it always reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[31]"]
+reason = "no register has a bit 31"
