@@ -10,6 +10,7 @@ all: place
 
 include model/model.mk
 include flow/flow.mk
+include checks/checks.mk
 
 # function checks of the sign-off command
 bench:
@@ -29,8 +30,9 @@ xcheck:
 check:
 	bash scripts/check.sh
 
+# rebuilds everything to GDS, then the own checks and the whole sign-off run
 signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_BUILD ?= build/flow
+LONGLIFE_DIR ?= build/longlife
+CHECKS_BUILD ?= build/checks
+
+CHECK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(LONGLIFE_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(LONGLIFE_DIR)/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+CHECK_OPENROAD = CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -no_splash -exit -threads 2
+
+# inputs, each with the flow's default; % in CLOCK_SPEF stands for the corner
+CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_BUILD)/6_final_%.spef
+CLOCK_SDC ?= constraints/func.sdc
+ROUTED_DB ?= $(FLOW_BUILD)/6_final.odb
+TRUNK_RULE ?= clock_trunk
+TRUNK_LIST ?=
+TRUNK_REPORT ?= $(CHECKS_BUILD)/trunk_report.txt
+SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
+SCAN_REPORT ?= $(FLOW_BUILD)/scan_chains.txt
+
+CLOCK_TREE = CHECK_LIB_DIR=$(LONGLIFE_DIR)/lib CHECK_RC_SCRIPT=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	$(CHECK_OPENROAD) checks/clock_tree.tcl
+SIGNAL_LAYERS = CHECK_TRUNK_RULE=$(TRUNK_RULE) CHECK_TRUNK_LIST=$(TRUNK_LIST) $(CHECK_OPENROAD) checks/signal_layers.tcl
+TRUNK = CHECK_TRUNK_RULE=$(TRUNK_RULE) CHECK_TRUNK_LIST=$(TRUNK_LIST) $(CHECK_OPENROAD) checks/trunk_report.tcl
+SCAN_SHIFT = SCAN_LIBERTY=$(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib SCAN_CHAINS=8 \
+	SCAN_SRAM_DIR=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog \
+	SCAN_CELL_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	SCAN_CLOCKS="clk pclk" SCAN_RESETS="rst_n presetn" tclsh checks/scan_shift.tcl
+
+# The tools' own notes go to the log and the check's lines to the screen.
+# A script that stops on an error before its verdict is given one.
+define show_check
+	grep -v -E '^\[(INFO|WARNING)|^ +sky130_sram' $(1); \
+	if [ $$status != 0 ] && [ "$$(tail -n 1 $(1))" != FAIL ]; then echo "stopped with status $$status"; echo FAIL; fi
+endef
+
+define check_run
+	@mkdir -p $(CHECKS_BUILD)
+	@$(1) > $(CHECKS_BUILD)/$(2).log 2>&1; status=$$?; \
+	$(call show_check,$(CHECKS_BUILD)/$(2).log); exit $$status
+endef
+
+.PHONY: clock-check layer-check trunk-report scan-check checks-selftest
+
+# one corner per openroad session
+clock-check:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		spef=$$(echo '$(CLOCK_SPEF)' | sed "s/%/$$corner/"); \
+		CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(CLOCK_SDC) \
+			$(CLOCK_TREE) > $(CHECKS_BUILD)/clock_$$corner.log 2>&1; status=$$?; \
+		[ $$status = 0 ] || failed=1; \
+		$(call show_check,$(CHECKS_BUILD)/clock_$$corner.log); \
+	done; \
+	if [ $$failed = 0 ]; then echo "clock-check PASS"; else echo "clock-check FAIL"; fi; exit $$failed
+
+layer-check:
+	$(call check_run,CHECK_DB=$(ROUTED_DB) $(SIGNAL_LAYERS),signal_layers)
+
+trunk-report:
+	$(call check_run,CHECK_DB=$(ROUTED_DB) CHECK_REPORT=$(TRUNK_REPORT) $(TRUNK),trunk_report)
+
+scan-check:
+	$(call check_run,SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_TOP=nakhodka_drm SCAN_OUT=$(CHECKS_BUILD)/scan $(SCAN_SHIFT),scan_shift)
+
+# every check must refuse its bad input under tests/cases/checks for the reason given
+CASES = tests/cases/checks
+comma := ,
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@log=$(CHECKS_BUILD)/selftest/$(1).log; \
+	if $(3) > $$log 2>&1; then echo "$(1): passed, a failure was expected"; exit 1; fi; \
+	if ! grep -q -x FAIL $$log || ! grep -q -E '$(2)' $$log; then \
+		echo "$(1): failed for another reason than '$(2)'"; tail -n 5 $$log; exit 1; fi; \
+	echo "$(1): refused, $$(grep -m 1 -E '$(2)' $$log)"
+endef
+
+checks-selftest:
+	$(call expect_failure,clock_skew,^clk ss_100C_1v60 skew [0-9.]+ ns .* fail$$,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SPEF= $(CLOCK_TREE))
+	$(call expect_failure,clock_spef_missing,^error: cannot read .*missing.spef$$,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=tt_025C_1v80 CHECK_SDC=$(CASES)/clock_case.sdc \
+		CHECK_SPEF=$(CASES)/missing.spef $(CLOCK_TREE))
+	$(call expect_failure,clock_spef_partial,^clock pins without parasitics 1 fail$$,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=tt_025C_1v80 CHECK_SDC=$(CASES)/clock_case.sdc \
+		CHECK_SPEF=$(CASES)/clock_case_partial.spef $(CLOCK_TREE))
+	$(call expect_failure,signal_on_met5,^net data_b SIGNAL above met4: .*met5.* fail$$,\
+		CHECK_DB=$(CASES)/signal_on_met5.def $(SIGNAL_LAYERS))
+	$(call expect_failure,layers_unrouted,^routed signal nets 0,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def $(SIGNAL_LAYERS))
+	$(call expect_failure,trunk_single_width,^clock_trunk_root +met5 .* fail\(width\)$$,\
+		CHECK_DB=$(CASES)/trunk_single_width.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_single_width.txt $(TRUNK))
+	$(call expect_failure,trunk_close_neighbour,^clock_trunk_root +met4 .* data_c +fail\(spacing\)$$,\
+		CHECK_DB=$(CASES)/trunk_close_neighbour.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_close_neighbour.txt $(TRUNK))
+	$(call expect_failure,trunk_on_met3,^clock_trunk_root +met3 .* fail\(layer$(comma)width\)$$,\
+		CHECK_DB=$(CASES)/trunk_on_met3.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_on_met3.txt $(TRUNK))
+	$(call expect_failure,trunk_none,^error: no net has the rule clock_trunk,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_none.txt $(TRUNK))
+	$(call expect_failure,scan_broken_chain,^chain 5 length 2 compared [0-9]+ mismatches [1-9][0-9]* .*fail$$,\
+		SCAN_NETLIST=$(CASES)/scan_broken_chain.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	$(call expect_failure,scan_report_mismatch,^report chain 5 length 3 in .* 2 in the netlist fail$$,\
+		SCAN_NETLIST=$(CASES)/scan_broken_chain.v SCAN_REPORT=$(CASES)/scan_case_chains.txt SCAN_TOP=scan_case \
+		SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	@echo "checks-selftest PASS"

@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] layout.tcl]
+
+set corner [setting CHECK_CORNER]
+set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
+if {![dict exists $roles $corner]} { fail "corner $corner is none of [dict keys $roles]" }
+set limit_skew 0.6
+set limit_insertion 3.5
+set judged {clk}
+set reported {pclk}
+
+# libraries of the corner, the macros by their typical view
+set lib_dir [setting CHECK_LIB_DIR]
+foreach name [list sky130_fd_sc_hd__$corner sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C] {
+    if {![file readable $lib_dir/$name.lib]} { fail "cannot read $lib_dir/$name.lib" }
+    attempt { read_liberty $lib_dir/$name.lib }
+}
+set block [open_layout [setting CHECK_DB]]
+
+# the constraints take their derates from the corner's role, and time the
+# port budgets against the built tree
+set sdc [setting CHECK_SDC]
+if {![file readable $sdc]} { fail "cannot read $sdc" }
+set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_MODE) func
+set clock_tree_built 1
+attempt { read_sdc $sdc }
+set_propagated_clock [all_clocks]
+
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file readable $spef]} { fail "cannot read $spef" }
+    attempt { read_spef $spef }
+    puts "parasitics $spef"
+} else {
+    source [setting CHECK_RC_SCRIPT]
+    estimate_parasitics -placement
+    puts "parasitics estimated from placement, no SPEF given"
+}
+
+# every pin that the timer lists as unannotated must lie off the clock network
+if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_worst_slack -max
+    sta::redirect_string_end
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set sections 0
+    set missing 0
+    foreach line [split [string trim $annotation] \n] {
+        if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+            incr sections
+            continue
+        }
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
+            set port [get_ports -quiet $name]
+            if {$port eq ""} { fail "cannot read the annotation report line '$line'" }
+            set pin [sta::get_port_pin $port]
+            set net [get_nets -quiet $name]
+        }
+        # an output left open (the tree's dummy loads) has no wire to annotate
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+        if {[sta::is_clock $pin]} {
+            if {$missing < 10} { puts "clock pin $name has no parasitics from $spef" }
+            incr missing
+        }
+    }
+    if {$sections != 2} { fail "the annotation report has $sections of its two sections" }
+    puts "clock pins without parasitics $missing [expr {$missing ? "fail" : "ok"}]"
+    if {$missing} { finish 1 }
+}
+
+proc arrival {pin edge} {
+    set value [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $value]} { fail "no $edge arrival at [get_full_name $pin] ($value)" }
+    return $value
+}
+
+# skew is the spread of the latest arrivals over the registers' clock pins,
+# and insertion delay the latest of them; macro clock pins are only reported
+set failed 0
+foreach clock_name [concat $judged $reported] {
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq ""} {
+        puts "$clock_name $corner not defined by $sdc fail"
+        incr failed
+        continue
+    }
+    set judge [expr {$clock_name in $judged}]
+
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    set falling [all_registers -fall_clock $clock_name -edge_triggered -clock_pins]
+    set falling_registers 0
+    foreach pin $falling {
+        if {$pin in $registers} { incr falling_registers }
+    }
+    if {[llength $registers] == 0 || $falling_registers} {
+        puts "$clock_name $corner registers [llength $registers], on the falling edge $falling_registers fail"
+        incr failed
+        continue
+    }
+    puts "$clock_name $corner registers [llength $registers], macro clock pins [llength $macros]"
+
+    # a tree is built when no register hangs on the net of the clock port
+    set root_pins 0
+    foreach source [get_property $clock sources] {
+        set net [get_nets -quiet [get_full_name $source]]
+        if {$net eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin is_register_clock]} { incr root_pins }
+        }
+    }
+    set verdict [expr {$root_pins ? "fail" : "ok"}]
+    if {$root_pins && $judge} { incr failed }
+    puts "$clock_name $corner register clock pins on the root net $root_pins [expr {$judge ? $verdict : "report"}]"
+
+    set latest ""
+    set earliest ""
+    foreach pin $registers {
+        set time [arrival $pin rise]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+            set latest_pin $pin
+        }
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+            set earliest_pin $pin
+        }
+    }
+    set skew [expr {$latest - $earliest}]
+    foreach {item value limit where} [list \
+            insertion $latest $limit_insertion "latest at [get_full_name $latest_pin]" \
+            skew $skew $limit_skew "latest minus earliest at [get_full_name $earliest_pin]"] {
+        if {!$judge} {
+            set verdict report
+        } elseif {$value <= $limit} {
+            set verdict ok
+        } else {
+            set verdict fail
+            incr failed
+        }
+        puts [format "%s %s %s %.3f ns limit %.1f, %s %s" $clock_name $corner $item $value $limit $where $verdict]
+    }
+
+    if {[llength $macros]} {
+        set times {}
+        foreach pin $macros { lappend times [arrival $pin rise] }
+        puts [format "%s %s macro clock pins arrive %.3f to %.3f ns report" \
+            $clock_name $corner [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+}
+finish $failed
