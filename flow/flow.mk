@@ -119,3 +119,90 @@ flow-check-selftest: $(FLOW_BUILD)/4_place.odb
 			echo "$$case: accepted, expected a refusal"; failed=$$((failed + 1)); \
 		else echo "$$case: refused"; grep -h "^FAIL" $(FLOW_LOGS)/selftest_$$(basename $$case .tcl).log | head -3; fi; \
 	done; exit $$failed
+
+SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
+TRUNK_NETS = $(FLOW_BUILD)/trunk_nets.txt
+SPEF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF = $(FLOW_BUILD)/handoff
+KLAYOUT_TECH = $(FLOW_BUILD)/klayout.lyt
+KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(KIT_SRAMS)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(KIT_SRAMS)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
+
+.PHONY: scan cts global_route route eco final handoff
+
+scan: $(FLOW_BUILD)/4_1_scan.odb
+
+$(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/setup.tcl flow/stages.tcl flow/scan.tcl constraints/func.sdc FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
+	$(call timed_stage,$(OPENROAD_STAGE) flow/scan.tcl,4_1_scan)
+
+cts: $(FLOW_BUILD)/4_2_cts.odb
+
+$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(LONGLIFE_DIR)/trunk_rule.tcl FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
+	$(call timed_stage,$(OPENROAD_STAGE) flow/cts.tcl,4_2_cts)
+
+global_route: $(FLOW_BUILD)/5_1_grt.odb
+
+$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/stages.tcl flow/global_route.tcl FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5
+	$(call timed_stage,$(OPENROAD_STAGE) flow/global_route.tcl,5_1_grt)
+
+route: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/route.tcl FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
+	$(call timed_stage,$(OPENROAD_STAGE) flow/route.tcl,5_route)
+
+# the ECO round reads the routed layout's own extraction at both timing corners
+eco: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		EXTRACT_STAGE=5_route EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FLOW_BUILD)/5_route_$$corner.spef \
+		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_route_extract_$$corner.log 2>&1 || exit 1; \
+	done
+	$(call timed_stage,$(OPENROAD_STAGE) flow/eco.tcl,6_eco)
+
+final: $(FLOW_BUILD)/6_final.gds
+
+$(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(FLOW_BUILD) --lef-files $(LAYOUT_LEFS)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stages.tcl flow/final.tcl flow/extract.tcl $(KLAYOUT_TECH)
+	$(call timed_stage,$(OPENROAD_STAGE) flow/final.tcl,6_final)
+	for corner in $(SPEF_CORNERS); do \
+		EXTRACT_STAGE=6_final EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FLOW_BUILD)/6_final_$$corner.spef \
+		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/6_final_extract_$$corner.log 2>&1 || exit 1; \
+	done
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_BUILD)/6_final.def -rd png=$(FLOW_BUILD)/6_final.png \
+		-rd lefs="$(LAYOUT_LEFS)"
+	cd $(FLOW_BUILD) && klayout -zz -rd design_name=nakhodka_drm -rd in_def=6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=6_final.gds.tmp \
+		-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_final_gds.log 2>&1 \
+		|| { tail -20 logs/6_final_gds.log; exit 1; }
+	mv $(FLOW_BUILD)/6_final.gds.tmp $@
+
+# views for the parent: abstract, timing model per corner, netlist, parasitics, constraints
+handoff: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/func_views.sdc
+	for corner in $(SPEF_CORNERS); do \
+		HANDOFF_CORNER=$$corner $(OPENROAD_STAGE) flow/handoff.tcl > $(FLOW_LOGS)/handoff_$$corner.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
+		cp $(FLOW_BUILD)/6_final_$$corner.spef $(HANDOFF)/nakhodka_drm_$$corner.spef; \
+	done
+	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds $(HANDOFF)/
+	ls -l $(HANDOFF)

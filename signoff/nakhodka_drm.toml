@@ -33,6 +33,29 @@ name = ["u_symbol_path/u_combiner/u_c*/u_macro/addr0*", "u_symbol_path/u_combine
         "u_soft_path/u_soft_buffer/u_bank*/u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask transition to 0.04 ns, which no cell meets; the pins are held to the SDC's 1.0 ns data limit"
 
+# supply feeds at the met5 strap ends on the west and east edges
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+sources.VPWR = [["met5", 1.0, 201.28], ["met5", 1.0, 527.68], ["met5", 1.0, 881.28], ["met5", 1.0, 1207.68], ["met5", 1.0, 1534.08],
+                ["met5", 3361.14, 201.28], ["met5", 3361.14, 527.68], ["met5", 3361.14, 881.28], ["met5", 3361.14, 1207.68], ["met5", 3361.14, 1534.08]]
+sources.VGND = [["met5", 1.0, 187.68], ["met5", 1.0, 514.08], ["met5", 1.0, 867.68], ["met5", 1.0, 1194.08], ["met5", 1.0, 1520.48],
+                ["met5", 3361.14, 187.68], ["met5", 3361.14, 514.08], ["met5", 3361.14, 867.68], ["met5", 3361.14, 1194.08], ["met5", 3361.14, 1520.48]]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage stitches eight chains into scan_in and scan_out, which the RTL leaves open and ties low, and drives every scan enable pin from scan_en"
+
+# lockup latch of chain 4
+[[allow]]
+what = "latch"
+names = ["scan_lockup_4"]
+reason = "a negative-level lockup latch on clk holds the last clk bit of chain 4 for half a cycle, so that the first pclk flop of the chain shifts without a race between the two trees"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

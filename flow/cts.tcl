@@ -1,0 +1,213 @@
+source flow/setup.tcl
+source flow/stages.tcl
+open_corners 4_1_scan
+set block [ord::get_db_block]
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met4-met5
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# SRAM clock pins leave the tree and join the leaf nets after it, so that
+# the tree builder does not give them a macro tree of their own
+set clock_port [[$block findBTerm clk] getNet]
+set sram_clocks {}
+foreach iterm [$clock_port getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clocks $iterm
+        $iterm disconnect
+    }
+}
+
+proc new_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# trunk: root at the south edge, up the channel to the spine
+set trunk_x [block_property trunk_x]
+set spine_middle [expr {([block_property spine_low] + [block_property spine_high]) / 2}]
+set core [$block getCoreArea]
+set rise [new_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [microns [$core yMin]] $clock_port]
+
+# Clock gates get a tap of their own, so that their branch starts one
+# level earlier and the gated registers arrive with the free ones.
+set gate_pins {}
+set free_pins {}
+foreach iterm [$clock_port getITerms] {
+    if {[$iterm getInst] eq [$block findInst clock_root]} continue
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_pins $iterm
+    } else {
+        lappend free_pins $iterm
+    }
+}
+
+# eight taps along the spine, each over an equal share of the free sinks in x
+set taps 8
+set by_x [lsort -real -index 1 [lmap iterm $free_pins {list $iterm [lindex [centre $iterm] 0]}]]
+for {set tap 0} {$tap < $taps} {incr tap} {
+    set first [expr {$tap * [llength $by_x] / $taps}]
+    set last [expr {($tap + 1) * [llength $by_x] / $taps - 1}]
+    set share($tap) [lrange $by_x $first $last]
+    set tap_x($tap) [lindex $share($tap) [expr {[llength $share($tap)] / 2}] 1]
+}
+set gate_x [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins {lindex [centre $iterm] 0}]] / [llength $gate_pins]}]
+
+# Two spine drivers, one for each half, midway between the outer taps, so
+# that both halves carry the same wire. The rise continues along the spine
+# to them. A third driver did not fit: the global router dropped the
+# non-default rule of two spine nets to relieve met5.
+set outer_west [expr {min($tap_x(0), $gate_x)}]
+set middle_x [expr {round((($outer_west + $tap_x([expr {$taps - 1}])) / 2 - 0.46) / 0.92) * 0.92 + 0.46}]
+foreach side {west east} offset {-5.52 5.52} {
+    set spine($side) [new_buffer clock_spine_$side sky130_fd_sc_hd__clkbuf_16 [expr {$middle_x + $offset}] $spine_middle $rise]
+}
+
+set tap_nets {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+    set side [expr {$tap_x($tap) < $middle_x ? "west" : "east"}]
+    set net [new_buffer clock_tap_$tap sky130_fd_sc_hd__clkbuf_16 $tap_x($tap) $spine_middle $spine($side)]
+    foreach item $share($tap) {
+        [lindex $item 0] connect $net
+    }
+    lappend tap_nets [$net getName]
+}
+
+set side [expr {$gate_x < $middle_x ? "west" : "east"}]
+set net [new_buffer clock_tap_gates sky130_fd_sc_hd__clkbuf_16 $gate_x $spine_middle $spine($side)]
+foreach iterm $gate_pins {
+    $iterm connect $net
+}
+set count 0
+foreach iterm $gate_pins {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set loads {}
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    lassign [centre $iterm] x y
+    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_8 $x $y $gated]
+    foreach load $loads {
+        $load connect $branch
+    }
+    incr count
+}
+
+# trees below the taps
+lappend tap_nets [$net getName]
+set clock_nets [join [concat $tap_nets pclk] " "]
+puts "cts: [llength $tap_nets] taps, [llength $gate_pins] clock gates, [llength $sram_clocks] SRAM clock pins held back"
+
+detailed_placement
+clock_tree_synthesis -clk_nets $clock_nets \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
+    -obstruction_aware -repair_clock_nets -apply_ndr none
+
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed
+# from the net above the nearest leaf buffer, so that the macro sees the
+# registers' depth without a long wire on a leaf net.
+set leaf_drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getInst] findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set drives_register 1
+        }
+    }
+    if {$driver ne "" && $drives_register && [string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend leaf_drivers [list $driver {*}[centre $driver]]
+    }
+}
+set count 0
+foreach pin $sram_clocks {
+    set box [$pin getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set best ""
+    set best_distance 1e9
+    foreach item $leaf_drivers {
+        lassign $item driver leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set parent [[[$best getInst] findITerm A] getNet]
+    set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $x $y $parent]
+    $pin connect $leaf
+    puts [format "cts: %s/%s on %s, %.0f um from its leaf buffer" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] $best_distance]
+    incr count
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_skew -scenes ss_100C_1v60
+report_clock_skew -scenes ff_n40C_1v95
+if {[info exists ::env(TREE_ONLY)]} { save_stage 4_2_tree; exit }
+
+# repair at both corners
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.12 -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+# The trunk: every net of the tree whose loads are all clock buffers, which
+# is what the global router takes for a non-leaf clock net.
+source $longlife/trunk_rule.tcl
+set trunk {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk pclk}} continue
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {$loads > 0 && $loads == $buffers} {
+        $net setSigType CLOCK
+        lappend trunk $net
+    }
+}
+set rule [$block findNonDefaultRule clock_trunk]
+set channel [open $build/trunk_nets.txt w]
+foreach net $trunk {
+    $net setNonDefaultRule $rule
+    puts $channel [$net getName]
+}
+close $channel
+puts "cts: [llength $trunk] trunk nets on clock_trunk, listed in $build/trunk_nets.txt"
+
+save_stage 4_2_cts
+estimate_parasitics -placement
+report_stage 4_2_cts

@@ -1,0 +1,77 @@
+source flow/setup.tcl
+source flow/stages.tcl
+open_corners 5_route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal met1-met4 -clock met4-met5
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $build/5_route_$corner.spef
+}
+
+# what is left at extracted parasitics
+report_stage 5_route_extracted
+set setup [sta::worst_slack -corner ss_100C_1v60 -max]
+set hold [expr {min([sta::worst_slack -corner ss_100C_1v60 -min], [sta::worst_slack -corner ff_n40C_1v95 -min])}]
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations" $setup $hold $electrical]
+
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+    # Only new and resized cells move, and they keep a site from their
+    # neighbours: abutted, a new cell left the RESET_B pin of a flop without an
+    # access point (DRT-1231), and rerouting the nets did not clear it.
+    set_placement_padding -global -left 1 -right 1
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+    }
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+            continue
+        }
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    # the detailed router takes the signal range, and the trunk guides use met5
+    set_routing_layers -signal met1-met5 -clock met4-met5
+    detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    connect_supplies
+    check_placement -verbose
+}
+save_stage 6_final

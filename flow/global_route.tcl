@@ -1,0 +1,37 @@
+source flow/setup.tcl
+source flow/stages.tcl
+open_corners 4_2_cts
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Signals stay on met1 to met4. The global router gives the clock layers
+# only to non-leaf clock nets, which are the trunk nets of the tree stage.
+set_routing_layers -signal met1-met4 -clock met4-met5
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.1
+
+# global route, then repair with its parasitics at both corners
+global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage 5_2_global_route_repaired
+
+# antennas, with margin for the SRAM inputs that their LEF copies now describe
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/5_1_grt_antennas.rpt
+save_stage 5_1_grt

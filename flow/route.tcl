@@ -1,0 +1,25 @@
+source flow/setup.tcl
+source flow/stages.tcl
+open_corners 5_1_grt
+set block [ord::get_db_block]
+
+# The detailed router takes its range from the signal layers. Signals keep
+# the met1 to met4 guides of the global route, and the trunk needs met5.
+set_routing_layers -signal met1-met5 -clock met4-met5
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# detailed route
+set drc_report $build/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {[check_antennas -report_file $build/5_route_antennas.rpt]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $drc_report -verbose 1
+    check_antennas -report_file $build/5_route_antennas.rpt
+}
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+connect_supplies
+check_placement -verbose
+save_stage 5_route
+report_design_area

@@ -1,0 +1,75 @@
+# the supply rules of the power grid stage, for databases read from DEF
+proc connect_supplies {} {
+    add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+    add_global_connection -net VPWR -pin_pattern {^VPB$}
+    add_global_connection -net VPWR -pin_pattern {^vccd1$}
+    add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+    add_global_connection -net VGND -pin_pattern {^VNB$}
+    add_global_connection -net VGND -pin_pattern {^vssd1$}
+    global_connect
+}
+
+# setup at ss_100C_1v60 and hold at both corners; the SRAMs have only a typical view, derated by the SDC
+set fast_libs [list \
+    $longlife/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    $longlife/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $longlife/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
+
+proc open_corners {name} {
+    define_corners ss_100C_1v60 ff_n40C_1v95
+    foreach lib $::slow_libs {
+        read_liberty -corner ss_100C_1v60 $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner ff_n40C_1v95 $lib
+    }
+    read_db $::build/$name.odb
+}
+
+# Functional constraints with scan_en left free, so that shift paths see
+# repair. The scan ports get functional budgets here for the same reason.
+# Sign-off times them in shift mode and holds scan_en by case analysis.
+proc read_flow_constraints {} {
+    read_sdc constraints/func.sdc
+    set core_clock [at_mean_arrival clk]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}$core_clock 0.0 [get_ports scan_en]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_clock -max 4.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_clock -max 4.0 [get_ports {scan_out[*]}]
+}
+
+proc report_stage {name} {
+    set report $::build/${name}_timing.rpt
+    set channel [open $report w]
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        puts $channel "corner $corner"
+        puts $channel "setup wns [format %.3f [sta::worst_slack -corner $corner -max]] tns [format %.3f [sta::total_negative_slack -corner $corner -max]]"
+        puts $channel "hold wns [format %.3f [sta::worst_slack -corner $corner -min]] tns [format %.3f [sta::total_negative_slack -corner $corner -min]]"
+    }
+    close $channel
+    report_checks -path_delay max -scenes ss_100C_1v60 -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -scenes ff_n40C_1v95 -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_skew >> $report
+    report_design_area >> $report
+    puts "$name: timing report in $report"
+    exec head -6 $report >@ stdout
+}
+
+# parasitics from the kit's RC rules: max for the slow corner, nom for typical, min for the fast one
+set rc_rules [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/sky130A/libs.tech/openlane
+array set corner_rules {
+    ss_100C_1v60 max
+    tt_025C_1v80 nom
+    ff_n40C_1v95 min
+}
+
+proc extract_corner {corner spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rc_rules/rules.openrcx.sky130A.$::corner_rules($corner).calibre
+    write_spef $spef
+}
