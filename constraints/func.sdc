@@ -71,10 +71,13 @@ set_output_delay {*}$apb_clock -max 18.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # scan port
-# scan_in reaches only scan data pins, which load while scan_en is high, and
-# scan_out only shows the chain tails, so both are timed in shift mode alone
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out shows a chain tail in functional operation too, so it keeps a
+# budget; scan_in reaches only scan data pins, which case analysis on scan_en
+# leaves untimed here
+set_input_delay {*}$core_clock -max 5.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and presetn assert asynchronously and are released through reset_sync,

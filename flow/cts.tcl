@@ -19,9 +19,10 @@ foreach iterm [$clock_port getITerms] {
     }
 }
 
+# a buffer and its output net must not share a name, which Verilog cannot hold
 proc new_buffer {name master x y input} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -47,7 +48,7 @@ set rise [new_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [microns [$c
 set gate_pins {}
 set free_pins {}
 foreach iterm [$clock_port getITerms] {
-    if {[$iterm getInst] eq [$block findInst clock_root]} continue
+    if {[$iterm getInst] eq [$block findInst clock_root_buffer]} continue
     if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
         lappend gate_pins $iterm
     } else {

@@ -190,10 +190,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stages.tcl flow/final.
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_BUILD)/6_final.def -rd png=$(FLOW_BUILD)/6_final.png \
 		-rd lefs="$(LAYOUT_LEFS)"
 	cd $(FLOW_BUILD) && klayout -zz -rd design_name=nakhodka_drm -rd in_def=6_final.def \
-		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=6_final.gds.tmp \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=6_final.tmp.gds \
 		-rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_final_gds.log 2>&1 \
 		|| { tail -20 logs/6_final_gds.log; exit 1; }
-	mv $(FLOW_BUILD)/6_final.gds.tmp $@
+	mv $(FLOW_BUILD)/6_final.tmp.gds $@
 
 # views for the parent: abstract, timing model per corner, netlist, parasitics, constraints
 handoff: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl

@@ -243,7 +243,7 @@ proc fanout_tree {root loads name} {
         set inputs {}
         set count 0
         foreach group [bisect $points 24] {
-            set buffer [odb::dbInst_create $block $master "${name}_${level}_$count"]
+            set buffer [odb::dbInst_create $block $master "${name}_buffer_${level}_$count"]
             set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
             $buffer setLocation [dbu $x] [dbu $y]

@@ -29,3 +29,43 @@ something has a record of its own.
      - not routed
      - 0.318 synthesized
      - place_1.rst
+   * - scan_1
+     - working tree after fca36ab
+     - eight chains stitched, ideal clocks
+     - >= 0
+     - 0
+     - +0.33 (ss, ideal clocks)
+     - not routed
+     - not routed
+     - 
+     - route_1.rst
+   * - cts_1
+     - working tree after fca36ab
+     - clock tree, repair at both corners
+     - +0.163
+     - 0
+     - +0.119
+     - not routed
+     - not routed
+     - 
+     - route_1.rst
+   * - route_1 (tries 1 to 3)
+     - working tree after fca36ab
+     - global route, stopped
+     - -0.572 to +0.110
+     - -45.7 to 0
+     - -0.067 to +0.098
+     - 0
+     - not run
+     - 
+     - route_1.rst
+   * - route_1 (try 4)
+     - working tree after fca36ab
+     - detailed route, extracted
+     - +0.453 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 (router)
+     - 0.431
+     - route_1.rst

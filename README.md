@@ -9,32 +9,42 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-![placed layout](runs/place_1.png)
+![routed layout](runs/route_1.png)
 
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement are in place, and the function checks of the
-sign-off command pass. Scan stitching, the clock tree, routing, GDS and the
-full sign-off run are still open. The figures below come from commit
-`fca36ab` (placement) and from the function checks run on the RTL of the same
-commit.
+the flow through routing are in place. The function checks of the sign-off
+command pass in CI. The design has been placed, scan-stitched, given its
+clock tree and routed to zero router violations, and the sign-off command has
+been run on the routed database. The ECO and GDS stages have not yet produced
+a final database, so DRC and LVS have not run, and the misses below stand in
+`signoff/pending`. RTL freeze has not been declared.
+
+Placement figures come from commit `fca36ab`. Routed figures come from the
+flow scripts of commit `237650f`, run on a copy of the routed database whose
+662 clock-tree and scan-enable buffers were renamed apart from their nets (run
+record `runs/route_1.rst`), because the flow still gives each buffer its net's
+name. Function figures come from the RTL of the same commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.170 ns setup slack at placement, ideal clocks | place_1 |
-| APB clock | 40 ns | +2.20 ns setup slack at placement, ideal clocks | place_1 |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.453 ns setup slack, sign-off timing on the routed database | route_1 |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.036 ns at ff | route_1 |
+| APB clock, shift mode | 40 ns | met in both modes at every corner (45 slack items) | route_1 |
 | throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload` |
 | latency, last RE to first output beat | at most 520 cycles | 42 (worst block of all runs) | bench |
 | lanes | 4 to 8 | 8 | bench |
-| placed cells | about 34,000 | 40,272 without taps | place_1 |
-| outline | about 2:1 at 46% utilization | 3,341.9 x 1,670.1 um core (2.001), 46.0% at floorplan | place_1 |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | not yet measured | |
-| skew, insertion delay | 0.6 ns, 3.5 ns | no clock tree yet | |
-| static IR drop per rail | 2% | not yet measured | |
-| clock trunks | met4 and met5, double width and spacing | no clock tree yet | |
-| signals | met1 to met4 | set in the flow, not yet routed | |
-| scan | eight chains at 25 MHz | scan flops in place, chains not stitched | |
+| placed cells | about 34,000 | 46,985 placed instances after routing, 40,272 at placement | route_1, place_1 |
+| outline | about 2:1 at 46% utilization | 3,341.9 x 1,670.1 um core (2.001), 46.0% at floorplan, 48.0% routed | place_1, route_1 |
+| skew | 0.6 ns | **0.879 ns at ss (miss)** | route_1 |
+| insertion delay | 3.5 ns | 2.14 ns mean at ss; **3.89 ns latest arrival at ss (miss)**, estimated parasitics | route_1 |
+| static IR drop per rail | 2% | 0.76% (13.6 mV) at 103.6 mW, fed at the met5 strap ends only | route_1 |
+| clock trunks | met4 and met5, double width and spacing | **1,042 of 1,276 trunk segments on met1 to met3 (miss)**; every met4 and met5 segment meets the rule | route_1 |
+| signals | met1 to met4 | **122 signal nets with 35 mm of met5 wire (miss)** | route_1 |
+| scan | eight chains at 25 MHz | eight chains of 822 and 823 flops, all shift on renamed netlists | route_1 |
+| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **10 antenna nets, 230 diode pins at 1.254 ns, one SRAM output at 55 fF (misses)** | route_1 |
+| DRC, LVS | kit decks | not run | |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
 
@@ -45,6 +55,9 @@ the previous block's readout) and 1,688 for back-to-back one-subframe blocks
 alternating QPSK and 16QAM. 16QAM one-subframe blocks run at about 1.53 REs
 per cycle, because the second pass of a 3,744-LLR window needs read port 1 of
 every bank while the other block's readout holds six of them.
+
+Macro timing and power rest on the SRAMs' typical-only views and are
+estimates. The block is flat, so flat timing across levels does not apply.
 
 ## Tools
 
@@ -60,7 +73,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 | `make check` | the test command: model tests, case check, the sign-off function checks with mutants, the four-state check, synthesis through placement, the floorplan check and its self-test, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow/` |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, floorplan, clock tree, signal layers, trunk report, scan shift) and the whole sign-off run |
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
@@ -82,7 +95,11 @@ changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. Known weaknesses:
+Every miss stands in `signoff/pending` with its figure. The project's own
+checks stand in for the targets that the sign-off command does not measure:
+`checks/clock_tree.tcl` (skew and insertion delay at every corner),
+`checks/signal_layers.tcl`, `checks/trunk_report.tcl` and `checks/scan_shift.tcl`.
+Known weaknesses:
 
 - A `presetn` assertion within a clock edge's setup window of a descriptor
   pop can deliver a partly changed descriptor to the core, because the FIFO's
