@@ -22,7 +22,8 @@ a final database, so DRC and LVS have not run, and the misses below stand in
 `signoff/pending`. RTL freeze has not been declared.
 
 Placement figures come from commit `fca36ab`. Routed figures come from the
-flow scripts of commit `237650f`, run on a copy of the routed database whose
+placement, scan, clock-tree and routing stages as committed in `237650f`
+(the later ECO stage changed after the routed database was made), run on a copy of the routed database whose
 662 clock-tree and scan-enable buffers were renamed apart from their nets (run
 record `runs/route_1.rst`), because the flow still gives each buffer its net's
 name. Function figures come from the RTL of the same commit.
