@@ -26,6 +26,13 @@ scan replacement and placement stages at eight threads.
    * - stage times (8 threads)
      - synthesis 110 s, floorplan 6 s, power grid 20 s, placement 1,106 s
 
+The lane count was set from the cell counts. Synthesized alone, soft_path
+had 11,250 cells and 3,261 flip-flops at eight lanes and 14,204 cells and
+4,001 flip-flops at four, because four lanes double the written flags and
+deepen the lane crossbar. Eight lanes therefore give the whole block fewer
+cells, nearer the planned 34,000, and keep the throughput goal at 1,990 REs per
+1,000 cycles, so ``DEFAULT_LANES`` is 8.
+
 Setup at ss_100C_1v60 with ideal clocks is met with +0.170 ns on ``clk`` and
 +2.20 ns on ``pclk``. The worst path runs from ``eq_valid`` (5.0 ns input
 budget) through ingress into the load enable of the window descriptor
