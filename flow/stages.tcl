@@ -27,19 +27,11 @@ proc open_corners {name} {
 }
 
 # Functional constraints with scan_en left free, so that shift paths see
-# repair. The scan ports get functional budgets here for the same reason.
-# Sign-off times them in shift mode and holds scan_en by case analysis.
+# repair. Sign-off holds scan_en by case analysis.
 proc read_flow_constraints {} {
     read_sdc constraints/func.sdc
-    set core_clock [at_mean_arrival clk]
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}$core_clock 0.0 [get_ports scan_en]
-    unset_path_exceptions -from [get_ports {scan_in[*]}]
-    unset_path_exceptions -to [get_ports {scan_out[*]}]
-    set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-    set_input_delay {*}$core_clock -max 4.0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
-    set_output_delay {*}$core_clock -max 4.0 [get_ports {scan_out[*]}]
+    set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]
 }
 
 proc report_stage {name} {

@@ -28,8 +28,8 @@ scan replacement and placement stages at eight threads.
 
 The lane count was set from the cell counts. Synthesized alone, soft_path
 had 11,250 cells and 3,261 flip-flops at eight lanes and 14,204 cells and
-4,001 flip-flops at four, because four lanes double the written flags and
-deepen the lane crossbar. Eight lanes therefore give the whole block fewer
+4,001 flip-flops at four, mostly because four lanes double the written
+flags. Eight lanes therefore give the whole block fewer
 cells, nearer the planned 34,000, and keep the throughput goal at 1,990 REs per
 1,000 cycles, so ``DEFAULT_LANES`` is 8.
 
