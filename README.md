@@ -17,8 +17,10 @@ The block is **not signed off**. The RTL, the testbench, the constraints and
 the flow through routing are in place. The function checks of the sign-off
 command pass in CI. The design has been placed, scan-stitched, given its
 clock tree and routed to zero router violations, and the sign-off command has
-been run on the routed database. The ECO and GDS stages have not yet produced
-a final database, so DRC and LVS have not run, and the misses below stand in
+been run on the routed database. The scripted ECO stage stops in detailed
+routing on a pin without an access point (DRT-1231), so the final database is
+the routed one, and its GDS has been streamed. DRC and LVS were started on it
+but had not finished when these figures were taken. The misses below stand in
 `signoff/pending`. RTL freeze has not been declared.
 
 Placement figures come from commit `fca36ab`. Routed figures come from the
@@ -107,3 +109,9 @@ Known weaknesses:
   read side is cleared asynchronously as the plan requires.
 - One mutant (`update_valid` of the gain table without reset) survives, since
   no test at the ports can show it.
+- The flow's own SPEF, read back into OpenROAD, leaves nets whose names hold
+  `/` unannotated (STA-1650), so the flow's extracted figures and the hand-off
+  Liberty views rest on partial parasitics. The sign-off command extracts its
+  own, and the slack figures above are its.
+- Changing `constraints/func.sdc` reruns every stage from synthesis, because
+  the flow stages read it.
