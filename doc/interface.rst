@@ -289,8 +289,9 @@ leaves the bit set. Core events cross to ``pclk`` with an acknowledge, so none
 is lost, but events of one kind closer together than one round trip (about
 three ``pclk`` cycles) set the bit once.
 
-``STATUS[4]`` (core ready) is set when both the APB side and the core side of
-the descriptor FIFO are out of reset. ``STATUS[7:5]`` holds the cause of the
+``STATUS[4]`` (core ready) is set when both sides of the descriptor FIFO are
+out of reset and the flush that follows a reset of either side has ended (see
+Resets). While it is clear, ``STATUS[3:0]`` reads 0. ``STATUS[7:5]`` holds the cause of the
 most recent refused push and is cleared only by ``presetn``.
 
 .. list-table::
@@ -440,7 +441,8 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Requests
      - Outcome
    * - readout and the de-rate-matcher on read port 1 of one soft-buffer bank
-     - readout wins, the de-rate-matcher waits, and data are unaffected
+     - they take turns, one cycle each, for as long as both ask, and data are
+       unaffected
    * - a window on a HARQ process whose previous block is waiting for or in
        readout
      - the window's combining subframes proceed; its LLRs wait in the LLR buffer
@@ -473,7 +475,8 @@ Throughput and latency
 
    * - Case (eight lanes)
      - Rate, REs per cycle
-   * - combining subframes, QPSK final subframes
+   * - combining subframes, QPSK final subframes, also while the other
+       process's block is read out
      - 2
    * - 16QAM final subframes back to back (one-subframe windows), K = 1,024,
        936 REs
@@ -491,12 +494,15 @@ Throughput and latency
 With four lanes the de-rate-matcher places four positions a cycle, so 16QAM
 final subframes run at about one RE per cycle.
 
-A 16QAM window of 936 REs at K = 1,024 gives 3,744 LLRs against 3,084
-non-dummy positions, so about 85 lane groups of its second pass need a read of
-every bank. While the other process's block is read out, readout holds six of
-the eight read ports in every cycle, so those groups wait for the end of that
-readout. Back-to-back 16QAM one-subframe blocks therefore take about 600 cycles
-each instead of 514.
+A lane group that adds onto written positions reads its banks on port 1.
+While the other process's block is read out, readout asks for six of the eight
+read ports in every cycle, and the two take turns, so such groups issue at most
+every second cycle. QPSK needs a group only about every second cycle and keeps
+two REs per cycle. A 16QAM window of 936 REs at K = 1,024 gives 3,744 LLRs
+against 3,084 non-dummy positions, so about 85 lane groups of its second pass
+need a read of every bank, and those run at one group every second cycle while
+the readout lasts. Readout itself slows to about one beat every second cycle
+while the lanes ask for port 1.
 
 Latency is counted from the later of two cycles, the transfer of a block's
 last RE and the transfer of the previous block's last decoder beat, to the
@@ -509,8 +515,20 @@ Resets
 
 ``rst_n`` resets the core (``clk`` domain) and ``presetn`` the APB logic
 (``pclk`` domain). Each is asserted asynchronously and released through a
-two-stage synchronizer of its own clock. No port accepts a transfer while the
-logic behind it is in reset.
+two-stage synchronizer of its own clock, and each clears asynchronously only
+registers of its own domain. No port accepts a transfer while the logic behind
+it is in reset.
+
+A reset of one side reaches the other side of the descriptor FIFO and of the
+event crossing only through synchronizers, as a flush. The side that was reset
+holds a flush request until the other side has answered it. The answering side
+stops transfers, clears its FIFO pointer synchronously and holds its answer
+until the request is withdrawn. While a flush is in progress the core takes no
+descriptor, every push is refused with cause 2, ``STATUS[4]`` is clear and core
+events are not recorded. Each FIFO pointer crosses through three stages and
+each flush signal through two, so a pointer that a reset has changed is never
+seen before the flush that explains it. A descriptor is therefore taken whole
+or not at all, whenever either reset falls.
 
 .. list-table::
    :header-rows: 1
@@ -525,10 +543,13 @@ logic behind it is in reset.
    * - ``presetn`` low
      - the APB registers return to their reset values and the descriptor FIFO
        is emptied. The core finishes the window it already holds, and any
-       queued readout, then waits for descriptors.
+       queued readout, then waits for descriptors. A descriptor that the core
+       takes within two ``clk`` cycles of the fall is one that was pushed
+       whole.
    * - either reset released
-     - pushes are accepted once both sides of the FIFO are out of reset. The
-       core accepts beats once it holds a descriptor pushed after the release.
+     - pushes are accepted once both sides of the FIFO are out of reset and
+       the flush has ended, within eight cycles of the slower clock. The core
+       accepts beats once it holds a descriptor pushed after the release.
    * - ``presetn`` released
      - ``apb_pready`` is low for an access in the first two ``pclk`` cycles
        after the release, which completes once the APB logic has left reset.

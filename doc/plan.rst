@@ -277,7 +277,8 @@ group stores its LLRs and zeros its other positions, and readout returns zero
 for a group whose flag is clear. A group whose flag is clear is stored without
 a read, so during a new block's first pass read port 1 stays free for the
 other process's readout. Where readout and the lanes both want port 1 of a
-bank, readout wins. The de-rate-matcher does not start a window on a process
+bank, they take turns cycle by cycle, so that neither waits for the other's
+whole pass. The de-rate-matcher does not start a window on a process
 until that process's readout has finished, and it compares the word address of
 every group it issues with the write-backs still in flight, stalling on a
 match, so that a window may start on words that the previous window is still
@@ -493,11 +494,14 @@ asserts, and no test at the ports shows it.
 A four-state simulation in Icarus (tb/xcheck) holds the control outputs known
 after reset.
 
-Known weakness
---------------
+Reset crossings
+---------------
 
-The descriptor FIFO's read side is cleared asynchronously by ``presetn``, as
-the reset scheme requires. If ``presetn`` asserts within the setup window of
-the clock edge on which the core takes a descriptor, the core can capture a
-partly changed descriptor. The APB side is expected to assert ``presetn``
-only with the block idle or the core in reset.
+Each reset clears asynchronously only registers of its own clock domain. The
+descriptor FIFO and the event crossing learn of the other domain's reset
+through a four-phase flush handshake, which the interface specification
+describes under Resets. Flush signals cross in two stages and FIFO pointers and
+event toggles in three, so that the flush is always seen no later than the
+pointer or toggle that a reset changed. The testbench checks that every signal
+that one domain reads from the other changes only on its own clock's edges
+while either reset falls alone.
