@@ -122,9 +122,11 @@ clock_tree_synthesis -clk_nets $clock_nets \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
     -obstruction_aware -repair_clock_nets -apply_ndr none
 
-# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed
-# from the net above the nearest leaf buffer, so that the macro sees the
-# registers' depth without a long wire on a leaf net.
+# Each SRAM clock pin gets a leaf buffer of its own, fed from the net above
+# the nearest leaf buffer, so that the macro sees the registers' depth. The
+# buffer stands beside that leaf buffer and drives the wire to the macro
+# alone, because the wire on the shared net slowed the clock edge of the
+# registers there.
 set leaf_drivers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -157,7 +159,8 @@ foreach pin $sram_clocks {
         }
     }
     set parent [[[$best getInst] findITerm A] getNet]
-    set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $x $y $parent]
+    lassign [centre $best] leaf_x leaf_y
+    set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $leaf_x $leaf_y $parent]
     $pin connect $leaf
     puts [format "cts: %s/%s on %s, %.0f um from its leaf buffer" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] $best_distance]
     incr count

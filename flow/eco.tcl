@@ -67,9 +67,46 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
 
-    # the detailed router takes the signal range, and the trunk guides use met5
+    # The detailed router can stop on a pin without an access point
+    # (DRT-1231) beside a new cell. The wires of every net around that pin
+    # are then taken up and the router is run again.
     set_routing_layers -signal met1-met5 -clock met4-met5
-    detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+    set attempts 0
+    while {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
+        incr attempts
+        # the error carries only its code, so the pin is read back from this stage's log
+        flush stdout
+        set log [open $build/logs/6_eco.log]
+        set text [read $log]
+        close $log
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$attempts > 3 || [llength $found] == 0} {
+            error $message
+        }
+        set pin_name [lindex $found end]
+        set inst [$block findInst [regsub {/[^/]+$} [string map {\\ {}} $pin_name] {}]]
+        if {$inst eq "NULL"} { error "eco: no instance for $pin_name" }
+        set box [$inst getBBox]
+        set reach [dbu 5]
+        set cleared 0
+        foreach neighbour [$block getInsts] {
+            set other [$neighbour getBBox]
+            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+            if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+            foreach iterm [$neighbour getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr cleared
+                }
+            }
+        }
+        puts "eco: $pin_name had no access point, $cleared wires around it taken up"
+        global_route -start_incremental
+        global_route -end_incremental
+    }
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     connect_supplies
     check_placement -verbose

@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment met5 0.1
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 global_route -start_incremental
@@ -30,8 +30,20 @@ global_route -end_incremental -congestion_report_file $build/5_route_congestion_
 estimate_parasitics -global_routing
 report_stage 5_2_global_route_repaired
 
-# antennas, with margin for the SRAM inputs that their LEF copies now describe
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antennas by diodes only, with margin for the SRAM inputs that their LEF
+# copies now describe. Jumpers are left out because a jumper over a met4
+# wire is drawn on met5, which only the clock trunk may use.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
+
+# the diodes load long nets, so slew and capacitance are repaired again
+estimate_parasitics -global_routing
+repair_design -slew_margin 50 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_antennas -report_file $build/5_1_grt_antennas_repaired.rpt
+report_stage 5_3_global_route_antennas
 save_stage 5_1_grt

@@ -2,12 +2,13 @@ include = "signoff/nakhodka_drm.limits.toml"
 design = "design.json"
 
 [vars]
+flow = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
