@@ -3,6 +3,7 @@
   "files": [
     "rtl/nakhodka_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_3ff.sv",
     "rtl/reset_sync.sv",
     "rtl/event_sync.sv",
     "rtl/clock_gate.sv",

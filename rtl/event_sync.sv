@@ -6,6 +6,7 @@ module event_sync #(
   input  logic [WIDTH-1:0] source_pulse,
   input  logic             target_clk,
   input  logic             target_rst_n,
+  input  logic             target_ready,
   output logic [WIDTH-1:0] target_pulse
 );
 
@@ -19,7 +20,7 @@ module event_sync #(
   // source side
   // A pulse that arrives while the previous toggle is still unacknowledged
   // waits in pending and leaves with the next toggle, so none is lost. Pulses
-  // closer together than one round trip (three target cycles and two source
+  // closer together than one round trip (four target cycles and two source
   // cycles) merge into one target pulse, which is enough for sticky event bits.
   assign launch = ~(toggle ^ acknowledge) & (pending | source_pulse);
 
@@ -43,7 +44,10 @@ module event_sync #(
   );
 
   // target side
-  sync_2ff #(
+  // A reset of either side can change toggle against toggle_seen. The toggle
+  // crosses in three stages, so such a change arrives while target_ready is
+  // still low, and toggle_seen follows it without raising a pulse.
+  sync_3ff #(
     .WIDTH(WIDTH)
   ) u_toggle_sync (
     .clk  (target_clk),
@@ -60,6 +64,6 @@ module event_sync #(
     end
   end
 
-  assign target_pulse = toggle_sync ^ toggle_seen;
+  assign target_pulse = target_ready ? toggle_sync ^ toggle_seen : '0;
 
 endmodule

@@ -35,9 +35,6 @@ module nakhodka_drm
 
   logic        core_rst_n;
   logic        apb_rst_n;
-  logic        joint_rst_n;
-  logic        joint_clk_rst_n;
-  logic        joint_pclk_rst_n;
 
   logic        push;
   descriptor_t push_desc;
@@ -77,25 +74,6 @@ module nakhodka_drm
     .rst_n      (apb_rst_n)
   );
 
-  // The descriptor FIFO and the event crossing are cleared by either reset,
-  // in both domains at once, so their two ends never disagree after a reset
-  // of one domain alone.
-  assign joint_rst_n = rst_n & presetn;
-
-  reset_sync u_joint_core_reset (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .async_rst_n(joint_rst_n),
-    .rst_n      (joint_clk_rst_n)
-  );
-
-  reset_sync u_joint_apb_reset (
-    .clk        (pclk),
-    .test_mode  (test_mode),
-    .async_rst_n(joint_rst_n),
-    .rst_n      (joint_pclk_rst_n)
-  );
-
   // apb side
   apb_regs u_apb_regs (
     .pclk       (pclk),
@@ -119,14 +97,14 @@ module nakhodka_drm
 
   desc_fifo u_desc_fifo (
     .pclk       (pclk),
-    .write_rst_n(joint_pclk_rst_n),
+    .write_rst_n(apb_rst_n),
     .push       (push),
     .push_desc  (push_desc),
     .level      (fifo_level),
     .full       (fifo_full),
     .ready      (core_ready),
     .clk        (clk),
-    .read_rst_n (joint_clk_rst_n),
+    .read_rst_n (core_rst_n),
     .desc_valid (desc_valid),
     .desc       (desc),
     .desc_pop   (desc_pop)
@@ -136,10 +114,11 @@ module nakhodka_drm
     .WIDTH(4)
   ) u_event_sync (
     .source_clk  (clk),
-    .source_rst_n(joint_clk_rst_n),
+    .source_rst_n(core_rst_n),
     .source_pulse({event_count, event_index, event_last, event_block_done}),
     .target_clk  (pclk),
-    .target_rst_n(joint_pclk_rst_n),
+    .target_rst_n(apb_rst_n),
+    .target_ready(core_ready),
     .target_pulse(core_events)
   );
 

@@ -60,17 +60,30 @@ reason = "a negative-level lockup latch on clk holds the last clk bit of chain 4
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_desc_fifo.write_gray", "u_desc_fifo.write_bin[2]"]
-reason = "Gray write pointer of the descriptor FIFO into the clk domain; its top bit is shared with the binary count"
+stages = 3
+reason = "Gray write pointer of the descriptor FIFO into the clk domain, whose top bit is shared with the binary count. The third stage makes a pointer cleared by a reset arrive after the flush flag that came with it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_desc_fifo.read_gray", "u_desc_fifo.read_bin[2]"]
-reason = "Gray read pointer of the descriptor FIFO into the pclk domain; its top bit is shared with the binary count"
+stages = 3
+reason = "Gray read pointer of the descriptor FIFO into the pclk domain, whose top bit is shared with the binary count. The third stage makes a pointer cleared by a reset arrive after the flush flag that came with it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.apb_flush", "u_desc_fifo.apb_flushed"]
+reason = "flush request and answer of the pclk side of the descriptor FIFO into the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.core_flush", "u_desc_fifo.core_flushed"]
+reason = "flush request and answer of the clk side of the descriptor FIFO into the pclk domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_event_sync.toggle"]
-reason = "one toggle per core event into the pclk domain"
+stages = 3
+reason = "one toggle per core event into the pclk domain, in three stages so that a toggle changed by a reset arrives while events are masked"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,11 +94,6 @@ reason = "acknowledge of each event toggle back into the clk domain"
 scheme = "qualified"
 from = ["u_desc_fifo.words"]
 reason = "FIFO words written in the pclk domain and read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_joint_core_reset.second_stage"]
-reason = "the core side of the FIFO out of reset, synchronized into pclk before pushes are accepted"
 
 [[crossing]]
 scheme = "reset"
