@@ -85,10 +85,10 @@ set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # clock domain crossings
-# clk and pclk are asynchronous, and every crossing is a sync_2ff input or a
-# Gray-coded FIFO word behind one. Each direction is bounded to the shorter
-# period without clock latency, which keeps Gray pointer skew under one source
-# cycle, and has no hold check.
+# clk and pclk are asynchronous, and every crossing enters a two- or
+# three-stage synchronizer or is a FIFO word behind one. Each direction is
+# bounded to the shorter period without clock latency, which keeps Gray
+# pointer skew under one source cycle, and has no hold check.
 set crossing_bound [expr {min($core_period, $apb_period)}]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -287,7 +287,7 @@ read-only registers are ignored and complete without error.
 An event that arrives in the same cycle as a write of 1 to its ``EVENTS`` bit
 leaves the bit set. Core events cross to ``pclk`` with an acknowledge, so none
 is lost, but events of one kind closer together than one round trip (about
-three ``pclk`` cycles) set the bit once.
+four ``pclk`` and two ``clk`` cycles) set the bit once.
 
 ``STATUS[4]`` (core ready) is set when both sides of the descriptor FIFO are
 out of reset and the flush that follows a reset of either side has ended (see
@@ -318,7 +318,7 @@ completes with ``apb_pslverr`` low, or is refused, completes with
 causes apply, the lowest cause number is recorded. The staging registers keep
 their contents after a push, so a descriptor that differs in one field needs
 one register write. ``STATUS[2:0]`` counts a descriptor from its push until
-the core side takes it, plus up to two ``pclk`` cycles of synchronization.
+the core side takes it, plus up to three ``pclk`` cycles of synchronization.
 
 Descriptor FIFO
 ---------------
@@ -548,7 +548,7 @@ or not at all, whenever either reset falls.
        whole.
    * - either reset released
      - pushes are accepted once both sides of the FIFO are out of reset and
-       the flush has ended, within eight cycles of the slower clock. The core
+       the flush has ended, within ten cycles of the slower clock. The core
        accepts beats once it holds a descriptor pushed after the release.
    * - ``presetn`` released
      - ``apb_pready`` is low for an access in the first two ``pclk`` cycles
