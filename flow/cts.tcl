@@ -122,6 +122,56 @@ clock_tree_synthesis -clk_nets $clock_nets \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
     -obstruction_aware -repair_clock_nets -apply_ndr none
 
+# Registers that the tree builder hung on an inner net of a tap's tree
+# arrive one buffer early. Each such group gets buffers of its own down to
+# the depth of the deepest registers under the same tap.
+proc clock_depth {net} {
+    set depth 0
+    while {![string match clock_tap_* [$net getName]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} { return [list "" $depth] }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr depth
+    }
+    return [list [$net getName] $depth]
+}
+set register_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $registers] == 0} continue
+    lassign [clock_depth $net] tap depth
+    if {![string match clock_tap_\[0-9\]* $tap]} continue
+    lappend register_nets [list $net $tap $depth $registers]
+    if {![info exists deepest($tap)] || $depth > $deepest($tap)} { set deepest($tap) $depth }
+}
+set count 0
+foreach item $register_nets {
+    lassign $item net tap depth registers
+    if {$depth >= $deepest($tap)} continue
+    set xs [lmap iterm $registers {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $registers {lindex [centre $iterm] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set feed $net
+    for {set level $depth} {$level < $deepest($tap)} {incr level} {
+        set feed [new_buffer clock_level_$count sky130_fd_sc_hd__clkbuf_16 $x $y $feed]
+        incr count
+    }
+    foreach iterm $registers {
+        $iterm connect $feed
+    }
+}
+puts "cts: $count buffers bring registers on inner tree nets to their tap's depth"
+
 # Each SRAM clock pin gets a leaf buffer of its own, fed from the net above
 # the nearest leaf buffer, so that the macro sees the registers' depth. The
 # buffer stands beside that leaf buffer and drives the wire to the macro

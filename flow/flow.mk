@@ -65,8 +65,10 @@ $(LONGLIFE_FILES) &: $(FLOW_SUMS)/longlife.md5
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
-$(FLOW_SUMS)/synth.md5: $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/func.sdc $(LONGLIFE_VIEWS) FORCE
-	$(call content_sum,$(RTL_INCLUDES))
+# only the design's own fields of design.json count, so that a new bench run
+# does not start the flow again
+$(FLOW_SUMS)/synth.md5: $(RTL_FILES) flow/config.mk constraints/func.sdc $(LONGLIFE_VIEWS) FORCE
+	$(call content_sum,$(RTL_INCLUDES) $(shell jq -c '{top, files, inc, clocks}' $(DESIGN_JSON)))
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_SUMS)/synth.md5
 	rm -rf $(FLOW_BUILD)/orfs
