@@ -28,7 +28,8 @@ module derate_matcher
   output logic [7:0]            read_enable,
   output logic [9:0]            read_address,
   input  logic [63:0]           read_data,
-  input  logic [7:0]            readout_banks,
+  input  logic [7:0]            readout_request,
+  output logic                  readout_grant,
   output logic [7:0]            write_enable,
   output logic [9:0]            write_address,
   output logic [63:0]           write_data,
@@ -381,9 +382,11 @@ module derate_matcher
   logic                  issue_written;
   logic [7:0]            issue_read_banks;
   logic                  hazard;
-  logic                  conflict;
   logic                  waiting;
   logic                  starved;
+  logic                  request;
+  logic                  overlap;
+  logic                  readout_turn;
   logic [1:0]            busy;
   logic [10:0]           block_size [2];
   logic                  lane_valid;
@@ -406,10 +409,22 @@ module derate_matcher
               (read_valid & (read_harq == issue_harq) & (read_group == issue_group)) |
               (add_valid & (add_harq == issue_harq) & (add_group == issue_group)));
 
-    conflict = (issue_read_banks & readout_banks) != 8'd0;
     waiting  = issue_first & busy[issue_harq];
     starved  = {4'd0, issue_need} > buffer_count;
-    issue    = issue_valid & ~(hazard | conflict | waiting | starved);
+    request  = issue_valid & ~(hazard | waiting | starved);
+
+    // port-1 turns with readout
+    overlap       = request & ((issue_read_banks & readout_request) != 8'd0);
+    issue         = request & ~(overlap & readout_turn);
+    readout_grant = ~(overlap & ~readout_turn);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_turn <= 1'b0;
+    end else if (overlap) begin
+      readout_turn <= ~readout_turn;
+    end
   end
 
   assign buffer_take   = issue ? issue_need : 4'd0;

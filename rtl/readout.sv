@@ -19,7 +19,8 @@ module readout #(
   output logic [7:0]              read_enable,
   output logic [79:0]             read_address,
   input  logic [63:0]             read_data,
-  output logic [7:0]              next_banks,
+  output logic [7:0]              request_banks,
+  input  logic                    grant,
 
   output logic                    dec_valid,
   input  logic                    dec_ready,
@@ -257,6 +258,7 @@ module readout #(
   logic [7:0]      bank_enable;
   logic [79:0]     bank_address;
   logic [2:0]      outstanding;
+  logic            ready;
   logic            launch;
 
   always_comb begin
@@ -294,9 +296,11 @@ module readout #(
                        GROUP_BITS'(launch_high >> LANE_BITS),
                        GROUP_BITS'(launch_low >> LANE_BITS)};
 
-  assign launch     = launch_valid & (launch_first | (outstanding < 3'(DEPTH)));
-  assign stall      = launch_valid & ~launch;
-  assign next_banks = launch ? bank_enable : 8'd0;
+  // the request must not depend on the grant, which is formed from it
+  assign ready         = launch_valid & (launch_first | (outstanding < 3'(DEPTH)));
+  assign request_banks = ready ? bank_enable : 8'd0;
+  assign launch        = ready & grant;
+  assign stall         = launch_valid & ~launch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,7 +340,7 @@ module readout #(
       arrive_valid <= 1'b0;
       cross_valid  <= 1'b0;
     end else begin
-      read_enable  <= next_banks;
+      read_enable  <= launch ? bank_enable : 8'd0;
       fetch_valid  <= launch;
       arrive_valid <= fetch_valid;
       cross_valid  <= arrive_valid;

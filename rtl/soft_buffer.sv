@@ -17,7 +17,7 @@ module soft_buffer (
   logic [7:0]  read_enable;
   logic [79:0] read_address;
 
-  // port 1, readout first
+  // port 1, the turns keep readout and lanes on separate banks
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       read_enable[bank] = readout_enable[bank] | lane_read_enable[bank];

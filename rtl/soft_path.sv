@@ -80,7 +80,8 @@ module soft_path
   logic [7:0]  lane_read_enable;
   logic [9:0]  lane_read_address;
   logic [63:0] read_data;
-  logic [7:0]  readout_banks;
+  logic [7:0]  readout_request;
+  logic        readout_grant;
   logic [7:0]  write_enable;
   logic [9:0]  write_address;
   logic [63:0] write_data;
@@ -93,34 +94,35 @@ module soft_path
   derate_matcher #(
     .LANES(LANES)
   ) u_derate_matcher (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .win_valid    (win_valid),
-    .win          (win),
-    .win_ready    (win_ready),
-    .buffer_count (buffer_count),
-    .buffer_take  (buffer_take),
-    .buffer_offset(buffer_offset),
-    .buffer_data  (buffer_data),
-    .flag_set     (flag_set),
-    .flag_harq    (flag_harq),
-    .flag_group   (flag_group),
-    .flag_restart (flag_restart),
-    .lookup_harq  (lookup_harq),
-    .lookup_group (lookup_group),
-    .lookup_value (lookup_value),
-    .read_enable  (lane_read_enable),
-    .read_address (lane_read_address),
-    .read_data    (read_data),
-    .readout_banks(readout_banks),
-    .write_enable (write_enable),
-    .write_address(write_address),
-    .write_data   (write_data),
-    .block_valid  (block_valid),
-    .block_harq   (block_harq),
-    .block_k      (block_k),
-    .release_valid(release_valid),
-    .release_harq (release_harq)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .win_valid      (win_valid),
+    .win            (win),
+    .win_ready      (win_ready),
+    .buffer_count   (buffer_count),
+    .buffer_take    (buffer_take),
+    .buffer_offset  (buffer_offset),
+    .buffer_data    (buffer_data),
+    .flag_set       (flag_set),
+    .flag_harq      (flag_harq),
+    .flag_group     (flag_group),
+    .flag_restart   (flag_restart),
+    .lookup_harq    (lookup_harq),
+    .lookup_group   (lookup_group),
+    .lookup_value   (lookup_value),
+    .read_enable    (lane_read_enable),
+    .read_address   (lane_read_address),
+    .read_data      (read_data),
+    .readout_request(readout_request),
+    .readout_grant  (readout_grant),
+    .write_enable   (write_enable),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .block_valid    (block_valid),
+    .block_harq     (block_harq),
+    .block_k        (block_k),
+    .release_valid  (release_valid),
+    .release_harq   (release_harq)
   );
 
   // soft buffer
@@ -157,7 +159,8 @@ module soft_path
     .read_enable     (readout_enable),
     .read_address    (readout_address),
     .read_data       (read_data),
-    .next_banks      (readout_banks),
+    .request_banks   (readout_request),
+    .grant           (readout_grant),
     .dec_valid       (dec_valid),
     .dec_ready       (dec_ready),
     .dec_data        (dec_data),
