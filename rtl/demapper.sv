@@ -28,16 +28,16 @@ module demapper (
   end
 
   // operands, either a sum or the magnitude that is taken from the threshold
-  logic [16:0] operand_in   [8];
-  logic [16:0] operand      [8];
-  logic [7:0]  margin_in;
-  logic [7:0]  margin;
-  logic [15:0] operand_threshold;
-  logic        operand_valid;
-  logic [3:0]  operand_shift;
-  logic [7:0]  operand_bits;
-  logic [3:0]  operand_count;
-  logic [3:0]  count;
+  logic [7:0][16:0] operand_in;
+  logic [7:0][16:0] operand;
+  logic [7:0]       margin_in;
+  logic [7:0]       margin;
+  logic [15:0]      operand_threshold;
+  logic             operand_valid;
+  logic [3:0]       operand_shift;
+  logic [7:0]       operand_bits;
+  logic [3:0]       operand_count;
+  logic [3:0]       count;
 
   function automatic logic [16:0] widen(input logic [15:0] sample);
     return {sample[15], sample};
@@ -45,6 +45,10 @@ module demapper (
 
   function automatic logic [16:0] magnitude(input logic [15:0] sample);
     return sample[15] ? 17'd0 - widen(sample) : widen(sample);
+  endfunction
+
+  function automatic logic [17:0] extend(input logic [16:0] value);
+    return {value[16], value};
   endfunction
 
   always_comb begin
@@ -86,14 +90,14 @@ module demapper (
     operand_count     <= count;
   end
 
-  // soft value plus rounding offset, 18 bits signed
-  logic signed [17:0] rounded [8];
-  logic               rounded_valid;
-  logic [3:0]         rounded_shift;
-  logic [7:0]         rounded_bits;
-  logic [3:0]         rounded_count;
-  logic [17:0]        offset;
-  logic [17:0]        level;
+  // soft value plus rounding offset, 18 bits two's complement
+  logic [7:0][17:0] rounded;
+  logic             rounded_valid;
+  logic [3:0]       rounded_shift;
+  logic [7:0]       rounded_bits;
+  logic [3:0]       rounded_count;
+  logic [17:0]      offset;
+  logic [17:0]      level;
 
   assign offset = (operand_shift == 4'd0) ? 18'd0 : 18'd1 << (operand_shift - 4'd1);
   assign level  = {2'b00, operand_threshold};
@@ -111,7 +115,7 @@ module demapper (
       if (margin[j]) begin
         rounded[j] <= level - {1'b0, operand[j]} + offset;
       end else begin
-        rounded[j] <= {operand[j][16], operand[j]} + offset;
+        rounded[j] <= extend(operand[j]) + offset;
       end
     end
     rounded_shift <= operand_shift;
@@ -125,7 +129,7 @@ module demapper (
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      shifted[j] = rounded[j] >>> rounded_shift;
+      shifted[j] = $signed(rounded[j]) >>> rounded_shift;
       if (shifted[j] > 18'sd127) begin
         limited[j] = 8'sd127;
       end else if (shifted[j] < -18'sd127) begin

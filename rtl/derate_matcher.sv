@@ -142,21 +142,21 @@ module derate_matcher
   logic [7:0]  walk_distance;
   logic        walk_first;
 
-  logic [7:0]       start_distance [5];
-  logic [3:0]       units;
-  logic [LANES-1:0] unit_start;
-  logic [1:0]       unit_step [LANES];
-  logic [2:0]       start_count;
-  logic [35:0]      dummy_window;
-  logic [35:0]      shifted_window;
-  logic             walk_wraps;
-  logic             walk_high;
-  logic [LANES-1:0] lane_dummy;
-  logic [LANES-1:0] lane_live;
-  logic [11:0]      next_position;
-  logic             next_interlaced;
-  logic [5:0]       next_column;
-  logic [7:0]       next_distance;
+  logic [4:0][7:0]       start_distance;
+  logic [3:0]            units;
+  logic [LANES-1:0]      unit_start;
+  logic [LANES-1:0][1:0] unit_step;
+  logic [2:0]            start_count;
+  logic [35:0]           dummy_window;
+  logic [35:0]           shifted_window;
+  logic                  walk_wraps;
+  logic                  walk_high;
+  logic [LANES-1:0]      lane_dummy;
+  logic [LANES-1:0]      lane_live;
+  logic [11:0]           next_position;
+  logic                  next_interlaced;
+  logic [5:0]            next_column;
+  logic [7:0]            next_distance;
 
   always_comb begin
     units             = walk_interlaced ? 4'(LANES / 2) : 4'(LANES);
@@ -289,7 +289,7 @@ module derate_matcher
   logic [11:0]           remaining_now;
   logic                  few_left;
   logic [3:0]            population;
-  logic [2:0]            prefix [LANES];
+  logic [LANES-1:0][2:0] prefix;
   logic [LANES-1:0]      assigned;
   logic [3:0]            need;
   logic [7:0]            bank_llr;
@@ -388,7 +388,7 @@ module derate_matcher
   logic                  overlap;
   logic                  readout_turn;
   logic [1:0]            busy;
-  logic [10:0]           block_size [2];
+  logic [1:0][10:0]      block_size;
   logic                  lane_valid;
   logic                  lane_harq;
   logic [GROUP_BITS-1:0] lane_group;
@@ -486,19 +486,19 @@ module derate_matcher
   end
 
   // port-1 read, lanes to banks
-  logic [9:0]       lane_word;
-  logic             lane_interlaced;
-  logic             lane_high;
-  logic             lane_base;
-  logic [LANES-1:0] lane_assigned;
-  logic [7:0]       lane_llr [LANES];
-  logic             lane_written;
-  logic             lane_done;
-  logic [7:0]       lane_read_banks;
+  logic [9:0]            lane_word;
+  logic                  lane_interlaced;
+  logic                  lane_high;
+  logic                  lane_base;
+  logic [LANES-1:0]      lane_assigned;
+  logic [LANES-1:0][7:0] lane_llr;
+  logic                  lane_written;
+  logic                  lane_done;
+  logic [7:0]            lane_read_banks;
 
-  logic [7:0]       member;
-  logic [7:0]       carrying;
-  logic [7:0][7:0]  bank_value;
+  logic [7:0]            member;
+  logic [7:0]            carrying;
+  logic [7:0][7:0]       bank_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -580,7 +580,7 @@ module derate_matcher
   logic [7:0]      add_write;
   logic [7:0]      add_used;
   logic            add_done;
-  logic [7:0]      total [8];
+  logic [7:0][7:0] total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

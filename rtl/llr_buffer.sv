@@ -14,10 +14,10 @@ module llr_buffer #(
   output logic [8*LANES-1:0] read_data
 );
 
-  // entry n sits in column n mod 8 at row floor(n / 8) mod 16
-  logic [7:0] storage [8][16];
-  logic [6:0] head;
-  logic [6:0] tail;
+  // entry n sits at n mod 128, in column n mod 8 and row floor(n / 8) mod 16
+  logic [127:0][7:0] storage;
+  logic [6:0]        head;
+  logic [6:0]        tail;
 
   logic [3:0] arrived;
   assign arrived = in_valid ? in_count : 4'd0;
@@ -35,9 +35,9 @@ module llr_buffer #(
   end
 
   // write at the tail
-  logic [2:0] write_lane [8];
-  logic [3:0] write_row [8];
-  logic [7:0] write_enable;
+  logic [7:0][2:0] write_lane;
+  logic [7:0][3:0] write_row;
+  logic [7:0]      write_enable;
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
@@ -50,19 +50,19 @@ module llr_buffer #(
   always_ff @(posedge clk) begin
     for (int column = 0; column < 8; column++) begin
       if (write_enable[column]) begin
-        storage[column][write_row[column]] <= in_data[8*write_lane[column] +: 8];
+        storage[{write_row[column], 3'(column)}] <= in_data[8*write_lane[column] +: 8];
       end
     end
   end
 
   // read at head + offset
-  logic [3:0] read_row [8];
-  logic [7:0] column_head [8];
+  logic [7:0][3:0] read_row;
+  logic [7:0][7:0] column_head;
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
       read_row[column]    = head[6:3] + 4'(3'(column) < head[2:0]);
-      column_head[column] = storage[column][read_row[column]];
+      column_head[column] = storage[{read_row[column], 3'(column)}];
     end
   end
 

@@ -33,12 +33,12 @@ module readout #(
   localparam int DEPTH = 5;
 
   // finished blocks, at most one per process
-  logic        queue_harq [2];
-  logic [10:0] queue_k [2];
-  logic        queue_write;
-  logic        queue_read;
-  logic [1:0]  queue_count;
-  logic        queue_pop;
+  logic [1:0]       queue_harq;
+  logic [1:0][10:0] queue_k;
+  logic             queue_write;
+  logic             queue_read;
+  logic [1:0]       queue_count;
+  logic             queue_pop;
 
   logic        prepare_valid;
   logic        prepare_harq;
@@ -253,7 +253,7 @@ module readout #(
 
   // items: d0 of k, d0 of k + 1, slot (j, r) d1 and d2, slot (j + 16, r) d1 and d2
   logic [5:0][2:0] item_bank;
-  logic [9:0]      item_word [6];
+  logic [5:0][9:0] item_word;
   logic [5:0]      item_enable;
   logic [7:0]      bank_enable;
   logic [79:0]     bank_address;
@@ -370,9 +370,9 @@ module readout #(
   end
 
   // a group never written in this block reads as zero
-  logic [7:0]  item_value [6];
-  logic [7:0]  carry;
-  logic [47:0] beat;
+  logic [5:0][7:0] item_value;
+  logic [7:0]      carry;
+  logic [47:0]     beat;
 
   always_comb begin
     for (int item = 0; item < 6; item++) begin
@@ -392,18 +392,20 @@ module readout #(
   end
 
   // output buffer
-  logic [48:0] entry [DEPTH];
-  logic [2:0]  entry_write;
-  logic [2:0]  entry_read;
-  logic [2:0]  entry_count;
-  logic        push;
-  logic        pop;
+  logic [DEPTH-1:0][48:0] entry;
+  logic [48:0]            oldest;
+  logic [2:0]             entry_write;
+  logic [2:0]             entry_read;
+  logic [2:0]             entry_count;
+  logic                   push;
+  logic                   pop;
 
   assign push             = cross_valid & ~cross_first;
   assign pop              = dec_valid & dec_ready;
   assign dec_valid        = entry_count != 3'd0;
-  assign dec_data         = entry[entry_read][47:0];
-  assign dec_last         = dec_valid & entry[entry_read][48];
+  assign oldest           = entry[entry_read];
+  assign dec_data         = oldest[47:0];
+  assign dec_last         = dec_valid & oldest[48];
   assign event_block_done = pop & dec_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
