@@ -32,7 +32,7 @@ check:
 
 # rebuilds everything to GDS, then the own checks and the whole sign-off run
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*
