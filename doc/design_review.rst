@@ -72,9 +72,9 @@ that covers it. Bench runs are named by their ``+test`` plusarg.
        (104 REs, QPSK) on the other process: B waits for A's 514 output
        beats, 530 to 560 cycles after its last RE.
      - medium
-     - Readout wins read port 1 over the other process's lanes, and latency is
-       counted from the later of the block's last RE and the previous block's
-       last output beat, because the blocks share one decoder port.
+     - Latency is counted from the later of the block's last RE and the
+       previous block's last output beat, because the blocks share one decoder
+       port. Read port 1 is shared by turns (R12).
      - ``short_after_long`` (prints ``block_latency_cycles``), and the worst
        block of every run held by the locked latency goal
    * - R7
@@ -101,3 +101,52 @@ that covers it. Bench runs are named by their ``+test`` plusarg.
      - Read addresses are budgeted as channel traffic of about 400 um, and a
        60 um channel separates C0 and C1 from the west core edge.
      - the placement run's timing and congestion map (runs/)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more cases.
+Each was checked against the design as built, with a directed bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R10
+     - K = 1,024, a QPSK rv 2 window of about 780 REs, then the same block in
+       a 16QAM rv 0 one-subframe window that starts a few lane groups before
+       the first one ended. A compare made only at window start would let the
+       second and third shared groups read before their write-backs land.
+     - high
+     - None needed. The de-rate-matcher compares every group it issues, not
+       only the first of a window, with the lane, read and add stages, which
+       hold every write not yet presented to the bank.
+     - ``window_change_groups``, and an assertion in every run that a lane
+       read of a word follows the write of each earlier group to it
+   * - R11
+     - ``presetn`` falling alone just before a ``clk`` edge cleared the core
+       side of the descriptor FIFO asynchronously, so the core could take a
+       mix of two descriptors, and ``rst_n`` did the same to the full flag
+       in the ``pclk`` domain.
+     - high
+     - Each reset clears asynchronously only its own domain. The FIFO and the
+       event crossing learn of the other reset through a four-phase flush
+       handshake. Pointers and event toggles cross in three stages and flush
+       signals in two, so the flush is seen first.
+     - ``reset_crossing`` (each reset alone at a sweep of phases, with an
+       assertion that signals read across the domain change only on the
+       reader's clock edge), ``reset_core``, ``reset_apb``
+   * - R12
+     - A QPSK retransmission on one process while the other process's block
+       was read out waited for the whole readout, because readout always won
+       read port 1, and ran at about one RE per cycle.
+     - high
+     - Readout and the lanes take turns on port 1, one cycle each, for as long
+       as both ask. QPSK keeps two REs per cycle, and 16QAM groups that read
+       every bank issue every second cycle while the readout lasts.
+     - ``readout_overlap`` (prints the window's REs per cycle), ``b2b_blocks``

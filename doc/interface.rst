@@ -484,9 +484,9 @@ Throughput and latency
    * - QPSK one-subframe blocks back to back on alternating processes,
        K = 1,024, 936 REs
      - 1.82, set by the decoder port (514 beats per 468 input beats)
-   * - 16QAM one-subframe blocks back to back on alternating processes,
+   * - QPSK and 16QAM one-subframe blocks in turn on alternating processes,
        K = 1,024, 936 REs
-     - about 1.53, see below
+     - 1.73, see below
    * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK and
        16QAM in equal number)
      - at least 1.99

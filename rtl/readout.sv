@@ -77,13 +77,7 @@ module readout #(
   logic        context_take;
   logic        context_harq;
   logic [5:0]  context_rows;
-  logic [10:0] context_rows_16;
-  logic [10:0] context_pi_size;
   logic [10:0] context_first;
-  logic [10:0] context_last;
-  logic [10:0] pi_size;
-
-  assign pi_size = {prepare_rows, 5'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,10 +106,7 @@ module readout #(
     if (prepare_valid & ~context_valid) begin
       context_harq    <= prepare_harq;
       context_rows    <= prepare_rows;
-      context_rows_16 <= {1'b0, prepare_rows, 4'd0};
-      context_pi_size <= pi_size;
-      context_first   <= pi_size - prepare_k - 11'd6;
-      context_last    <= pi_size - 11'd2;
+      context_first   <= {prepare_rows, 5'd0} - prepare_k - 11'd6;
     end
   end
 
@@ -127,11 +118,12 @@ module readout #(
   logic [10:0] step_m;
   logic [10:0] step_last;
   logic [5:0]  step_rows;
-  logic [10:0] step_rows_16;
-  logic [10:0] step_pi_size;
   logic        step_emit;
   logic        step_end;
 
+  // block sizes travel as the row count alone, because the copies shifted by
+  // four and five bits were merged by synthesis into one register
+  assign step_last    = {step_rows, 5'd0} - 11'd2;
   assign step_emit    = step_valid & ~stall;
   assign step_end     = step_emit & (step_m >= step_last);
   assign context_take = context_valid & (~step_valid | step_end);
@@ -151,10 +143,7 @@ module readout #(
       step_first   <= 1'b1;
       step_harq    <= context_harq;
       step_m       <= context_first;
-      step_last    <= context_last;
       step_rows    <= context_rows;
-      step_rows_16 <= context_rows_16;
-      step_pi_size <= context_pi_size;
     end else if (step_emit) begin
       step_first   <= 1'b0;
       step_m       <= step_m + 11'd2;
@@ -169,8 +158,6 @@ module readout #(
   logic [3:0]  column_j;
   logic [5:0]  column_row;
   logic [5:0]  column_rows;
-  logic [10:0] column_rows_16;
-  logic [10:0] column_pi_size;
 
   // product: j R
   logic        product_valid;
@@ -179,8 +166,7 @@ module readout #(
   logic        product_harq;
   logic [9:0]  product_value;
   logic [5:0]  product_row;
-  logic [10:0] product_rows_16;
-  logic [10:0] product_pi_size;
+  logic [5:0]  product_rows;
 
   // slot: a = j R + r in columns j and j + 16
   logic        slot_valid;
@@ -189,7 +175,7 @@ module readout #(
   logic        slot_harq;
   logic [10:0] slot_low;
   logic [10:0] slot_high;
-  logic [10:0] slot_pi_size;
+  logic [5:0]  slot_rows;
 
   // launch: positions of the six reads
   logic        launch_valid;
@@ -223,31 +209,28 @@ module readout #(
       column_j               <= {step_m[1], step_m[2], step_m[3], step_m[4]};
       column_row             <= step_m[10:5];
       column_rows            <= step_rows;
-      column_rows_16         <= step_rows_16;
-      column_pi_size         <= step_pi_size;
 
       product_first          <= column_first;
       product_last           <= column_last;
       product_harq           <= column_harq;
       product_value          <= 10'(column_j * column_rows);
       product_row            <= column_row;
-      product_rows_16        <= column_rows_16;
-      product_pi_size        <= column_pi_size;
+      product_rows           <= column_rows;
 
       slot_first             <= product_first;
       slot_last              <= product_last;
       slot_harq              <= product_harq;
       slot_low               <= 11'(product_value) + 11'(product_row);
-      slot_high              <= 11'(product_value) + 11'(product_row) + product_rows_16;
-      slot_pi_size           <= product_pi_size;
+      slot_high              <= 11'(product_value) + 11'(product_row) + {1'b0, product_rows, 4'd0};
+      slot_rows              <= product_rows;
 
       launch_first           <= slot_first;
       launch_last            <= slot_last;
       launch_harq            <= slot_harq;
       launch_low             <= slot_low;
       launch_high            <= slot_high;
-      launch_interlaced_low  <= 12'(slot_pi_size) + {slot_low, 1'b0};
-      launch_interlaced_high <= 12'(slot_pi_size) + {slot_high, 1'b0};
+      launch_interlaced_low  <= {1'b0, slot_rows, 5'd0} + {slot_low, 1'b0};
+      launch_interlaced_high <= {1'b0, slot_rows, 5'd0} + {slot_high, 1'b0};
     end
   end
 
@@ -262,12 +245,7 @@ module readout #(
   logic            launch;
 
   always_comb begin
-    item_bank[0] = 3'(launch_low[2:0] + 3'd1);
-    item_bank[1] = 3'(launch_high[2:0] + 3'd5);
-    item_bank[2] = {1'b0, launch_low[1:0]};
-    item_bank[3] = {1'b1, launch_low[1:0]};
-    item_bank[4] = {1'b0, 2'(launch_high[1:0] + 2'd2)};
-    item_bank[5] = {1'b1, 2'(launch_high[1:0] + 2'd2)};
+    item_bank = banks_of(launch_low[2:0], launch_high[2:0]);
     item_word[0] = {launch_harq, 9'(launch_low >> 3)};
     item_word[1] = {launch_harq, 9'(launch_high >> 3)};
     item_word[2] = {launch_harq, launch_interlaced_low[11:3]};
@@ -320,16 +298,17 @@ module readout #(
   logic            fetch_valid;
   logic            fetch_first;
   logic            fetch_last;
-  logic [5:0][2:0] fetch_bank;
+  logic [5:0]      fetch_offset;
   logic [3:0]      fetch_written;
   logic            arrive_valid;
   logic            arrive_first;
   logic            arrive_last;
-  logic [5:0][2:0] arrive_bank;
+  logic [5:0]      arrive_offset;
   logic [3:0]      arrive_written;
   logic            cross_valid;
   logic            cross_first;
   logic            cross_last;
+  logic [5:0]      cross_offset;
   logic [5:0][2:0] cross_bank;
   logic [3:0]      cross_written;
 
@@ -352,19 +331,19 @@ module readout #(
       read_address  <= bank_address;
       fetch_first   <= launch_first;
       fetch_last    <= launch_last;
-      fetch_bank    <= item_bank;
+      fetch_offset  <= {launch_high[2:0], launch_low[2:0]};
       fetch_written <= flag_value;
     end
     if (fetch_valid) begin
       arrive_first   <= fetch_first;
       arrive_last    <= fetch_last;
-      arrive_bank    <= fetch_bank;
+      arrive_offset  <= fetch_offset;
       arrive_written <= fetch_written;
     end
     if (arrive_valid) begin
       cross_first   <= arrive_first;
       cross_last    <= arrive_last;
-      cross_bank    <= arrive_bank;
+      cross_offset  <= arrive_offset;
       cross_written <= arrive_written;
     end
   end
@@ -373,6 +352,9 @@ module readout #(
   logic [5:0][7:0] item_value;
   logic [7:0]      carry;
   logic [47:0]     beat;
+
+  // the banks are formed again from the offsets, which hold no constant bits
+  assign cross_bank = banks_of(cross_offset[2:0], cross_offset[5:3]);
 
   always_comb begin
     for (int item = 0; item < 6; item++) begin
@@ -431,6 +413,15 @@ module readout #(
       entry[entry_write] <= {cross_last, beat};
     end
   end
+
+  function automatic logic [5:0][2:0] banks_of(input logic [2:0] low, input logic [2:0] high);
+    banks_of[0] = 3'(low + 3'd1);
+    banks_of[1] = 3'(high + 3'd5);
+    banks_of[2] = {1'b0, low[1:0]};
+    banks_of[3] = {1'b1, low[1:0]};
+    banks_of[4] = {1'b0, 2'(high[1:0] + 2'd2)};
+    banks_of[5] = {1'b1, 2'(high[1:0] + 2'd2)};
+  endfunction
 
   function automatic int item_flag(input int item);
     case (item)
