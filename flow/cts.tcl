@@ -67,31 +67,37 @@ for {set tap 0} {$tap < $taps} {incr tap} {
 }
 set gate_x [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins {lindex [centre $iterm] 0}]] / [llength $gate_pins]}]
 
-# Two spine drivers, one for each half, midway between the outer taps, so
-# that both halves carry the same wire. The rise continues along the spine
-# to them. A third driver did not fit: the global router dropped the
-# non-default rule of two spine nets to relieve met5.
+# Three spine drivers at the top of the rise, for the west, middle and east
+# thirds of the taps in x, so that no spine net carries more than three taps.
+# The middle third lies close to the drivers, so its driver is the smaller
+# clkbuf_8, which brings its taps level with the outer ones.
 set outer_west [expr {min($tap_x(0), $gate_x)}]
 set middle_x [expr {round((($outer_west + $tap_x([expr {$taps - 1}])) / 2 - 0.46) / 0.92) * 0.92 + 0.46}]
-foreach side {west east} offset {-5.52 5.52} {
-    set spine($side) [new_buffer clock_spine_$side sky130_fd_sc_hd__clkbuf_16 [expr {$middle_x + $offset}] $spine_middle $rise]
+set spine_loads [lsort -real -index 1 [concat [lmap tap [lsort -integer [array names tap_x]] {list $tap $tap_x($tap)}] [list [list gates $gate_x]]]]
+set groups 3
+foreach group {0 1 2} offset {-5.52 0.0 5.52} master {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
+    set spine($group) [new_buffer clock_spine_$group $master [expr {$middle_x + $offset}] $spine_middle $rise]
 }
-
 set tap_nets {}
-for {set tap 0} {$tap < $taps} {incr tap} {
-    set side [expr {$tap_x($tap) < $middle_x ? "west" : "east"}]
-    set net [new_buffer clock_tap_$tap sky130_fd_sc_hd__clkbuf_16 $tap_x($tap) $spine_middle $spine($side)]
-    foreach item $share($tap) {
-        [lindex $item 0] connect $net
+set position 0
+foreach item $spine_loads {
+    lassign $item tap x
+    set group [expr {$position * $groups / [llength $spine_loads]}]
+    set net [new_buffer clock_tap_$tap sky130_fd_sc_hd__clkbuf_16 $x $spine_middle $spine($group)]
+    if {$tap eq "gates"} {
+        set gates_net $net
+        foreach iterm $gate_pins {
+            $iterm connect $net
+        }
+    } else {
+        foreach share_item $share($tap) {
+            [lindex $share_item 0] connect $net
+        }
+        lappend tap_nets [$net getName]
     }
-    lappend tap_nets [$net getName]
+    incr position
 }
 
-set side [expr {$gate_x < $middle_x ? "west" : "east"}]
-set net [new_buffer clock_tap_gates sky130_fd_sc_hd__clkbuf_16 $gate_x $spine_middle $spine($side)]
-foreach iterm $gate_pins {
-    $iterm connect $net
-}
 set count 0
 foreach iterm $gate_pins {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
@@ -111,7 +117,7 @@ foreach iterm $gate_pins {
 }
 
 # trees below the taps
-lappend tap_nets [$net getName]
+lappend tap_nets [$gates_net getName]
 set clock_nets [join [concat $tap_nets pclk] " "]
 puts "cts: [llength $tap_nets] taps, [llength $gate_pins] clock gates, [llength $sram_clocks] SRAM clock pins held back"
 
@@ -215,6 +221,26 @@ foreach pin $sram_clocks {
     puts [format "cts: %s/%s on %s, %.0f um from its leaf buffer" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] $best_distance]
     incr count
 }
+
+# The tree builder puts a root buffer of its own right after each tap
+# buffer, so the tap buffer is taken out and the root buffer is fed from the
+# spine, one stage less on every path.
+set removed 0
+foreach name $tap_nets {
+    set net [$block findNet $name]
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set spine_net [[[$driver getInst] findITerm A] getNet]
+    [lindex $loads 0] connect $spine_net
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "cts: $removed tap buffers taken out"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
