@@ -466,6 +466,19 @@ to the last buffers before the leaf clusters. The strap pattern leaves a free
 met5 band along the spine and a free met4 column in that channel for it. Skew
 must stay within 0.6 ns and insertion delay within 3.5 ns at every corner.
 
+The flow builds the trunk itself. A clkbuf_16 at the foot of the rise drives
+three spine drivers at its top, one for each third of the taps in x. The
+middle third lies beside the drivers, so its driver is a clkbuf_8, which
+brings its taps level with the outer ones. Each tap covers an eighth of the
+free registers in x, and one more tap takes the clock gates. The tree builder
+grows a tree below each tap, and the flow then feeds its root buffer straight
+from the spine. Registers that the tree builder hung on an inner net get
+buffers of their own down to the depth of their tap's other registers, and
+each SRAM clock pin gets a buffer beside the nearest leaf buffer, fed from
+the net above it, so that the macros see the registers' depth. With
+parasitics estimated from placement, this brought the slow corner from
+3.89 ns of insertion and 0.95 ns of skew to 3.50 ns and 0.59 ns.
+
 Verification
 ------------
 
@@ -475,7 +488,7 @@ interleaver table, which shows distinct banks for every lane group at eight
 and four lanes and for every readout beat, a circular buffer built directly
 from the matrix description of "Multiplexing and channel coding" section
 5.1.4.1, and the Gold sequence against its recursion. The model writes the
-stimulus and expected output of the twelve bench cases.
+stimulus and expected output of the bench cases.
 
 The self-checking testbench compares every decoder beat with the model and
 checks the handshakes, the register map, every refusal cause, the events and
