@@ -30,7 +30,12 @@ set_propagated_clock [all_clocks]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef ne ""} {
     if {![file readable $spef]} { fail "cannot read $spef" }
-    attempt { read_spef $spef }
+    # the flow writes its SPEF with '|' as the divider, because names hold '/'
+    attempt {
+        set_hierarchy_separator |
+        read_spef $spef
+        set_hierarchy_separator /
+    }
     puts "parasitics $spef"
 } else {
     source [setting CHECK_RC_SCRIPT]

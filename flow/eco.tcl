@@ -9,7 +9,7 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met4-met5
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner $build/5_route_$corner.spef
+    read_flat_spef -corner $corner $build/5_route_$corner.spef
 }
 
 # what is left at extracted parasitics

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 
 # set_driving_cell would be counted into every arc of the model
 read_sdc $build/handoff/func_views.sdc
-read_spef $build/6_final_$corner.spef
+read_flat_spef $build/6_final_$corner.spef
 write_timing_model -library_name nakhodka_drm_$corner -cell_name nakhodka_drm $build/handoff/nakhodka_drm_$corner.lib
 if {$corner eq "ss_100C_1v60"} {
     write_abstract_lef -bloat_occupied_layers $build/handoff/nakhodka_drm.lef

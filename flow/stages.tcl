@@ -60,8 +60,27 @@ array set corner_rules {
     ff_n40C_1v95 min
 }
 
+# Net and instance names of the flat database hold '/', which the SPEF reader
+# takes for the hierarchy divider, so nothing with such a name was annotated
+# (STA-1650). The SPEF is written with '|' as its divider and read back with
+# '|' as the separator.
 proc extract_corner {corner spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rc_rules/rules.openrcx.sky130A.$::corner_rules($corner).calibre
-    write_spef $spef
+    write_spef $spef.tmp
+    set input [open $spef.tmp]
+    set output [open $spef w]
+    while {[gets $input line] >= 0} {
+        if {$line eq "*DIVIDER /"} { set line "*DIVIDER |" }
+        puts $output $line
+    }
+    close $input
+    close $output
+    file delete $spef.tmp
+}
+
+proc read_flat_spef {args} {
+    set_hierarchy_separator |
+    read_spef {*}$args
+    set_hierarchy_separator /
 }
