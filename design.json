@@ -65,17 +65,17 @@
     "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=onesub_16qam",
-      "+test=onesub_qpsk",
-      "+test=b2b_blocks",
+      "+test=onesub_16qam,onesub_qpsk",
+      "+test=b2b_blocks,short_after_long",
       "+test=rv_sweep",
       "+test=r1_window_change",
       "+test=odd_rb +dec_stall_pct=30",
-      "+test=short_after_long",
       "+test=faults +eq_gap_pct=10",
       "+test=random +eq_gap_pct=25 +dec_stall_pct=40 +seed=7",
-      "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_core,reset_apb",
+      "+test=window_change_groups",
+      "+test=reset_crossing",
+      "+test=readout_overlap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -425,6 +425,55 @@ def case_reset_core():
     return builder, result
 
 
+# window 1 (QPSK, rv 2) wraps past the end of the circular buffer and its last lane groups are
+# the first groups of window 2 (16QAM, rv 0, new_block clear), which starts at k0 = 66 in group 8
+# at eight lanes. Window 1's n_re sets its last position: 780 REs end at position 84 (group 10),
+# 784 at 92 (group 11) and 790 at 105 (group 13), so windows 2 open on three, four and six groups
+# that window 1 wrote in its last cycles. The pairs share process 0, so each pair's first window
+# also waits behind the previous block's readout.
+WINDOW_CHANGE_PAIRS = ((780, 600), (784, 936), (790, 312))
+
+
+def case_window_change_groups():
+    builder = CaseBuilder(12)
+    rng = builder.rng
+    start_group = Geometry.of(1024).k0(0) // 8
+    for first_n_re, second_n_re in WINDOW_CHANGE_PAIRS:
+        last_group = Geometry.of(1024).walk(2, 2 * first_n_re)[-1] // 8
+        if last_group - start_group + 1 < 3:
+            raise RuntimeError(f"window of {first_n_re} REs overlaps fewer than three groups")
+        builder.window(0, 1024, 2, False, 1, fitted_layout(first_n_re, rng), True, False)
+        builder.window(0, 1024, 0, True, 1, fitted_layout(second_n_re, rng), False, True)
+    return builder, run_model(builder.words, builder.beats)
+
+
+# windows 2 and 5 are the measured ones: each adds onto groups that window 0 or 3 wrote on
+# process 1 while process 0's block of window 1 or 4 is read out
+READOUT_OVERLAP_MEASURED = (2, 5)
+
+
+def case_readout_overlap():
+    builder = CaseBuilder(13)
+    cells = grid(FULL_SYMBOLS, NARROWBAND)
+    for qam16 in (False, True):
+        builder.window(1, 1024, 0, qam16, 1, cells, True, False)
+        builder.window(0, 1024, 0, False, 1, cells, True, True)
+        builder.window(1, 1024, 0, qam16, 1, cells, False, True)
+    return builder, run_model(builder.words, builder.beats)
+
+
+# every window is a block of its own, so a window that a reset discards leaves the others'
+# output unchanged and the bench can skip its block
+RESET_CROSSING_WINDOWS = 160
+
+
+def case_reset_crossing():
+    builder = CaseBuilder(14)
+    for index in range(RESET_CROSSING_WINDOWS):
+        builder.window(index % 2, 40, index % 4, index % 3 == 2, 1, grid(range(10, 14), [index % 6]), True, True)
+    return builder, run_model(builder.words, builder.beats)
+
+
 CASES = {
     "workload": case_workload,
     "onesub_16qam": case_onesub_16qam,
@@ -438,6 +487,9 @@ CASES = {
     "random": case_random,
     "reset_core": case_reset_core,
     "reset_apb": case_reset_apb,
+    "window_change_groups": case_window_change_groups,
+    "readout_overlap": case_readout_overlap,
+    "reset_crossing": case_reset_crossing,
 }
 
 

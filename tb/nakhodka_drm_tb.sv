@@ -25,6 +25,11 @@ module nakhodka_drm_tb;
   localparam int CAUSE_N_RE = 4;
   localparam int CAUSE_K = 5;
 
+  localparam realtime PCLK_PERIOD_NS = 40.0;
+  localparam int SWEEP_STEPS = 16;
+  localparam int FLUSH_PCLK_CYCLES = 8;
+  localparam int OVERLAP_FILL_CYCLES = 8;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -91,10 +96,11 @@ module nakhodka_drm_tb;
   // pclk is offset from clk so that the two domains rarely share an edge
   initial begin
     #3;
-    forever #20 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
-  // run settings
+  // run settings, with several cases run one after another where +test lists them
+  string test_list = "workload";
   string test_name = "workload";
   int eq_gap_pct = 0;
   int dec_stall_pct = 0;
@@ -148,8 +154,12 @@ module nakhodka_drm_tb;
   int block_next = 0;
   int previous_transfer = -1;
   int worst_latency = -1;
+  string worst_case = "";
   int worst_block = -1;
   int mismatches = 0;
+  int transfer_block = 0;
+  int block_transfer_first [MAX_BLOCKS];
+  int block_transfer_last [MAX_BLOCKS];
   bit expect_quiet = 1'b0;
   int discarded = 0;
 
@@ -169,20 +179,25 @@ module nakhodka_drm_tb;
     if (finished)
       return;
     finished = 1'b1;
+    if (judging)
+      case_summary();
     if (worst_latency >= 0) begin
-      $display("worst block %0d, latency %0d cycles", worst_block, worst_latency);
+      $display("worst block %0d of %s, latency %0d cycles", worst_block, worst_case, worst_latency);
       $display("FIGURE block_latency_cycles %0d", worst_latency);
       $display("FIGURE lanes %0d", DEFAULT_LANES);
     end
-    report_rate();
-    $display("%s: %0d beats taken of %0d, %0d decoder beats checked and %0d discarded of %0d, %0d mismatches, %0d errors",
-             test_name, beats_taken, beat_count, dec_index - discarded, discarded, expected_count, mismatches, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
     $finish;
   endtask
+
+  function automatic void case_summary();
+    report_rate();
+    $display("%s: %0d beats taken of %0d, %0d decoder beats checked and %0d discarded of %0d, %0d mismatches, %0d errors",
+             test_name, beats_taken, beat_count, dec_index - discarded, discarded, expected_count, mismatches, errors);
+  endfunction
 
   function automatic void report_rate();
     string name;
@@ -397,6 +412,7 @@ module nakhodka_drm_tb;
             start = previous_transfer;
           if (cycle - start > worst_latency) begin
             worst_latency = cycle - start;
+            worst_case = test_name;
             worst_block = block_next;
           end
         end
@@ -412,6 +428,13 @@ module nakhodka_drm_tb;
           mismatches++;
           fail($sformatf("decoder beat %0d: expected last %0b data %012h, got last %0b data %012h", dec_index,
                          expected[dec_index][48], expected[dec_index][47:0], dec_last, dec_data));
+        end
+        while (transfer_block + 1 < block_count && first_of(transfer_block + 1) <= dec_index)
+          transfer_block++;
+        if (transfer_block < block_count) begin
+          if (block_transfer_first[transfer_block] < 0)
+            block_transfer_first[transfer_block] = cycle;
+          block_transfer_last[transfer_block] = cycle;
         end
         dec_index++;
         previous_transfer = cycle;
@@ -806,9 +829,51 @@ module nakhodka_drm_tb;
     expect_refusal(cause, what);
   endtask
 
+  // bench state, set afresh for every case of the run
+  task automatic start_case(input string name);
+    test_name = name;
+    fault_case = test_name == "faults";
+    beat_next = 0;
+    beat_limit = 0;
+
+    // the previous case may end with its spare beat still offered, which the jump withdraws
+    beat_jump = 0;
+    eq_hold = 1'b0;
+    eq_spare = 1'b0;
+    beat_window = 0;
+    re_count = 0;
+    beats_taken = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    fault_pending = 0;
+    faults_seen = 0;
+    paused = 0;
+    dec_index = 0;
+    dec_held = 1'b0;
+    block_next = 0;
+    previous_transfer = -1;
+    mismatches = 0;
+    expect_quiet = 1'b0;
+    discarded = 0;
+    transfer_block = 0;
+    push_accepted = 0;
+    expected_cause = 0;
+    refused_since_clear = 1'b0;
+    load_case();
+    for (int b = 0; b < block_count; b++) begin
+      block_transfer_first[b] = -1;
+      block_transfer_last[b] = -1;
+    end
+    cycle_limit = cycle + 8 * (beat_count + expected_count) + 50_000;
+    last_activity = cycle;
+    $display("run %s: eq gaps %0d%%, decoder stalls %0d%%, seed %0d", test_name, eq_gap_pct, dec_stall_pct, seed);
+  endtask
+
   // stimulus
   initial begin
-    if ($value$plusargs("test=%s", test_name))
+    string names [$];
+    int from = 0;
+    if ($value$plusargs("test=%s", test_list))
       ;
     if ($value$plusargs("eq_gap_pct=%d", eq_gap_pct))
       ;
@@ -818,31 +883,43 @@ module nakhodka_drm_tb;
       ;
     $timeformat(-9, 1, " ns", 0);
     void'($urandom(seed));
-    fault_case = test_name == "faults";
-    load_case();
-    cycle_limit = 8 * (beat_count + expected_count) + 50_000;
-    $display("run %s: eq gaps %0d%%, decoder stalls %0d%%, seed %0d", test_name, eq_gap_pct, dec_stall_pct, seed);
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
 
     // both resets fall after time 0 so that every register sees the edge, and outputs are judged once it has acted
     #1;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    repeat (4) @(posedge pclk);
-    judging = 1'b1;
+    foreach (names[i]) begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      start_case(names[i]);
+      repeat (4) @(posedge pclk);
+      judging = 1'b1;
 
-    case (test_name)
-      "faults": run_faults();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      default: run_traffic();
-    endcase
+      case (test_name)
+        "faults": run_faults();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_crossing": run_reset_crossing();
+        "readout_overlap": begin
+          run_traffic();
+          report_overlap();
+        end
+        default: run_traffic();
+      endcase
 
-    if (dec_index != expected_count)
-      fail($sformatf("%0d decoder beats seen, %0d expected", dec_index, expected_count));
-    if (beat_next != beat_count)
-      fail($sformatf("beats offered up to %0d, %0d in the case", beat_next, beat_count));
-    if (block_next != block_count)
-      fail($sformatf("%0d blocks presented, %0d expected", block_next, block_count));
+      if (dec_index != expected_count)
+        fail($sformatf("%0d decoder beats seen, %0d expected", dec_index, expected_count));
+      if (beat_next != beat_count)
+        fail($sformatf("beats offered up to %0d, %0d in the case", beat_next, beat_count));
+      if (block_next != block_count)
+        fail($sformatf("%0d blocks presented, %0d expected", block_next, block_count));
+      if (i + 1 < names.size())
+        case_summary();
+    end
     finish_run();
   end
 
@@ -1023,6 +1100,222 @@ module nakhodka_drm_tb;
     for (int d = 6; d < descriptor_count; d++)
       push_descriptor(d);
     wait_traffic(beat_count, expected_count);
+    closing_checks();
+  endtask
+
+  // readout of one process against a window that adds onto written groups of the other
+  task automatic report_overlap();
+    int measured [2] = '{2, 5};
+    foreach (measured[i]) begin
+      int d = measured[i];
+      int first_cycle = beat_cycle[window_first[d]];
+      int last_cycle = beat_cycle[window_first[d + 1] - 1];
+      int span = last_cycle - first_cycle + 1;
+      int full_rate_span = (n_re_of(d) + 1) / 2;
+      int other = 0;
+      bit qam16 = desc_words[3 * d][5];
+      string name = qam16 ? "16QAM" : "QPSK";
+      while (other < block_count && last_of(other) != window_first[d] - 1)
+        other++;
+      if (other == block_count) begin
+        fail($sformatf("window %0d does not follow a final window", d));
+        continue;
+      end
+      $display("%s window %0d: %0d REs from cycle %0d to %0d, %0d cycles, %0d REs per 1000 cycles", name, d, n_re_of(d),
+               first_cycle, last_cycle, span, (1000 * n_re_of(d)) / span);
+      $display("%s window %0d: readout of block %0d transferred from cycle %0d to %0d", name, d, other,
+               block_transfer_first[other], block_transfer_last[other]);
+      if (qam16)
+        continue;
+
+      // the readout must cover the window but for its first cycles, before the block's first beat
+      if (block_transfer_first[other] < 0 || block_transfer_first[other] > first_cycle + 64
+          || block_transfer_last[other] < last_cycle)
+        fail($sformatf("readout of block %0d (cycles %0d to %0d) does not cover QPSK window %0d (cycles %0d to %0d)",
+                       other, block_transfer_first[other], block_transfer_last[other], d, first_cycle, last_cycle));
+
+      // two REs per cycle, with eight cycles for filling the pipeline at the window's start and end
+      if (span > full_rate_span + OVERLAP_FILL_CYCLES)
+        fail($sformatf("QPSK window %0d took %0d cycles during the other process's readout, more than %0d + %0d",
+                       d, span, full_rate_span, OVERLAP_FILL_CYCLES));
+    end
+  endtask
+
+  // reset sweeps, where every window of the case is a block of its own
+  function automatic int window_at(input int beat);
+    for (int d = 0; d <= descriptor_count; d++) begin
+      if (window_first[d] == beat)
+        return d;
+    end
+    return -1;
+  endfunction
+
+  task automatic skip_to_window(input int window);
+    if (dec_index < first_of(window))
+      discarded += first_of(window) - dec_index;
+    dec_index = first_of(window);
+    block_next = window;
+    beat_jump = window_first[window];
+    push_accepted = window;
+    dec_held = 1'b0;
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    int quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk);
+      if ((eq_valid && eq_ready) || (dec_valid && dec_ready))
+        quiet = 0;
+      else
+        quiet++;
+    end
+  endtask
+
+  // push until the flush has ended, with every refusal before then for cause 2
+  task automatic push_through_flush(input realtime released, input int final_cause, input string what);
+    int cause;
+    int refusals = 0;
+    forever begin
+      push_staged(cause);
+      if (cause != CAUSE_NOT_READY)
+        break;
+      refusals++;
+      if ($realtime - released > FLUSH_PCLK_CYCLES * PCLK_PERIOD_NS) begin
+        fail($sformatf("%s: push refused with cause 2 at %0.1f ns after the release", what, $realtime - released));
+        break;
+      end
+    end
+    if (cause != final_cause)
+      fail($sformatf("%s: push after the flush gave cause %0d, expected %0d", what, cause, final_cause));
+    $display("%s: %0d pushes refused with cause 2, then cause %0d at %0.1f ns after the release", what, refusals, cause,
+             $realtime - released);
+  endtask
+
+  // presetn alone, falling across one clk period around the pop that ends the held window
+  task automatic apb_reset_near_pop(input int phase, inout int next);
+    realtime period = 2.0 * clk_half_ns;
+    realtime offset = period * (phase - SWEEP_STEPS / 2) / SWEEP_STEPS + 0.2;
+    realtime released;
+    string what = $sformatf("APB reset %0d", phase);
+    int held = next;
+    int fall_cycle;
+    int ran;
+
+    // one window held and three queued, then the beats
+    beat_limit = window_first[next];
+    for (int d = next; d < next + 4; d++)
+      push_descriptor(d);
+    next += 4;
+    beat_limit = window_first[next];
+
+    wait (beat_next == window_first[held + 1] - 1);
+    #(period + offset);
+    presetn = 1'b0;
+    fall_cycle = cycle;
+    #(50.0 + 3.0 * phase);
+    presetn = 1'b1;
+    released = $realtime;
+    expected_cause = 0;
+    refused_since_clear = 1'b0;
+
+    // the staging registers are zero again, so the push after the flush is refused for n_sub
+    push_through_flush(released, CAUSE_N_SUB, what);
+    wait_core_ready();
+
+    // the held window, and at most one taken in the two cycles after the fall, run to the end
+    wait_quiet(200);
+    ran = window_at(beat_next);
+    if (ran < 0) begin
+      fail($sformatf("%s: the core stopped inside a window, at beat %0d", what, beat_next));
+      return;
+    end
+    if (ran <= held)
+      fail($sformatf("%s: window %0d, held at the fall, did not run to its end", what, held));
+    if (ran > held + 1 && beat_cycle[window_first[ran - 1]] > fall_cycle + 2)
+      fail($sformatf("%s: window %0d taken in clk cycle %0d, after the fall in cycle %0d emptied the FIFO", what,
+                     ran - 1, beat_cycle[window_first[ran - 1]], fall_cycle));
+    if (ran > next)
+      fail($sformatf("%s: %0d windows ran, only %0d were pushed", what, ran, next));
+    if (dec_index != first_of(ran))
+      fail($sformatf("%s: decoder stopped at beat %0d, expected %0d after window %0d", what, dec_index, first_of(ran),
+                     ran - 1));
+    $display("%s: falls %0.2f ns from the pop edge, windows %0d to %0d ran, %0d discarded", what, offset, held, ran - 1,
+             next - ran);
+    skip_to_window(next);
+  endtask
+
+  // rst_n alone, falling across one pclk period around the edge that completes a push
+  task automatic core_reset_near_push(input int phase, inout int next);
+    realtime offset = PCLK_PERIOD_NS * phase / SWEEP_STEPS + 0.3;
+    realtime released;
+    string what = $sformatf("core reset %0d", phase);
+    int cause;
+
+    // one window held and two queued, then the beats
+    beat_limit = window_first[next];
+    for (int d = next; d < next + 3; d++)
+      push_descriptor(d);
+    next += 3;
+    beat_limit = window_first[next];
+
+    // penable rises 1 ns after the edge before the completing one
+    stage_descriptor(next);
+    fork
+      push_staged(cause);
+      begin
+        @(posedge apb_penable);
+        #(PCLK_PERIOD_NS / 2.0 - 1.0 + offset);
+        rst_n = 1'b0;
+        skip_to_window(next + 1);
+        expect_quiet = 1'b1;
+        previous_transfer = -1;
+      end
+    join
+    if (cause != 0 && cause != CAUSE_NOT_READY)
+      fail($sformatf("%s: push at the fall gave cause %0d", what, cause));
+    next++;
+
+    // during the reset
+    stage_descriptor(next);
+    expect_refusal(CAUSE_NOT_READY, {what, ", push while rst_n is low"});
+    expect_register(STATUS, 32'h1F, 32'h0, {what, ", STATUS while rst_n is low"});
+
+    // released, then push until the flush has ended
+    @(negedge clk);
+    #(0.7 * phase);
+    rst_n = 1'b1;
+    released = $realtime;
+    beat_limit = window_first[next + 1];
+    push_through_flush(released, 0, what);
+    push_accepted = next + 1;
+    next++;
+    wait_traffic(window_first[next], first_of(next));
+  endtask
+
+  task automatic run_reset_crossing();
+    int next = 0;
+    if (block_count != descriptor_count) begin
+      fail("the reset crossing case needs one block per window");
+      return;
+    end
+    power_on_reset();
+
+    for (int phase = 0; phase < SWEEP_STEPS; phase++)
+      apb_reset_near_pop(phase, next);
+    for (int phase = 0; phase < SWEEP_STEPS; phase++)
+      core_reset_near_push(phase, next);
+
+    // closing traffic, and the rest of the case is left out
+    beat_limit = window_first[next];
+    for (int d = next; d < next + 4; d++)
+      push_descriptor(d);
+    next += 4;
+    beat_limit = window_first[next];
+    wait_traffic(window_first[next], first_of(next));
+    $display("%0d of the case's %0d windows used", next, descriptor_count);
+    beat_count = window_first[next];
+    expected_count = first_of(next);
+    block_count = next;
     closing_checks();
   endtask
 
