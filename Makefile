@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/nakhodka_drm.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all check bench bench-mutants early xcheck signoff clean
+.PHONY: all check bench bench-mutants early xcheck assertions signoff clean
 
 all: place
 
@@ -25,6 +25,10 @@ early: place
 
 xcheck:
 	bash tb/xcheck/run.sh
+
+# the bench again with the soft-buffer order and crossing-edge checkers bound in
+assertions:
+	bash tb/assertions/run.sh
 
 # the test command of the README
 check:

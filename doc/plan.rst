@@ -492,17 +492,22 @@ stimulus and expected output of the bench cases.
 
 The self-checking testbench compares every decoder beat with the model and
 checks the handshakes, the register map, every refusal cause, the events and
-the interrupt. Its twelve runs cover the sustained workload (which prints the
-locked throughput and latency figures), one-subframe windows in both
-modulations, back-to-back one-subframe blocks, every rv with K from 40 to
-1,024, the three window-change cases of the design review, RBs of 9 and 11
-REs, a short block behind a long one, beat faults, random traffic with
-back-pressure on both streams, and each reset alone in mid-traffic. The
-function checks of the sign-off command run the bench on the RTL, measure
-coverage (100% of lines and branches) and draw mutants (29 of 30 and 20 of 20
-in control logic caught). The one survivor, the gain table's ``update_valid``
-without reset, changes the design only until the first clock edge after reset
-asserts, and no test at the ports shows it.
+the interrupt. Its fifteen cases, in twelve runs, cover the sustained workload
+(which prints the locked throughput and latency figures), one-subframe windows
+in both modulations, back-to-back one-subframe blocks, every rv with K from 40
+to 1,024, the window-change cases of both design reviews, RBs of 9 and 11 REs,
+a short block behind a long one, beat faults, random traffic with
+back-pressure on both streams, each reset alone in mid-traffic, each reset
+alone at a sweep of phases against the other clock, and a window on one
+process during the other's readout. The function checks of the sign-off
+command run the bench on the RTL, measure coverage and draw mutants.
+
+The sign-off command refuses a bench that reaches inside the design, so two
+checkers run in a second build of the same bench (``make assertions``). One
+requires that a lane read of a soft-buffer word comes after the write of every
+earlier lane group to that word. The other requires that every signal one
+clock domain reads from the other changes only on the reader's clock edge
+while the other domain's reset falls.
 
 A four-state simulation in Icarus (tb/xcheck) holds the control outputs known
 after reset.
@@ -515,6 +520,4 @@ descriptor FIFO and the event crossing learn of the other domain's reset
 through a four-phase flush handshake, which the interface specification
 describes under Resets. Flush signals cross in two stages and FIFO pointers and
 event toggles in three, so that the flush is always seen no later than the
-pointer or toggle that a reset changed. The testbench checks that every signal
-that one domain reads from the other changes only on its own clock's edges
-while either reset falls alone.
+pointer or toggle that a reset changed.

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
 
-steps=(model-test cases-check bench-mutants xcheck place flow-check flow-check-selftest early)
+steps=(model-test cases-check bench-mutants xcheck assertions place flow-check flow-check-selftest early)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
