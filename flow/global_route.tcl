@@ -32,18 +32,10 @@ report_stage 5_2_global_route_repaired
 
 # Antennas by diodes only, with margin for the SRAM inputs that their LEF
 # copies now describe. Jumpers are left out because a jumper over a met4
-# wire is drawn on met5, which only the clock trunk may use.
+# wire is drawn on met5, which only the clock trunk may use. The slew margin
+# of the repair above leaves room for the diodes' load, since the parasitics
+# cannot be estimated again once the diodes are in (EST-0104).
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
-
-# the diodes load long nets, so slew and capacitance are repaired again
-estimate_parasitics -global_routing
-repair_design -slew_margin 50 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-check_antennas -report_file $build/5_1_grt_antennas_repaired.rpt
-report_stage 5_3_global_route_antennas
 save_stage 5_1_grt
