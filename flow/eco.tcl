@@ -84,7 +84,10 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
             error $message
         }
         set pin_name [lindex $found end]
-        set inst [$block findInst [regsub {/[^/]+$} [string map {\\ {}} $pin_name] {}]]
+        # the router prints the name as the database holds it, escapes included
+        set inst_name [regsub {/[^/]+$} $pin_name {}]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
         if {$inst eq "NULL"} { error "eco: no instance for $pin_name" }
         set box [$inst getBBox]
         set reach [dbu 5]
