@@ -68,12 +68,14 @@ if {$spef ne ""} {
             set pin [sta::get_port_pin $port]
             set net [get_nets -quiet $name]
         }
+        # Only the clock network counts, and it is asked first, because
+        # thousands of open outputs (Q_N, macro ports) are listed and looking
+        # up the pins of their missing nets took minutes each corner.
+        if {![sta::is_clock $pin]} continue
         # an output left open (the tree's dummy loads) has no wire to annotate
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
-        if {[sta::is_clock $pin]} {
-            if {$missing < 10} { puts "clock pin $name has no parasitics from $spef" }
-            incr missing
-        }
+        if {$missing < 10} { puts "clock pin $name has no parasitics from $spef" }
+        incr missing
     }
     if {$sections != 2} { fail "the annotation report has $sections of its two sections" }
     puts "clock pins without parasitics $missing [expr {$missing ? "fail" : "ok"}]"
