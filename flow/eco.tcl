@@ -43,6 +43,10 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         }
     }
     detailed_placement
+    # the padding was for the new cells only; left in force, the placement
+    # check after fill failed on cells it had just placed (DPL-0033)
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set touched {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
