@@ -112,3 +112,73 @@ Stages
      - +0.079
      - 488 buffers for slew, 95 hold buffers; 5,592 diodes in five rounds,
        21 nets left over the antenna ratio
+
+Detailed routing took 86 minutes in two rounds: the first ended with no
+violations, the antenna check then found 53 nets, 582 more diodes went in, and
+the second round ended with none again after 27 iterations. 22 nets were
+still over the antenna ratio.
+
+The ECO stage read the flow's own extraction, which now annotates every net
+(STA-1650 is gone), and found setup at -0.108 ns with seven slew or
+capacitance violations. Its detailed route stopped on a pin without an access
+point (DRT-1231 on ``u_soft_path/u_written_flags/written[274]``, RESET_B).
+The stage took up the 51 wires around that pin and started the router again,
+but the router had already dropped the block's wires on its first pass, so
+the second pass rerouted the whole block. That run had not finished when the
+figures below were taken. The sign-off command and the project's own checks
+were therefore run on the routed database before the ECO, streamed to GDS by
+the flow's final stage into a folder of its own (``-D flow=...``).
+
+Sign-off
+--------
+
+«SIGNOFF»
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock tree (checks/clock_tree.tcl, the flow's SPEF)
+     - pass at every corner: insertion 3.458, 1.817 and 1.203 ns and skew
+       0.539, 0.283 and 0.180 ns at ss, tt and ff; macro clock pins arrive
+       2.913 to 3.433 ns at ss
+   * - signal layers
+     - **fail**: 151 signal nets carry met5 wire (578 shapes)
+   * - trunk report
+     - **fail**: 1,130 of 1,417 trunk segments on met1 to met3; every met4
+       and met5 segment meets double width and spacing
+   * - scan shift
+     - pass: eight chains of 821 and 822 flops shift without a mismatch
+   * - own checks' bad inputs
+     - every one refused for its reason
+
+Causes found and not yet fixed
+------------------------------
+
+Signals on met5. The global router was run again on this run's tree database
+with its overflow passes turned off (``-congestion_iterations 0``): no signal
+net then had a met5 guide, against 153 with the passes on. The overflow
+report shows why the passes run. Gcells where a trunk net with the double
+rule leaves the spine band, such as the spine net to the middle third's tree
+root below the band, report 184 to 193 tracks of overflow from one or two
+nets, and the passes then spread signals onto met5 regardless of their layer
+range and drop the rule of two trunk nets (GRT-0273). The next run should
+place every tree root on the spine band, so that the trunk's met5 wire stays
+where the strap pattern leaves met5 free.
+
+Clock slew behind the clock gates. Each gate drives its registers through one
+clkbuf_8 placed at the gate, up to 26 registers over about 1 mm of wire, which
+gives 417 ps at the typical corner against 150. These branches need a second
+buffer or the larger clkbuf_16 where a gate has many registers.
+
+The ECO restart. After DRT-1231 the router must not be run again on the same
+database. The new cell beside the pin has to move first, or the routed
+database has to be read again before the second attempt.
+
+Setup. The worst path starts at ``eq_data[70]`` with the port budget of
+5.0 ns, passes through the ingress beat decode, and ends on the enables of
+``window_ctrl`` current through four buffer stages for its 70 loads
+(2.4 ns). This is what the ECO's repair was working on.

@@ -69,3 +69,23 @@ something has a record of its own.
      - 0 (router)
      - 0.431
      - route_1.rst
+   * - tree experiments
+     - bd54d34 to f972730
+     - tree stage alone on route_1's scan database
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - route_2.rst
+   * - route_2
+     - 71b5895 to 10098b7, clean clone
+     - detailed route, extracted; ECO not finished
+     - -0.184 (sign-off)
+     - -6.875
+     - «HOLD»
+     - 0
+     - «DRC»
+     - «AREA»
+     - route_2.rst
