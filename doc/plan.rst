@@ -512,6 +512,15 @@ while the other domain's reset falls.
 A four-state simulation in Icarus (tb/xcheck) holds the control outputs known
 after reset.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit ``00fc1a2``. Its last change carried the
+readout's block size as a row count alone, so that synthesis merges no
+register and the sign-off rtl check proves the netlist. From then on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message.
+
 Reset crossings
 ---------------
 

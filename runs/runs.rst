@@ -84,8 +84,8 @@ something has a record of its own.
      - detailed route, extracted; ECO not finished
      - -0.184 (sign-off)
      - -6.875
-     - «HOLD»
+     - +0.114 (sign-off)
      - 0
-     - «DRC»
-     - «AREA»
+     - 0 (KLayout deck)
+     - 0.447
      - route_2.rst
