@@ -166,11 +166,18 @@ in ``runs/signoff.csv``.
      - **open**: 22 nets
    * - crossings
      - failed on one unlisted crossing, ``u_apb_regs.write_q`` to
-       ``scan_out[4]`` in functional mode, now listed as static
+       ``scan_out[4]`` in functional mode, then listed as static
    * - sdc
      - **fail**: scan ports timed in functional mode without a locked budget
    * - electrical, exceptions, constrained, record
      - failed only on stale pending rows, which were then removed
+
+With the pending rows brought up to date and the crossing listed, the checks
+crossings, electrical, constrained, exceptions, sdc and record were run again
+on the same database with ``--record`` (``aaea129`` with the new pending list):
+crossings 12 of 12, electrical 19 of 19, constrained 19 of 19 and
+exceptions 3 of 3 pass, and sdc stands open under its pending row. drc and lvs
+were not run again, since their only failure was the stale row.
 
 
 The project's own checks on the same database:
