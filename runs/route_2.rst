@@ -174,7 +174,7 @@ in ``runs/signoff.csv``.
 
 With the pending rows brought up to date and the crossing listed, the checks
 crossings, electrical, constrained, exceptions, sdc and record were run again
-on the same database with ``--record`` (``aaea129`` with the new pending list):
+on the same database with ``--record`` at ``4b0a950``:
 crossings 12 of 12, electrical 19 of 19, constrained 19 of 19 and
 exceptions 3 of 3 pass, and sdc stands open under its pending row. drc and lvs
 were not run again, since their only failure was the stale row.

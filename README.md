@@ -27,8 +27,10 @@ threads. Its scripted ECO stage met a pin without an access point
 which then rerouted the whole block. That run had not finished when these
 figures were taken, so the sign-off command and the project's own checks were
 run on the routed database before the ECO (`5_route`), streamed to GDS by the
-flow's final stage. `make signoff` has therefore not yet completed once to
-its verdict.
+flow's final stage, at the configuration of `10098b7`. The checks whose
+pending rows or crossing entries changed after that run were run again at
+`4b0a950`. `make signoff` has therefore not yet completed once to its
+verdict.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
