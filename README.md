@@ -24,10 +24,13 @@ global-route stage to `d4994da` and before its ECO stage to `10098b7` (flow
 fixes only, listed in the run record), run by `make signoff` at eight
 threads. Its scripted ECO stage met a pin without an access point
 (DRT-1231), took up the wires around it and started detailed routing again,
-which then rerouted the whole block. That run had not finished when these
-figures were taken, so the sign-off command and the project's own checks were
-run on the routed database before the ECO (`5_route`), streamed to GDS by the
-flow's final stage, at the configuration of `10098b7`. The checks whose
+which then rerouted the whole block and afterwards failed the placement check
+after fill (DPL-0033). The sign-off command and the project's layout checks
+(clock tree, signal layers, trunk report, scan shift) were therefore run on
+the routed database before the ECO (`5_route`), streamed to GDS by the flow's
+final stage, at the configuration of `10098b7`; the four-state check, the
+bench checkers and the checks' self-tests ran on the same RTL in the working
+copy. The checks whose
 pending rows or crossing entries changed after that run were run again at
 `4b0a950`. `make signoff` has therefore not yet completed once to its
 verdict.
