@@ -124,8 +124,10 @@ capacitance violations. Its detailed route stopped on a pin without an access
 point (DRT-1231 on ``u_soft_path/u_written_flags/written[274]``, RESET_B).
 The stage took up the 51 wires around that pin and started the router again,
 but the router had already dropped the block's wires on its first pass, so
-the second pass rerouted the whole block. That run had not finished when the
-figures below were taken. The sign-off command and the project's own checks
+the second pass rerouted the whole block, in 75 minutes. The stage then
+failed the placement check after fill (DPL-0033), because the padding set
+for the new cells was still in force; ``flow/eco.tcl`` now takes it off after
+their legalisation, which has not been run yet. The sign-off command and the project's own checks
 were therefore run on the routed database before the ECO, streamed to GDS by
 the flow's final stage into a folder of its own (``-D flow=...``).
 
