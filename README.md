@@ -55,8 +55,8 @@ verdict.
 | scan | eight chains at 25 MHz | eight chains of 821 and 822 flops, all shift in simulation of the routed netlist | route_2 |
 | antenna, slew, capacitance | kit rules, 1.0 ns data slew | **22 antenna nets (miss)**; slew and capacitance met | route_2 |
 | DRC, LVS | kit decks | clean (KLayout deck, 236 rules; LVS 455,559 instances), SRAMs as black boxes, density not checked | route_2 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 (one equivalent), 20 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor is equivalent), 20 of 20 | sign-off `mutants` |
 
 Other rates are printed by their own bench runs: 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
