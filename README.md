@@ -56,7 +56,7 @@ verdict.
 | antenna, slew, capacitance | kit rules, 1.0 ns data slew | **22 antenna nets (miss)**; slew and capacitance met | route_2 |
 | DRC, LVS | kit decks | clean (KLayout deck, 236 rules; LVS 455,559 instances), SRAMs as black boxes, density not checked | route_2 |
 | coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor is equivalent), 20 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` |
 
 Other rates are printed by their own bench runs: 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
@@ -133,9 +133,10 @@ checks stand in for the targets that the sign-off command does not measure:
 - 22 nets over the antenna ratio.
 - The locked port budgets name the scan ports for shift mode only, so their
   functional-mode delays have no budget to match.
-- One mutant (`walk_dummy[16]` stuck at 1) survives; it is equivalent,
-  because the permuted column 16 holds a dummy for every code block size of
-  the table.
+- One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
+  of the subblock interleaver, column 16 holds a dummy for every code block
+  size of the table (the number of dummies is 4, 12, 20 or 28), so the mutant
+  looks equivalent; this is argued here, not proved by a tool.
 - `window_change_groups` passes even with the hazard compare removed,
   because its shared groups are read one edge after their writes; the
   soft-buffer order checker and `r1_window_change` catch that fault.
