@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed against the requirements before design work
 began. Each finding below was shown with a concrete failing case. The table
 keeps the case, its severity, the fix taken into the plan and the test or run
-that covers it. Bench cases are named as ``+test`` takes them (a run may list several).
+that covers it. Bench cases are named as ``+test`` takes them, and one run
+may list several.
 
 .. list-table::
    :header-rows: 1
