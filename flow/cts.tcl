@@ -83,7 +83,18 @@ set position 0
 foreach item $spine_loads {
     lassign $item tap x
     set group [expr {$position * $groups / [llength $spine_loads]}]
-    set net [new_buffer clock_tap_$tap sky130_fd_sc_hd__clkbuf_16 $x $spine_middle $spine($group)]
+    # The clock gates' tap hangs on the rise itself, beside the spine
+    # drivers, one driver earlier than the other taps, since a gated register
+    # has the gate and two buffers of its own below the gates' tree.
+    if {$tap eq "gates"} {
+        set x $middle_x
+        set y [expr {$spine_middle + 2.72}]
+        set net [new_buffer clock_tap_$tap sky130_fd_sc_hd__clkbuf_16 $x $y $rise]
+    } else {
+        set y $spine_middle
+        set net [new_buffer clock_tap_$tap sky130_fd_sc_hd__clkbuf_16 $x $y $spine($group)]
+    }
+    set tap_place([$net getName]) [list $x $y]
     if {$tap eq "gates"} {
         set gates_net $net
         foreach iterm $gate_pins {
@@ -98,20 +109,48 @@ foreach item $spine_loads {
     incr position
 }
 
+# Behind each clock gate a clkbuf_16 beside the gate drives one clkbuf_8 at
+# the centre of each group of registers, the groups split by location, by
+# halving the longer side, to at most twelve registers within 150 um. One
+# clkbuf_8 at the gate for all of them hung up to 26 registers on 1 mm of
+# wire (417 ps of clock slew at tt); the gate driving the group buffers
+# itself gave 0.95 ns at its output at ss.
+proc split_sinks {sinks limit span} {
+    set xs [lmap item $sinks {lindex $item 1}]
+    set ys [lmap item $sinks {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_sinks [lrange $sorted $half end] $limit $span]]
+}
 set count 0
 foreach iterm $gate_pins {
-    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
     $gated setSigType CLOCK
-    set loads {}
+    set sinks {}
     foreach load [$gated getITerms] {
         if {[$load isInputSignal]} {
-            lappend loads $load
+            lappend sinks [list $load {*}[centre $load]]
         }
     }
     lassign [centre $iterm] x y
-    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_8 $x $y $gated]
-    foreach load $loads {
-        $load connect $branch
+    set drive [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
+    set group 0
+    foreach part [split_sinks $sinks 12 150.0] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+        set branch [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_8 $x $y $drive]
+        foreach item $part {
+            [lindex $item 0] connect $branch
+        }
+        incr group
     }
     incr count
 }
@@ -195,7 +234,9 @@ foreach net [$block getNets] {
             set drives_register 1
         }
     }
-    if {$driver ne "" && $drives_register && [string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    # leaf buffers of the taps' trees only: behind a clock gate the macro would be gated
+    if {$driver ne "" && $drives_register && [string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]
+        && [string match clock_tap_\[0-9\]* [lindex [clock_depth $net] 0]]} {
         lappend leaf_drivers [list $driver {*}[centre $driver]]
     }
 }
@@ -236,6 +277,14 @@ foreach name $tap_nets {
     if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set spine_net [[[$driver getInst] findITerm A] getNet]
     [lindex $loads 0] connect $spine_net
+    # The root buffer takes the tap's place on the spine band, where the
+    # tap buffer was put before the tree was built (the tree builder moves
+    # it). Left off the band, the spine net ran at the trunk's double width
+    # out of it, which the global router's overflow passes answered by
+    # spreading signals onto met5.
+    set root [[lindex $loads 0] getInst]
+    lassign $tap_place($name) x y
+    $root setLocation [dbu $x] [dbu $y]
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
     incr removed

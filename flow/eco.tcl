@@ -8,6 +8,7 @@ source $platform_dir/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met4-met5
+set avoid_file $build/6_eco_avoid.txt
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     read_flat_spef -corner $corner $build/5_route_$corner.spef
 }
@@ -27,6 +28,23 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
     remove_fillers
     global_route -start_incremental
+
+    # Cells whose pins lost their access points in an earlier attempt keep
+    # their master, and no new or resized cell may stand within 5 um of them.
+    set avoid {}
+    if {[file exists $avoid_file]} {
+        set channel [open $avoid_file]
+        while {[gets $channel line] >= 0} {
+            if {[llength $line] != 5} { error "eco: unparsed line in $avoid_file: $line" }
+            lappend avoid $line
+        }
+        close $channel
+    }
+    foreach item $avoid {
+        set inst [$block findInst [lindex $item 0]]
+        if {$inst ne "NULL"} { set_dont_touch [sta::find_instance [$inst getName]] }
+    }
+    puts "eco: [llength $avoid] cells kept clear from earlier attempts"
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
@@ -42,7 +60,15 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
             }
         }
     }
+    set blockages {}
+    foreach item $avoid {
+        lassign $item name x0 y0 x1 y1
+        lappend blockages [odb::dbBlockage_create $block [dbu [expr {$x0 - 5}]] [dbu [expr {$y0 - 5}]] [dbu [expr {$x1 + 5}]] [dbu [expr {$y1 + 5}]]]
+    }
     detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     # the padding was for the new cells only; left in force, the placement
     # check after fill failed on cells it had just placed (DPL-0033)
     set_placement_padding -global -left 0 -right 0
@@ -72,47 +98,30 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     global_route -end_incremental
 
     # The detailed router can stop on a pin without an access point
-    # (DRT-1231) beside a new cell. The wires of every net around that pin
-    # are then taken up and the router is run again.
+    # (DRT-1231) beside a new cell. Run again in the same session, it had
+    # already dropped the block's wires and rerouted all of it, so the stage
+    # records the pin's cell and stops; make then starts the stage again from
+    # the routed database, and that attempt keeps new cells away from it.
     set_routing_layers -signal met1-met5 -clock met4-met5
-    set attempts 0
-    while {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
-        incr attempts
-        # the error carries only its code, so the pin is read back from this stage's log
+    if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
         flush stdout
         set log [open $build/logs/6_eco.log]
         set text [read $log]
         close $log
         set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {$attempts > 3 || [llength $found] == 0} {
-            error $message
+        set channel [open $avoid_file a]
+        foreach {match pin_name} $found {
+            # the router prints the name as the database holds it, escapes included
+            set inst_name [regsub {/[^/]+$} $pin_name {}]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+            if {$inst eq "NULL"} { error "eco: no instance for $pin_name" }
+            set box [$inst getBBox]
+            puts $channel [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+            puts "eco: $pin_name has no access point; recorded for the next attempt"
         }
-        set pin_name [lindex $found end]
-        # the router prints the name as the database holds it, escapes included
-        set inst_name [regsub {/[^/]+$} $pin_name {}]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { error "eco: no instance for $pin_name" }
-        set box [$inst getBBox]
-        set reach [dbu 5]
-        set cleared 0
-        foreach neighbour [$block getInsts] {
-            set other [$neighbour getBBox]
-            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-            if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-            foreach iterm [$neighbour getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr cleared
-                }
-            }
-        }
-        puts "eco: $pin_name had no access point, $cleared wires around it taken up"
-        global_route -start_incremental
-        global_route -end_incremental
+        close $channel
+        error "eco: detailed route stopped: $message"
     }
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     connect_supplies

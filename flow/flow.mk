@@ -175,6 +175,19 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
 		EXTRACT_STAGE=5_route EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FLOW_BUILD)/5_route_$$corner.spef \
 		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_route_extract_$$corner.log 2>&1 || exit 1; \
 	done
+	rm -f $(FLOW_BUILD)/6_eco_avoid.txt
+	@for attempt in 1 2 3; do \
+		echo "6_eco attempt $$attempt"; \
+		$(MAKE) --no-print-directory eco-attempt NUM_CORES=$(NUM_CORES) FLOW_BUILD=$(FLOW_BUILD) \
+			LONGLIFE_DIR=$(LONGLIFE_DIR) && exit 0; \
+		cp $(FLOW_LOGS)/6_eco.log $(FLOW_LOGS)/6_eco_attempt$$attempt.log; \
+		grep -q 'recorded for the next attempt' $(FLOW_LOGS)/6_eco.log || exit 1; \
+	done; exit 1
+
+# one attempt of the ECO stage; a pin left without an access point is
+# recorded in 6_eco_avoid.txt, which the next attempt reads
+.PHONY: eco-attempt
+eco-attempt:
 	$(call timed_stage,$(OPENROAD_STAGE) flow/eco.tcl,6_eco)
 
 final: $(FLOW_BUILD)/6_final.gds
