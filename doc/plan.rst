@@ -472,12 +472,19 @@ middle third lies beside the drivers, so its driver is a clkbuf_8, which
 brings its taps level with the outer ones. Each tap covers an eighth of the
 free registers in x, and one more tap takes the clock gates. The tree builder
 grows a tree below each tap, and the flow then feeds its root buffer straight
-from the spine. Registers that the tree builder hung on an inner net get
-buffers of their own down to the depth of their tap's other registers, and
-each SRAM clock pin gets a buffer beside the nearest leaf buffer, fed from
-the net above it, so that the macros see the registers' depth. With
-parasitics estimated from placement, this brought the slow corner from
-3.89 ns of insertion and 0.95 ns of skew to 3.50 ns and 0.59 ns.
+from the spine and puts it back on the spine band where the tap stood (the
+tree builder moves it towards its sinks, and the spine net then left the band
+at the trunk's double width). The gates' tap hangs on the rise beside the
+spine drivers, one driver earlier than the others, because a gated register
+has the gate and two buffers of its own: behind each gate a clkbuf_16 beside
+it drives one clkbuf_8 at the centre of each group of at most twelve of its
+registers within 150 um. Registers that the tree builder hung on an inner net
+get buffers of their own down to the depth of their tap's other registers, and
+each SRAM clock pin gets a buffer beside the nearest leaf buffer of a tap's
+tree, fed from the net above it, so that the macros see the registers' depth.
+With parasitics estimated from placement, these steps brought the slow corner
+from 3.89 ns of insertion and 0.95 ns of skew to 3.36 ns and 0.49 ns
+(checks/clock_tree.tcl on the tree stage alone, run route_3).
 
 Verification
 ------------

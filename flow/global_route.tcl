@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
 
 # global route, then repair with its parasitics at both corners
+trunk_for_global_route
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
@@ -38,4 +39,5 @@ report_stage 5_2_global_route_repaired
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
+trunk_after_global_route
 save_stage 5_1_grt
