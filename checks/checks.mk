@@ -44,7 +44,7 @@ define check_run
 	$(call show_check,$(CHECKS_BUILD)/$(2).log); exit $$status
 endef
 
-.PHONY: clock-check layer-check trunk-report scan-check checks-selftest
+.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest
 
 # one corner per openroad session
 clock-check:
@@ -63,6 +63,17 @@ layer-check:
 
 trunk-report:
 	$(call check_run,CHECK_DB=$(ROUTED_DB) CHECK_REPORT=$(TRUNK_REPORT) $(TRUNK),trunk_report)
+
+# every net's extracted resistor network joins all its pins, at each corner
+OPENS_SPEF ?= $(FLOW_BUILD)/6_final_%.spef
+open-check:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		spef=$$(echo '$(OPENS_SPEF)' | sed "s/%/$$corner/"); echo "$$corner: $$spef"; \
+		python3 checks/spef_opens.py $$spef > $(CHECKS_BUILD)/opens_$$corner.log 2>&1 || failed=1; \
+		tail -n 2 $(CHECKS_BUILD)/opens_$$corner.log; grep '^open ' $(CHECKS_BUILD)/opens_$$corner.log | head -5; \
+	done; \
+	if [ $$failed = 0 ]; then echo "open-check PASS"; else echo "open-check FAIL"; fi; exit $$failed
 
 scan-check:
 	$(call check_run,SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_TOP=nakhodka_drm SCAN_OUT=$(CHECKS_BUILD)/scan $(SCAN_SHIFT),scan_shift)
@@ -105,4 +116,6 @@ checks-selftest:
 	$(call expect_failure,scan_report_mismatch,^report chain 5 length 3 in .* 2 in the netlist fail$$,\
 		SCAN_NETLIST=$(CASES)/scan_broken_chain.v SCAN_REPORT=$(CASES)/scan_case_chains.txt SCAN_TOP=scan_case \
 		SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	$(call expect_failure,spef_open_net,^open split groups 2$$,\
+		python3 checks/spef_opens.py $(CASES)/spef_open_net.spef)
 	@echo "checks-selftest PASS"

@@ -167,7 +167,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
 # the ECO round reads the routed layout's own extraction at both timing corners
 eco: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc FORCE
+$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl checks/spef_opens.py constraints/func.sdc FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Opens in a SPEF: a net whose resistor network does not join all its pins.
+
+usage: spef_opens.py SPEF
+
+Every net with a *RES section is judged: its pins (*CONN) and the nodes of
+its resistors are joined by union-find, and a net whose pins fall into more
+than one group is an open. Each open prints one line 'open NET groups N'.
+A net with two or more pins and no *RES section cannot be judged (the
+extractor lumps a net that it did not split into segments); such nets are
+counted and named on the summary line, and are not called connected.
+
+Exit status 1 when an open is found or the file cannot be read or parsed.
+The last line is PASS or FAIL.
+"""
+import sys
+
+
+def fail(message):
+    print(f"error: {message}")
+    print("FAIL")
+    sys.exit(1)
+
+
+def find(parent, node):
+    while parent[node] != node:
+        parent[node] = parent[parent[node]]
+        node = parent[node]
+    return node
+
+
+def judge(name, pins, resistors):
+    parent = {}
+    for node in pins:
+        parent[node] = node
+    for a, b in resistors:
+        parent.setdefault(a, a)
+        parent.setdefault(b, b)
+        ra, rb = find(parent, a), find(parent, b)
+        if ra != rb:
+            parent[ra] = rb
+    return len({find(parent, pin) for pin in pins})
+
+
+def main():
+    if len(sys.argv) != 2:
+        fail("usage: spef_opens.py SPEF")
+    path = sys.argv[1]
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+    names = {}
+    nets = 0
+    judged = 0
+    opens = []
+    unjudged = []
+    section = None
+    net = None
+    pins = []
+    resistors = []
+    in_map = False
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "*NAME_MAP":
+                in_map = True
+                continue
+            if in_map and key.startswith("*") and key[1:].isdigit() and len(words) == 2:
+                names[key] = words[1]
+                continue
+            in_map = False
+            if key == "*D_NET":
+                if net is not None:
+                    fail(f"line {number}: *D_NET inside the net {net}")
+                if len(words) < 3:
+                    fail(f"line {number}: unparsed *D_NET line")
+                net = names.get(words[1], words[1])
+                pins, resistors, section = [], [], None
+                continue
+            if net is None:
+                continue
+            if key in ("*CONN", "*CAP", "*RES"):
+                section = key
+                continue
+            if key == "*END":
+                nets += 1
+                if section == "*RES" or resistors:
+                    judged += 1
+                    groups = judge(net, pins, resistors)
+                    if groups > 1:
+                        opens.append((net, groups))
+                elif len(pins) > 1:
+                    unjudged.append(net)
+                net = None
+                continue
+            if section == "*CONN":
+                if key not in ("*I", "*P") or len(words) < 3:
+                    fail(f"line {number}: unparsed connection line in {net}")
+                pins.append(words[1])
+            elif section == "*RES":
+                if len(words) < 4:
+                    fail(f"line {number}: unparsed resistor line in {net}")
+                resistors.append((words[1], words[2]))
+    if net is not None:
+        fail(f"the file ends inside the net {net}")
+    if nets == 0:
+        fail(f"no net in {path}")
+
+    for name, groups in opens:
+        print(f"open {name} groups {groups}")
+    shown = " ".join(unjudged[:5]) + (" ..." if len(unjudged) > 5 else "")
+    print(f"nets {nets}, judged {judged}, opens {len(opens)}, "
+          f"not judged (no resistors, two or more pins) {len(unjudged)}{': ' + shown if unjudged else ''}")
+    if opens:
+        print("FAIL")
+        sys.exit(1)
+    print("PASS")
+
+
+if __name__ == "__main__":
+    main()
