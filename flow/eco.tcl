@@ -10,21 +10,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met4-met5
 set avoid_file $build/6_eco_avoid.txt
 
-# nets whose extracted resistor network leaves a pin apart (checks/spef_opens.py)
-proc opens_after_route {spef} {
-    extract_corner ss_100C_1v60 $spef
-    set status [catch {exec python3 checks/spef_opens.py $spef} output]
-    # exec adds its own line when the script exits with status 1
-    set lines [lsearch -all -inline -not -exact [split [string trim $output] \n] "child process exited abnormally"]
-    if {[lindex $lines end] ni {PASS FAIL}} { error "eco: the opens check gave no verdict: $output" }
-    set open {}
-    foreach line $lines {
-        if {[regexp {^open (\S+) groups \d+$} $line -> name]} { lappend open $name }
-    }
-    if {$status && [llength $open] == 0} { error "eco: the opens check failed: $output" }
-    puts "eco: [lindex $lines end-1]"
-    return $open
-}
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     read_flat_spef -corner $corner $build/5_route_$corner.spef
 }
@@ -141,30 +126,8 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         close $channel
         error "eco: detailed route stopped: $message"
     }
-    # The detailed router also reroutes nets that the ECO did not touch, and
-    # in route_3 it left the spine net clock_spine_2 open. The routed block is
-    # extracted, every net whose resistor network does not join all its pins
-    # is taken up and routed again, up to three rounds.
-    for {set round 1} {1} {incr round} {
-        set open [opens_after_route $build/6_eco_opens.spef]
-        if {[llength $open] == 0} break
-        if {$round > 3} { error "eco: still open after three rounds: $open" }
-        foreach name $open {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-            if {$net eq "NULL"} { error "eco: no net $name in the database" }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        puts "eco: round $round, [llength $open] open nets routed again: [lrange $open 0 9]"
-        trunk_for_global_route
-        global_route -start_incremental
-        global_route -end_incremental
-        trunk_after_global_route
-        detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
-    }
-    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    connect_supplies
-    check_placement -verbose
 }
-save_stage 6_final
+# Fill and the check for nets left open come in stages of their own
+# (flow.mk): a second detailed route in this session, after the block had
+# been extracted here, left 1,011 met3 shapes under the minimum area.
+save_stage 6_eco_routed

@@ -167,7 +167,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
 # the ECO round reads the routed layout's own extraction at both timing corners
 eco: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl checks/spef_opens.py constraints/func.sdc FORCE
+$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl flow/eco_opens.tcl flow/eco_fill.tcl checks/spef_opens.py constraints/func.sdc FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
@@ -183,6 +183,18 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
 		cp $(FLOW_LOGS)/6_eco.log $(FLOW_LOGS)/6_eco_attempt$$attempt.log; \
 		grep -q 'recorded for the next attempt' $(FLOW_LOGS)/6_eco.log || exit 1; \
 	done; exit 1
+	@for round in 1 2 3 4; do \
+		EXTRACT_STAGE=6_eco_routed EXTRACT_CORNER=ss_100C_1v60 EXTRACT_SPEF=$(FLOW_BUILD)/6_eco_opens.spef \
+		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/6_eco_opens_extract_$$round.log 2>&1 || exit 1; \
+		python3 checks/spef_opens.py $(FLOW_BUILD)/6_eco_opens.spef > $(FLOW_LOGS)/6_eco_opens_$$round.txt 2>&1; status=$$?; \
+		tail -n 2 $(FLOW_LOGS)/6_eco_opens_$$round.txt; \
+		[ $$status = 0 ] && break; \
+		grep -q '^open ' $(FLOW_LOGS)/6_eco_opens_$$round.txt || exit 1; \
+		[ $$round -le 3 ] || { echo "6_eco: still open after three rounds"; exit 1; }; \
+		OPEN_NETS=$(FLOW_LOGS)/6_eco_opens_$$round.txt $(OPENROAD_STAGE) flow/eco_opens.tcl \
+			> $(FLOW_LOGS)/6_eco_opens_round$$round.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/6_eco_opens_round$$round.log; exit 1; }; \
+	done
+	$(call timed_stage,$(OPENROAD_STAGE) flow/eco_fill.tcl,6_eco_fill)
 
 # one attempt of the ECO stage; a pin left without an access point is
 # recorded in 6_eco_avoid.txt, which the next attempt reads

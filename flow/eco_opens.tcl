@@ -1,0 +1,34 @@
+source flow/setup.tcl
+source flow/stages.tcl
+open_corners 6_eco_routed
+set block [ord::get_db_block]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The detailed router of the ECO also reroutes nets that the ECO did not
+# touch, and in route_3 it left the spine net clock_spine_2 open. Each net
+# that checks/spef_opens.py found open (lines 'open NET groups N' in the file
+# that OPEN_NETS names) is taken up and routed again, in a session of its
+# own: run in the session that had extracted the block, this route left 1,011
+# met3 shapes under the minimum area.
+set channel [open $::env(OPEN_NETS)]
+set open {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^open (\S+) groups \d+$} $line -> name]} { lappend open $name }
+}
+close $channel
+if {[llength $open] == 0} { error "eco opens: no open net listed in $::env(OPEN_NETS)" }
+foreach name $open {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco opens: no net $name in the database" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco opens: [llength $open] nets routed again: [lrange $open 0 9]"
+trunk_for_global_route
+global_route -start_incremental
+global_route -end_incremental
+trunk_after_global_route
+set_routing_layers -signal met1-met5 -clock met4-met5
+detailed_route -output_drc $build/6_eco_opens_drc.rpt -verbose 1
+save_stage 6_eco_routed

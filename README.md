@@ -9,52 +9,49 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-![routed layout](runs/route_2.png)
+![routed layout](runs/route_3.png)
 
 ## Status
 
 The block is **not signed off**. RTL freeze holds from commit `00fc1a2`
-(see below). The whole flow has run from a clean checkout to a routed
-database and its GDS, and the sign-off command has run on it with every check
-(run record `runs/route_2.rst`, recorded in `runs/signoff.csv`). Its verdict
-is SIGNOFF FAIL. Every miss stands in `signoff/pending` with its figure.
+(see below). `make signoff` has run from a clean checkout through every stage
+to GDS, the project's own checks and the whole sign-off run, to its verdict:
+**SIGNOFF FAIL** (run record `runs/route_3.rst`, recorded in
+`runs/signoff.csv`). Every miss stands in `signoff/pending` with its figure.
 
-The figures come from a fresh clone of commit `71b5895`, updated before its
-global-route stage to `d4994da` and before its ECO stage to `10098b7` (flow
-fixes only, listed in the run record), run by `make signoff` at eight
-threads. Its scripted ECO stage met a pin without an access point
-(DRT-1231), took up the wires around it and started detailed routing again,
-which then rerouted the whole block and afterwards failed the placement check
-after fill (DPL-0033). The sign-off command and the project's layout checks
-(clock tree, signal layers, trunk report, scan shift) were therefore run on
-the routed database before the ECO (`5_route`), streamed to GDS by the flow's
-final stage, at the configuration of `10098b7`; the four-state check, the
-bench checkers and the checks' self-tests ran on the same RTL in the working
-copy. The checks whose
-pending rows or crossing entries changed after that run were run again at
-`4b0a950`. `make signoff` has therefore not yet completed once to its
-verdict.
+The figures come from a fresh clone of commit `e1e0511`, run by `make place`
+and `make signoff SIGNOFF_ARGS=--record` at eight threads. Synthesis,
+floorplan, power grid, placement and scan ran at `e1e0511`; the clone was
+moved to `4422bb0` before the clock-tree stage (clock tree and global-route
+changes) and ran to the verdict (route_3a); it was then moved to `fb37e62`
+before the ECO stage (open nets rerouted), and the ECO, final stage, hand-off,
+the project's checks and the whole sign-off ran again (route_3b). The
+figures below are route_3b's unless the row says otherwise.
+
+Sign-off of route_3b: SIGNOFF FAIL, 23 checks passed; failed routing and drc (the same 1,011 met3 minimum-area shapes); open antenna, clocks and sdc under their pending rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | **-0.184 ns setup slack, 51 endpoints (miss)**, sign-off timing | route_2 |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.114 ns at ff, +0.331 ns at ss | route_2 |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_2 |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.017 ns setup slack, sign-off timing (+0.120 in route_3a) | route_3b |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.124 ns | route_3b |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_3b |
 | throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload` |
 | latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench |
 | QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap` |
 | lanes | 4 to 8 | 8 | bench |
-| placed cells | about 34,000 | 39,084 synthesized; 40,543 at placement; 48,025 after global route with taps and 5,592 antenna diodes | route_2 |
-| outline | about 2:1 at 46% utilization | 3,341.9 x 1,670.1 um core (2.001), 47% at placement, 48% routed | route_2 |
-| skew | 0.6 ns | 0.539 ns at ss, 0.283 at tt, 0.180 at ff (flow SPEF) | route_2, `make clock-check` |
-| insertion delay | 3.5 ns | 3.458 ns at ss, 1.817 at tt, 1.203 at ff | route_2, `make clock-check` |
-| clock slew at tt | 150 ps | **417 ps at 1,346 of 6,575 clock pins behind the clock gates (miss)** | route_2 |
-| static IR drop per rail | 2% | 0.76% (13.6 mV) VPWR, 0.72% VGND, at 104.0 mW, fed at the met5 strap ends only | route_2 |
-| clock trunks | met4 and met5, double width and spacing | **1,130 of 1,417 trunk segments on met1 to met3 (miss)**; every met4 and met5 segment meets the rule | route_2 |
-| signals | met1 to met4 | **151 signal nets with met5 wire (miss)** | route_2 |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops, all shift in simulation of the routed netlist | route_2 |
-| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **22 antenna nets (miss)**; slew and capacitance met | route_2 |
-| DRC, LVS | kit decks | clean (KLayout deck, 236 rules; LVS 455,559 instances), SRAMs as black boxes, density not checked | route_2 |
+| placed cells | about 34,000 | 39,084 synthesized; 49,065 legalized after global route with taps, 589 hold buffers and 5,896 antenna diodes | route_3a |
+| outline | about 2:1 at 46% utilization | 3,341.9 x 1,670.1 um core (2.001), 47% at placement, 49% routed | route_3a |
+| skew | 0.6 ns | 0.510 ns at ss, 0.257 at tt, 0.164 at ff (flow SPEF) | route_3b, `make clock-check` |
+| insertion delay | 3.5 ns | 3.359 ns at ss, 1.762 at tt, 1.163 at ff | route_3b, `make clock-check` |
+| clock slew at tt | 150 ps | **167 ps at 2 of 6,575 clock pins (miss)**; 417 ps at 1,346 pins in route_2 | route_3b |
+| static IR drop per rail | 2% | 0.76% (13.6 mV) VPWR, 0.72% (13.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_3b |
+| clock trunks | met4 and met5, double width and spacing | **847 of 1,187 trunk segments fail (miss)**: 846 on met1 to met3 at pin access, one met4 segment 0.47 um from a neighbour; the other 340 met4 and met5 segments meet the rule | route_3b |
+| signals | met1 to met4 | **218 nets with met5 wire, 157 signal and 61 clock nets below the trunk (miss)** | route_3b |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops, all shift in simulation of the routed netlist | route_3b |
+| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **18 antenna nets (miss)**; slew and capacitance met | route_3b |
+| routing rules | router's checker | **1,011 met3 minimum-area violations (miss)**, new in route_3b (route_3a had none); opens and shorts none | route_3b |
+| DRC, LVS | kit decks | **1,011 met3 minimum-area shapes (m3.6, miss)**, every other rule of the KLayout deck clean, density not checked; LVS clean, SRAMs as black boxes | route_3b |
+| opens | none | none in the extracted networks of every corner (`make open-check`); route_3a had `clock_spine_2` open | route_3b |
 | coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` |
 
@@ -89,7 +86,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make assertions` | the bench again with the soft-buffer order and crossing-edge checkers |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow/` |
-| `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
+| `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, opens in the extracted networks, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
@@ -113,24 +110,33 @@ changes.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, and the run record
-`runs/route_2.rst` gives the cause of each that is known. The project's own
+`runs/route_3.rst` gives the cause of each that is known. The project's own
 checks stand in for the targets that the sign-off command does not measure:
 `checks/clock_tree.tcl` (skew and insertion delay at every corner),
-`checks/signal_layers.tcl`, `checks/trunk_report.tcl` and
-`checks/scan_shift.tcl`. Open and known:
+`checks/signal_layers.tcl`, `checks/trunk_report.tcl`, `checks/spef_opens.py`
+and `checks/scan_shift.tcl`. Open and known:
 
-- Setup misses by 0.184 ns on the path from `eq_data` through the ingress
-  beat decode to the enables of the window register, which the ECO stage was
-  repairing.
-- The ECO stage: after DRT-1231 its second detailed route rerouted the whole
-  block, and the placement check after fill then failed on the padding left
-  for the new cells (DPL-0033, fixed in `flow/eco.tcl`, not yet rerun).
-- Signals on met5 and the trunk rule dropped on two nets come from the global
-  router's overflow passes, which the double-width trunk triggers where it
-  leaves the spine band. The trunk's pin access and detours on met1 to met3
-  remain.
-- Clock slew behind the clock gates at the typical corner.
-- 22 nets over the antenna ratio.
+- Signals on met5 (157 signal nets and 61 clock nets below the trunk) and the
+  worst antenna nets that come with them. The global router's overflow passes
+  put them there. 90% of its first-pass overflow is vertical over the SRAMs,
+  whose abstracts obstruct 97 to 98% of met1 to met4, so nets that cross a
+  macro row have met5 or the channels only. Layer adjustments, wider channels,
+  mirrored macro rows and the other router did not remove it
+  (`runs/route_3.rst`); the fix belongs to the floorplan.
+- The trunk's pin access and short steps on met1 to met3 (846 segments), and
+  one met4 trunk segment 0.47 um from a signal wire.
+- 1,011 met3 shapes under the minimum area (the deck's m3.6 and the router's
+  checker) in route_3b. They came with the ECO's reroute of the open net,
+  run as a second detailed route in the session that had just extracted the
+  block: the database before that round had none, and the same round run in a
+  fresh session on that database left none (both judged by `signoff run
+  --only routing`, `runs/route_3.rst`).
+- The ECO's detailed route rerouted part of the untouched spine net
+  `clock_spine_2` and left it open in route_3a; the stage now finds open nets
+  by extraction and routes them again, which closed it in route_3b.
+- Two clock pins at 167 ps of slew at the typical corner (combiner c1 read
+  registers).
+- 18 nets over the antenna ratio.
 - The locked port budgets name the scan ports for shift mode only, so their
   functional-mode delays have no budget to match.
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
