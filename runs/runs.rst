@@ -89,3 +89,33 @@ something has a record of its own.
      - 0 (KLayout deck)
      - 0.447
      - route_2.rst
+   * - route_3a
+     - e1e0511 to 4422bb0, clean clone
+     - whole flow and sign-off, verdict SIGNOFF FAIL
+     - +0.120 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - 0 (KLayout deck); one open net
+     - 0.458
+     - route_3.rst
+   * - route_3b
+     - fb37e62, same clone, from the ECO on
+     - ECO, final, own checks and sign-off, verdict SIGNOFF FAIL
+     - +0.017 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 1,011 met3 minimum-area shapes (deck m3.6)
+     - 0.458
+     - route_3.rst
+   * - route_3c
+     - 8d7fac6, same clone, from the ECO on
+     - ECO, final, own checks and sign-off, verdict SIGNOFF OPEN
+     - +0.017 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 0
+     - 0 (KLayout deck)
+     - 0.458
+     - route_3.rst

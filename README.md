@@ -15,43 +15,50 @@ long-life view of the kit at 80 MHz.
 
 The block is **not signed off**. RTL freeze holds from commit `00fc1a2`
 (see below). `make signoff` has run from a clean checkout through every stage
-to GDS, the project's own checks and the whole sign-off run, to its verdict:
-**SIGNOFF FAIL** (run record `runs/route_3.rst`, recorded in
-`runs/signoff.csv`). Every miss stands in `signoff/pending` with its figure.
+to GDS, the project's own checks and the whole sign-off run, to its verdict
+(run record `runs/route_3.rst`, excerpts `runs/route_3_excerpts.txt`, figures
+recorded in `runs/signoff.csv`). The last verdict is **SIGNOFF OPEN**: no
+check fails, three stand open. Every miss stands in `signoff/pending` with its
+figure.
 
 The figures come from a fresh clone of commit `e1e0511`, run by `make place`
 and `make signoff SIGNOFF_ARGS=--record` at eight threads. Synthesis,
 floorplan, power grid, placement and scan ran at `e1e0511`; the clone was
 moved to `4422bb0` before the clock-tree stage (clock tree and global-route
-changes) and ran to the verdict (route_3a); it was then moved to `fb37e62`
-before the ECO stage (open nets rerouted), and the ECO, final stage, hand-off,
-the project's checks and the whole sign-off ran again (route_3b). The
-figures below are route_3b's unless the row says otherwise.
-
-Sign-off of route_3b: SIGNOFF FAIL, 23 checks passed; failed routing and drc (the same 1,011 met3 minimum-area shapes); open antenna, clocks and sdc under their pending rows.
+changes) and ran to its verdict, SIGNOFF FAIL (route_3a: its ECO left the
+spine net `clock_spine_2` open). It was then moved to `fb37e62` (open nets
+rerouted in the ECO session, route_3b: SIGNOFF FAIL on 1,011 met3 shapes
+under the minimum area that the reroute left) and to `8d7fac6` (the reroute in
+a session of its own), and `make signoff` ran again from the ECO stage on:
+**route_3c, SIGNOFF OPEN** (not signed off): 25 checks passed, none failed,
+and antenna, clocks and sdc stand open under their pending rows. The
+project's signal-layer check and clock-trunk report fail. The figures below
+are route_3c's unless the row says otherwise; later commits change only
+documentation, pending rows and `scripts/run_excerpts.sh`, which wrote the
+excerpts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.017 ns setup slack, sign-off timing (+0.120 in route_3a) | route_3b |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.124 ns | route_3b |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_3b |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.017 ns setup slack, sign-off timing (+0.120 in route_3a) | route_3c |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.123 ns | route_3c |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_3c |
 | throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload` |
 | latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench |
 | QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap` |
 | lanes | 4 to 8 | 8 | bench |
 | placed cells | about 34,000 | 39,084 synthesized; 49,065 legalized after global route with taps, 589 hold buffers and 5,896 antenna diodes | route_3a |
 | outline | about 2:1 at 46% utilization | 3,341.9 x 1,670.1 um core (2.001), 47% at placement, 49% routed | route_3a |
-| skew | 0.6 ns | 0.510 ns at ss, 0.257 at tt, 0.164 at ff (flow SPEF) | route_3b, `make clock-check` |
-| insertion delay | 3.5 ns | 3.359 ns at ss, 1.762 at tt, 1.163 at ff | route_3b, `make clock-check` |
-| clock slew at tt | 150 ps | **167 ps at 2 of 6,575 clock pins (miss)**; 417 ps at 1,346 pins in route_2 | route_3b |
-| static IR drop per rail | 2% | 0.76% (13.6 mV) VPWR, 0.72% (13.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_3b |
-| clock trunks | met4 and met5, double width and spacing | **847 of 1,187 trunk segments fail (miss)**: 846 on met1 to met3 at pin access, one met4 segment 0.47 um from a neighbour; the other 340 met4 and met5 segments meet the rule | route_3b |
-| signals | met1 to met4 | **218 nets with met5 wire, 157 signal and 61 clock nets below the trunk (miss)** | route_3b |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops, all shift in simulation of the routed netlist | route_3b |
-| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **18 antenna nets (miss)**; slew and capacitance met | route_3b |
-| routing rules | router's checker | **1,011 met3 minimum-area violations (miss)**, new in route_3b (route_3a had none); opens and shorts none | route_3b |
-| DRC, LVS | kit decks | **1,011 met3 minimum-area shapes (m3.6, miss)**, every other rule of the KLayout deck clean, density not checked; LVS clean, SRAMs as black boxes | route_3b |
-| opens | none | none in the extracted networks of every corner (`make open-check`); route_3a had `clock_spine_2` open | route_3b |
+| skew | 0.6 ns | 0.510 ns at ss, 0.257 at tt, 0.164 at ff (flow SPEF) | route_3c, `make clock-check` |
+| insertion delay | 3.5 ns | 3.359 ns at ss, 1.762 at tt, 1.163 at ff | route_3c, `make clock-check` |
+| clock slew at tt | 150 ps | **167 ps at 2 of 6,575 clock pins (miss)**; 417 ps at 1,346 pins in route_2 | route_3c |
+| static IR drop per rail | 2% | 0.76% (13.6 mV) VPWR, 0.72% (13.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_3c |
+| clock trunks | met4 and met5, double width and spacing | **819 of 1,121 trunk segments fail (miss)**: 818 on met1 to met3 at pin access, one met4 segment 0.47 um from a neighbour; the other 302 met4 and met5 segments meet the rule | route_3c |
+| signals | met1 to met4 | **218 nets with met5 wire, 157 signal and 61 clock nets below the trunk (miss)** | route_3c |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops, all shift in simulation of the routed netlist | route_3c |
+| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **18 antenna nets (miss)**; slew and capacitance met | route_3c |
+| routing rules | router's checker | clean: no open, no short, no rule (route_3b had 1,011 met3 minimum-area shapes) | route_3c |
+| DRC, LVS | kit decks | clean (KLayout deck; density not checked); LVS clean; SRAMs as black boxes | route_3c |
+| opens | none | none in the extracted networks of every corner (`make open-check`); route_3a had `clock_spine_2` open | route_3c |
 | coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` |
 
@@ -119,21 +126,18 @@ and `checks/scan_shift.tcl`. Open and known:
 - Signals on met5 (157 signal nets and 61 clock nets below the trunk) and the
   worst antenna nets that come with them. The global router's overflow passes
   put them there. 90% of its first-pass overflow is vertical over the SRAMs,
-  whose abstracts obstruct 97 to 98% of met1 to met4, so nets that cross a
+  whose abstracts obstruct 97 to 99.5% of met1 to met4, so nets that cross a
   macro row have met5 or the channels only. Layer adjustments, wider channels,
   mirrored macro rows and the other router did not remove it
   (`runs/route_3.rst`); the fix belongs to the floorplan.
-- The trunk's pin access and short steps on met1 to met3 (846 segments), and
+- The trunk's pin access and short steps on met1 to met3 (818 segments), and
   one met4 trunk segment 0.47 um from a signal wire.
-- 1,011 met3 shapes under the minimum area (the deck's m3.6 and the router's
-  checker) in route_3b. They came with the ECO's reroute of the open net,
-  run as a second detailed route in the session that had just extracted the
-  block: the database before that round had none, and the same round run in a
-  fresh session on that database left none (both judged by `signoff run
-  --only routing`, `runs/route_3.rst`).
-- The ECO's detailed route rerouted part of the untouched spine net
-  `clock_spine_2` and left it open in route_3a; the stage now finds open nets
-  by extraction and routes them again, which closed it in route_3b.
+- The ECO's detailed route reroutes part of the untouched spine net
+  `clock_spine_2` and leaves it open (route_3a to 3c); the flow finds open
+  nets by extraction and routes them again in a session of its own, which
+  closes it (route_3c). The cause inside the router is not known. Rerouted in
+  the session that had extracted the block, the same net left 1,011 met3
+  shapes under the minimum area (route_3b).
 - Two clock pins at 167 ps of slew at the typical corner (combiner c1 read
   registers).
 - 18 nets over the antenna ratio.
