@@ -37,8 +37,9 @@ Changes since route_2
        of each group of at most twelve registers within 150 um; the gates'
        tap hangs on the rise beside the spine drivers
    * - spine nets leaving the spine band at double width
-     - the tree builder moved taps 2 to 5 and the gates' tap up to 330 um off
-       the band, and each tree's root buffer with them
+     - the tree builder moved the tap buffers of taps 2 to 5 up to 330 um
+       off the band and the gates' tap 880 um along it, and each tree's root
+       buffer took the tap's place
      - each root buffer is put back where its tap was placed on the band
    * - overflow passes and GRT-0273 on trunk nets
      - the nets behind the clock gates (gate output and group feed) counted
@@ -93,8 +94,12 @@ counting the nets other than the trunk that have a met5 guide:
      - Overflow passes
      - Data nets on met5
      - Clock nets on met5
-   * - 198 trunk nets with the rule
-     - about 400, GRT-0273 on 84 nets
+   * - 198 trunk nets with the rule (``cadcbd8``)
+     - about 400 before it was stopped, GRT-0273 on 84 nets
+     - not counted
+     - not counted
+   * - 30 trunk nets with the rule
+     - 18
      - 208
      - 96
    * - 30 trunk nets, rule held back (the flow of route_3)
@@ -105,22 +110,26 @@ counting the nets other than the trunk that have a met5 guide:
      - 14
      - 155
      - 124
-   * - ``-congestion_iterations 0``
+   * - and ``-congestion_iterations 0``
      - none, overflow left on 9,773 gcells
      - 51
-     - 104
-   * - ``-use_cugr``
+     - 153
+   * - and ``-use_cugr``
      - overflow 17,824 left
      - 258
      - 159
    * - channels of 100 um (placed again)
      - 18
      - 214
-     - 
+     - 134
    * - macro rows mirrored, port 0 facing the spine (placed again)
      - 15
      - 211
-     - 
+     - 135
+
+Every probe after the second row holds the rule back, as the flow does. The
+last two were placed again from this run's synthesis in a scratch worktree,
+with the floorplan change named, and were not kept.
 
 With no overflow passes, 8,864 of the 9,773 overflowing gcells lie over the
 SRAMs and are vertical. The SRAM abstracts obstruct 99.5% of met1 and met2,
