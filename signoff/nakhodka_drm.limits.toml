@@ -64,10 +64,10 @@ modes = ["func", "shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 18.0]
 
-# scan chains, south edge
+# test port, south edge, in both modes
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 18.0]
 
@@ -94,3 +94,17 @@ min = 0
 figure = "block_latency_margin"
 value = "520 + 115 * (8 - bench_lanes) - bench_max_block_latency_cycles"
 min = 0
+
+# outline at 46% starting utilization (cells, taps and macros over the
+# core) from the frozen RTL's synthesis: core 3,342 x 1,670 um inside a
+# 10 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 5700000
+
+# about 2:1, long east to west
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
