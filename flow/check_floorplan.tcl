@@ -49,6 +49,12 @@ verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - 2.0) <= 0.1}] [format "core %.1f x %.1f um, aspect %.3f within 5%% of 2:1" [um [$core dx]] [um [$core dy]] $aspect]
 
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {$die_area <= 5.7e6 && $die_aspect >= 1.9 && $die_aspect <= 2.1}] \
+    [format "die %.0f um2 (at most 5,700,000), aspect %.3f (1.9 to 2.1)" $die_area $die_aspect]
+
 # macro rows: south row upright, north row mirrored
 set expected {
     sky130_sram_2kbyte_1rw1r_32x512_8 *u_c0* R0
@@ -119,8 +125,67 @@ foreach inst $macros {
             [$inst getName] [um [$halo xMin]] [um [$halo yMin]] $intruders $mouths]
 }
 
+# corridors: hard blockages with neither rows nor cells
+set corridors {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set area [$blockage getBBox]
+    if {[$area yMax] <= $spine_low || [$area yMin] >= $spine_high} {
+        lappend corridors [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    }
+}
+set in_corridor 0
+foreach corridor $corridors {
+    lassign $corridor x1 y1 x2 y2
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} { incr in_corridor }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} { incr in_corridor }
+    }
+}
+verdict [expr {[llength $corridors] == 2 && $in_corridor == 0}] \
+    "[llength $corridors] corridors (expected 2) with $in_corridor rows or cells inside"
+
+# Drivers of SRAM inputs on a macro's outer half sit at the outer end of
+# the channel. A met4 pin on the outer edge may be 330 um away along the
+# corridor, since its net joins the macro's gate only at met4.
+set far {}
+set measured 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set upright [expr {[$inst getOrient] eq "R0"}]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$upright ? $y > $middle : $y < $middle} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [string match *conb* [[$driver getMaster] getName]]} continue
+        set cell [$driver getBBox]
+        set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]]
+        set outer_edge [expr {$upright ? [$pin yMin] <= [$box yMin] : [$pin yMax] >= [$box yMax]}]
+        set limit [expr {$outer_edge ? 330.0 : 100.0}]
+        if {$distance > $limit} {
+            lappend far [format "%s/%s %.0f um" [$inst getName] [[$iterm getMTerm] getName] $distance]
+        }
+        incr measured
+    }
+}
+verdict [expr {$measured > 0 && [llength $far] == 0}] \
+    "[llength $far] of $measured SRAM inputs on an outer half driven from further than 100 um (330 um along a corridor) [lrange $far 0 4]"
+
 # pin sides
-set die [$block getDieArea]
 set misplaced {}
 set counted 0
 foreach term [$block getBTerms] {

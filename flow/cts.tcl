@@ -37,11 +37,10 @@ proc centre {iterm} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# trunk: root at the south edge, up the channel to the spine
+# trunk: root above the south corridor, up the channel to the spine
 set trunk_x [block_property trunk_x]
 set spine_middle [expr {([block_property spine_low] + [block_property spine_high]) / 2}]
-set core [$block getCoreArea]
-set rise [new_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [microns [$core yMin]] $clock_port]
+set rise [new_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [expr {[block_property corridor_south_top] + 5.44}] $clock_port]
 
 # Clock gates get a tap of their own, so that their branch starts one
 # level earlier and the gated registers arrive with the free ones.
@@ -218,10 +217,10 @@ foreach item $register_nets {
 puts "cts: $count buffers bring registers on inner tree nets to their tap's depth"
 
 # Each SRAM clock pin gets a leaf buffer of its own, fed from the net above
-# the nearest leaf buffer, so that the macro sees the registers' depth. The
-# buffer stands beside that leaf buffer and drives the wire to the macro
-# alone, because the wire on the shared net slowed the clock edge of the
-# registers there.
+# the nearest leaf buffer, so that the macro sees the registers' depth. For
+# a spine-side pin the buffer stands beside that leaf buffer and drives the
+# wire to the macro alone, because the wire on the shared net slowed the
+# clock edge of the registers there.
 set leaf_drivers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -240,6 +239,10 @@ foreach net [$block getNets] {
         lappend leaf_drivers [list $driver {*}[centre $driver]]
     }
 }
+# A port-0 clock pin sits on the macro's outer half, so its buffer goes to
+# the outer end of the channel beside it, as the data inputs' do, and the
+# run up the channel is trunk.
+set sram_clock_width [microns [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] getWidth]]
 set count 0
 foreach pin $sram_clocks {
     set box [$pin getBBox]
@@ -257,9 +260,18 @@ foreach pin $sram_clocks {
     }
     set parent [[[$best getInst] findITerm A] getNet]
     lassign [centre $best] leaf_x leaf_y
+    set macro [[$pin getInst] getBBox]
+    set low [microns [$macro yMin]]
+    set high [microns [$macro yMax]]
+    set upright [expr {[[$pin getInst] getOrient] eq "R0"}]
+    if {$upright ? $y < ($low + $high) / 2 : $y > ($low + $high) / 2} {
+        set leaf_x [expr {[microns [$macro xMin]] - 8.0 - $sram_clock_width}]
+        set leaf_y [expr {$upright ? max($y, $low + 8.0) : min($y, $high - 8.0)}]
+    }
     set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $leaf_x $leaf_y $parent]
     $pin connect $leaf
-    puts [format "cts: %s/%s on %s, %.0f um from its leaf buffer" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] $best_distance]
+    puts [format "cts: %s/%s on %s, buffer %.0f um from the pin" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] \
+        [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
     incr count
 }
 

@@ -20,6 +20,7 @@ set_global_routing_layer_adjustment met5 0.1
 # global route, then repair with its parasitics at both corners
 trunk_for_global_route
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
+report_met5_guides
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 repair_design -slew_margin 50 -cap_margin 20
@@ -28,6 +29,7 @@ repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repaired.rpt
+report_met5_guides
 estimate_parasitics -global_routing
 report_stage 5_2_global_route_repaired
 

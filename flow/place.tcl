@@ -22,11 +22,67 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # global placement, pins, and again with the pins in place
 set density 0.55
 global_placement -skip_io -density $density
-constrain_pins [block_property spine_low] [block_property spine_high] [block_property pin_middle]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 4
+set south_spans {}
+foreach index {0 1 2} {
+    lappend south_spans [list [block_property south_low_$index] [block_property south_high_$index]]
+}
+constrain_pins [block_property spine_low] [block_property spine_high] $south_spans
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 1.38
 global_placement -density $density -timing_driven
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# SRAM input drivers
+# Every input on a macro's outer half gets a buffer at the outer end of the
+# channel beside it, so that no long run ends on a macro input, whose gate
+# area is small (400 um of met4 into one is about 45 diodes). The buffers
+# are kept from repair, which would otherwise remove them on setup paths.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set buffer_width [microns [$buffer_master getWidth]]
+set count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    set low [microns [$box yMin]]
+    set high [microns [$box yMax]]
+    set upright [expr {[$inst getOrient] eq "R0"}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [string match *conb* [[$driver getMaster] getName]]} continue
+        set pin [$iterm getBBox]
+        set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set outer [expr {$upright ? $y < ($low + $high) / 2 : $y > ($low + $high) / 2}]
+        if {!$outer} continue
+        if {$x < ($left + $right) / 2} {
+            set place_x [expr {$left - 8.0 - $buffer_width}]
+        } else {
+            set place_x [expr {$right + 8.0}]
+        }
+        set place_y [expr {$upright ? max($y, $low + 8.0) : min($y, $high - 8.0)}]
+        set buffer [odb::dbInst_create $block $buffer_master sram_input_${count}_buffer]
+        set output [odb::dbNet_create $block sram_input_$count]
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [dbu $place_x] [dbu $place_y]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr count
+    }
+}
+puts "place: $count SRAM inputs buffered at the outer ends of the channels"
+detailed_placement
 
 # electrical and timing repair
 estimate_parasitics -placement

@@ -21,7 +21,10 @@ set north_bank [[find_macro $bank_master *u_bank4*] getBBox]
 set core [$block getCoreArea]
 block_property spine_low [microns [$south_bank yMax]]
 block_property spine_high [microns [$north_bank yMin]]
-block_property trunk_x [expr {[microns [[[$block findBTerm clk] getBBox] xMin]] + 0.23}]
+block_property corridor_south_top [microns [$south_bank yMin]]
+block_property corridor_north_bottom [microns [$north_bank yMax]]
+set clock_pin [[$block findBTerm clk] getBBox]
+block_property trunk_x [microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
 block_property pin_middle [expr {[microns [expr {[$core xMin] + [$core xMax]}]] / 2}]
 
 read_sdc constraints/func.sdc

@@ -66,24 +66,31 @@ proc block_property {name {value ""}} {
     return [$property getValue]
 }
 
-# equalizer west and decoder east at spine height, the rest south around the middle
-proc constrain_pins {spine_low spine_high middle} {
-    set west {}
-    set east {}
-    set south {}
+# equalizer west and decoder east at spine height, APB inputs, clocks and
+# test, and APB outputs south in the three wide channels, west to east
+proc constrain_pins {spine_low spine_high south_spans} {
+    set groups {west {} east {} apb_in {} test {} apb_out {}}
     foreach term [[ord::get_db_block] getBTerms] {
         set name [$term getName]
+        if {[$term getFirstPinPlacementStatus] in {FIRM LOCKED}} continue
         if {[string match eq_* $name]} {
-            lappend west $name
+            dict lappend groups west $name
         } elseif {[string match dec_* $name]} {
-            lappend east $name
-        } elseif {[$term getFirstPinPlacementStatus] ni {FIRM LOCKED}} {
-            lappend south $name
+            dict lappend groups east $name
+        } elseif {[regexp {^apb_p(sel|enable|write|addr|wdata)} $name]} {
+            dict lappend groups apb_in $name
+        } elseif {[string match apb_* $name]} {
+            dict lappend groups apb_out $name
+        } else {
+            dict lappend groups test $name
         }
     }
     set low [format %.2f $spine_low]
     set high [format %.2f $spine_high]
-    set_io_pin_constraint -pin_names $west -region left:$low-$high
-    set_io_pin_constraint -pin_names $east -region right:$low-$high
-    set_io_pin_constraint -pin_names $south -region bottom:[format %.2f [expr {$middle - 450}]]-[format %.2f [expr {$middle + 450}]]
+    set_io_pin_constraint -pin_names [dict get $groups west] -region left:$low-$high
+    set_io_pin_constraint -pin_names [dict get $groups east] -region right:$low-$high
+    foreach group {apb_in test apb_out} span $south_spans {
+        lassign $span from to
+        set_io_pin_constraint -pin_names [dict get $groups $group] -region bottom:[format %.2f $from]-[format %.2f $to]
+    }
 }

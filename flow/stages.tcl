@@ -116,3 +116,32 @@ proc trunk_after_global_route {} {
     }
     puts "global route: the rule put back on [llength $::held_rules] trunk nets"
 }
+
+# Overflow and met5 guides outside the trunk decide a floorplan or routing
+# change, so the global route stage prints both.
+proc report_met5_guides {} {
+    set block [ord::get_db_block]
+    set trunk {}
+    if {[file exists $::build/trunk_nets.txt]} {
+        set channel [open $::build/trunk_nets.txt]
+        foreach name [split [read $channel] \n] {
+            if {$name ne ""} { dict set trunk $name 1 }
+        }
+        close $channel
+    }
+    set signal 0
+    set clock 0
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} continue
+        foreach guide [odb::dbNet_getGuides $net] {
+            if {[[$guide getLayer] getName] eq "met5"} {
+                if {[$net getSigType] eq "CLOCK"} { incr clock } else { incr signal }
+                if {[llength $names] < 10} { lappend names [$net getName] }
+                break
+            }
+        }
+    }
+    puts "global route: [expr {$signal + $clock}] nets outside the trunk with a met5 guide ($signal signal, $clock clock) [join $names]"
+    return [expr {$signal + $clock}]
+}
