@@ -4,7 +4,7 @@ LONGLIFE_DIR ?= $(PROJECT_ROOT)/build/longlife
 
 export DESIGN_NAME = nakhodka_drm
 export PLATFORM = sky130hd
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/synth.sdc
 
 # run-time copies from the long-life view
 export ADDITIONAL_LEFS = $(LONGLIFE_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \

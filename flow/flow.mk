@@ -67,7 +67,7 @@ synth: $(FLOW_BUILD)/1_synth.odb
 
 # only the design's own fields of design.json count, so that a new bench run
 # does not start the flow again
-$(FLOW_SUMS)/synth.md5: $(RTL_FILES) flow/config.mk constraints/func.sdc $(LONGLIFE_VIEWS) FORCE
+$(FLOW_SUMS)/synth.md5: $(RTL_FILES) flow/config.mk constraints/synth.sdc $(LONGLIFE_VIEWS) FORCE
 	$(call content_sum,$(RTL_INCLUDES) $(shell jq -c '{top, files, inc, clocks}' $(DESIGN_JSON)))
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_SUMS)/synth.md5
@@ -150,7 +150,7 @@ $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
 
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/stages.tcl flow/global_route.tcl FORCE
+$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/stages.tcl flow/global_route.tcl constraints/func.sdc FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5

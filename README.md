@@ -107,7 +107,7 @@ changes.
 | `tb/` | the self-checking testbench, `tb/assertions/` its checkers, and `tb/xcheck/` the four-state check in Icarus |
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc` by mode, `synth.sdc` with the clocks for synthesis |
 | `flow/` | the long-life view, ORFS synthesis settings and the project's Tcl stages |
 | `checks/` | the project's own checks of the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
@@ -152,5 +152,3 @@ and `checks/scan_shift.tcl`. Open and known:
   soft-buffer order checker and `r1_window_change` catch that fault.
 - Core events raised during a reset flush are not recorded, as the interface
   specification states.
-- Changing `constraints/func.sdc` reruns every stage from synthesis, because
-  the flow stages read it.
