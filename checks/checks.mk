@@ -44,7 +44,7 @@ define check_run
 	$(call show_check,$(CHECKS_BUILD)/$(2).log); exit $$status
 endef
 
-.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest
+.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest
 
 # one corner per openroad session
 clock-check:
@@ -90,7 +90,13 @@ define expect_failure
 	echo "$(1): refused, $$(grep -m 1 -E '$(2)' $$log)"
 endef
 
-checks-selftest:
+# the long-life view must refuse a settings file that loosens the kit
+longlife-selftest:
+	$(call expect_failure,longlife_loosening,^longlife: looser than the kit: sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib line [0-9]+ max_transition 1.0 above the kit.s 0.04$$,\
+		tclsh flow/longlife.tcl $(CHECKS_BUILD)/selftest/longlife $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		tests/cases/longlife/loosening.tcl)
+
+checks-selftest: longlife-selftest
 	$(call expect_failure,clock_skew,^clk ss_100C_1v60 skew [0-9.]+ ns .* fail$$,\
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SPEF= $(CLOCK_TREE))
 	$(call expect_failure,clock_spef_missing,^error: cannot read .*missing.spef$$,\

@@ -321,9 +321,11 @@ Long-life view
 --------------
 
 The meters are rated for fifteen years of continuous operation, so the block
-is closed to a view that tightens the kit. A derivation script writes run-time
-copies of the kit's Liberty files at build time, and the constraints add the
-derates. Nothing of the kit is committed.
+is closed to a view that tightens the kit and never loosens it. The kit's DRC,
+LVS and antenna decks therefore apply unchanged. ``flow/longlife.tcl`` writes
+run-time copies of the kit's cell and SRAM Liberty files and SRAM abstracts,
+and the trunk rule, at build time. The constraints add the derates. Nothing of
+the kit is committed.
 
 .. list-table::
    :header-rows: 1
@@ -345,18 +347,33 @@ derates. Nothing of the kit is committed.
      - 1.10 x 1.06 = 1.166
    * - max transition, data
      - 1.5 ns
-     - 1.0 ns
+     - 1.0 ns, lower kit values kept
    * - max transition, clock
      - 1.5 ns
      - 0.5 ns
    * - clock trunk, root to the last buffer before the leaf clusters
      - default rule
      - met4 and met5 at double width and spacing
+   * - SRAM input pins, antenna gate area
+     - none
+     - 0.06 um2
 
-The SRAM views set a 0.04 ns transition limit on address and mask pins that no
-cell meets. The run-time copy lifts it, and those pins are held to the SDC's
-data limit instead. The macros' timing rests on a typical-only model, so every
-macro slack in the reports is an estimate, derated as above.
+The script compares every figure it derives with the kit's before it writes
+anything: each ``max_transition`` against the kit's value on the same line,
+each gate area against the kit's for the same pin, and the trunk width and
+spacing against the layer minimum. A looser figure stops it with an error.
+``make longlife-selftest`` feeds it a settings file that loosens the view and
+expects that error. The view can be built alone with ``make longlife``, or
+with ``tclsh flow/longlife.tcl OUT_DIR TECH_LEF`` into any folder.
+
+The SRAM views set a 0.04 ns transition limit on the address and mask pins
+that no cell meets, and ``repair_design`` stops on it at the slow corner. The
+long-life view keeps that limit. The flow stages alone read copies written by
+``flow/sram_lift.tcl`` (``make sram-lift``), in which those pins are at the
+1.0 ns data limit, and this is the one flow setting that departs from the
+view. Sign-off lists the same pins as macro pins held to the data limit. The
+macros' timing rests on a typical-only model, so every macro slack in the
+reports is an estimate, derated as above.
 
 Timing budget
 -------------

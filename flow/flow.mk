@@ -25,7 +25,13 @@ LONGLIFE_VIEWS = $(addprefix $(LONGLIFE_DIR)/, \
 	lib/sky130_fd_sc_hd__ss_100C_1v60.lib lib/sky130_fd_sc_hd__ff_n40C_1v95.lib lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
 	lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef)
-LONGLIFE_FILES = $(LONGLIFE_VIEWS) $(LONGLIFE_DIR)/trunk_rule.tcl $(LONGLIFE_DIR)/lifted_pins.txt
+LONGLIFE_FILES = $(LONGLIFE_VIEWS) $(LONGLIFE_DIR)/trunk_rule.tcl
+SRAM_LIFT_DIR = $(FLOW_BUILD)/sram_lift
+SRAM_LIFT_LIBS = $(SRAM_LIFT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(SRAM_LIFT_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+SRAM_LIFT_FILES = $(SRAM_LIFT_LIBS) $(SRAM_LIFT_DIR)/lifted_pins.txt
+FLOW_LIBS = $(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(SRAM_LIFT_LIBS)
 LONGLIFE_SLOW_LIBS = $(abspath $(LONGLIFE_DIR))/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(abspath $(LONGLIFE_DIR))/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(abspath $(LONGLIFE_DIR))/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
@@ -51,7 +57,7 @@ define timed_stage
 	tail -n 5 $(FLOW_LOGS)/$(2).log; exit $$status
 endef
 
-.PHONY: longlife synth floorplan pdn place flow-check flow-check-selftest FORCE
+.PHONY: longlife sram-lift synth floorplan pdn place flow-check flow-check-selftest FORCE
 FORCE:
 
 longlife: $(LONGLIFE_FILES)
@@ -62,6 +68,17 @@ $(FLOW_SUMS)/longlife.md5: $(LONGLIFE_INPUTS) FORCE
 $(LONGLIFE_FILES) &: $(FLOW_SUMS)/longlife.md5
 	tclsh flow/longlife.tcl $(LONGLIFE_DIR) $(TECH_LEF)
 	touch $(LONGLIFE_FILES)
+
+# SRAM views for the flow stages only, with the bus pins at the data limit
+sram-lift: $(SRAM_LIFT_FILES)
+
+$(FLOW_SUMS)/sram_lift.md5: flow/sram_lift.tcl $(LONGLIFE_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+		$(LONGLIFE_DIR)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib FORCE
+	$(call content_sum,)
+
+$(SRAM_LIFT_FILES) &: $(FLOW_SUMS)/sram_lift.md5
+	tclsh flow/sram_lift.tcl $(LONGLIFE_DIR) $(SRAM_LIFT_DIR)
+	touch $(SRAM_LIFT_FILES)
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
@@ -84,7 +101,7 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_SUMS)/synth.md5
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
-$(FLOW_SUMS)/floorplan.md5: $(FLOW_BUILD)/1_synth.odb flow/setup.tcl flow/floorplan.tcl FORCE
+$(FLOW_SUMS)/floorplan.md5: $(FLOW_BUILD)/1_synth.odb flow/setup.tcl flow/floorplan.tcl $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_SUMS)/floorplan.md5
@@ -92,7 +109,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_SUMS)/floorplan.md5
 
 pdn: $(FLOW_BUILD)/3_pdn.odb
 
-$(FLOW_SUMS)/pdn.md5: $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl FORCE
+$(FLOW_SUMS)/pdn.md5: $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_SUMS)/pdn.md5
@@ -100,7 +117,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_SUMS)/pdn.md5
 
 place: $(FLOW_BUILD)/4_place.odb
 
-$(FLOW_SUMS)/place.md5: $(FLOW_BUILD)/3_pdn.odb flow/setup.tcl flow/place.tcl constraints/func.sdc FORCE
+$(FLOW_SUMS)/place.md5: $(FLOW_BUILD)/3_pdn.odb flow/setup.tcl flow/place.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_SUMS)/place.md5
@@ -134,7 +151,7 @@ KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 
 scan: $(FLOW_BUILD)/4_1_scan.odb
 
-$(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/setup.tcl flow/stages.tcl flow/scan.tcl constraints/func.sdc FORCE
+$(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/setup.tcl flow/stages.tcl flow/scan.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
@@ -142,7 +159,7 @@ $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
 
 cts: $(FLOW_BUILD)/4_2_cts.odb
 
-$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(LONGLIFE_DIR)/trunk_rule.tcl FORCE
+$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(LONGLIFE_DIR)/trunk_rule.tcl $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
@@ -150,7 +167,7 @@ $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
 
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/stages.tcl flow/global_route.tcl constraints/func.sdc FORCE
+$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/stages.tcl flow/global_route.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5
@@ -158,7 +175,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5
 
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/route.tcl FORCE
+$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/route.tcl $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
@@ -167,7 +184,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
 # the ECO round reads the routed layout's own extraction at both timing corners
 eco: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl flow/eco_opens.tcl flow/eco_fill.tcl checks/spef_opens.py constraints/func.sdc FORCE
+$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl flow/eco_opens.tcl flow/eco_fill.tcl checks/spef_opens.py constraints/func.sdc $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5

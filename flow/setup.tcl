@@ -1,9 +1,12 @@
 set build $::env(FLOW_BUILD)
 set longlife $::env(LONGLIFE_DIR)
+
+# the SRAM views with the bus pins lifted to the data limit, for the flow stages only
+set sram_lift $build/sram_lift
 set slow_libs [list \
     $longlife/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-    $longlife/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-    $longlife/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
+    $sram_lift/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $sram_lift/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/sky130hd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14

@@ -12,8 +12,8 @@ proc connect_supplies {} {
 # setup at ss_100C_1v60 and hold at both corners; the SRAMs have only a typical view, derated by the SDC
 set fast_libs [list \
     $longlife/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-    $longlife/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-    $longlife/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
+    $sram_lift/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $sram_lift/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
 
 proc open_corners {name} {
     define_corners ss_100C_1v60 ff_n40C_1v95
