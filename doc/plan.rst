@@ -445,23 +445,91 @@ Counting cells alone against the area the macros leave would give about
 Bank i and bank i + 4 share a column, and both combiner macros sit at the
 west end near the equalizer pins. Read port 1 of every macro faces the spine
 between the rows, which carries the datapath from west to east in pipeline
-order. Write port 0 faces an outer strip, reached through the channels between
-macros. Write-back is not timing-critical, because inside a window a word is
+order. Write-back is not timing-critical, because inside a window a word is
 re-read no sooner than 24 groups later, the window-start compare covers a
 change of window, and the least ``n_re`` accepted covers the combiner.
 
-Channels between macros are at least 60 um wide, and a 60 um channel
-separates C0 and C1 from the west core edge, where their port-0 control pins
-are. Most read-address pins (addr1) sit on a macro's east edge near its port-0
-corner, so read addresses are channel traffic of about 400 um. Macros are
-placed on the routing grid, and soft placement blockages keep the placer out of
-the channel mouths. The macros block met1 to met4, so every signal passes
-through the channels and the spine.
+Every port-0 pin lies within about 190 um of the macro's port-0 corner, on the
+west edge (addr0, clk0, csb0, web0 on met3) and along the outer edge (addr0,
+wmask0 and din0 on met4, up to 296 um from the corner for the 512x32's din0).
+Seven of a bank's ten addr1 bits, and five of a combiner's nine, sit on the
+east edge near the port-0 end. All logic therefore sits in the spine, the
+channels and the east bay, and every net to a port-0 pin comes down a channel
+and turns under the macro's outer edge. The outer strips are routing
+corridors only. A hard placement blockage keeps cells out of them and no rows
+are made there, so they carry neither taps nor rails. Every macro input on the
+outer half of a macro is driven by a buf_4 at the outer end of the channel
+beside it, and so is every clk0 by its clock buffer. Setup repair runs without
+buffer removal in every stage so that these buffers stay. A pin on the west or east edge is then within 100 um of its
+driver. An outer-edge pin is on met4 and may lie up to 330 um away along the
+corridor, where the net runs on met3 and joins the macro's gate only at met4,
+so the long run does not count against the pin's antenna ratio. The
+floorplan check measures both limits.
 
-The equalizer pins sit on the west edge at spine height and the decoder pins
-on the east edge at spine height. APB, test, scan, clock and reset pins sit on
-the south edge near its centre. Signals route on met1 to met4, and met5
-carries the power straps and the clock trunk.
+.. list-table:: Outline (core inside a 10.12 x 10.88 um margin)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 3,342.36 x 1,670.08 um, die 5,688,981 um2, aspect 1.988
+   * - corridors
+     - 54.40 um (20 rows), south and north, from the west core edge to the end of the macro rows
+   * - macro rows
+     - outer edge 0.15 um inside the corridor edge, which puts the met3 side pins on track
+   * - spine
+     - 511.74 to 1,180.10 um (668.36 um) between the banks' port-1 edges
+   * - channels
+     - 60 um west of C0/C1 and between the combiners and B0/B4, 100 um between the bank columns
+   * - east bay
+     - 2,936.08 um to the core edge (416 um)
+
+Each channel carries the port-0 nets of the macro to its east, the east-edge
+addr1 of the macro to its west, and in the south row the pins that enter
+through it. A corridor carries, under each macro, the outer-edge inputs of
+that macro. The supply in the table is the tracks left after the halos
+(5 um each side), the met4 straps (two 1.6 um straps every 27.14 um) and the
+global router's derating (met1 0.45, met2 0.35, met3 and met4 0.1).
+
+.. list-table:: Routing demand against tracks, per macro half of each channel
+   :header-rows: 1
+
+   * - Channel or corridor
+     - Nets
+     - Tracks (met2 + met4, or met1 + met3)
+   * - west of C0, C1 (60 um)
+     - 48 (C0 port-0)
+     - 70 + 43
+   * - C0 to B0, C1 to B4 (60 um)
+     - 29 (B0 port-0 22, C0 addr1 7)
+     - 70 + 43
+   * - B0 to B1 (100 um), south half
+     - 76 (29, APB inputs 47)
+     - 127 + 80
+   * - B1 to B2 (100 um, trunk column), south half
+     - 50 (29, clocks, resets and test 21) and the clock rise
+     - 127 + 58 (20 um kept for the trunk)
+   * - B2 to B3 (100 um), south half
+     - 64 (29, APB outputs 35)
+     - 127 + 80
+   * - corridor under C0 or C1
+     - 40 (38 from the west channel, 2 from the east)
+     - 88 + 72
+   * - corridor under a bank
+     - 12
+     - 88 + 72
+
+The south pins come in through the three 100 um channels, so that no pin net
+runs along a corridor: APB inputs in the western one, clocks, resets, test
+and scan in the trunk's, and APB outputs in the eastern one, with clk and pclk
+on met4 in the trunk column. The equalizer pins sit on the west edge and the
+decoder pins on the east edge, both at spine height. Soft placement blockages
+keep the placer out of the channel mouths. Every net but the clock trunk is
+routed on met1 to met4, and met5 is left out of the routers' grids, so no
+signal or leaf clock can reach it. A floorplan or routing change is judged at
+global route, which prints its overflow and the number of nets outside the
+trunk with a met5 guide. In the route_4 global-route probe (met1 to met4
+alone, trunk not yet pre-routed) both were zero after seven overflow passes.
 
 Power grid
 ----------

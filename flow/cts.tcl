@@ -315,7 +315,7 @@ report_clock_skew -scenes ff_n40C_1v95
 if {[info exists ::env(TREE_ONLY)]} { save_stage 4_2_tree; exit }
 
 # repair at both corners
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.12 -setup_margin 0.0
 detailed_placement
 check_placement -verbose

@@ -7,7 +7,7 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal met1-met4 -clock met4-met5
+set_routing_layers -signal met1-met4 -clock met1-met4
 set avoid_file $build/6_eco_avoid.txt
 
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
@@ -48,17 +48,19 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
     puts "eco: [llength $avoid] cells kept clear from earlier attempts"
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -skip_buffer_removal -setup_margin 0.0
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
     # Only new and resized cells move, and they keep a site from their
     # neighbours: abutted, a new cell left the RESET_B pin of a flop without an
     # access point (DRT-1231), and rerouting the nets did not clear it.
     set_placement_padding -global -left 1 -right 1
+    set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
+                dict set held [$inst getName] 1
             }
         }
     }
@@ -77,7 +79,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set touched {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
+        if {[dict exists $held [$inst getName]]} {
             $inst setPlacementStatus PLACED
             continue
         }
@@ -105,7 +107,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # already dropped the block's wires and rerouted all of it, so the stage
     # records the pin's cell and stops; make then starts the stage again from
     # the routed database, and that attempt keeps new cells away from it.
-    set_routing_layers -signal met1-met5 -clock met4-met5
+    set_routing_layers -signal met1-met4 -clock met1-met4
     if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
         flush stdout
         set log [open $build/logs/6_eco.log]

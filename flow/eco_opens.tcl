@@ -29,6 +29,6 @@ trunk_for_global_route
 global_route -start_incremental
 global_route -end_incremental
 trunk_after_global_route
-set_routing_layers -signal met1-met5 -clock met4-met5
+set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route -output_drc $build/6_eco_opens_drc.rpt -verbose 1
 save_stage 6_eco_routed

@@ -8,14 +8,14 @@ source $platform_dir/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Signals stay on met1 to met4. The global router gives the clock layers
-# only to non-leaf clock nets, which are the trunk nets of the tree stage.
-set_routing_layers -signal met1-met4 -clock met4-met5
+# Every net but the trunk stays on met1 to met4, and met5 is left out of
+# the grid altogether, since the overflow passes would otherwise spread
+# nets onto it whatever their own range.
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
 
 # global route, then repair with its parasitics at both corners
 trunk_for_global_route
@@ -24,7 +24,7 @@ report_met5_guides
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 repair_design -slew_margin 50 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement

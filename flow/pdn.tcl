@@ -28,13 +28,19 @@ lappend reserved [odb::dbObstruction_create $block [$tech findLayer met5] \
 lappend reserved [odb::dbObstruction_create $block [$tech findLayer met4] \
     [dbu [expr {$trunk_x - $column / 2}]] [$die yMin] [dbu [expr {$trunk_x + $column / 2}]] [dbu $spine_middle]]
 
-# no met4 straps in the corridors, where they would stand before the macros' outer pins
-set row_end [dbu [block_property row_end]]
-set core [$block getCoreArea]
-lappend reserved [odb::dbObstruction_create $block [$tech findLayer met4] \
-    [$core xMin] [$core yMin] $row_end [dbu [block_property corridor_south_top]]]
-lappend reserved [odb::dbObstruction_create $block [$tech findLayer met4] \
-    [$core xMin] [dbu [block_property corridor_north_bottom]] $row_end [$core yMax]]
+# no met4 straps in the corridors under the macros, where they would stand before the outer pins
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set low [$die yMin]
+        set high [$box yMin]
+    } else {
+        set low [$box yMax]
+        set high [$die yMax]
+    }
+    lappend reserved [odb::dbObstruction_create $block [$tech findLayer met4] [$box xMin] $low [$box xMax] $high]
+}
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE

@@ -35,8 +35,8 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # SRAM input drivers
 # Every input on a macro's outer half gets a buffer at the outer end of the
 # channel beside it, so that no long run ends on a macro input, whose gate
-# area is small (400 um of met4 into one is about 45 diodes). The buffers
-# are kept from repair, which would otherwise remove them on setup paths.
+# area is small (400 um of met4 into one is about 45 diodes). Setup repair
+# runs without buffer removal in every stage, which would take them out.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set buffer_width [microns [$buffer_master getWidth]]
@@ -77,7 +77,6 @@ foreach inst [$block getInsts] {
         [$buffer findITerm X] connect $output
         $buffer setLocation [dbu $place_x] [dbu $place_y]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         incr count
     }
 }
@@ -90,7 +89,7 @@ buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -skip_buffer_removal -setup_margin 0.1
 detailed_placement
 check_placement -verbose
 save_stage 4_place
