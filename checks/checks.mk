@@ -122,6 +122,8 @@ checks-selftest: longlife-selftest
 	$(call expect_failure,scan_report_mismatch,^report chain 5 length 3 in .* 2 in the netlist fail$$,\
 		SCAN_NETLIST=$(CASES)/scan_broken_chain.v SCAN_REPORT=$(CASES)/scan_case_chains.txt SCAN_TOP=scan_case \
 		SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	$(call expect_failure,scan_gate_wrong_input,^trace chain 7 length 2 breaks after second_flop_7$(comma) which reaches 0 scan inputs fail$$,\
+		SCAN_NETLIST=$(CASES)/scan_gate_wrong_input.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
 	$(call expect_failure,spef_open_net,^open split groups 2$$,\
 		python3 checks/spef_opens.py $(CASES)/spef_open_net.spef)
 	@echo "checks-selftest PASS"

@@ -89,6 +89,8 @@ proc role {cell} {
         } elseif {[get_lib_pins -quiet */$master/D] ne ""
                 && [get_lib_pins -quiet */$master/GATE*] ne ""} {
             set role latch
+        } elseif {[string match *__and2_\[0-9\]* $master]} {
+            set role and
         } else {
             set role other
         }
@@ -97,9 +99,23 @@ proc role {cell} {
     return [dict get $::roles $master]
 }
 
-# scan flops and scan outputs that a net reaches, through buffers, inverters
-# and lockup latches; a lockup latch passes data in the same cycle, so it adds
-# no shift to the chain
+# whether a net is a port's, directly or behind buffers
+proc from_port {net name} {
+    while {1} {
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_full_name $port] eq $name} { return 1 }
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [role [get_cells -of_objects $driver]] ne "buffer"} { return 0 }
+        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} { return 0 }
+    }
+}
+
+# scan flops and scan outputs that a net reaches, through buffers, inverters,
+# lockup latches and the and2 gates that test_mode opens; a lockup latch
+# passes data in the same cycle, so it adds no shift to the chain
 proc reached {net polarity} {
     set found {}
     set frontier [list [list $net $polarity]]
@@ -118,6 +134,16 @@ proc reached {net polarity} {
                     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                         set next [get_nets -quiet -of_objects $output]
                         if {$next ne ""} { lappend frontier [list $next [expr {$sense ^ $flip}]] }
+                    }
+                }
+                and {
+                    set other [get_pins -of_objects $cell -filter "direction == input"]
+                    set other [lsearch -all -inline -not -exact $other $pin]
+                    set other_net [get_nets -quiet -of_objects $other]
+                    if {[llength $other] != 1 || $other_net eq "" || ![from_port $other_net test_mode]} continue
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        set next [get_nets -quiet -of_objects $output]
+                        if {$next ne ""} { lappend frontier [list $next $sense] }
                     }
                 }
                 latch {

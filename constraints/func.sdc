@@ -18,7 +18,8 @@ set_max_transition -clock_path 0.5 [all_clocks]
 
 # functional mode
 # test_mode and scan_en are held low in functional operation, which selects the
-# synchronized resets and the functional data inputs of every scan flop
+# synchronized resets and the functional data inputs of every scan flop, and
+# closes the and2 gate in front of each scan_out port buffer
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -71,13 +72,17 @@ set_output_delay {*}$apb_clock -max 18.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # scan port
-# scan_out shows a chain tail in functional operation too, so it keeps a
-# budget; scan_in reaches only scan data pins, which case analysis on scan_en
-# leaves untimed here
-set_input_delay {*}$core_clock -max 5.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max 16.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 18.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# scan_in is sampled in shift mode only. Case analysis on scan_en deselects
+# every scan data pin here, but the flops keep their setup checks on SCD, so
+# setup from scan_in is checked four functional cycles on (50 ns, no less
+# than the 40 ns shift period) and hold stays at the launch edge.
+set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 3 -from [get_ports {scan_in[*]}]
 
 # resets
 # rst_n and presetn assert asynchronously and are released through reset_sync,

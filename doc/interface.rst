@@ -97,7 +97,7 @@ Ports
      - in, out
      - 8, 8
      - ``clk``
-     - scan chains, stitched by the flow
+     - scan chains, stitched by the flow; ``scan_out`` is 0 while ``test_mode`` is 0
 
 Both streams follow the usual valid/ready rules. A transfer happens on a rising
 ``clk`` edge where valid and ready are both high. Once ``dec_valid`` is high,

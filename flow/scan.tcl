@@ -145,6 +145,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # stitching
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+set test_mode [[$block findBTerm test_mode] getNet]
 
 proc output_net {inst} {
     set q [$inst findITerm Q]
@@ -197,13 +199,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr position
     }
 
-    # scan_out was tied low in the RTL: its port buffer now takes the chain's last flop
+    # The chain's last flop reaches the scan_out port buffer through an and2
+    # with test_mode, so that scan_out stays low in functional operation and
+    # case analysis on test_mode removes the path from the chain tail.
     set driver [$scan_out getNet]
     foreach iterm [$driver getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set tie_input [[$iterm getInst] findITerm A]
+        set port_buffer [$iterm getInst]
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+        place_near $gate $port_buffer
+        [$gate findITerm A] connect $link
+        [$gate findITerm B] connect $test_mode
+        set gate_output [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm X] connect $gate_output
+        puts $report "$chain - gate test_mode [$gate getName]"
+        set tie_input [$port_buffer findITerm A]
         set tie_net [$tie_input getNet]
-        $tie_input connect $link
+        $tie_input connect $gate_output
         foreach tie_iterm [$tie_net getITerms] {
             if {[$tie_iterm isOutputSignal]} {
                 set tie [$tie_iterm getInst]

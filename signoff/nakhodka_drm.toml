@@ -96,14 +96,6 @@ scheme = "qualified"
 from = ["u_desc_fifo.words"]
 reason = "FIFO words written in the pclk domain and read only behind the synchronized write pointer"
 
-# chain 4 ends on the pclk flop that the scan stage stitched last
-[[crossing]]
-scheme = "static"
-from = ["u_apb_regs.write_q"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is read only in shift mode; in functional mode scan_out[4] shows the pclk flop that ends chain 4 behind its lockup latch, and nothing outside samples it"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]

@@ -141,8 +141,6 @@ and `checks/scan_shift.tcl`. Open and known:
 - Two clock pins at 167 ps of slew at the typical corner (combiner c1 read
   registers).
 - 18 nets over the antenna ratio.
-- The locked port budgets name the scan ports for shift mode only, so their
-  functional-mode delays have no budget to match.
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
   of the subblock interleaver, column 16 holds a dummy for every code block
   size of the table (the number of dummies is 4, 12, 20 or 28), so the mutant
