@@ -44,7 +44,7 @@ define check_run
 	$(call show_check,$(CHECKS_BUILD)/$(2).log); exit $$status
 endef
 
-.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest
+.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest handoff-selftest
 
 # one corner per openroad session
 clock-check:
@@ -95,6 +95,17 @@ longlife-selftest:
 	$(call expect_failure,longlife_loosening,^longlife: looser than the kit: sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib line [0-9]+ max_transition 1.0 above the kit.s 0.04$$,\
 		tclsh flow/longlife.tcl $(CHECKS_BUILD)/selftest/longlife $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		tests/cases/longlife/loosening.tcl)
+
+# the hand-off checks must refuse a pin off its edge or layer, and a model
+# of the fast corner compared at the slow one; the second reads the views
+# that make handoff built
+handoff-selftest:
+	$(call expect_failure,handoff_pins_moved,^apb_psel on met1$(comma) planned met2 or met3 fail$$,\
+		PINS_LEF=tests/cases/handoff/pins_moved.lef PINS_FLOORPLAN=tests/cases/handoff/pins_floorplan.txt \
+		PINS_REPORT=$(CHECKS_BUILD)/selftest/pins_moved.txt tclsh checks/handoff_pins.tcl)
+	$(call expect_failure,handoff_model_corner,^eq_valid +setup +[-0-9.]+ +[-0-9.]+ +[-+0-9.]+ fail$$,\
+		TIMING_CORNER=ss_100C_1v60 TIMING_MODEL=$(HANDOFF)/nakhodka_drm_ff_n40C_1v95.lib TIMING_SPEF=$(subst %,ss_100C_1v60,$(HANDOFF_SPEF)) \
+		TIMING_REPORT=$(CHECKS_BUILD)/selftest/model_corner.txt TIMING_OUT=$(CHECKS_BUILD)/selftest/model_corner $(HANDOFF_TIMING))
 
 checks-selftest: longlife-selftest
 	$(call expect_failure,clock_skew,^clk ss_100C_1v60 skew [0-9.]+ ns .* fail$$,\

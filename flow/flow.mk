@@ -239,14 +239,51 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stages.tcl flow/final.
 		|| { tail -20 logs/6_final_gds.log; exit 1; }
 	mv $(FLOW_BUILD)/6_final.tmp.gds $@
 
-# views for the parent: abstract, timing model per corner, netlist, parasitics, constraints
-handoff: $(FLOW_BUILD)/6_final.gds flow/handoff.tcl
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/func_views.sdc
+# hand-off views and their checks
+# An empty HANDOFF_SPEF times with placement parasitics, and an empty
+# HANDOFF_GDS leaves the GDS out, which the last step counts as missing.
+HANDOFF_DB ?= $(FLOW_BUILD)/6_final.odb
+HANDOFF_GDS ?= $(FLOW_BUILD)/6_final.gds
+HANDOFF_SPEF ?= $(FLOW_BUILD)/6_final_%.spef
+HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
+HANDOFF_FILES = nakhodka_drm.gds nakhodka_drm.lef nakhodka_drm.v nakhodka_drm_pg.v \
+	$(foreach corner,$(SPEF_CORNERS),nakhodka_drm_$(corner).lib nakhodka_drm_$(corner).spef port_timing_$(corner).txt) \
+	nakhodka_drm_func.sdc nakhodka_drm_shift.sdc nakhodka_drm_trunk.txt pin_check.txt
+HANDOFF_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) \
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_VIEWS_SDC=$(HANDOFF_WORK)/func_views.sdc \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl
+HANDOFF_TIMING = TIMING_DB=$(HANDOFF_DB) TIMING_SDC=$(HANDOFF_WORK)/func_views.sdc TIMING_LIB_DIR=$(LONGLIFE_DIR)/lib \
+	TIMING_RC_SCRIPT=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl tclsh checks/handoff_timing.tcl
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(LONGLIFE_FILES) flow/handoff.tcl flow/derate_lib.tcl \
+		checks/handoff_pins.tcl checks/handoff_timing.tcl checks/port_timing.tcl
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(FLOW_LOGS)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_WORK)/func_views.sdc
 	for corner in $(SPEF_CORNERS); do \
-		HANDOFF_CORNER=$$corner $(OPENROAD_STAGE) flow/handoff.tcl > $(FLOW_LOGS)/handoff_$$corner.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
-		cp $(FLOW_BUILD)/6_final_$$corner.spef $(HANDOFF)/nakhodka_drm_$$corner.spef; \
+		spef=$$(echo '$(HANDOFF_SPEF)' | sed "s/%/$$corner/"); \
+		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef $(HANDOFF_STAGE) > $(FLOW_LOGS)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
+		tail -n 1 $(FLOW_LOGS)/handoff_$$corner.log; \
+		[ -z "$$spef" ] || cp $$spef $(HANDOFF)/nakhodka_drm_$$corner.spef; \
 	done
-	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds $(HANDOFF)/
-	ls -l $(HANDOFF)
+	[ -z "$(HANDOFF_GDS)" ] || cp $(HANDOFF_GDS) $(HANDOFF)/nakhodka_drm.gds
+	cp constraints/func.sdc $(HANDOFF)/nakhodka_drm_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/nakhodka_drm_shift.sdc
+	-$(MAKE) --no-print-directory trunk-report ROUTED_DB=$(HANDOFF_DB) TRUNK_REPORT=$(HANDOFF)/nakhodka_drm_trunk.txt
+	@failed=0; \
+	PINS_LEF=$(HANDOFF)/nakhodka_drm.lef PINS_FLOORPLAN=$(HANDOFF_WORK)/floorplan.txt PINS_REPORT=$(HANDOFF)/pin_check.txt \
+		tclsh checks/handoff_pins.tcl > $(HANDOFF_WORK)/pin_check.log 2>&1 || failed=1; \
+	echo "pin check: $$(tail -n 2 $(HANDOFF_WORK)/pin_check.log | tr '\n' ' ')"; \
+	for corner in $(SPEF_CORNERS); do \
+		spef=$$(echo '$(HANDOFF_SPEF)' | sed "s/%/$$corner/"); \
+		TIMING_CORNER=$$corner TIMING_SPEF=$$spef TIMING_MODEL=$(HANDOFF)/nakhodka_drm_$$corner.lib \
+			TIMING_REPORT=$(HANDOFF)/port_timing_$$corner.txt TIMING_OUT=$(HANDOFF_WORK)/timing_$$corner \
+			$(HANDOFF_TIMING) > $(HANDOFF_WORK)/port_timing_$$corner.log 2>&1 || failed=1; \
+		echo "port timing $$corner: $$(tail -n 2 $(HANDOFF_WORK)/port_timing_$$corner.log | tr '\n' ' ')"; \
+	done; \
+	for file in $(HANDOFF_FILES); do \
+		[ -s $(HANDOFF)/$$file ] || { echo "handoff: $$file missing"; failed=1; }; \
+	done; \
+	ls -l $(HANDOFF); \
+	if [ $$failed = 0 ]; then echo "handoff PASS"; else echo "handoff FAIL"; fi; exit $$failed

@@ -1,22 +1,58 @@
 source flow/setup.tcl
 source flow/stages.tcl
 set corner $::env(HANDOFF_CORNER)
-set cell_lib [dict get {ss_100C_1v60 ss_100C_1v60 tt_025C_1v80 tt_025C_1v80 ff_n40C_1v95 ff_n40C_1v95} $corner]
-set ::env(SIGNOFF_ROLE) [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+set out $::env(HANDOFF_DIR)
+set role [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+set ::env(SIGNOFF_ROLE) $role
 
-# one corner a session, or the fast view takes the slow clock-to-output
-read_liberty $longlife/lib/sky130_fd_sc_hd__$cell_lib.lib
-read_liberty $longlife/lib/${combiner_master}_TT_1p8V_25C.lib
-read_liberty $longlife/lib/${bank_master}_TT_1p8V_25C.lib
-read_db $build/6_final.odb
+# write_timing_model sets the SDC's derates aside, so the cell delays of this
+# session come from Liberty copies that carry the derates of func.sdc, late
+# for the max and early for the min analysis. Net derates are not carried.
+lassign [dict get {slow {1.113 0.95 1.166 0.90} typical {1.05 0.95 1.10 0.90} fast {1.05 0.95 1.10 0.90}} $role] \
+    cell_late cell_early sram_late sram_early
+set derated $::env(HANDOFF_WORK)/derated_$corner
+file mkdir $derated
+foreach {name late early} [list sky130_fd_sc_hd__$corner $cell_late $cell_early \
+        ${combiner_master}_TT_1p8V_25C $sram_late $sram_early ${bank_master}_TT_1p8V_25C $sram_late $sram_early] {
+    exec tclsh flow/derate_lib.tcl $longlife/lib/$name.lib $derated/${name}_late.lib $late
+    exec tclsh flow/derate_lib.tcl $longlife/lib/$name.lib $derated/${name}_early.lib $early
+    read_liberty -max $derated/${name}_late.lib
+    read_liberty -min $derated/${name}_early.lib
+}
+
+# One corner a session, or the fast view takes the slow clock-to-output.
+read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
 
-# set_driving_cell would be counted into every arc of the model
-read_sdc $build/handoff/func_views.sdc
-read_flat_spef $build/6_final_$corner.spef
-write_timing_model -library_name nakhodka_drm_$corner -cell_name nakhodka_drm $build/handoff/nakhodka_drm_$corner.lib
-if {$corner eq "ss_100C_1v60"} {
-    write_abstract_lef -bloat_occupied_layers $build/handoff/nakhodka_drm.lef
-    write_sdc $build/handoff/nakhodka_drm.sdc
+# The views SDC has no set_driving_cell, which would be counted into every
+# arc of the model.
+read_sdc $::env(HANDOFF_VIEWS_SDC)
+set_propagated_clock [all_clocks]
+if {$::env(HANDOFF_SPEF) ne ""} {
+    read_flat_spef $::env(HANDOFF_SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    puts "handoff: $corner parasitics estimated from placement, no SPEF given"
 }
-puts "handoff: $corner views in $build/handoff"
+
+write_timing_model -library_name nakhodka_drm_$corner -cell_name nakhodka_drm $out/nakhodka_drm_$corner.lib
+
+if {$corner eq "ss_100C_1v60"} {
+    write_abstract_lef -bloat_occupied_layers $out/nakhodka_drm.lef
+    write_verilog $out/nakhodka_drm.v
+    write_verilog -include_pwr_gnd $out/nakhodka_drm_pg.v
+
+    # spine band and ports for the pin check
+    set block [ord::get_db_block]
+    set south_bank [[find_macro $bank_master *u_bank0*] getBBox]
+    set north_bank [[find_macro $bank_master *u_bank4*] getBBox]
+    set channel [open $::env(HANDOFF_WORK)/floorplan.txt w]
+    puts $channel "spine [microns [$south_bank yMax]] [microns [$north_bank yMin]]"
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        puts $channel "port [$term getName] [$term getIoType]"
+    }
+    close $channel
+}
+puts "handoff: $corner views in $out"
