@@ -403,12 +403,15 @@ uncertainty is 50 ps.
      - south
      - 16 ns
      - 18 ns
-   * - scan (``scan_*``, shift mode)
+   * - scan (``scan_*``)
      - south
      - 16 ns
      - 18 ns
 
-Port budgets count from the mean clock arrival at the registers. Every port is
+Port budgets count from the mean clock arrival at the registers, in both
+modes. Each ``scan_out`` passes an and2 with ``test_mode`` after the chain's
+last flip-flop, so case analysis on ``test_mode`` removes the chain path in
+``func``, where no 18 ns budget could hold it at 12.5 ns. Every port is
 driven by sky130_fd_sc_hd__buf_2 and loaded with 10 fF.
 
 The SRAMs launch read data after the falling edge (0.36 to 0.51 ns at the

@@ -15,7 +15,7 @@ the trunk report were missing, as expected without routing, and the trunk
 report stopped with ``error: none of the 30 trunk nets has a wire``.
 
 The first model of the slow corner was written straight from the long-life
-Liberty with the SDC's derates set, and the port timing check refused it:
+Liberty with the SDC's derates set, and the port timing check refused it at all 32 judged figures:
 ``eq_valid`` needed 3.498 ns of setup in flat timing and 2.829 ns in the
 model. OpenSTA's ``write_timing_model`` sets every ``set_timing_derate`` aside
 while it builds the model. With derates reset to 1.0, flat timing gave exactly

@@ -119,3 +119,13 @@ something has a record of its own.
      - 0 (KLayout deck)
      - 0.458
      - route_3.rst
+   * - views_1
+     - working tree of 212870f, four threads
+     - clock tree, repaired (flow stages on the lifted SRAM copies)
+     - +0.078 (flow, placement parasitics)
+     - 0
+     - +0.120
+     - not routed
+     - not routed
+     - not measured
+     - longlife_1.rst

@@ -93,6 +93,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make assertions` | the bench again with the soft-buffer order and crossing-edge checkers |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow/` |
+| `make handoff` | the hand-off views in `build/flow/handoff/` from the routed database, with the pin and port-timing checks (`doc/integration.rst`); `make handoff-selftest` shows both checks refusing a bad input |
 | `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, opens in the extracted networks, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
@@ -150,3 +151,7 @@ and `checks/scan_shift.tcl`. Open and known:
   soft-buffer order checker and `r1_window_change` catch that fault.
 - Core events raised during a reset flush are not recorded, as the interface
   specification states.
+- The hand-off pin check fails on `clk`, which the floorplan places on met2
+  while the plan has the clock enter on met4, and the timing models carry no
+  minimum clock-to-output (`runs/handoff_1.rst`). No hand-off view has been
+  built from a routed database that has the `test_mode` gate on `scan_out`.
