@@ -61,8 +61,8 @@ lassign $size width height
 set middle [expr {$width / 2.0}]
 lassign $spine spine_low spine_high
 
-# the plan: equalizer west and decoder east at spine height, the rest south
-# within 450 um of the middle; signal pins on met2 or met3, clk on met4
+# equalizer west and decoder east at spine height, the rest south within
+# 450 um of the middle, signal pins on met2 or met3 and clk on met4
 set south_reach 450.0
 set edge_tolerance 0.5
 proc planned {port} {
