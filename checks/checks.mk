@@ -44,7 +44,7 @@ define check_run
 	$(call show_check,$(CHECKS_BUILD)/$(2).log); exit $$status
 endef
 
-.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest
+.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest handoff-selftest
 
 # one corner per openroad session
 clock-check:
@@ -96,6 +96,17 @@ longlife-selftest:
 		tclsh flow/longlife.tcl $(CHECKS_BUILD)/selftest/longlife $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		tests/cases/longlife/loosening.tcl)
 
+# the hand-off checks must refuse a pin off its edge or layer, and a model
+# of the fast corner compared at the slow one; the second reads the views
+# that make handoff built
+handoff-selftest:
+	$(call expect_failure,handoff_pins_moved,^apb_psel on met1$(comma) planned met2 or met3 fail$$,\
+		PINS_LEF=tests/cases/handoff/pins_moved.lef PINS_FLOORPLAN=tests/cases/handoff/pins_floorplan.txt \
+		PINS_REPORT=$(CHECKS_BUILD)/selftest/pins_moved.txt tclsh checks/handoff_pins.tcl)
+	$(call expect_failure,handoff_model_corner,^eq_valid +setup +[-0-9.]+ +[-0-9.]+ +[-+0-9.]+ fail$$,\
+		TIMING_CORNER=ss_100C_1v60 TIMING_MODEL=$(HANDOFF)/nakhodka_drm_ff_n40C_1v95.lib TIMING_SPEF=$(subst %,ss_100C_1v60,$(HANDOFF_SPEF)) \
+		TIMING_REPORT=$(CHECKS_BUILD)/selftest/model_corner.txt TIMING_OUT=$(CHECKS_BUILD)/selftest/model_corner $(HANDOFF_TIMING))
+
 checks-selftest: longlife-selftest
 	$(call expect_failure,clock_skew,^clk ss_100C_1v60 skew [0-9.]+ ns .* fail$$,\
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SPEF= $(CLOCK_TREE))
@@ -122,6 +133,8 @@ checks-selftest: longlife-selftest
 	$(call expect_failure,scan_report_mismatch,^report chain 5 length 3 in .* 2 in the netlist fail$$,\
 		SCAN_NETLIST=$(CASES)/scan_broken_chain.v SCAN_REPORT=$(CASES)/scan_case_chains.txt SCAN_TOP=scan_case \
 		SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	$(call expect_failure,scan_gate_wrong_input,^trace chain 7 length 2 breaks after second_flop_7$(comma) which reaches 0 scan inputs fail$$,\
+		SCAN_NETLIST=$(CASES)/scan_gate_wrong_input.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
 	$(call expect_failure,spef_open_net,^open split groups 2$$,\
 		python3 checks/spef_opens.py $(CASES)/spef_open_net.spef)
 	@echo "checks-selftest PASS"

@@ -93,6 +93,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make assertions` | the bench again with the soft-buffer order and crossing-edge checkers |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow/` |
+| `make handoff` | the hand-off views in `build/flow/handoff/` from the routed database, with the pin and port-timing checks (`doc/integration.rst`); `make handoff-selftest` shows both checks refusing a bad input |
 | `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, opens in the extracted networks, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
@@ -141,8 +142,6 @@ and `checks/scan_shift.tcl`. Open and known:
 - Two clock pins at 167 ps of slew at the typical corner (combiner c1 read
   registers).
 - 18 nets over the antenna ratio.
-- The locked port budgets name the scan ports for shift mode only, so their
-  functional-mode delays have no budget to match.
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
   of the subblock interleaver, column 16 holds a dummy for every code block
   size of the table (the number of dummies is 4, 12, 20 or 28), so the mutant
@@ -152,3 +151,7 @@ and `checks/scan_shift.tcl`. Open and known:
   soft-buffer order checker and `r1_window_change` catch that fault.
 - Core events raised during a reset flush are not recorded, as the interface
   specification states.
+- The hand-off pin check fails on `clk`, which the floorplan places on met2
+  while the plan has the clock enter on met4, and the timing models carry no
+  minimum clock-to-output (`runs/handoff_1.rst`). No hand-off view has been
+  built from a routed database that has the `test_mode` gate on `scan_out`.
