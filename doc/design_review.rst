@@ -151,3 +151,117 @@ Each was checked against the design as built, with a directed bench run.
        as both ask. QPSK keeps two REs per cycle, and 16QAM groups that read
        every bank issue every second cycle while the readout lasts.
      - ``readout_overlap`` (prints the window's REs per cycle), ``b2b_blocks``
+
+Floorplan revision
+------------------
+
+After route_3 the floorplan was revised: the outer strips became routing
+corridors, the trunk is routed apart from the other nets on met4 and met5,
+and every net but the trunk is held to met1 to met4. The revised plan was
+reviewed against the requirements first (R13 to R17). The implemented
+floorplan departs from the plan in four points (the 512x32's din0 driven from
+the channel end up to 330 um away along the corridor, south pins in three
+100 um channels, 54.4 um corridors, macros aligned on their outer edge). These
+and the implementation were given to one further reviewer after the first
+placement of the revised floorplan (route_4, place) and before its routed
+run, which gave R18 to R22. All four departures were accepted, the first with
+its rule restated as in R22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13
+     - The macro inputs carry 0.06 um2 of gate area in the project's views,
+       so 400 um of met4 from a spine driver to a bank's west-edge pin gives
+       an antenna ratio near 10,700 against about 2,960 (about 45 diodes on
+       one net, some 330 nets exposed). Route_3 left bank 3 addr0[8] at
+       19,338 against 15,145.
+     - high
+     - A buf_4 at the outer end of the channel drives every input on a
+       macro's outer half, within 100 um of a side pin (R22 for the outer
+       edge). Setup repair runs without buffer removal, so they stay.
+     - floorplan check (SRAM drivers), antenna check and diode count of
+       route_4
+   * - R14
+     - Behind a clock gate the clkbuf_8 of each group is the last buffer
+       before its leaf cluster, so the gate's branch and the inner levels of
+       each tap's tree are trunk nets. Route_3's 30-net trunk let about 170
+       of them go at the default rule, 61 already on met5.
+     - high
+     - Every clock net that does not drive registers or macro clock pins is
+       a trunk net.
+     - trunk report over every non-leaf clock net, signal-layer check on the
+       leaf nets
+   * - R15
+     - Repair, detailed placement and diodes after global route moved cells
+       in route_3a, which would leave a fixed via stack behind its pin.
+       Special wiring may be left out of the parasitics, and ordinary wiring
+       may be reworked by the detailed router (route_3a's ECO reopened
+       clock_spine_2).
+     - high
+     - Trunk cells are fixed before the trunk is routed and kept out of
+       repair. The trunk is ordinary wiring with fixed status, the open check
+       judges every net, and the ECO leaves the trunk alone.
+     - open check at every corner, sign-off parasitics check
+   * - R16
+     - A plain via2 and via3 stack gives a met3 landing of about 0.125 um2
+       against the 0.24 um2 minimum (the rule behind route_3b's 1,011
+       shapes), so the router patches met3 at every trunk pin. The clk pin
+       was on met2.
+     - medium
+     - Generated vias with a met3 landing that meets the minimum area. The
+       clk and pclk pins are on met4.
+     - trunk report, routing check
+   * - R17
+     - The tree stage placed clock_root on the core's bottom edge, which the
+       revision makes a hard placement blockage.
+     - low
+     - The root buffer is placed 5.44 um above the south corridor at the
+       trunk column.
+     - floorplan check (no cell in a corridor) on the routed database
+   * - R18
+     - Every clk0 is on the macro's west edge 41.7 um from the outer edge,
+       375 to 405 um from the spine. The SRAM clock buffers stood beside the
+       nearest leaf buffer, up to 558 um from clk0 (banks 5 to 7).
+     - medium
+     - The clk0 buffer is placed at the outer end of the channel beside the
+       pin, like the data inputs' buffers, and its feed up the channel is a
+       trunk net.
+     - tree stage log (every clk0 buffer 14 um from its pin), trunk report
+   * - R19
+     - pclk was placed by the pin placer on met2 outside the reserved met4
+       column, so the first segment of a trunk net would be a minimum-width
+       met2 wire.
+     - medium
+     - pclk is placed on met4 inside the trunk column, 4.6 um east of clk.
+     - floorplan check (pin layers), trunk report
+   * - R20
+     - The power grid left met4 strap pieces in the corridors, in line with
+       seven met4 inputs of the north row (C1 din0[0], din0[5], din0[14],
+       din0[28] and others), which then had only met3 or a jog for access.
+     - low
+     - A met4 obstruction under each macro's corridor span while the grid is
+       built keeps the straps out. The met5 straps stay.
+     - power grid stage, routing check at the outer edges
+   * - R21
+     - Macros placed on the row grid put every met3 side pin 0.15 um off its
+       met3 track (184 inputs), so each needs off-track access.
+     - low
+     - The south row is raised and the north row lowered by 0.15 um.
+     - routing check (pin access at the macro edges)
+   * - R22
+     - 133 of the 306 SRAM input buffers were more than 100 um from their
+       pin in the first placement, 41 more than 200 um: the outer-edge din0 of
+       every macro, and four combiner addr0 pins.
+     - low
+     - The rule is restated on the ground that makes it safe: an outer-edge
+       pin is on met4, its net runs on met3 along the corridor and joins the
+       macro's gate only at met4. The floorplan check holds outer-edge pins
+       to 330 um and every other pin to 100 um.
+     - floorplan check, antenna check of route_4

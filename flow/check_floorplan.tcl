@@ -244,9 +244,17 @@ foreach limit $limits {
 }
 verdict [expr {[llength $limits] && ![llength $high]}] "signal layer limits $limits reach no higher than met4"
 
+set trunk {}
+if {[info exists ::env(FLOOR_TRUNK)] && [file exists $::env(FLOOR_TRUNK)]} {
+    set channel [open $::env(FLOOR_TRUNK)]
+    foreach name [split [read $channel] \n] {
+        if {$name ne ""} { dict set trunk $name 1 }
+    }
+    close $channel
+}
 set wires_above 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     foreach shape [$wire getGeometries] {
@@ -256,7 +264,7 @@ foreach net [$block getNets] {
         }
     }
 }
-verdict [expr {$wires_above == 0}] "$wires_above signal wire shapes above met4"
+verdict [expr {$wires_above == 0}] "$wires_above wire shapes above met4 outside the [dict size $trunk] trunk nets"
 
 # scan chains, once stitched
 set chain_setting 0

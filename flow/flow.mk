@@ -57,7 +57,7 @@ define timed_stage
 	tail -n 5 $(FLOW_LOGS)/$(2).log; exit $$status
 endef
 
-.PHONY: longlife sram-lift synth floorplan pdn place flow-check flow-check-selftest FORCE
+.PHONY: longlife sram-lift synth floorplan pdn place flow-check flow-check-final flow-check-selftest FORCE
 FORCE:
 
 longlife: $(LONGLIFE_FILES)
@@ -125,11 +125,16 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_SUMS)/place.md5
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_BUILD)/4_place.def -rd png=$(FLOW_BUILD)/4_place.png \
 		-rd lefs="$(LAYOUT_LEFS)" -rd show=cells
 
-FLOOR_CHECK = FLOOR_DB=$(FLOW_BUILD)/4_place.odb FLOOR_SETTINGS="flow/config.mk flow/place.tcl" \
+FLOOR_DB ?= $(FLOW_BUILD)/4_place.odb
+FLOOR_CHECK = FLOOR_DB=$(FLOOR_DB) FLOOR_TRUNK=$(FLOW_BUILD)/trunk_nets.txt FLOOR_SETTINGS="flow/config.mk flow/place.tcl" \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/check_floorplan.tcl
 
 flow-check: $(FLOW_BUILD)/4_place.odb
 	$(FLOOR_CHECK)
+
+# the same checks on the final database, where the tree's and the ECO's cells stand too
+flow-check-final: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory flow-check FLOOR_DB=$(FLOW_BUILD)/6_final.odb
 
 # each case under tests/cases/floorplan must be refused by the check
 flow-check-selftest: $(FLOW_BUILD)/4_place.odb

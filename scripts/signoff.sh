@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-run
 
-steps=(final handoff handoff-selftest xcheck assertions flow-check clock-check open-check layer-check trunk-report scan-check checks-selftest)
+steps=(final handoff handoff-selftest xcheck assertions flow-check flow-check-final clock-check open-check layer-check trunk-report scan-check checks-selftest)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
