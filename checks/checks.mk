@@ -135,6 +135,10 @@ checks-selftest: longlife-selftest
 		SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
 	$(call expect_failure,scan_gate_wrong_input,^trace chain 7 length 2 breaks after second_flop_7$(comma) which reaches 0 scan inputs fail$$,\
 		SCAN_NETLIST=$(CASES)/scan_gate_wrong_input.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	$(call expect_failure,scan_functional_leak,^functional chain 2 length 2 changed [0-9]+ differing 1 first at flop 1 scan_out high 0 fail$$,\
+		SCAN_NETLIST=$(CASES)/scan_functional_leak.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
+	$(call expect_failure,scan_out_ungated,^functional chain 0 length 2 changed [0-9]+ differing 0 scan_out high [1-9][0-9]* fail$$,\
+		SCAN_NETLIST=$(CASES)/scan_out_ungated.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
 	$(call expect_failure,spef_open_net,^open split groups 2$$,\
 		python3 checks/spef_opens.py $(CASES)/spef_open_net.spef)
 	@echo "checks-selftest PASS"

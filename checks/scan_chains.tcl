@@ -219,7 +219,8 @@ append table "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};\n"
 append table "localparam bit INVERTED \[CHAINS\] = '{[join $inversions {, }]};\n"
 spit $out_dir/scan_chains.svh $table
 
-# clocks on the shift clock, active-low resets and test controls held high
+# clocks on the shift clock, active-low resets held high, scan_en and
+# test_mode from the testbench and every other input low
 set clocks $::env(SCAN_CLOCKS)
 set resets $::env(SCAN_RESETS)
 set connections {}
@@ -230,20 +231,31 @@ foreach port [get_ports *] {
     if {[dict exists $buses $base]} continue
     dict set buses $base 1
     if {[get_property $port direction] ne "input"} {
-        if {$base eq "scan_out"} { lappend connections ".scan_out(scan_out)" }
+        if {$base eq "scan_out"} { lappend connections ".scan_out(PREFIXscan_out)" }
         continue
     }
     if {$base in $clocks} {
         lappend connections ".$base\(shift_clock)"
-    } elseif {$base in $resets || $base in {test_mode scan_en}} {
+    } elseif {$base in $resets} {
         lappend connections ".$base\(1'b1)"
+    } elseif {$base in {test_mode scan_en}} {
+        lappend connections ".$base\($base)"
     } elseif {$base eq "scan_in"} {
-        lappend connections ".scan_in(scan_in)"
+        lappend connections ".scan_in(PREFIXscan_in)"
     } else {
         lappend connections ".$base\('0)"
     }
 }
-spit $out_dir/scan_dut.svh "$top dut (\n    [join $connections ",\n    "]\n);\n"
+
+# A twin copy with its own scan_in and scan_out runs beside dut. Scan does
+# not load the SRAM contents, so two passes through one copy would start the
+# functional phase from different memory.
+set instances ""
+foreach {instance prefix} {dut "" twin twin_} {
+    set ports [string map [list PREFIX $prefix] [join $connections ",\n    "]]
+    append instances "$top $instance (\n    $ports\n);\n"
+}
+spit $out_dir/scan_dut.svh $instances
 
 puts [expr {$failed ? "FAIL" : "PASS"}]
 exit [expr {$failed != 0}]

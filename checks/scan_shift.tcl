@@ -101,14 +101,17 @@ if {[run $sim_log $out_dir/obj/scan_shift_sim]} {
     fail "the simulation stopped with an error, see $sim_log"
 }
 
-set results [lines $sim_log {^chain \d+ }]
+# shift results, then functional results, one line per chain each
 set failed 0
-foreach line $results {
-    puts $line
-    if {![string match "* ok" $line]} { incr failed }
-}
-if {[llength $results] != $chains} {
-    puts "error: [llength $results] chain results in $sim_log, expected $chains"
-    incr failed
+foreach {pattern kind} {{^chain \d+ } shift {^functional chain \d+ } functional} {
+    set results [lines $sim_log $pattern]
+    foreach line $results {
+        puts $line
+        if {![string match "* ok" $line]} { incr failed }
+    }
+    if {[llength $results] != $chains} {
+        puts "error: [llength $results] $kind chain results in $sim_log, expected $chains"
+        incr failed
+    }
 }
 finish $failed

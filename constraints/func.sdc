@@ -81,6 +81,10 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 # every scan data pin here, but the flops keep their setup checks on SCD, so
 # setup from scan_in is checked four functional cycles on (50 ns, no less
 # than the 40 ns shift period) and hold stays at the launch edge.
+# The relaxation is safe because the functional phase of the gate-level scan
+# testbench (checks/scan_shift_tb.sv, make scan-check) finds every flop's state
+# unchanged by a toggling scan_in with scan_en and test_mode at 0, and prints
+# "functional chain N ... differing 0 scan_out high 0 ok" for each chain.
 set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold 3 -from [get_ports {scan_in[*]}]
 

@@ -171,8 +171,11 @@ on ``test_mode`` removes the path from the chain to ``scan_out`` in
 functional mode, and the test port keeps its 16 ns and 18 ns budgets there.
 The gate was added after route_3c. On a scanned database of the current flow
 the project's shift simulation (``make scan-check``) passed on all eight
-chains, with the same chain lengths. In functional operation ``test_mode`` and
-``scan_en`` must be held at 0, and ``scan_in`` should be tied low.
+chains, with the same chain lengths. Its functional phase, run with
+``scan_en`` and ``test_mode`` at 0, showed no flip-flop affected by
+``scan_in`` and every ``scan_out`` held at 0 (``runs/scan_1.rst``). In
+functional operation ``test_mode`` and ``scan_en`` must be held at 0, and
+``scan_in`` should be tied low.
 
 Power
 -----
