@@ -39,8 +39,8 @@ reason = "the SRAM views limit address and mask transition to 0.04 ns, which no 
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-sources.VPWR = [["met5", 1.0, 201.28], ["met5", 1.0, 527.68], ["met5", 1.0, 881.28], ["met5", 1.0, 1207.68], ["met5", 1.0, 1534.08],
-                ["met5", 3361.14, 201.28], ["met5", 3361.14, 527.68], ["met5", 3361.14, 881.28], ["met5", 3361.14, 1207.68], ["met5", 3361.14, 1534.08]]
+sources.VPWR = [["met5", 1.0, 190.88], ["met5", 1.0, 517.28], ["met5", 1.0, 870.88], ["met5", 1.0, 1197.28], ["met5", 1.0, 1523.68],
+                ["met5", 3361.14, 190.88], ["met5", 3361.14, 517.28], ["met5", 3361.14, 870.88], ["met5", 3361.14, 1197.28], ["met5", 3361.14, 1523.68]]
 sources.VGND = [["met5", 1.0, 187.68], ["met5", 1.0, 514.08], ["met5", 1.0, 867.68], ["met5", 1.0, 1194.08], ["met5", 1.0, 1520.48],
                 ["met5", 3361.14, 187.68], ["met5", 3361.14, 514.08], ["met5", 3361.14, 867.68], ["met5", 3361.14, 1194.08], ["met5", 3361.14, 1520.48]]
 
