@@ -109,6 +109,8 @@ checks-selftest:
 		CHECK_DB=$(CASES)/trunk_close_neighbour.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_close_neighbour.txt $(TRUNK))
 	$(call expect_failure,trunk_on_met3,^clock_trunk_root +met3 .* fail\(layer$(comma)width\)$$,\
 		CHECK_DB=$(CASES)/trunk_on_met3.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_on_met3.txt $(TRUNK))
+	$(call expect_failure,trunk_met3_patch,^clock_trunk_root +met3 +100.310 +19.850 +101.950 .* fail\(layer,width\)$$,\
+		CHECK_DB=$(CASES)/trunk_met3_patch.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_met3_patch.txt $(TRUNK))
 	$(call expect_failure,trunk_none,^error: no net has the rule clock_trunk,\
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_none.txt $(TRUNK))
 	$(call expect_failure,scan_broken_chain,^chain 5 length 2 compared [0-9]+ mismatches [1-9][0-9]* .*fail$$,\

@@ -308,54 +308,6 @@ repair_timing -hold -hold_margin 0.12 -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 
-# The trunk: every net of the tree whose loads are all clock buffers, which
-# is what the global router takes for a non-leaf clock net, up to the clock
-# gates. The buffers behind a gate are the local drivers of that gate's
-# registers: given the double rule, 84 such nets across the logic rows sent
-# the global router into overflow passes that took the rule off again
-# (GRT-0273) and spread signals onto met5.
-proc behind_gate {net} {
-    for {set level 0} {$level < 64} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return 0 }
-        if {[string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} { return 1 }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
-        set net [$input getNet]
-    }
-    error "cts: no root above [$net getName]"
-}
-source $longlife/trunk_rule.tcl
-set trunk {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk pclk}} continue
-    if {[behind_gate $net]} continue
-    set loads 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
-            incr buffers
-        }
-    }
-    if {$loads > 0 && $loads == $buffers} {
-        $net setSigType CLOCK
-        lappend trunk $net
-    }
-}
-set rule [$block findNonDefaultRule clock_trunk]
-set channel [open $build/trunk_nets.txt w]
-foreach net $trunk {
-    $net setNonDefaultRule $rule
-    puts $channel [$net getName]
-}
-close $channel
-puts "cts: [llength $trunk] trunk nets on clock_trunk, listed in $build/trunk_nets.txt"
-
 save_stage 4_2_cts
 estimate_parasitics -placement
 report_stage 4_2_cts

@@ -7,7 +7,7 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal met1-met4 -clock met4-met5
+set_routing_layers -signal met1-met4 -clock met1-met4
 set avoid_file $build/6_eco_avoid.txt
 
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
@@ -28,7 +28,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     remove_fillers
-    trunk_for_global_route
+    hold_trunk
     global_route -start_incremental
 
     # Cells whose pins lost their access points in an earlier attempt keep
@@ -55,10 +55,12 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # neighbours: abutted, a new cell left the RESET_B pin of a flop without an
     # access point (DRT-1231), and rerouting the nets did not clear it.
     set_placement_padding -global -left 1 -right 1
+    set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
+                lappend held $inst
             }
         }
     }
@@ -75,17 +77,18 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # check after fill failed on cells it had just placed (DPL-0033)
     set_placement_padding -global -left 0 -right 0
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # trunk cells stay locked from the trunk stage
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     set touched {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-            continue
-        }
+        if {[$inst getPlacementStatus] eq "LOCKED"} continue
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
                 dict set touched [$net getName] $net
             }
         }
@@ -98,14 +101,13 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
-    trunk_after_global_route
 
     # The detailed router can stop on a pin without an access point
     # (DRT-1231) beside a new cell. Run again in the same session, it had
     # already dropped the block's wires and rerouted all of it, so the stage
     # records the pin's cell and stops; make then starts the stage again from
     # the routed database, and that attempt keeps new cells away from it.
-    set_routing_layers -signal met1-met5 -clock met4-met5
+    set_routing_layers -signal met1-met4 -clock met1-met4
     if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
         flush stdout
         set log [open $build/logs/6_eco.log]

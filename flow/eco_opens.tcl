@@ -21,14 +21,15 @@ foreach name $open {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { error "eco opens: no net $name in the database" }
+    # a trunk net is fixed wiring, and the router would give it back on met1 to met4
+    if {[$net isDoNotTouch]} { error "eco opens: trunk net $name is open" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco opens: [llength $open] nets routed again: [lrange $open 0 9]"
-trunk_for_global_route
+hold_trunk
 global_route -start_incremental
 global_route -end_incremental
-trunk_after_global_route
-set_routing_layers -signal met1-met5 -clock met4-met5
+set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route -output_drc $build/6_eco_opens_drc.rpt -verbose 1
 save_stage 6_eco_routed

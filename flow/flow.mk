@@ -130,7 +130,7 @@ KLAYOUT_TECH = $(FLOW_BUILD)/klayout.lyt
 KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(KIT_SRAMS)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(KIT_SRAMS)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
 
-.PHONY: scan cts global_route route eco final handoff
+.PHONY: scan cts trunk global_route route eco final handoff
 
 scan: $(FLOW_BUILD)/4_1_scan.odb
 
@@ -142,15 +142,24 @@ $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
 
 cts: $(FLOW_BUILD)/4_2_cts.odb
 
-$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(LONGLIFE_DIR)/trunk_rule.tcl FORCE
+$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
 	$(call timed_stage,$(OPENROAD_STAGE) flow/cts.tcl,4_2_cts)
 
+trunk: $(FLOW_BUILD)/4_3_trunk.odb
+
+$(FLOW_SUMS)/trunk.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/trunk.py $(LONGLIFE_DIR)/trunk_rule.tcl FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/4_3_trunk.odb: $(FLOW_SUMS)/trunk.md5
+	$(call timed_stage,FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) \
+		openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk.py,4_3_trunk)
+
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/stages.tcl flow/global_route.tcl FORCE
+$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/global_route.tcl FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/stages.tcl
-open_corners 4_2_cts
+open_corners 4_3_trunk
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
@@ -8,9 +8,9 @@ source $platform_dir/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Signals stay on met1 to met4. The global router gives the clock layers
-# only to non-leaf clock nets, which are the trunk nets of the tree stage.
-set_routing_layers -signal met1-met4 -clock met4-met5
+# Signals and leaf clocks stay on met1 to met4. The trunk is already wired
+# on met4 and met5, and the global router passes over nets with wiring.
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
 
 # global route, then repair with its parasitics at both corners
-trunk_for_global_route
+hold_trunk
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
@@ -39,5 +39,4 @@ report_stage 5_2_global_route_repaired
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
-trunk_after_global_route
 save_stage 5_1_grt

@@ -3,9 +3,9 @@ source flow/stages.tcl
 open_corners 5_1_grt
 set block [ord::get_db_block]
 
-# The detailed router takes its range from the signal layers. Signals keep
-# the met1 to met4 guides of the global route, and the trunk needs met5.
-set_routing_layers -signal met1-met5 -clock met4-met5
+# The trunk is fixed wiring from its own stage, so met5 is left out of the
+# detailed router's range.
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # detailed route

@@ -85,34 +85,29 @@ proc read_flat_spef {args} {
     set_hierarchy_separator /
 }
 
-# The global router counts a net with the trunk's double rule as taking far
-# more tracks than it does (in route_3's probe one trunk net read as 190
-# tracks of overflow in a gcell of 17), runs its overflow passes for it and
-# then takes the rule off the net (GRT-0273). So the trunk nets go without
-# their rule while this stage's global routing runs, still held to the clock
-# layers met4 and met5, and get it back before the database is saved; the
-# detailed router draws them at double width and spacing.
-proc trunk_for_global_route {} {
+# The trunk is pre-routed and fixed before global routing, and the global
+# router leaves a net with wiring alone. Repair must not size, buffer or move
+# anything on it either, so its nets and cells are held by dont_touch in every
+# session that repairs.
+proc hold_trunk {} {
     set block [ord::get_db_block]
-    set ::held_rules {}
     set channel [open $::build/trunk_nets.txt]
+    set nets 0
+    set cells {}
     while {[gets $channel name] >= 0} {
         if {$name eq ""} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "trunk net $name of trunk_nets.txt is not in the database" }
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL"} { error "trunk net $name has no rule" }
-        lappend ::held_rules [list $net $rule]
-        $net setNonDefaultRule NULL
+        if {[$net getWire] eq "NULL"} { error "trunk net $name has no pre-route" }
+        set_dont_touch [sta::find_net $name]
+        foreach iterm [$net getITerms] {
+            dict set cells [[$iterm getInst] getName] 1
+        }
+        incr nets
     }
     close $channel
-    puts "global route: [llength $::held_rules] trunk nets without their rule"
-}
-
-proc trunk_after_global_route {} {
-    foreach item $::held_rules {
-        lassign $item net rule
-        $net setNonDefaultRule $rule
+    foreach name [dict keys $cells] {
+        set_dont_touch [sta::find_instance $name]
     }
-    puts "global route: the rule put back on [llength $::held_rules] trunk nets"
+    puts "trunk: $nets nets and [dict size $cells] cells held"
 }
