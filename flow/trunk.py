@@ -436,10 +436,10 @@ if root_net is not None and root_net.getName() in trunk and len(loads_of(root_ne
     for y in sorted(rows_at):
         row = row_holding(x, x + width, y) if y >= foot else None
         if row is not None:
-            before = root.getBBox()
+            before_x, before_y = root.getLocation()
             root.setOrient(row.getOrient())
             root.setLocation(x, y)
-            moved[root.getName()] = abs(x - before.xMin()) + abs(y - before.yMin())
+            moved[root.getName()] = abs(x - before_x) + abs(y - before_y)
             print(f"trunk: {root.getName()} at ({x / 1000:.2f}, {y / 1000:.2f}), the foot of the trunk channel")
             break
     else:
@@ -456,7 +456,7 @@ stacks = {}
 unplaced = []
 for name in sorted(trunk_cells):
     inst = trunk_cells[name]
-    origin = inst.getBBox()
+    origin_x, origin_y = inst.getLocation()
     orient = inst.getOrient()
     pins = [iterm for iterm in inst.getITerms() if iterm.getNet() is not None and iterm.getNet().getName() in trunk]
     done = False
@@ -465,8 +465,8 @@ for name in sorted(trunk_cells):
     positions = sorted((abs(k) * site_width + abs(rows) * height, abs(rows), rows, k)
                        for rows in range(-6, 7) for k in range(-80, 81))
     for _, _, rows, step in positions:
-        x = origin.xMin() + step * site_width
-        y = origin.yMin() + rows * height
+        x = origin_x + step * site_width
+        y = origin_y + rows * height
         row = row_holding(x, x + width, y)
         if (step or rows) and row is None:
             continue
@@ -499,7 +499,7 @@ for name in sorted(trunk_cells):
             trunk_shapes.remove(entry)
     if not done:
         inst.setOrient(orient)
-        inst.setLocation(origin.xMin(), origin.yMin())
+        inst.setLocation(origin_x, origin_y)
         unplaced.append(name)
     box = inst.getBBox()
     occupied.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
