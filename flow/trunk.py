@@ -454,6 +454,7 @@ for inst in block.getInsts():
 
 stacks = {}
 unplaced = []
+offsets = {}
 for name in sorted(trunk_cells):
     inst = trunk_cells[name]
     origin_x, origin_y = inst.getLocation()
@@ -462,9 +463,10 @@ for name in sorted(trunk_cells):
     done = False
     height = inst.getMaster().getHeight()
     width = inst.getMaster().getWidth()
-    positions = sorted((abs(k) * site_width + abs(rows) * height, abs(rows), rows, k)
-                       for rows in range(-6, 7) for k in range(-80, 81))
-    for _, _, rows, step in positions:
+    if height not in offsets:
+        offsets[height] = sorted((abs(k) * site_width + abs(rows) * height, abs(rows), rows, k)
+                                 for rows in range(-12, 13) for k in range(-200, 201))
+    for _, _, rows, step in offsets[height]:
         x = origin_x + step * site_width
         y = origin_y + rows * height
         row = row_holding(x, x + width, y)
