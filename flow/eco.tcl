@@ -28,7 +28,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     remove_fillers
-    trunk_for_global_route
+    hold_trunk
     global_route -start_incremental
 
     # Cells whose pins lost their access points in an earlier attempt keep
@@ -60,7 +60,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
-                dict set held [$inst getName] 1
+                lappend held $inst
             }
         }
     }
@@ -77,17 +77,18 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # check after fill failed on cells it had just placed (DPL-0033)
     set_placement_padding -global -left 0 -right 0
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # trunk cells stay locked from the trunk stage
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     set touched {}
     foreach inst [$block getInsts] {
-        if {[dict exists $held [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-            continue
-        }
+        if {[$inst getPlacementStatus] eq "LOCKED"} continue
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
                 dict set touched [$net getName] $net
             }
         }
@@ -100,7 +101,6 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
-    trunk_after_global_route
 
     # The detailed router can stop on a pin without an access point
     # (DRT-1231) beside a new cell. Run again in the same session, it had

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/stages.tcl
-open_corners 4_2_cts
+open_corners 4_3_trunk
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
@@ -10,7 +10,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Every net but the trunk stays on met1 to met4, and met5 is left out of
 # the grid altogether, since the overflow passes would otherwise spread
-# nets onto it whatever their own range.
+# nets onto it whatever their own range. The trunk is already wired on met4
+# and met5, and the global router passes over nets with wiring.
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -18,7 +19,7 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # global route, then repair with its parasitics at both corners
-trunk_for_global_route
+hold_trunk
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 report_met5_guides
 estimate_parasitics -global_routing
@@ -41,5 +42,4 @@ report_stage 5_2_global_route_repaired
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
-trunk_after_global_route
 save_stage 5_1_grt
