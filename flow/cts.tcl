@@ -108,9 +108,12 @@ foreach item $spine_loads {
     incr position
 }
 
-# Behind each clock gate a clkbuf_16 beside the gate drives one clkbuf_8 at
-# the centre of each group of registers, the groups split by location, by
-# halving the longer side, to at most twelve registers within 150 um. One
+# Behind each clock gate a clkbuf_16 beside the gate drives its registers,
+# when they are at most 24 within 600 um, and otherwise one clkbuf_8 at the
+# centre of each group of registers, the groups split by location, by
+# halving the longer side, to at most twelve registers within 150 um. The
+# groups' nets are trunk, and in the gate cluster of the gain table the met5
+# gaps could not hold them (594 trunk pins unreached in route_6). One
 # clkbuf_8 at the gate for all of them hung up to 26 registers on 1 mm of
 # wire (417 ps of clock slew at tt); the gate driving the group buffers
 # itself gave 0.95 ns at its output at ss.
@@ -128,7 +131,52 @@ proc split_sinks {sinks limit span} {
     return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
         [split_sinks [lrange $sorted $half end] $limit $span]]
 }
+# The clkbuf_16 behind a gate stands in the row above it, its A pin over the
+# gate's GCLK pin, so that the trunk joins the two by a met4 run alone. The
+# 84 short nets between them otherwise took a met5 track each, and the met5
+# gaps of the gate cluster could not hold them.
+set over_gates {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend over_gates [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc place_over_gate {output gate} {
+    set block [ord::get_db_block]
+    set buffer [$output getInst]
+    set width [[$buffer getMaster] getWidth]
+    set gclk [[$gate findITerm GCLK] getBBox]
+    set target [expr {([$gclk xMin] + [$gclk xMax]) / 2}]
+    set pin [[[$buffer getMaster] findMTerm A] getBBox]
+    set offset [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set gate_y [lindex [$gate getLocation] 1]
+    foreach y [list [expr {$gate_y + $height}] [expr {$gate_y - $height}]] {
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] != $y} continue
+            set x [expr {[$box xMin] + round(double($target - $offset - [$box xMin]) / $site) * $site}]
+            if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+            set free 1
+            foreach taken [dict get [dict merge [list $y {}] $::over_gates] $y] {
+                lassign $taken low high
+                if {$x < $high && $x + $width > $low} { set free 0 }
+            }
+            if {!$free} continue
+            dict lappend ::over_gates $y [list $x [expr {$x + $width}]]
+            $buffer setOrient [$row getOrient]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus FIRM
+            return 1
+        }
+    }
+    puts "cts: no free place over [$gate getName] for [$buffer getName], left beside it"
+    return 0
+}
+
 set count 0
+set direct_gates 0
 foreach iterm $gate_pins {
     set gate [$iterm getInst]
     set gated [[$gate findITerm GCLK] getNet]
@@ -141,6 +189,16 @@ foreach iterm $gate_pins {
     }
     lassign [centre $iterm] x y
     set drive [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
+    place_over_gate [lindex [$drive getITerms] 0] $gate
+    set direct [split_sinks $sinks 24 600.0]
+    if {[llength $direct] == 1} {
+        foreach item [lindex $direct 0] {
+            [lindex $item 0] connect $drive
+        }
+        incr direct_gates
+        incr count
+        continue
+    }
     set group 0
     foreach part [split_sinks $sinks 12 150.0] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
@@ -153,6 +211,8 @@ foreach iterm $gate_pins {
     }
     incr count
 }
+
+puts "cts: $direct_gates of $count clock gates drive their registers from the clkbuf_16 alone"
 
 # trees below the taps
 lappend tap_nets [$gates_net getName]

@@ -91,6 +91,14 @@ proc read_flat_spef {args} {
 # session that repairs.
 proc hold_trunk {} {
     set block [ord::get_db_block]
+    set left {}
+    if {[file exists $::build/trunk_left.txt]} {
+        set channel [open $::build/trunk_left.txt]
+        foreach name [split [read $channel] \n] {
+            if {$name ne ""} { dict set left $name 1 }
+        }
+        close $channel
+    }
     set channel [open $::build/trunk_nets.txt]
     set nets 0
     set cells {}
@@ -98,7 +106,7 @@ proc hold_trunk {} {
         if {$name eq ""} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "trunk net $name of trunk_nets.txt is not in the database" }
-        if {[$net getWire] eq "NULL"} { error "trunk net $name has no pre-route" }
+        if {[$net getWire] eq "NULL" && ![dict exists $left $name]} { error "trunk net $name has no pre-route" }
         set_dont_touch [sta::find_net $name]
         foreach iterm [$net getITerms] {
             dict set cells [[$iterm getInst] getName] 1
@@ -109,7 +117,7 @@ proc hold_trunk {} {
     foreach name [dict keys $cells] {
         set_dont_touch [sta::find_instance $name]
     }
-    puts "trunk: $nets nets and [dict size $cells] cells held"
+    puts "trunk: $nets nets and [dict size $cells] cells held, [dict size $left] nets without pre-route left to the routers"
 }
 
 # Overflow and met5 guides outside the trunk decide a floorplan or routing

@@ -457,6 +457,8 @@ unplaced = []
 offsets = {}
 for name in sorted(trunk_cells):
     inst = trunk_cells[name]
+    if inst.getPlacementStatus() == "FIRM":
+        inst.setPlacementStatus("PLACED")
     origin_x, origin_y = inst.getLocation()
     orient = inst.getOrient()
     pins = [iterm for iterm in inst.getITerms() if iterm.getNet() is not None and iterm.getNet().getName() in trunk]
@@ -787,6 +789,15 @@ def merge(path, pin_points):
     return pieces
 
 
+# A net whose search left a pin unreached keeps no wiring of its own and
+# goes to the global and detailed routers on met1 to met4 like a leaf net,
+# so that the flow completes. It stays in trunk_nets.txt, and the trunk
+# report fails on it.
+left = sorted({item.split(" ")[0] for item in unreached})
+with open(f"{build}/trunk_left.txt", "w") as channel:
+    for name in left:
+        channel.write(name + "\n")
+
 length = {"met4": 0, "met5": 0}
 via_count = {"stack": 0, "via4": 0}
 pin_count = 0
@@ -794,6 +805,9 @@ for name in trunk_names:
     net = trunk[name]
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+    if name in left:
+        net.setDoNotTouch(True)
+        continue
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -844,9 +858,7 @@ print(f"trunk: met4 {length['met4'] / 1000:.1f} um, met5 {length['met5'] / 1000:
 if distances:
     print(f"trunk: {len(distances)} cells moved, median {distances[len(distances) // 2] / 1000:.2f} um, largest {distances[-1] / 1000:.2f} um")
 print(f"trunk: {time.time() - started:.0f} s")
-if unreached:
-    for item in unreached:
-        print(f"trunk: unreached pin {item}")
-    design.evalTclString("write_db $::build/4_3_trunk_failed.odb")
-    fail(f"{len(unreached)} trunk pins could not be reached")
+for item in unreached:
+    print(f"trunk: unreached pin {item}")
+print(f"trunk: {len(unreached)} pins unreached, {len(left)} of {len(trunk_names)} nets left to the routers (trunk_left.txt)")
 design.evalTclString("save_stage 4_3_trunk")
