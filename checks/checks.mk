@@ -17,7 +17,7 @@ CLOCK_SPEF ?= $(FLOW_BUILD)/6_final_%.spef
 CLOCK_SDC ?= constraints/func.sdc
 ROUTED_DB ?= $(FLOW_BUILD)/6_final.odb
 TRUNK_RULE ?= clock_trunk
-TRUNK_LIST ?=
+TRUNK_LIST ?= $(FLOW_BUILD)/trunk_nets.txt
 TRUNK_REPORT ?= $(CHECKS_BUILD)/trunk_report.txt
 SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
 SCAN_REPORT ?= $(FLOW_BUILD)/scan_chains.txt
@@ -26,6 +26,10 @@ CLOCK_TREE = CHECK_LIB_DIR=$(LONGLIFE_DIR)/lib CHECK_RC_SCRIPT=$(FLOW_HOME)/plat
 	$(CHECK_OPENROAD) checks/clock_tree.tcl
 SIGNAL_LAYERS = CHECK_TRUNK_RULE=$(TRUNK_RULE) CHECK_TRUNK_LIST=$(TRUNK_LIST) $(CHECK_OPENROAD) checks/signal_layers.tcl
 TRUNK = CHECK_TRUNK_RULE=$(TRUNK_RULE) CHECK_TRUNK_LIST=$(TRUNK_LIST) $(CHECK_OPENROAD) checks/trunk_report.tcl
+
+# the bad-input cases carry their trunk by the rule alone
+SIGNAL_LAYERS_CASE = CHECK_TRUNK_RULE=$(TRUNK_RULE) CHECK_TRUNK_LIST= $(CHECK_OPENROAD) checks/signal_layers.tcl
+TRUNK_CASE = CHECK_TRUNK_RULE=$(TRUNK_RULE) CHECK_TRUNK_LIST= $(CHECK_OPENROAD) checks/trunk_report.tcl
 SCAN_SHIFT = SCAN_LIBERTY=$(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib SCAN_CHAINS=8 \
 	SCAN_SRAM_DIR=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog \
 	SCAN_CELL_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -117,19 +121,19 @@ checks-selftest: longlife-selftest
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=tt_025C_1v80 CHECK_SDC=$(CASES)/clock_case.sdc \
 		CHECK_SPEF=$(CASES)/clock_case_partial.spef $(CLOCK_TREE))
 	$(call expect_failure,signal_on_met5,^net data_b SIGNAL above met4: .*met5.* fail$$,\
-		CHECK_DB=$(CASES)/signal_on_met5.def $(SIGNAL_LAYERS))
+		CHECK_DB=$(CASES)/signal_on_met5.def $(SIGNAL_LAYERS_CASE))
 	$(call expect_failure,layers_unrouted,^routed signal nets 0,\
-		CHECK_DB=$(CASES)/clock_skewed_tree.def $(SIGNAL_LAYERS))
+		CHECK_DB=$(CASES)/clock_skewed_tree.def $(SIGNAL_LAYERS_CASE))
 	$(call expect_failure,trunk_single_width,^clock_trunk_root +met5 .* fail\(width\)$$,\
-		CHECK_DB=$(CASES)/trunk_single_width.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_single_width.txt $(TRUNK))
+		CHECK_DB=$(CASES)/trunk_single_width.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_single_width.txt $(TRUNK_CASE))
 	$(call expect_failure,trunk_close_neighbour,^clock_trunk_root +met4 .* data_c +fail\(spacing\)$$,\
-		CHECK_DB=$(CASES)/trunk_close_neighbour.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_close_neighbour.txt $(TRUNK))
+		CHECK_DB=$(CASES)/trunk_close_neighbour.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_close_neighbour.txt $(TRUNK_CASE))
 	$(call expect_failure,trunk_on_met3,^clock_trunk_root +met3 .* fail\(layer$(comma)width\)$$,\
-		CHECK_DB=$(CASES)/trunk_on_met3.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_on_met3.txt $(TRUNK))
+		CHECK_DB=$(CASES)/trunk_on_met3.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_on_met3.txt $(TRUNK_CASE))
 	$(call expect_failure,trunk_met3_patch,^clock_trunk_root +met3 +100.310 +19.850 +101.950 .* fail\(layer,width\)$$,\
-		CHECK_DB=$(CASES)/trunk_met3_patch.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_met3_patch.txt $(TRUNK))
+		CHECK_DB=$(CASES)/trunk_met3_patch.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_met3_patch.txt $(TRUNK_CASE))
 	$(call expect_failure,trunk_none,^error: no net has the rule clock_trunk,\
-		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_none.txt $(TRUNK))
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_REPORT=$(CHECKS_BUILD)/selftest/trunk_none.txt $(TRUNK_CASE))
 	$(call expect_failure,scan_broken_chain,^chain 5 length 2 compared [0-9]+ mismatches [1-9][0-9]* .*fail$$,\
 		SCAN_NETLIST=$(CASES)/scan_broken_chain.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
 	$(call expect_failure,scan_report_mismatch,^report chain 5 length 3 in .* 2 in the netlist fail$$,\

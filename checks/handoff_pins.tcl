@@ -18,11 +18,14 @@ foreach name {PINS_LEF PINS_FLOORPLAN} {
 
 # spine band and ports of the database
 set spine {}
+set channels {}
 set ports {}
 set channel [open $env(PINS_FLOORPLAN)]
 while {[gets $channel line] >= 0} {
     if {[regexp {^spine ([0-9.]+) ([0-9.]+)$} $line -> low high]} {
         set spine [list $low $high]
+    } elseif {[regexp {^channel ([0-9.]+) ([0-9.]+)$} $line -> low high]} {
+        lappend channels [list $low $high]
     } elseif {[regexp {^port (\S+) (INPUT|OUTPUT|INOUT)$} $line -> port direction]} {
         dict set ports $port $direction
     } elseif {$line ne ""} {
@@ -31,7 +34,9 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-if {$spine eq "" || [dict size $ports] == 0} { fail "$env(PINS_FLOORPLAN) gives no spine or no ports" }
+if {$spine eq "" || [llength $channels] == 0 || [dict size $ports] == 0} {
+    fail "$env(PINS_FLOORPLAN) gives no spine, no channel or no ports"
+}
 
 # pins of the abstract
 set size {}
@@ -58,12 +63,10 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {$size eq ""} { fail "$env(PINS_LEF) has no SIZE" }
 lassign $size width height
-set middle [expr {$width / 2.0}]
 lassign $spine spine_low spine_high
 
-# equalizer west and decoder east at spine height, the rest south within
-# 450 um of the middle, signal pins on met2 or met3 and clk on met4
-set south_reach 450.0
+# equalizer west and decoder east at spine height, the rest south inside a
+# channel of the south row, signal pins on met2 or met3, clk and pclk on met4
 set edge_tolerance 0.5
 proc planned {port} {
     if {[string match eq_* $port]} { return {equalizer west} }
@@ -83,7 +86,7 @@ proc edge_of {x1 y1 x2 y2} {
 }
 
 set report [open $env(PINS_REPORT) w]
-puts $report "abstract $env(PINS_LEF), $width x $height um, spine $spine_low to $spine_high um, south pins within $south_reach um of x $middle"
+puts $report "abstract $env(PINS_LEF), $width x $height um, spine $spine_low to $spine_high um, south pins in the channels [join $channels {, }]"
 set failed 0
 set groups {}
 set seen {}
@@ -111,10 +114,14 @@ dict for {port direction} $ports {
         if {$edge in {west east} && ($y < $spine_low || $y > $spine_high)} {
             lappend faults [format "at y %.2f outside the spine" $y]
         }
-        if {$edge eq "south" && abs($x - $middle) > $south_reach} {
-            lappend faults [format "at x %.2f, %.0f um from the middle" $x [expr {abs($x - $middle)}]]
+        if {$edge eq "south"} {
+            set inside 0
+            foreach span $channels {
+                if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} { set inside 1 }
+            }
+            if {!$inside} { lappend faults [format "at x %.2f, under a macro of the south row" $x] }
         }
-        set wanted [expr {$port eq "clk" ? "met4" : "met2 met3"}]
+        set wanted [expr {$port in {clk pclk} ? "met4" : "met2 met3"}]
         if {$layer ni $wanted} { lappend faults "on $layer, planned [join $wanted { or }]" }
         if {[llength $faults]} {
             puts $report "$port [join $faults {, }] fail"

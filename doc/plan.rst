@@ -538,7 +538,8 @@ Power grid
 ----------
 
 Standard cells take met1 rails. Vertical met4 straps run outside the macros
-and horizontal met5 straps run over the whole core. Each macro's met4 ring is
+and the corridors, and horizontal met5 straps run over the whole core in VPWR
+and VGND pairs 1.6 um apart every 27.2 um. Each macro's met4 ring is
 joined to met5 by a macro grid. The supply enters at the met5 strap ends on the
 west and east edges, where the parent's ring meets the block, and static IR
 drop is analysed with those points alone as sources. Each rail must stay within
@@ -548,31 +549,43 @@ macro and 2.5 mW for each 1024x8 macro, 28 mW in all on top of the logic.
 Clock structure
 ---------------
 
-The clock root enters on the south edge and rises on met4 through a channel to
-the spine. The trunk runs along the spine on met5 at double width and spacing
-to the last buffers before the leaf clusters. The strap pattern leaves a free
-met5 band along the spine and a free met4 column in that channel for it. Skew
-must stay within 0.6 ns and insertion delay within 3.5 ns at every corner.
-
-The flow builds the trunk itself. A clkbuf_16 at the foot of the rise drives
-three spine drivers at its top, one for each third of the taps in x. The
-middle third lies beside the drivers, so its driver is a clkbuf_8, which
+The clock root enters on the south edge on met4 (clk, with pclk beside it in
+the same column) and rises on met4 through the trunk channel to the spine. A
+clkbuf_16 above the south corridor at the foot of the channel drives three
+spine drivers at the top of the rise, one for each third of the taps in x.
+The middle third lies beside the drivers, so its driver is a clkbuf_8, which
 brings its taps level with the outer ones. Each tap covers an eighth of the
 free registers in x, and one more tap takes the clock gates. The tree builder
 grows a tree below each tap, and the flow then feeds its root buffer straight
-from the spine and puts it back on the spine band where the tap stood (the
-tree builder moves it towards its sinks, and the spine net then left the band
-at the trunk's double width). The gates' tap hangs on the rise beside the
-spine drivers, one driver earlier than the others, because a gated register
-has the gate and two buffers of its own: behind each gate a clkbuf_16 beside
-it drives one clkbuf_8 at the centre of each group of at most twelve of its
-registers within 150 um. Registers that the tree builder hung on an inner net
-get buffers of their own down to the depth of their tap's other registers, and
-each SRAM clock pin gets a buffer beside the nearest leaf buffer of a tap's
-tree, fed from the net above it, so that the macros see the registers' depth.
-With parasitics estimated from placement, these steps brought the slow corner
-from 3.89 ns of insertion and 0.95 ns of skew to 3.36 ns and 0.49 ns
-(checks/clock_tree.tcl on the tree stage alone, run route_3).
+from the spine and puts it back on the spine band where the tap stood. The
+gates' tap hangs on the rise beside the spine drivers. Behind each clock gate
+a clkbuf_16 drives the gate's 16 registers (spread over 357 um on average),
+and it is placed in the row over the gate with its A pin on the gate's GCLK
+column wherever the row has room (54 of 84 gates). Registers that the tree
+builder hung on an inner net get buffers of their own down to the depth of
+their tap's other registers. Each SRAM clock pin gets a buffer of its own fed
+from the net above the nearest leaf buffer of a tap's tree. A clk1 buffer
+stands beside that leaf buffer, and a clk0 buffer at the outer end of the
+channel beside the pin. Skew must stay within 0.6 ns and insertion delay
+within 3.5 ns at every corner.
+
+Every clock net that does not drive registers, latches or macro clock pins is
+a trunk net: the root and spine nets, every inner level of each tap's tree,
+each gate's input net and the net from the gate to its clkbuf_16. The trunk
+stage (``flow/trunk.py``) finds them from the netlist, locks their cells and
+keeps them from repair, moves a cell along its row where a via stack would
+meet a strap or another stack, and draws each net as ordinary wiring with
+status FIXED on met4 and met5 at twice the minimum width and spacing. Each
+pin rises to met4 through a generated via stack whose met3 landing is
+0.25 um2 (the minimum is 0.24 um2), with no met1 to met3 wire. The routers
+pass over the fixed wiring and keep it, and extraction and timing see it as
+any net. The met5 straps stand in pairs 1.6 um apart, which leaves a 22.4 um
+gap of three trunk tracks every 27.2 um, and a free met5 band along the spine
+and a free met4 column in the trunk channel stay clear of straps. A net whose
+search cannot reach every pin is left to the routers on met1 to met4 and
+listed in ``trunk_left.txt``, and the trunk report fails on it. The trunk
+report lists every segment and via stack of every trunk net with its layer,
+width and spacing, over the routed database.
 
 Verification
 ------------

@@ -34,6 +34,7 @@ set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match *__fill_* [$master getName]]} continue
     if {[$master isBlock]} {
         lappend macros $inst
     }
@@ -42,8 +43,12 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 set utilization_target 46.0
 set utilization_tolerance 2.0
-verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization %.2f%% within %.1f of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+if {[info exists ::env(FLOOR_FINAL)]} {
+    puts [format "NOTE utilization %.2f%% not judged on the final database, which holds the tree, hold buffers and diodes" $utilization]
+} else {
+    verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "utilization %.2f%% within %.1f of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+}
 
 # outline
 set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -257,10 +262,17 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getGeometries] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
-            incr wires_above
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_level} {
+                incr wires_above
+            }
         }
     }
 }

@@ -134,7 +134,7 @@ flow-check: $(FLOW_BUILD)/4_place.odb
 
 # the same checks on the final database, where the tree's and the ECO's cells stand too
 flow-check-final: $(FLOW_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory flow-check FLOOR_DB=$(FLOW_BUILD)/6_final.odb
+	FLOOR_FINAL=1 $(MAKE) --no-print-directory flow-check FLOOR_DB=$(FLOW_BUILD)/6_final.odb
 
 # each case under tests/cases/floorplan must be refused by the check
 flow-check-selftest: $(FLOW_BUILD)/4_place.odb

@@ -39,7 +39,7 @@ report_stage 5_2_global_route_repaired
 # wire is drawn on met5, which only the clock trunk may use. The slew margin
 # of the repair above leaves room for the diodes' load, since the parasitics
 # cannot be estimated again once the diodes are in (EST-0104).
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
 save_stage 5_1_grt

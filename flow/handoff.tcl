@@ -49,6 +49,18 @@ if {$corner eq "ss_100C_1v60"} {
     set north_bank [[find_macro $bank_master *u_bank4*] getBBox]
     set channel [open $::env(HANDOFF_WORK)/floorplan.txt w]
     puts $channel "spine [microns [$south_bank yMax]] [microns [$north_bank yMin]]"
+
+    # channels of the south row, where the south pins come in
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
+        lappend edges [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+    }
+    set left [microns [[$block getCoreArea] xMin]]
+    foreach edge [lsort -real -index 0 $edges] {
+        puts $channel "channel $left [lindex $edge 0]"
+        set left [lindex $edge 1]
+    }
     foreach term [$block getBTerms] {
         if {[$term getSigType] in {POWER GROUND}} continue
         puts $channel "port [$term getName] [$term getIoType]"

@@ -12,7 +12,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 if {[check_antennas -report_file $build/5_route_antennas.rpt]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     detailed_route -output_drc $drc_report -verbose 1
     check_antennas -report_file $build/5_route_antennas.rpt
 }

@@ -148,3 +148,34 @@ proc report_met5_guides {} {
     puts "global route: [expr {$signal + $clock}] nets outside the trunk with a met5 guide ($signal signal, $clock clock) [join $names]"
     return [expr {$signal + $clock}]
 }
+
+# Diodes stay off the trunk. The repair cannot join a dont_touch net
+# (ODB-0373), and a diode on a pre-routed net would be left unconnected by
+# the detailed router, so the trunk nets are released for the repair and
+# any diode it hangs on them is taken off again.
+proc repair_antennas_off_trunk {args} {
+    set block [ord::get_db_block]
+    set channel [open $::build/trunk_nets.txt]
+    set nets {}
+    foreach name [split [read $channel] \n] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        $net setDoNotTouch 0
+        lappend nets $net
+    }
+    close $channel
+    repair_antennas {*}$args
+    set removed 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *diode* [[$inst getMaster] getName]]} {
+                $iterm disconnect
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        $net setDoNotTouch 1
+    }
+    puts "antennas: $removed diodes taken off the [llength $nets] trunk nets"
+}

@@ -1,0 +1,71 @@
+route_6: the clock trunk pre-routed on met4 and met5
+====================================================
+
+route_6 tries the trunk as the plan now reads it: every clock net that does
+not drive registers or macro clock pins is a trunk net, pre-routed by its own
+stage (``flow/trunk.py``, between the clock tree and global route) on met4 and
+met5 at twice the minimum width and spacing, with a generated via stack from
+each cell pin to met4 (met3 landing 0.25 um2 against the 0.24 um2 minimum) and
+no met1 to met3 wire. Trunk cells are locked and kept from repair, and the
+wiring is ordinary wiring with status FIXED. The stage reads macros, straps
+and cells from the database, moves a trunk cell along its row where a stack
+would meet a strap or another stack, and searches each net on a grid of met4
+columns and met5 tracks between the met5 straps. It stops a net's search
+after 50,000 expansions.
+
+Three attempts were made at the stage before a routed run. Each ran the
+stage alone on the tree stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Database
+     - Trunk nets, pins
+     - met5 tracks
+     - Unreached pins (nets)
+     - Search
+   * - route_6a
+     - route_3 floorplan (commit ``e271c8e`` flow)
+     - 218, 1,242
+     - 128
+     - 629 (about 160)
+     - 630 s
+   * - route_6b
+     - corridor floorplan, met5 pairs 1.6 um apart, clkbuf_16 over its gate
+       (54 of 84 found a free place)
+     - 226, 1,239
+     - 188
+     - 594: 424 on the gated branches (clock_gated_N), 98 on the gates'
+       tap tree, 60 gate to clkbuf_16, 12 others
+     - 648 s
+   * - route_6c
+     - as route_6b, each gate's clkbuf_16 drives the gate's 16 registers
+       itself, so the gated branches are leaf nets
+     - 142, 492
+     - 188
+     - 152 on 57 nets: 95 on the gates' tap tree, 45 gate to clkbuf_16,
+       12 others (one on the root net)
+     - 98 s
+
+The cause is the gate cluster of the gain table. All 84 clock gates sit in
+an area of 84 x 90 um (x 630 to 714 um, y 598 to 688 um), because their enable
+logic is placed together, while each gate's 16 registers spread over 357 um
+on average (half perimeter). A met5 trunk wire with its double spacing takes
+9.6 um, so the 90 um of height holds about ten met5 tracks, and every gate
+brings two or three trunk pins, each with a stack and a met4 run to a met5
+track. Moving the met5 straps into pairs 1.6 um apart (same straps, same
+pitch) raised the trunk tracks from 128 to 188. Making the gated branches
+leaf nets took 84 trunk nets out and cut the unreached pins to 152, and the
+hold buffers of the tree stage fell from 577 to 195, because the gated
+registers now arrive before the free ones (median 2.90 against 3.18 ns at
+ss with placement parasitics) instead of with them. What is left lies in the
+cluster: the nine leaf nets of the gates' tap tree, which each reach about
+ten gates, and the 30 gates whose clkbuf_16 found no free place over them.
+
+Since the stage otherwise stops the flow, a net whose search does not finish
+is left to the global and detailed routers on met1 to met4 like a leaf net
+(``trunk_left.txt``). It stays in the trunk list, so the trunk report fails on
+it. The fix that remains is in the placement of the gate cluster (spreading
+the gates, for example by padding on the gate cell, so that each gate has its
+own met4 column and a met5 track within reach), which was not tried.
