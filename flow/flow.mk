@@ -172,11 +172,16 @@ $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
 
 trunk: $(FLOW_BUILD)/4_3_trunk.odb
 
+# The pre-route of the trunk is off by default: its search leaves the gate
+# cluster's nets unreached and the detailed router then found a trunk pin
+# without access (DRT-1231, route_6). TRUNK_PREROUTE=1 turns it on.
+TRUNK_PREROUTE ?= 0
+
 $(FLOW_SUMS)/trunk.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/trunk.py $(LONGLIFE_DIR)/trunk_rule.tcl $(FLOW_LIBS) FORCE
-	$(call content_sum,)
+	$(call content_sum,TRUNK_PREROUTE=$(TRUNK_PREROUTE))
 
 $(FLOW_BUILD)/4_3_trunk.odb: $(FLOW_SUMS)/trunk.md5
-	$(call timed_stage,FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) \
+	$(call timed_stage,FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) TRUNK_PREROUTE=$(TRUNK_PREROUTE) \
 		openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk.py,4_3_trunk)
 
 global_route: $(FLOW_BUILD)/5_1_grt.odb

@@ -35,11 +35,20 @@ estimate_parasitics -global_routing
 report_stage 5_2_global_route_repaired
 
 # Antennas by diodes only, with margin for the SRAM inputs that their LEF
-# copies now describe. Jumpers are left out because a jumper over a met4
-# wire is drawn on met5, which only the clock trunk may use. The slew margin
-# of the repair above leaves room for the diodes' load, since the parasitics
-# cannot be estimated again once the diodes are in (EST-0104).
-repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+# copies describe. Jumpers are left out because a jumper over a met4 wire is
+# drawn on met5. With the trunk's fixed wiring in the database the repair
+# takes the routing for detailed routing and stopped on an assertion inside
+# repairAntennas (route_6), so it then waits for detailed route.
+set channel [open $build/trunk_nets.txt]
+set names [split [string trim [read $channel]] \n]
+close $channel
+set prerouted 0
+foreach name $names {
+    if {[[$block findNet $name] getWire] ne "NULL"} { incr prerouted }
+}
+if {$prerouted == 0} {
+    repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+}
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
 save_stage 5_1_grt

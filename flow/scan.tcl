@@ -124,12 +124,16 @@ if {$start != [llength $clk_by_x]} {
     error "scan: $start of [llength $clk_by_x] clk flops placed in chains"
 }
 
-# the clk part of the pclk chain must end on a flop of the free tree, which clocks the lockup latch
+# The clk part of the pclk chain must end on a flop of the free tree, which
+# clocks the lockup latch, and not on a synchronizer's first stage, which
+# must feed its second stage alone (route_5 ended it on the flush
+# synchronizer of the descriptor FIFO).
 set clk_part $order($pclk_chain)
 set last [lindex $clk_part end]
-if {$gated($last)} {
+if {$gated($last) || [is_first_stage $last]} {
     for {set index [expr {[llength $clk_part] - 2}]} {$index >= 0} {incr index -1} {
-        if {!$gated([lindex $clk_part $index])} break
+        set candidate [lindex $clk_part $index]
+        if {!$gated($candidate) && ![is_first_stage $candidate]} break
     }
     set clk_part [linsert [lreplace $clk_part $index $index] end [lindex $clk_part $index]]
 }

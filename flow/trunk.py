@@ -131,6 +131,23 @@ for net in trunk.values():
     for iterm in net.getITerms():
         trunk_cells[iterm.getInst().getName()] = iterm.getInst()
 
+# without the pre-route the trunk nets keep the double rule and go to the
+# routers on met1 to met4, their cells locked and kept from repair
+if os.environ.get("TRUNK_PREROUTE", "0") != "1":
+    for name in trunk_names:
+        trunk[name].setNonDefaultRule(rule)
+        trunk[name].setDoNotTouch(True)
+    for inst in trunk_cells.values():
+        inst.setPlacementStatus("LOCKED")
+        inst.setDoNotTouch(True)
+    for file_name in ("trunk_nets.txt", "trunk_left.txt"):
+        with open(f"{build}/{file_name}", "w") as channel:
+            for name in trunk_names:
+                channel.write(name + "\n")
+    print(f"trunk: pre-route off, {len(trunk_names)} nets and {len(trunk_cells)} cells locked and left to the routers")
+    design.evalTclString("save_stage 4_3_trunk")
+    sys.exit(0)
+
 
 # shapes with their owners, binned
 class Shapes:

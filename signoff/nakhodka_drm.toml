@@ -51,11 +51,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan stage stitches eight chains into scan_in and scan_out, which the RTL leaves open and ties low, and drives every scan enable pin from scan_en"
 
-# lockup latch of chain 4
+# lockup latch of the chain that ends on the pclk flops
 [[allow]]
 what = "latch"
-names = ["scan_lockup_4"]
-reason = "a negative-level lockup latch on clk holds the last clk bit of chain 4 for half a cycle, so that the first pclk flop of the chain shifts without a race between the two trees"
+names = ["scan_lockup_*"]
+reason = "a negative-level lockup latch on clk holds the last clk bit of the chain that carries the pclk flops (its number follows the placement) for half a cycle, so that the first pclk flop of the chain shifts without a race between the two trees"
 
 # clock-domain crossings
 [[crossing]]
