@@ -186,8 +186,9 @@ its rule restated as in R22.
      - A buf_4 at the outer end of the channel drives every input on a
        macro's outer half, within 100 um of a side pin (R22 for the outer
        edge). Setup repair runs without buffer removal, so they stay.
-     - floorplan check (SRAM drivers), antenna check and diode count of
-       route_4
+     - floorplan check (SRAM drivers, all 306 within their limit), antenna
+       check of route_5 (4 nets, all on met1, none at an SRAM input; 3,201
+       diodes at global route in route_4 against 5,896 in route_3a)
    * - R14
      - Behind a clock gate the clkbuf_8 of each group is the last buffer
        before its leaf cluster, so the gate's branch and the inner levels of
@@ -196,8 +197,10 @@ its rule restated as in R22.
      - high
      - Every clock net that does not drive registers or macro clock pins is
        a trunk net.
-     - trunk report over every non-leaf clock net, signal-layer check on the
-       leaf nets
+     - the trunk stage finds 142 trunk nets from the netlist (route_6c);
+       trunk report over them and signal-layer check (route_5: no net outside
+       the trunk on met5). The trunk is not yet on met4 and met5
+       (signoff/pending)
    * - R15
      - Repair, detailed placement and diodes after global route moved cells
        in route_3a, which would leave a fixed via stack behind its pin.
@@ -208,7 +211,9 @@ its rule restated as in R22.
      - Trunk cells are fixed before the trunk is routed and kept out of
        repair. The trunk is ordinary wiring with fixed status, the open check
        judges every net, and the ECO leaves the trunk alone.
-     - open check at every corner, sign-off parasitics check
+     - route_6 (pre-route premise on the kit's gcd example: fixed wiring
+       kept; the routed attempt stopped on DRT-1231 before extraction), open
+       check at every corner on route_5
    * - R16
      - A plain via2 and via3 stack gives a met3 landing of about 0.125 um2
        against the 0.24 um2 minimum (the rule behind route_3b's 1,011
@@ -217,14 +222,16 @@ its rule restated as in R22.
      - medium
      - Generated vias with a met3 landing that meets the minimum area. The
        clk and pclk pins are on met4.
-     - trunk report, routing check
+     - trunk report of the pre-route (met3 landing 0.25 um2, route_6), pin
+       check of the hand-off views (clk and pclk on met4)
    * - R17
      - The tree stage placed clock_root on the core's bottom edge, which the
        revision makes a hard placement blockage.
      - low
      - The root buffer is placed 5.44 um above the south corridor at the
        trunk column.
-     - floorplan check (no cell in a corridor) on the routed database
+     - floorplan check on route_5's final database (no row or cell in a
+       corridor)
    * - R18
      - Every clk0 is on the macro's west edge 41.7 um from the outer edge,
        375 to 405 um from the spine. The SRAM clock buffers stood beside the
@@ -233,14 +240,14 @@ its rule restated as in R22.
      - The clk0 buffer is placed at the outer end of the channel beside the
        pin, like the data inputs' buffers, and its feed up the channel is a
        trunk net.
-     - tree stage log (every clk0 buffer 14 um from its pin), trunk report
+     - tree stage log of route_4 (every clk0 buffer 14 um from its pin)
    * - R19
      - pclk was placed by the pin placer on met2 outside the reserved met4
        column, so the first segment of a trunk net would be a minimum-width
        met2 wire.
      - medium
      - pclk is placed on met4 inside the trunk column, 4.6 um east of clk.
-     - floorplan check (pin layers), trunk report
+     - hand-off pin check on route_5's abstract (229 ports, 0 faults)
    * - R20
      - The power grid left met4 strap pieces in the corridors, in line with
        seven met4 inputs of the north row (C1 din0[0], din0[5], din0[14],
@@ -248,13 +255,13 @@ its rule restated as in R22.
      - low
      - A met4 obstruction under each macro's corridor span while the grid is
        built keeps the straps out. The met5 straps stay.
-     - power grid stage, routing check at the outer edges
+     - power grid stage and routing check of route_5
    * - R21
      - Macros placed on the row grid put every met3 side pin 0.15 um off its
        met3 track (184 inputs), so each needs off-track access.
      - low
      - The south row is raised and the north row lowered by 0.15 um.
-     - routing check (pin access at the macro edges)
+     - routing check of route_5
    * - R22
      - 133 of the 306 SRAM input buffers were more than 100 um from their
        pin in the first placement, 41 more than 200 um: the outer-edge din0 of
@@ -264,4 +271,4 @@ its rule restated as in R22.
        pin is on met4, its net runs on met3 along the corridor and joins the
        macro's gate only at met4. The floorplan check holds outer-edge pins
        to 330 um and every other pin to 100 um.
-     - floorplan check, antenna check of route_4
+     - floorplan check and antenna check of route_5

@@ -9,7 +9,9 @@ inputs, the same detailed-route counts iteration by iteration) and goes on to
 the ECO, the final stage, the hand-off views, the project's checks and the
 whole sign-off run. The clock trunk is not pre-routed in this commit: the 33
 trunk nets of the tree stage went through the routers on met1 to met4 with
-the double rule on met4.
+the double rule on met4. Short excerpts of its reports are in
+``runs/route_5_excerpts.txt`` (``scripts/run_excerpts.sh``), the layout picture
+is ``runs/route_5.png``, and its figures are recorded in ``runs/signoff.csv``.
 
 ECO
 ---
@@ -70,3 +72,77 @@ The project's checks
      - fail
      - 851 of 915 segments of the 33 trunk nets fail (met1 to met3, or met4
        at the default width)
+   * - scan-check, checks-selftest, xcheck, assertions
+     - pass
+     - all eight chains shift, and the functional phase finds no flop that
+       scan_in changes
+
+Sign-off
+--------
+
+The sign-off run ended **SIGNOFF FAIL**: 25 checks passed, structure,
+crossings and clocks failed, and antenna stands open under its pending row::
+
+    FAIL  structure    5 of 7 items passed
+            fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_3
+    FAIL  crossings    10 of 11 items passed
+            fail synchroniser/u_desc_fifo.apb_flush: ... stage 1 of 2
+            (u_desc_fifo.u_apb_flush_sync.first_stage) must feed one flip-flop
+            of its own clock and nothing else, and feeds scan_lockup_3, ...
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row nakhodka_drm:clocks: remove the row
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 4 nets break an antenna rule: net6751 on met1 ... (ratio 420.86, at most 400.00), ...
+
+The scan stage puts the lockup latch in the chain that carries the pclk
+flops, and which chain that is follows the placement: chain 4 in route_3,
+chain 3 here, where the configuration listed ``scan_lockup_4``. The clk part
+of that chain ended on the first stage of the FIFO's flush synchroniser, so
+the latch hung on it. The scan stage now ends the clk part on a free-tree flop
+that is not a synchroniser's first stage, and the configuration allows
+``scan_lockup_*`` (both at ``dd3707e``). With that configuration, structure
+passes on route_5's netlist (``--only structure``, 7 of 7); crossings needs
+the new scan stage and was not run again. The clock slew at tt now passes at
+every pin, so the pending row of clocks goes.
+
+.. list-table:: route_3c and route_5
+   :header-rows: 1
+
+   * - Figure
+     - route_3c
+     - route_5
+   * - setup slack at ss (sign-off)
+     - +0.017 ns
+     - +0.281 ns
+   * - hold slack (sign-off)
+     - +0.123 ns
+     - +0.129 ns
+   * - nets outside the trunk with met5 wire
+     - 218
+     - 0
+   * - antenna nets over the ratio
+     - 18 (met5 into SRAM inputs)
+     - 4 (met1, no SRAM input)
+   * - clock pins over 150 ps at tt
+     - 2
+     - 0
+   * - skew / insertion at ss (own check)
+     - 0.510 / 3.359 ns
+     - 0.740 / 3.421 ns
+   * - IR drop VPWR / VGND
+     - 0.76% / 0.72%
+     - 0.68% / 0.67%
+   * - power
+     - 104.0 mW
+     - 104.0 mW
+   * - DRC (KLayout deck), LVS, routing
+     - clean
+     - clean
+
+The skew grew because the spine nets now run on met1 to met4: in route_3c the
+trunk's 30 nets had met5. The latest registers are those of tap 0 at the
+western end, 1,300 um of spine from the spine drivers.
+
+Not checked in this run: the trunk on met4 and met5 (route_6), the scan and
+configuration changes of ``dd3707e`` (route_7), and the ECO's behaviour on a
+database that needs repair.

@@ -69,3 +69,32 @@ is left to the global and detailed routers on met1 to met4 like a leaf net
 it. The fix that remains is in the placement of the gate cluster (spreading
 the gates, for example by padding on the gate cell, so that each gate has its
 own met4 column and a met5 track within reach), which was not tried.
+
+Global and detailed route of route_6c
+-------------------------------------
+
+route_6c went on through global route in the working build of the main
+checkout (commit ``9738091`` and then ``57ffc44`` for the antenna change
+below). The global router passed over the 85 pre-routed nets, as it had on the
+kit's gcd example (route_4, Trunk pre-route premise), and ended with no
+overflow and no net outside the trunk with a met5 guide. Setup slack after
+repair was +0.151 ns at ss and hold +0.101 ns at ff.
+
+Two faults came up. The antenna repair of the global-route stage tried to
+hang a diode on ``pclk``, which the trunk holds dont_touch (ODB-0373). With the
+trunk released for the repair and its diodes taken off again, the repair then
+took the block's routing for detailed routing (GRT-0121) and stopped on an
+assertion inside ``repairAntennas``. The stage now repairs antennas only when
+nothing is pre-routed. The detailed router then stopped in its first
+iteration on a pin without an access point::
+
+    [ERROR DRT-1231] Pin clkbuf_0_clock_tap_0/X does not have access point
+
+That buffer drives a trunk net that the search had left to the routers, and
+its cell stands locked among the fixed stacks of its neighbours. The cause was
+not looked into further in this run. Since the flow must complete, the
+pre-route became a flow setting, off by default (``TRUNK_PREROUTE=1`` turns it
+on), and route_7 runs without it.
+
+Not tested: extraction, timing, the trunk report and the open check on a
+routed database with the pre-route.

@@ -129,3 +129,33 @@ something has a record of its own.
      - not routed
      - not measured
      - longlife_1.rst
+   * - route_4
+     - 3e74f9e (placement and tree), working build
+     - corridor floorplan through detailed route; global-route probes
+     - +0.282 (flow extraction)
+     - 0
+     - +0.081 (flow extraction)
+     - 0, no net outside the trunk with a met5 guide
+     - 0 (router's checker)
+     - not measured
+     - route_4.rst
+   * - route_5
+     - 0c3f82e, clean clone beside the lock
+     - whole flow and sign-off, verdict SIGNOFF FAIL (structure, crossings, stale clocks row)
+     - +0.282 (flow extraction; ECO found nothing to repair)
+     - 0
+     - +0.081 (flow extraction)
+     - 0
+     - see route_5.rst
+     - not measured
+     - route_5.rst
+   * - route_6a to 6c
+     - working trees of the trunk stage, 9738091 and 57ffc44
+     - trunk pre-route alone (6a, 6b), then global route and the first detailed-route iteration (6c, DRT-1231)
+     - +0.151 (6c after global-route repair)
+     - 0
+     - +0.101 (6c)
+     - 0
+     - stopped
+     - not measured
+     - route_6.rst

@@ -9,56 +9,62 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-![routed layout](runs/route_3.png)
+![routed layout](runs/route_5.png)
 
 ## Status
 
 The block is **not signed off**. RTL freeze holds from commit `00fc1a2`
-(see below). `make signoff` has run from a clean checkout through every stage
-to GDS, the project's own checks and the whole sign-off run, to its verdict
-(run record `runs/route_3.rst`, excerpts `runs/route_3_excerpts.txt`, figures
-recorded in `runs/signoff.csv`). The last verdict is **SIGNOFF OPEN**: no
-check fails, three stand open. Every miss stands in `signoff/pending` with its
-figure.
+(see below). The floorplan was revised after route_3: the outer strips are
+routing corridors held free of cells, all logic sits in the spine, the
+channels and the east bay, every SRAM input on a macro's outer half is driven
+from the outer end of its channel, and every net but the clock trunk is
+routed on met1 to met4 with met5 out of the routers' reach (design plan,
+Floorplan; design review R13 to R22).
 
-The figures come from a fresh clone of commit `e1e0511`, run by `make place`
-and `make signoff SIGNOFF_ARGS=--record` at eight threads. Synthesis,
-floorplan, power grid, placement and scan ran at `e1e0511`; the clone was
-moved to `4422bb0` before the clock-tree stage (clock tree and global-route
-changes) and ran to its verdict, SIGNOFF FAIL (route_3a: its ECO left the
-spine net `clock_spine_2` open). It was then moved to `fb37e62` (open nets
-rerouted in the ECO session, route_3b: SIGNOFF FAIL on 1,011 met3 shapes
-under the minimum area that the reroute left) and to `8d7fac6` (the reroute in
-a session of its own), and `make signoff` ran again from the ECO stage on:
-**route_3c, SIGNOFF OPEN** (not signed off): 25 checks passed, none failed,
-and antenna, clocks and sdc stand open under their pending rows. The
-project's signal-layer check and clock-trunk report fail. The figures below
-are route_3c's unless the row says otherwise; later commits change only
-documentation, pending rows and `scripts/run_excerpts.sh`, which wrote the
-excerpts.
+The latest complete run is **route_5**: `make signoff SIGNOFF_ARGS=--record`
+in a fresh clone of commit `0c3f82e` beside the locked limits, through every
+stage to GDS, the hand-off views, the project's checks and the whole sign-off
+run (run record `runs/route_5.rst`). Its verdict is **SIGNOFF FAIL**:
+structure (the scan lockup latch now falls in chain 3, which the
+configuration did not list) and crossings (that latch follows the first stage
+of a flush synchroniser) fail, both fixed in the flow and the configuration
+at `dd3707e`, and the clocks check found its pending row stale because the
+clock slew at tt now passes. Antenna stands open on 4 nets. The figures below
+are route_5's unless the row says otherwise.
+
+The trunk's pre-route on met4 and met5 (`flow/trunk.py`) reached every pin of
+85 of its 142 nets but not those in the clock-gate cluster of the gain table,
+and its routed attempt stopped the detailed router (route_6,
+`runs/route_6.rst`); it is a flow setting, off by default. **route_7**, a
+`make signoff` from a fresh clone of `dd3707e` (pre-route off, each clock
+gate's clkbuf_16 driving its registers, scan and configuration fixes), was
+running when these figures were written and is not recorded here.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.017 ns setup slack, sign-off timing (+0.120 in route_3a) | route_3c |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.123 ns | route_3c |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_3c |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.281 ns setup slack, sign-off timing (route_3c: +0.017) | route_5 |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.129 ns, sign-off timing | route_5 |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_5 |
 | throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload` |
 | latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench |
 | QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap` |
 | lanes | 4 to 8 | 8 | bench |
-| placed cells | about 34,000 | 39,084 synthesized; 49,065 legalized after global route with taps, 589 hold buffers and 5,896 antenna diodes | route_3a |
-| outline | about 2:1 at 46% utilization | 3,341.9 x 1,670.1 um core (2.001), 47% at placement, 49% routed | route_3a |
-| skew | 0.6 ns | 0.510 ns at ss, 0.257 at tt, 0.164 at ff (flow SPEF) | route_3c, `make clock-check` |
-| insertion delay | 3.5 ns | 3.359 ns at ss, 1.762 at tt, 1.163 at ff | route_3c, `make clock-check` |
-| clock slew at tt | 150 ps | **167 ps at 2 of 6,575 clock pins (miss)**; 417 ps at 1,346 pins in route_2 | route_3c |
-| static IR drop per rail | 2% | 0.76% (13.6 mV) VPWR, 0.72% (13.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_3c |
-| clock trunks | met4 and met5, double width and spacing | **819 of 1,121 trunk segments fail (miss)**: 818 on met1 to met3 at pin access, one met4 segment 0.47 um from a neighbour; the other 302 met4 and met5 segments meet the rule | route_3c |
-| signals | met1 to met4 | **218 nets with met5 wire, 157 signal and 61 clock nets below the trunk (miss)** | route_3c |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops, all shift in simulation of the routed netlist | route_3c |
-| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **18 antenna nets (miss)**; slew and capacitance met | route_3c |
-| routing rules | router's checker | clean: no open, no short, no rule (route_3b had 1,011 met3 minimum-area shapes) | route_3c |
-| DRC, LVS | kit decks | clean (KLayout deck; density not checked); LVS clean; SRAMs as black boxes | route_3c |
-| opens | none | none in the extracted networks of every corner (`make open-check`); route_3a had `clock_spine_2` open | route_3c |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_5, floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.4 um (381.5 in route_3), corridors 54.4 um with no row or cell | route_5, floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire (218 in route_3c) | route_5, `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_5, floorplan check |
+| skew | 0.6 ns | **0.740 ns at ss (miss)**, 0.406 at tt, 0.271 at ff | route_5, `make clock-check` |
+| insertion delay | 3.5 ns | 3.421 ns at ss, 1.839 at tt, 1.223 at ff | route_5, `make clock-check` |
+| clock slew at tt | 150 ps | met at every pin (route_3c: 2 pins at 167 ps) | route_5, sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 851 of 915 segments of the 33 trunk nets fail; the pre-route reaches 85 of 142 nets | route_5, route_6 |
+| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **4 antenna nets on met1 (miss)**, worst ratio 579.75 against 400 (route_3c: 18); slew and capacitance met | route_5 |
+| hold buffers at the tree stage | fixed at the cause | 195 with each gate's clkbuf_16 driving its registers (577 with the grouped branches, route_4) | route_6c tree stage |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_5, `make scan-check` |
+| static IR drop per rail | 2% | 0.68% (12.2 mV) VPWR, 0.67% (12.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_5 |
+| routing rules | router's checker | clean | route_5 |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_5 |
+| LVS | kit deck | clean, SRAMs as black boxes | route_5 |
+| opens | none | none in the extracted networks of every corner | route_5, `make open-check` |
 | coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` |
 
@@ -117,31 +123,35 @@ changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and the run record
-`runs/route_3.rst` gives the cause of each that is known. The project's own
-checks stand in for the targets that the sign-off command does not measure:
-`checks/clock_tree.tcl` (skew and insertion delay at every corner),
-`checks/signal_layers.tcl`, `checks/trunk_report.tcl`, `checks/spef_opens.py`
-and `checks/scan_shift.tcl`. Open and known:
+Every miss stands in `signoff/pending` with its figure and cause. The
+project's own checks stand in for the targets that the sign-off command does
+not measure: `checks/clock_tree.tcl` (skew and insertion delay at every
+corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
+`checks/spef_opens.py`, `checks/scan_shift.tcl` and `flow/check_floorplan.tcl`.
+Open and known:
 
-- Signals on met5 (157 signal nets and 61 clock nets below the trunk) and the
-  worst antenna nets that come with them. The global router's overflow passes
-  put them there. 90% of its first-pass overflow is vertical over the SRAMs,
-  whose abstracts obstruct 97 to 99.5% of met1 to met4, so nets that cross a
-  macro row have met5 or the channels only. Layer adjustments, wider channels,
-  mirrored macro rows and the other router did not remove it
-  (`runs/route_3.rst`); the fix belongs to the floorplan.
-- The trunk's pin access and short steps on met1 to met3 (818 segments), and
-  one met4 trunk segment 0.47 um from a signal wire.
-- The ECO's detailed route reroutes part of the untouched spine net
-  `clock_spine_2` and leaves it open (route_3a to 3c); the flow finds open
-  nets by extraction and routes them again in a session of its own, which
-  closes it (route_3c). The cause inside the router is not known. Rerouted in
-  the session that had extracted the block, the same net left 1,011 met3
-  shapes under the minimum area (route_3b).
-- Two clock pins at 167 ps of slew at the typical corner (combiner c1 read
-  registers).
-- 18 nets over the antenna ratio.
+- The clock trunk is not on met4 and met5 at double width. The pre-route
+  stage reaches every pin of 85 of the 142 trunk nets; the 57 it does not
+  reach lie in the clock-gate cluster of the gain table, where all 84 gates
+  sit within 84 x 90 um and the met5 tracks run out. The routed attempt
+  stopped on a trunk buffer's pin without access (DRT-1231). Spreading the
+  gates is the fix that remains (`runs/route_6.rst`).
+- Skew 0.740 ns at ss against 0.6 (route_5): the western taps arrive last on
+  1,300 um of spine routed on met1 to met4.
+- 4 nets over the antenna ratio on met1 (route_5); the route stage repairs
+  once after detailed route.
+- route_5's sign-off failed on structure and crossings because the scan
+  lockup latch moved to chain 3, behind a synchroniser's first stage; the
+  scan stage and the configuration were fixed at `dd3707e`, which route_7 runs
+  and which no completed run has yet confirmed. The same holds for each
+  clock gate's clkbuf_16 driving its registers (195 hold buffers at the tree
+  stage in route_6c against 577).
+- The hand-off pin check and the floorplan check on the final database were
+  corrected after route_5 (`57ffc44`) and pass when run again on route_5's
+  databases; `make handoff` itself has not run to a pass.
+- The ECO found nothing to repair in route_5, so whether its detailed route
+  leaves untouched nets alone (route_3a opened `clock_spine_2`) was not tested
+  again.
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
   of the subblock interleaver, column 16 holds a dummy for every code block
   size of the table (the number of dummies is 4, 12, 20 or 28), so the mutant
@@ -151,7 +161,8 @@ and `checks/scan_shift.tcl`. Open and known:
   soft-buffer order checker and `r1_window_change` catch that fault.
 - Core events raised during a reset flush are not recorded, as the interface
   specification states.
-- The hand-off pin check fails on `clk`, which the floorplan places on met2
-  while the plan has the clock enter on met4, and the timing models carry no
-  minimum clock-to-output (`runs/handoff_1.rst`). No hand-off view has been
-  built from a routed database that has the `test_mode` gate on `scan_out`.
+- The scan bench's functional phase (the assertion behind the scan_in
+  multicycle) runs one pattern for 16 cycles with the other inputs idle, in
+  two-state simulation (`runs/scan_1.rst`).
+- The timing models carry no minimum clock-to-output (`runs/handoff_1.rst`).
+- The integration manual's figures are route_3c's and handoff_1's.
