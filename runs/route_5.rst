@@ -139,10 +139,72 @@ every pin, so the pending row of clocks goes.
      - clean
      - clean
 
-The skew grew because the spine nets now run on met1 to met4: in route_3c the
-trunk's 30 nets had met5. The latest registers are those of tap 0 at the
-western end, 1,300 um of spine from the spine drivers.
+The skew grew as the spine nets moved from met5 (route_3c's 30 trunk nets)
+to met1 to met4. The latest registers are those of taps 0 and 1 at the
+western end (see the table below).
 
 Not checked in this run: the trunk on met4 and met5 (route_6), the scan and
 configuration changes of ``dd3707e`` (route_7), and the ECO's behaviour on a
 database that needs repair.
+
+A probe on route_5's final database with its ss SPEF gave each tap's register
+arrival times. The spine drivers stand at x 1,355 um, and the taps' root
+buffers at 283 um (tap 0) to 2,435 um (tap 7) along the spine band.
+
+.. list-table:: Register clock arrival by tap at ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Earliest
+     - Median
+     - Latest
+   * - 0
+     - 600
+     - 3.015
+     - 3.200
+     - 3.378
+   * - 1
+     - 601
+     - 3.204
+     - 3.250
+     - 3.421
+   * - 2
+     - 599
+     - 2.961
+     - 3.013
+     - 3.056
+   * - 3
+     - 601
+     - 2.742
+     - 2.813
+     - 2.840
+   * - 4
+     - 601
+     - 2.681
+     - 2.731
+     - 2.852
+   * - 5
+     - 600
+     - 2.823
+     - 2.953
+     - 3.014
+   * - 6
+     - 601
+     - 2.904
+     - 2.937
+     - 2.966
+   * - 7
+     - 601
+     - 2.924
+     - 3.103
+     - 3.182
+   * - gates
+     - 1,344
+     - 2.908
+     - 3.080
+     - 3.300
+
+The middle taps, beside the spine drivers, arrive about 0.5 ns before the
+western ones, so balancing the spine (a later middle branch, or a driver
+nearer the western taps) is the fix that remains. It was not tried.

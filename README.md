@@ -136,8 +136,9 @@ Open and known:
   sit within 84 x 90 um and the met5 tracks run out. The routed attempt
   stopped on a trunk buffer's pin without access (DRT-1231). Spreading the
   gates is the fix that remains (`runs/route_6.rst`).
-- Skew 0.740 ns at ss against 0.6 (route_5): the western taps arrive last on
-  1,300 um of spine routed on met1 to met4.
+- Skew 0.740 ns at ss against 0.6 (route_5): the registers of the western
+  taps 0 and 1 arrive about 0.5 ns after those of taps 3 and 4 beside the
+  spine drivers, with the spine routed on met1 to met4 (`runs/route_5.rst`).
 - 4 nets over the antenna ratio on met1 (route_5); the route stage repairs
   once after detailed route.
 - route_5's sign-off failed on structure and crossings because the scan
