@@ -166,4 +166,5 @@ Open and known:
   multicycle) runs one pattern for 16 cycles with the other inputs idle, in
   two-state simulation (`runs/scan_1.rst`).
 - The timing models carry no minimum clock-to-output (`runs/handoff_1.rst`).
-- The integration manual's figures are route_3c's and handoff_1's.
+- The integration manual's figures are route_5's; no run of the current flow
+  (route_7) is in it.
