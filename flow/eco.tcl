@@ -101,6 +101,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
+    trunk_rule_back
 
     # The detailed router can stop on a pin without an access point
     # (DRT-1231) beside a new cell. Run again in the same session, it had

@@ -51,4 +51,5 @@ if {$prerouted == 0} {
 }
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
+trunk_rule_back
 save_stage 5_1_grt

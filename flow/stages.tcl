@@ -118,6 +118,28 @@ proc hold_trunk {} {
         set_dont_touch [sta::find_instance $name]
     }
     puts "trunk: $nets nets and [dict size $cells] cells held, [dict size $left] nets without pre-route left to the routers"
+
+    # The global router reads a net with the double rule as taking far more
+    # tracks than it does (one net read as 190 tracks of overflow in a gcell
+    # of 17 in route_3, and route_7's repair after it ran for over 15 minutes
+    # without a result), so the nets left to the routers go without their
+    # rule until trunk_rule_back puts it on for the detailed router.
+    set ::held_rules {}
+    foreach name [dict keys $left] {
+        set net [$block findNet $name]
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        lappend ::held_rules [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+
+proc trunk_rule_back {} {
+    foreach item $::held_rules {
+        lassign $item net rule
+        $net setNonDefaultRule $rule
+    }
+    puts "trunk: the double rule put back on [llength $::held_rules] nets"
 }
 
 # Overflow and met5 guides outside the trunk decide a floorplan or routing
