@@ -11,8 +11,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # detailed route
 set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+# The trunk nets are released for the repair, which cannot join a
+# dont_touch net (ODB-0373), and keep their diodes: taking diodes off after
+# a detailed route in this session stopped the second detailed route
+# (route_7, exit 139). With the pre-route on, such a diode would stay
+# unconnected, which the open check reports.
+set channel [open $build/trunk_nets.txt]
+set trunk_names [split [string trim [read $channel]] \n]
+close $channel
 if {[check_antennas -report_file $build/5_route_antennas.rpt]} {
-    repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    foreach name $trunk_names { [$block findNet $name] setDoNotTouch 0 }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    foreach name $trunk_names { [$block findNet $name] setDoNotTouch 1 }
     detailed_route -output_drc $drc_report -verbose 1
     check_antennas -report_file $build/5_route_antennas.rpt
 }
