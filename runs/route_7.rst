@@ -1,0 +1,62 @@
+route_7: make signoff from a clean checkout of the current flow
+==============================================================
+
+route_7 is ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a fresh
+clone of commit ``dd3707e`` beside the locked limits, with an empty build
+folder. It carries what came after route_5: each clock gate's clkbuf_16
+driving the gate's registers, the 142 trunk nets found from the netlist and
+locked, the trunk pre-route off, the met5 straps in pairs 1.6 um apart, the
+scan lockup latch kept off synchronisers and the configuration's pattern for
+it. Two faults stopped it on the way, and the clone was moved each time to
+the commit that fixed the fault (flow changes only, from the stage named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage
+     - What happened
+     - Fix
+   * - ``dd3707e``
+     - global route
+     - the repair after global route ran over 15 minutes on its first
+       iteration and was stopped; the 142 trunk nets carried the double rule
+       through the global router
+     - ``2be0207``: the nets left to the routers go without the rule until
+       the detailed router, as route_3's 30 trunk nets did; the stage then
+       took 232 s
+   * - ``2be0207``
+     - detailed route
+     - the stage ended with a segmentation fault (exit 139) after 1,611 s, at
+       the second detailed route that follows the antenna repair; that repair
+       had been followed by taking diodes off the trunk nets in the same
+       session
+     - ``d74fdc6``: the trunk nets keep their diodes after detailed route
+   * - ``d74fdc6``
+     - detailed route onwards
+     - see below
+     -
+
+Synthesis, placement, scan, the clock tree and the trunk stage ran at
+``dd3707e`` and again at ``2be0207`` (its change to the stage helpers restamped
+them, with the same results). The tree stage inserted 195 hold buffers
+(278 endpoints under the margin, 577 buffers in route_4), all 84 clock gates
+drive their registers from their clkbuf_16, and the scan stage put the
+pclk flops in chain 3 behind one lockup latch. Global route ended with no
+overflow and no net outside the trunk with a met5 guide, at +0.098 ns setup
+(ss) and +0.108 ns hold (ff) after repair, with 3,312 diodes.
+
+The detailed route at ``d74fdc6`` ended the same way, after 1,373 s, in its
+first pass, before any antenna repair, so taking diodes off was not the cause
+of the first fault either. The stage's log was overwritten by the next step
+of ``make signoff`` (which started the stage again) before the fault's
+location in the router was read, both times. The run was then stopped. The
+difference from route_5, whose detailed route finished on the same floorplan,
+lies in the trunk (142 nets with the double rule on met4 against 33, their
+cells locked), the clock gates' buffers (54 of them placed FIRM over their
+gates) and the met5 straps in pairs; which of them the router trips on is not
+known.
+
+Neither the ECO, the final stage, the hand-off views, the project's checks
+nor the sign-off run was reached, so route_7 has no verdict and no figure
+beyond those above.

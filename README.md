@@ -35,10 +35,16 @@ are route_5's unless the row says otherwise.
 The trunk's pre-route on met4 and met5 (`flow/trunk.py`) reached every pin of
 85 of its 142 nets but not those in the clock-gate cluster of the gain table,
 and its routed attempt stopped the detailed router (route_6,
-`runs/route_6.rst`); it is a flow setting, off by default. **route_7**, a
-`make signoff` from a fresh clone of `dd3707e` (pre-route off, each clock
-gate's clkbuf_16 driving its registers, scan and configuration fixes), was
-running when these figures were written and is not recorded here.
+`runs/route_6.rst`); it is a flow setting, off by default.
+
+**route_7**, `make signoff` from a fresh clone of the later flow (each clock
+gate's clkbuf_16 driving its registers, the 142 trunk nets found from the
+netlist and locked, met5 straps in pairs, the scan and configuration fixes),
+did not reach its verdict: its detailed route ended twice with a segmentation
+fault inside the router, after 1,611 s at `2be0207` and after 1,373 s at
+`d74fdc6` (`runs/route_7.rst`). The cause is not known, so **the flow at
+this commit stops at detailed route**; `0c3f82e` (route_5) is the last commit
+whose flow ran to the end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -141,12 +147,17 @@ Open and known:
   spine drivers, with the spine routed on met1 to met4 (`runs/route_5.rst`).
 - 4 nets over the antenna ratio on met1 (route_5); the route stage repairs
   once after detailed route.
+- The detailed router ends with a segmentation fault on the current flow
+  (route_7, twice, 23 to 27 minutes into its first pass); the cause is not
+  known (`runs/route_7.rst`). Until it is, `make signoff` stops at detailed
+  route.
 - route_5's sign-off failed on structure and crossings because the scan
-  lockup latch moved to chain 3, behind a synchroniser's first stage; the
-  scan stage and the configuration were fixed at `dd3707e`, which route_7 runs
-  and which no completed run has yet confirmed. The same holds for each
-  clock gate's clkbuf_16 driving its registers (195 hold buffers at the tree
-  stage in route_6c against 577).
+  lockup latch moved to chain 3, behind a synchroniser's first stage. The
+  scan stage and the configuration were fixed at `dd3707e`, and route_7's
+  scan stage put the latch behind the synchroniser's second stage instead,
+  but no completed run has confirmed the fix. The same holds for each clock
+  gate's clkbuf_16 driving its registers (195 hold buffers at the tree stage
+  in route_7 against 577 in route_4).
 - The hand-off pin check and the floorplan check on the final database were
   corrected after route_5 (`57ffc44`) and pass when run again on route_5's
   databases; `make handoff` itself has not run to a pass.
