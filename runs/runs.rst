@@ -159,3 +159,13 @@ something has a record of its own.
      - stopped
      - not measured
      - route_6.rst
+   * - route_7
+     - dd3707e, clean clone beside the lock, moved to 2be0207 and d74fdc6
+     - through global route; detailed route ended twice with a segmentation fault
+     - +0.098 (after global-route repair)
+     - 0
+     - +0.108 (after global-route repair)
+     - 0, no net outside the trunk with a met5 guide
+     - stopped
+     - not measured
+     - route_7.rst
