@@ -46,16 +46,31 @@ pclk flops in chain 3 behind one lockup latch. Global route ended with no
 overflow and no net outside the trunk with a met5 guide, at +0.098 ns setup
 (ss) and +0.108 ns hold (ff) after repair, with 3,312 diodes.
 
-The detailed route at ``d74fdc6`` ended the same way, after 1,373 s, in its
-first pass, before any antenna repair, so taking diodes off was not the cause
-of the first fault either. The stage's log was overwritten by the next step
-of ``make signoff`` (which started the stage again) before the fault's
-location in the router was read, both times. The run was then stopped. The
-difference from route_5, whose detailed route finished on the same floorplan,
-lies in the trunk (142 nets with the double rule on met4 against 33, their
-cells locked), the clock gates' buffers (54 of them placed FIRM over their
-gates) and the met5 straps in pairs; which of them the router trips on is not
-known.
+The detailed route at ``d74fdc6`` ended the same way, after 1,373 s. Both
+times the stage's log was overwritten by the next step of ``make signoff``
+(which started the stage again) before the fault's location was read, so the
+run was stopped and the route stage was run twice more by hand on route_7's
+global-route database, at seven threads each, side by side: once as it was
+(r7a) and once with the double rule taken off the 142 trunk nets (r7b). Both
+finished the first detailed route with 0 violations (22 minutes) and then
+ended with a segmentation fault inside the antenna repair that follows it::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 49 net violations.
+    [INFO GRT-0012] Found 108 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox()
+     3# grt::RepairAntennas::setDiodeLoc(...)
+     4# grt::RepairAntennas::insertDiode(...)
+     5# grt::RepairAntennas::repairAntennas(odb::dbMTerm*)
+
+So the fault is in the repair's placement of a diode, not in the detailed
+router, and the trunk's double rule does not cause it. route_5 ran the same
+repair after detailed route without a fault (38 nets then). Which pin the
+repair trips on was not found; the differences from route_5 are the 142
+locked trunk nets and cells released from dont_touch for the repair, the
+clock gates' clkbuf_16 (54 placed FIRM over their gates) driving 16 registers
+each, and the met5 straps in pairs.
 
 Neither the ECO, the final stage, the hand-off views, the project's checks
 nor the sign-off run was reached, so route_7 has no verdict and no figure

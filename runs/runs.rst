@@ -161,7 +161,7 @@ something has a record of its own.
      - route_6.rst
    * - route_7
      - dd3707e, clean clone beside the lock, moved to 2be0207 and d74fdc6
-     - through global route; detailed route ended twice with a segmentation fault
+     - through global route and a first detailed route with 0 violations; the antenna repair after it ended with a segmentation fault (twice, and in two reruns)
      - +0.098 (after global-route repair)
      - 0
      - +0.108 (after global-route repair)

@@ -40,11 +40,12 @@ and its routed attempt stopped the detailed router (route_6,
 **route_7**, `make signoff` from a fresh clone of the later flow (each clock
 gate's clkbuf_16 driving its registers, the 142 trunk nets found from the
 netlist and locked, met5 straps in pairs, the scan and configuration fixes),
-did not reach its verdict: its detailed route ended twice with a segmentation
-fault inside the router, after 1,611 s at `2be0207` and after 1,373 s at
-`d74fdc6` (`runs/route_7.rst`). The cause is not known, so **the flow at
-this commit stops at detailed route**; `0c3f82e` (route_5) is the last commit
-whose flow ran to the end.
+did not reach its verdict: its route stage ended twice with a segmentation
+fault (`2be0207`, `d74fdc6`), which two reruns by hand placed in the antenna
+repair after the first detailed route (`grt::RepairAntennas::setDiodeLoc`),
+with or without the trunk's double rule (`runs/route_7.rst`). The pin it
+trips on is not known, so **the flow at this commit stops in the route
+stage**; `0c3f82e` (route_5) is the last commit whose flow ran to the end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -147,10 +148,10 @@ Open and known:
   spine drivers, with the spine routed on met1 to met4 (`runs/route_5.rst`).
 - 4 nets over the antenna ratio on met1 (route_5); the route stage repairs
   once after detailed route.
-- The detailed router ends with a segmentation fault on the current flow
-  (route_7, twice, 23 to 27 minutes into its first pass); the cause is not
-  known (`runs/route_7.rst`). Until it is, `make signoff` stops at detailed
-  route.
+- The route stage ends with a segmentation fault on the current flow: the
+  antenna repair after the first detailed route stops inside
+  `setDiodeLoc` (route_7 and its two reruns, `runs/route_7.rst`). Until the
+  pin it trips on is found, `make signoff` stops in the route stage.
 - route_5's sign-off failed on structure and crossings because the scan
   lockup latch moved to chain 3, behind a synchroniser's first stage. The
   scan stage and the configuration were fixed at `dd3707e`, and route_7's
