@@ -109,6 +109,9 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 | `make handoff` | the hand-off views in `build/flow/handoff/` from the routed database, with the pin and port-timing checks (`doc/integration.rst`); `make handoff-selftest` shows both checks refusing a bad input |
 | `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, opens in the extracted networks, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
 
+`TRUNK_PREROUTE=1` on any make command turns on the trunk's pre-route on met4
+and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
+
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
 changes.
