@@ -10,8 +10,10 @@ held the same flow files; only documentation and checks changed between
 them). The trunk was not yet pre-routed: its nets went through the global and
 detailed router like the others, held to met1 to met4 with the double rule on
 met4. The run answers whether the floorplan routes on met1 to met4 alone and
-what it does to timing and antennas. It stopped after detailed route; the
-ECO, sign-off and the project's checks were not run on it.
+what it does to timing and antennas. It stopped after detailed route. The
+routed database was extracted at all three corners and given the signal-layer
+check, the clock check and a timing report (below); the ECO, the sign-off run
+and the other checks were not run on it.
 
 Global-route probes
 -------------------
@@ -119,3 +121,24 @@ routing with status FIXED and every other net lost its routing (DEF round
 trip). The global router then routed the other 488 nets and not that one,
 and the detailed router finished with 0 violations and left the fixed net's
 routing identical, segment for segment.
+
+Routed database
+---------------
+
+Detailed route converged to 0 violations in its first pass. The antenna
+check then found 38 nets, the repair added diodes, and the second detailed
+route left 4 nets over the ratio, none of them at an SRAM input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signal layers (``make layer-check``)
+     - pass: no net outside the 33 trunk nets has met5 wire (route_3c: 218)
+   * - timing, flow extraction
+     - setup +0.282 ns at ss, hold +0.081 ns at ff, no slew or capacitance
+       violation
+   * - clock check, flow extraction
+     - skew 0.740 ns at ss (fail, limit 0.6), 0.406 at tt, 0.271 at ff;
+       insertion 3.421, 1.839 and 1.223 ns
