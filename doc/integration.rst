@@ -206,7 +206,7 @@ On route_5's routed netlist the project's shift simulation
 (``make scan-check``) passed on all eight chains. Its functional phase, run
 with ``scan_en`` and ``test_mode`` at 0, found no flip-flop changed by
 ``scan_in`` and every ``scan_out`` held at 0 (the method is described in
-``runs/scan_1.rst``). In functional operation ``test_mode`` and ``scan_en``
+``runs/scan_bench_1.rst``). In functional operation ``test_mode`` and ``scan_en``
 must be held at 0, and ``scan_in`` should be tied low.
 
 Power

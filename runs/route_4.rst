@@ -50,6 +50,14 @@ database of the same floorplan, in a session of its own at four threads.
      - 0 (0 again after repair)
      - 0 (0 again after repair)
 
+The route_4 stage's own lines, before and after its repair::
+
+    Total          2168775        317288           14.63%             0 /  0 /  0
+    global route: 0 nets outside the trunk with a met5 guide (0 signal, 0 clock)
+    [INFO GRT-0015] Inserted 2309 diodes.
+    ...
+    [INFO ANT-0002] Found 0 net violations.
+
 The first-pass overflow of the third probe lies where pattern routes cross a
 macro (capacity 0 under the macro's obstruction); the overflow passes move
 them into the channels and corridors. With met5 out of the grid no net can
@@ -125,7 +133,13 @@ routing identical, segment for segment.
 Routed database
 ---------------
 
-Detailed route converged to 0 violations in its first pass. The antenna
+Detailed route converged to 0 violations in its first pass::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 38 net violations.
+    ...
+    [INFO ANT-0002] Found 4 net violations.
+ The antenna
 check then found 38 nets, the repair added diodes, and the second detailed
 route left 4 nets over the ratio, none of them at an SRAM input.
 

@@ -48,6 +48,13 @@ stage alone on the tree stage's database.
        12 others (one on the root net)
      - 98 s
 
+The stage's last lines in route_6c::
+
+    trunk: nets 142, pins 492, via stacks 490, via4 578
+    trunk: met4 21103.4 um, met5 12962.9 um
+    trunk: 242 cells moved, median 2.30 um, largest 36.34 um
+    trunk: 152 pins unreached, 57 of 142 nets left to the routers (trunk_left.txt)
+
 The cause is the gate cluster of the gain table. All 84 clock gates sit in
 an area of 84 x 90 um (x 630 to 714 um, y 598 to 688 um), because their enable
 logic is placed together, while each gate's 16 registers spread over 357 um

@@ -72,6 +72,37 @@ locked trunk nets and cells released from dont_touch for the repair, the
 clock gates' clkbuf_16 (54 placed FIRM over their gates) driving 16 registers
 each, and the met5 straps in pairs.
 
+.. list-table:: route_5 and route_7 at the stages route_7 reached
+   :header-rows: 1
+
+   * - Figure
+     - route_5 (``0c3f82e``)
+     - route_7
+   * - trunk nets, found from the netlist
+     - 33
+     - 142 (locked, kept from repair)
+   * - hold buffers at the tree stage
+     - 577 (route_4, same inputs)
+     - 195
+   * - flop before the scan lockup latch
+     - ``u_apb_flush_sync/first_stage``
+     - ``u_apb_flush_sync/q``
+   * - global route overflow, nets outside the trunk with a met5 guide
+     - 0, 0
+     - 0, 0
+   * - setup / hold after global-route repair
+     - not recorded (route_4: +0.169 / +0.104 ns)
+     - +0.098 / +0.108 ns
+   * - diodes at global route
+     - 3,201 (route_4)
+     - 3,312
+   * - antenna nets after the first detailed route
+     - 38 (route_4)
+     - 49 (r7b)
+   * - route stage
+     - finished
+     - segmentation fault in the antenna repair
+
 Neither the ECO, the final stage, the hand-off views, the project's checks
 nor the sign-off run was reached, so route_7 has no verdict and no figure
 beyond those above.

@@ -129,6 +129,26 @@ something has a record of its own.
      - not routed
      - not measured
      - longlife_1.rst
+   * - handoff_1
+     - 212870f with the hand-off scripts, four threads
+     - hand-off views and their checks on a clock-tree database
+     - not judged (placement parasitics)
+     - 
+     - 
+     - not routed
+     - not routed
+     - not measured
+     - handoff_1.rst
+   * - scan_bench_1
+     - fffa28c, scanned netlist of the views build
+     - scan bench with its functional phase, and two bad inputs
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - not measured
+     - scan_bench_1.rst
    * - route_4
      - 3e74f9e (placement and tree), working build
      - corridor floorplan through detailed route; global-route probes

@@ -1,5 +1,5 @@
-scan_1: scan_in and scan_out in functional mode
-===============================================
+scan_bench_1: scan_in and scan_out in functional mode
+=====================================================
 
 ``func.sdc`` moves the setup check from ``scan_in`` four core cycles on,
 because OpenSTA keeps the check on every SCD pin while case analysis holds
@@ -80,6 +80,22 @@ Two small netlists under ``tests/cases/checks`` are refused in
    * - ``scan_out_ungated``
      - chain 0 reaches ``scan_out[0]`` without the and2, last flop's D tied high
      - ``functional chain 0 length 2 changed 0 differing 0 scan_out high 64 fail``
+
+.. list-table:: Functional phase, scan_in held low against scan_in toggling
+   :header-rows: 1
+
+   * - Netlist
+     - Chains compared
+     - Flops that differ
+     - scan_out high
+   * - scanned netlist of the flow
+     - 8
+     - 0
+     - 0
+   * - the same with ``scan_in[4]`` wired to one D input
+     - 8
+     - 1 (chain 2, flop 618)
+     - 0
 
 Not covered
 -----------

@@ -47,33 +47,33 @@ with or without the trunk's double rule (`runs/route_7.rst`). The pin it
 trips on is not known, so **the flow at this commit stops in the route
 stage**; `0c3f82e` (route_5) is the last commit whose flow ran to the end.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.281 ns setup slack, sign-off timing (route_3c: +0.017) | route_5 |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.129 ns, sign-off timing | route_5 |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_5 |
-| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload` |
-| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench |
-| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap` |
-| lanes | 4 to 8 | 8 | bench |
-| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_5, floorplan check |
-| spine, corridors | logic off the outer strips | spine 668.4 um (381.5 in route_3), corridors 54.4 um with no row or cell | route_5, floorplan check |
-| signals | met1 to met4 | no net outside the trunk has met5 wire (218 in route_3c) | route_5, `make layer-check` |
-| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_5, floorplan check |
-| skew | 0.6 ns | **0.740 ns at ss (miss)**, 0.406 at tt, 0.271 at ff | route_5, `make clock-check` |
-| insertion delay | 3.5 ns | 3.421 ns at ss, 1.839 at tt, 1.223 at ff | route_5, `make clock-check` |
-| clock slew at tt | 150 ps | met at every pin (route_3c: 2 pins at 167 ps) | route_5, sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 851 of 915 segments of the 33 trunk nets fail; the pre-route reaches 85 of 142 nets | route_5, route_6 |
-| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **4 antenna nets on met1 (miss)**, worst ratio 579.75 against 400 (route_3c: 18); slew and capacitance met | route_5 |
-| hold buffers at the tree stage | fixed at the cause | 195 with each gate's clkbuf_16 driving its registers (577 with the grouped branches, route_4) | route_6c tree stage |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_5, `make scan-check` |
-| static IR drop per rail | 2% | 0.68% (12.2 mV) VPWR, 0.67% (12.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_5 |
-| routing rules | router's checker | clean | route_5 |
-| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_5 |
-| LVS | kit deck | clean, SRAMs as black boxes | route_5 |
-| opens | none | none in the extracted networks of every corner | route_5, `make open-check` |
-| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.281 ns setup slack, sign-off timing (route_3c: +0.017) | route_5 (`0c3f82e`) |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.129 ns, sign-off timing | route_5 (`0c3f82e`) |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_5 (`0c3f82e`) |
+| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_5 sign-off (`0c3f82e`) |
+| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_5 sign-off (`0c3f82e`) |
+| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_5 sign-off (`0c3f82e`) |
+| lanes | 4 to 8 | 8 | bench, in route_5 sign-off (`0c3f82e`) |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_5 (`0c3f82e`), floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.4 um (381.5 in route_3), corridors 54.4 um with no row or cell | route_5 (`0c3f82e`), floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire (218 in route_3c) | route_5 (`0c3f82e`), `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_5 (`0c3f82e`), floorplan check |
+| skew | 0.6 ns | **0.740 ns at ss (miss)**, 0.406 at tt, 0.271 at ff | route_5 (`0c3f82e`), `make clock-check` |
+| insertion delay | 3.5 ns | 3.421 ns at ss, 1.839 at tt, 1.223 at ff | route_5 (`0c3f82e`), `make clock-check` |
+| clock slew at tt | 150 ps | met at every pin (route_3c: 2 pins at 167 ps) | route_5 (`0c3f82e`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 851 of 915 segments of the 33 trunk nets fail; the pre-route reaches 85 of 142 nets | route_5 (`0c3f82e`), route_6c (`9738091`) |
+| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **4 antenna nets on met1 (miss)**, worst ratio 579.75 against 400 (route_3c: 18); slew and capacitance met | route_5 (`0c3f82e`) |
+| hold buffers at the tree stage | fixed at the cause | 195 with each gate's clkbuf_16 driving its registers (577 with the grouped branches, route_4) | route_7 tree stage (`2be0207`) |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_5 (`0c3f82e`), `make scan-check` |
+| static IR drop per rail | 2% | 0.68% (12.2 mV) VPWR, 0.67% (12.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_5 (`0c3f82e`) |
+| routing rules | router's checker | clean | route_5 (`0c3f82e`) |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_5 (`0c3f82e`) |
+| LVS | kit deck | clean, SRAMs as black boxes | route_5 (`0c3f82e`) |
+| opens | none | none in the extracted networks of every corner | route_5 (`0c3f82e`), `make open-check` |
+| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_5 (`0c3f82e`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_5 (`0c3f82e`) |
 
 Other rates are printed by their own bench runs: 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
@@ -179,7 +179,7 @@ Open and known:
   specification states.
 - The scan bench's functional phase (the assertion behind the scan_in
   multicycle) runs one pattern for 16 cycles with the other inputs idle, in
-  two-state simulation (`runs/scan_1.rst`).
+  two-state simulation (`runs/scan_bench_1.rst`).
 - The timing models carry no minimum clock-to-output (`runs/handoff_1.rst`).
 - The integration manual's figures are route_5's; no run of the current flow
   (route_7) is in it.
