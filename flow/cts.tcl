@@ -55,16 +55,62 @@ foreach iterm [$clock_port getITerms] {
     }
 }
 
-# eight taps along the spine, each over an equal share of the free sinks in x
-set taps 8
-set by_x [lsort -real -index 1 [lmap iterm $free_pins {list $iterm [lindex [centre $iterm] 0]}]]
+# Registers at the outer ends of the channels get taps of their own. Hung on
+# a spine tap they set the depth of its whole tree, and taps 0 and 1, which
+# held the west channels' ends, came 0.4 to 0.5 ns after the others (route_5).
+set spine_low [block_property spine_low]
+set spine_high [block_property spine_high]
+set spine_pins {}
+set channel_pins {}
+foreach iterm $free_pins {
+    lassign [centre $iterm] x y
+    if {$y < $spine_low - 100.0} {
+        lappend channel_pins [list $iterm $x south]
+    } elseif {$y > $spine_high + 100.0} {
+        lappend channel_pins [list $iterm $x north]
+    } else {
+        lappend spine_pins $iterm
+    }
+}
+
+# Taps along the spine, each over at most 600 registers within 280 um in x.
+# Equal shares of the registers gave the sparse west taps 1,100 um of spine
+# and a tree 0.6 ns slower than the dense taps' (a trial of the tree stage).
+set taps 0
+set share(0) {}
+foreach item [lsort -real -index 1 [lmap iterm $spine_pins {list $iterm [lindex [centre $iterm] 0]}]] {
+    if {[llength $share($taps)] >= 600 || ([llength $share($taps)] && [lindex $item 1] - [lindex $share($taps) 0 1] > 280.0)} {
+        incr taps
+        set share($taps) {}
+    }
+    lappend share($taps) $item
+}
+incr taps
 for {set tap 0} {$tap < $taps} {incr tap} {
-    set first [expr {$tap * [llength $by_x] / $taps}]
-    set last [expr {($tap + 1) * [llength $by_x] / $taps - 1}]
-    set share($tap) [lrange $by_x $first $last]
     set tap_x($tap) [lindex $share($tap) [expr {[llength $share($tap)] / 2}] 1]
 }
 set gate_x [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins {lindex [centre $iterm] 0}]] / [llength $gate_pins]}]
+
+# channel ends, split where the registers lie more than 100 um apart in x
+set tap $taps
+foreach side {south north} {
+    set group {}
+    foreach item [lsort -real -index 1 [lsearch -all -inline -index 2 $channel_pins $side]] {
+        if {[llength $group] && [lindex $item 1] - [lindex $group end 1] > 100.0} {
+            set share($tap) $group
+            set tap_x($tap) [lindex $group [expr {[llength $group] / 2}] 1]
+            incr tap
+            set group {}
+        }
+        lappend group $item
+    }
+    if {[llength $group]} {
+        set share($tap) $group
+        set tap_x($tap) [lindex $group [expr {[llength $group] / 2}] 1]
+        incr tap
+    }
+}
+puts "cts: [llength $spine_pins] registers on $taps spine taps, [llength $channel_pins] on [expr {$tap - $taps}] channel taps"
 
 # Three spine drivers at the top of the rise, for the west, middle and east
 # thirds of the taps in x, so that no spine net carries more than three taps.
@@ -369,6 +415,77 @@ detailed_placement
 # port budgets now follow the tree
 set ::clock_tree_built 1
 read_flow_constraints
+estimate_parasitics -placement
+
+# The tree builder times each tap's tree alone, so the taps end up to 0.6 ns
+# apart. Each tap whose latest register arrives early at ss gets clkbuf_4
+# stages ahead of its root, about 0.23 ns each, as many as keep its latest
+# register within 0.05 ns of the latest register of the tree as built. The
+# latest arrival is aligned rather than the median, so that insertion delay
+# stays as built. The target stays fixed, because a delayed tap lightens its
+# spine net and the taps left on it speed up.
+proc tap_root {inst} {
+    while 1 {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match clkbuf_0_clock_tap_* [$driver getName]]} { return $driver }
+        set inst $driver
+    }
+}
+set tap_registers [dict create]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set root [tap_root $inst]
+    if {$root eq ""} { error "no tap above [$inst getName]" }
+    dict lappend tap_registers [$root getName] $pin
+}
+proc tap_arrivals {} {
+    set arrivals [dict create]
+    dict for {root pins} $::tap_registers {
+        set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+        dict set arrivals $root [list [lindex $times 0] [lindex $times [expr {[llength $times] / 2}]] [lindex $times end]]
+    }
+    return $arrivals
+}
+set delay_count 0
+set target [tcl::mathfunc::max {*}[lmap item [dict values [tap_arrivals]] {lindex $item 2}]]
+for {set round 0} {$round < 4} {incr round} {
+    set early 0
+    dict for {root arrival} [tap_arrivals] {
+        set stages [expr {int(($target + 0.05 - [lindex $arrival 2]) / 0.23)}]
+        if {$stages < 1} continue
+        set input [[$block findInst $root] findITerm A]
+        lassign [centre $input] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set feed [new_buffer clock_delay_$delay_count sky130_fd_sc_hd__clkbuf_4 $x [expr {$y + 2.72}] [$input getNet]]
+            $input connect $feed
+            set input [[$block findInst clock_delay_${delay_count}_buffer] findITerm A]
+            incr delay_count
+        }
+        incr early
+    }
+    puts [format "cts: balance round %d, target %.3f ns, %d taps delayed" $round $target $early]
+    if {$early == 0} break
+    estimate_parasitics -placement
+}
+set earliest {}
+set latest {}
+dict for {root arrival} [tap_arrivals] {
+    lassign $arrival first median last
+    puts [format "cts: %s %.3f / %.3f / %.3f ns, %d registers" $root $first $median $last [llength [dict get $tap_registers $root]]]
+    lappend earliest $first
+    lappend latest $last
+}
+puts [format "cts: %d delay buffers, registers at %.3f to %.3f ns at ss before legalization" $delay_count \
+    [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -scenes ss_100C_1v60
 report_clock_skew -scenes ff_n40C_1v95
