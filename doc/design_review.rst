@@ -2,9 +2,8 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before design work
-began. Each finding below was shown with a concrete failing case. The table
-keeps the case, its severity, the fix taken into the plan and the test or run
-that covers it. Bench cases are named as ``+test`` takes them, and one run
+began, and every finding was shown with a concrete failing case. Fixes were
+taken into the plan. Bench cases are named as ``+test`` takes them, and one run
 may list several.
 
 .. list-table::
@@ -17,26 +16,27 @@ may list several.
      - Fix, or reason for none
      - Covered by
    * - R1
-     - K = 1,024, 580 REs, 16QAM, rv 1 then rv 0 in one-subframe windows: the
-       second window re-reads lane groups 8 and 9 two cycles after the first
-       wrote them, before the write-backs land. Also K = 864, 816 REs, rv 2
-       then rv 3, and K = 1,024 QPSK, 772 REs, rv 0 then rv 2.
+     - With K = 1,024, 580 REs, 16QAM, rv 1 then rv 0 in one-subframe
+       windows, the second window re-reads lane groups 8 and 9 two cycles
+       after the first wrote them, before the write-backs land. The same
+       happens with K = 864, 816 REs, rv 2 then rv 3, and with K = 1,024 QPSK,
+       772 REs, rv 0 then rv 2.
      - high
      - The de-rate-matcher compares the word address of every group it issues
        with the write-backs still in flight and stalls on a match.
      - ``r1_window_change`` (the three cases, then random back-to-back
        one-subframe windows at K = 40 and 1,024)
    * - R2
-     - K = 1,024, 936 REs, 16QAM, one-subframe windows: 482 lane cycles per
-       468 input beats, and one-subframe blocks on alternating processes made
-       readout and the next block's lanes share read port 1.
+     - One-subframe 16QAM windows with K = 1,024 and 936 REs take 482 lane
+       cycles per 468 input beats. One-subframe blocks on alternating
+       processes made readout and the next block's lanes share read port 1.
      - high
      - A lane group whose written flag is clear is stored without a read, so a
        new block's first pass leaves port 1 to readout. The remaining rates
-       (1.94 and 1.82 REs per cycle) are stated in the interface
-       specification as limits of the design.
-     - ``onesub_16qam``, ``onesub_qpsk``, ``b2b_blocks`` (own rate figures)
-       and ``workload`` (``re_per_kcycle``)
+       (1.94 and 1.82 REs per cycle) are stated as limits of the design in
+       "Nakhodka-DRM interface", section Throughput and latency.
+     - ``onesub_16qam``, ``onesub_qpsk``, ``b2b_blocks`` (each with its rate
+       figure) and ``workload`` (``re_per_kcycle``)
    * - R3
      - Transmission mode 9 leaves 9 REs per RB in some symbols, so a beat held
        RE 8 of RB 0 and RE 0 of RB 1 under RB 0's gain, giving wrong 16QAM
@@ -54,10 +54,10 @@ may list several.
        reset was answered OKAY and lost.
      - medium
      - Both pointers and their synchronizers are reset by ``presetn`` and
-       ``rst_n`` together, asserted asynchronously and released by each
-       domain's own synchronizer. Pushes and pops wait until both sides are
-       out of reset. The interface specification states the fate of a push
-       that completes as ``rst_n`` falls.
+       ``rst_n`` together, asserted asynchronously and released by the
+       synchronizer of each domain. Pushes and pops wait until both sides are
+       out of reset. "Nakhodka-DRM interface", section Resets, states the fate
+       of a push that completes as ``rst_n`` falls.
      - ``reset_core`` and ``reset_apb`` (each reset alone in mid-traffic with
        the pointers at 6, an access in the first cycle after release)
    * - R5
@@ -69,9 +69,9 @@ may list several.
        and each RE is demapped with its own beat's gain.
      - ``odd_rb`` (one-subframe window right after a sixteen-subframe window)
    * - R6
-     - Block A (K = 1,024, 936 REs, 16QAM) then a one-subframe block B
-       (104 REs, QPSK) on the other process: B waits for A's 514 output
-       beats, 530 to 560 cycles after its last RE.
+     - Block A (K = 1,024, 936 REs, 16QAM) is followed by a one-subframe
+       block B (104 REs, QPSK) on the other process. B waits for the 514
+       output beats of A, 530 to 560 cycles after its last RE.
      - medium
      - Latency is counted from the later of the block's last RE and the
        previous block's last output beat, because the blocks share one decoder
@@ -80,13 +80,14 @@ may list several.
        block of every run held by the locked latency goal
    * - R7
      - At 46% utilization counted as the tools count it, the core is
-       5.7 mm2 with the macros covering 39%, against the requirements'
-       statement that the macros fill most of the outline.
+       5.7 mm2 and the macros cover 39%, whereas the requirements state that
+       the macros fill most of the outline.
      - medium
      - None to the plan. The 2:1 and 46% targets are met together only under
        the tools' definition, because a data-flow row of C0, four banks and
-       four 60 um channels is 2,744 um wide. The definition is stated in the
-       design plan and measured at placement.
+       four 60 um channels is 2,744 um wide. The definition is stated in
+       "Nakhodka-DRM design plan", section Floorplan, and measured at
+       placement.
      - the floorplan check (``make flow-check``) and the placement figures
    * - R8
      - At four lanes the workload's 16QAM windows take 3 x 468 + 962 cycles,
@@ -155,17 +156,23 @@ Each was checked against the design as built, with a directed bench run.
 Floorplan revision
 ------------------
 
-After route_3 the floorplan was revised: the outer strips became routing
+The floorplan was revised after route_3. The outer strips became routing
 corridors, the trunk is routed apart from the other nets on met4 and met5,
 and every net but the trunk is held to met1 to met4. The revised plan was
-reviewed against the requirements first (R13 to R17). The implemented
-floorplan departs from the plan in four points (the 512x32's din0 driven from
-the channel end up to 330 um away along the corridor, south pins in three
-100 um channels, 54.4 um corridors, macros aligned on their outer edge). These
-and the implementation were given to one further reviewer after the first
-placement of the revised floorplan (route_4, place) and before its routed
-run, which gave R18 to R22. All four departures were accepted, the first with
-its rule restated as in R22.
+first reviewed against the requirements (R13 to R17).
+
+The implemented floorplan departs from the plan in four points:
+
+- the 512x32's din0 is driven from the channel end, up to 330 um away along
+  the corridor
+- the south pins enter through three 100 um channels
+- the corridors are 54.4 um wide
+- the macros are aligned on their outer edge
+
+These departures and the implementation were given to one further reviewer
+after the first placement of the revised floorplan (route_4, place) and before
+its routed run. That review gave R18 to R22. All four departures were
+accepted, the first with its rule restated as in R22.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +204,10 @@ its rule restated as in R22.
      - high
      - Every clock net that does not drive registers or macro clock pins is
        a trunk net.
-     - the trunk stage finds 142 trunk nets from the netlist (route_6c);
-       trunk report over them and signal-layer check (route_5: no net outside
-       the trunk on met5). The trunk is not yet on met4 and met5
-       (signoff/pending)
+     - the trunk stage, which finds 142 trunk nets from the netlist
+       (route_6c), the trunk report over them, and the signal-layer check (no
+       net outside the trunk on met5 in route_5). The trunk is not yet on met4
+       and met5 (signoff/pending).
    * - R15
      - Repair, detailed placement and diodes after global route moved cells
        in route_3a, which would leave a fixed via stack behind its pin.
@@ -211,9 +218,10 @@ its rule restated as in R22.
      - Trunk cells are fixed before the trunk is routed and kept out of
        repair. The trunk is ordinary wiring with fixed status, the open check
        judges every net, and the ECO leaves the trunk alone.
-     - route_6 (pre-route premise on the kit's gcd example: fixed wiring
-       kept; the routed attempt stopped on DRT-1231 before extraction), open
-       check at every corner on route_5
+     - route_6 (the pre-route premise tried on the kit's gcd example, where
+       the fixed wiring was kept, and the routed attempt, which stopped on
+       DRT-1231 before extraction), and the open check at every corner on
+       route_5
    * - R16
      - A plain via2 and via3 stack gives a met3 landing of about 0.125 um2
        against the 0.24 um2 minimum (the rule behind route_3b's 1,011
@@ -263,12 +271,12 @@ its rule restated as in R22.
      - The south row is raised and the north row lowered by 0.15 um.
      - routing check of route_5
    * - R22
-     - 133 of the 306 SRAM input buffers were more than 100 um from their
-       pin in the first placement, 41 more than 200 um: the outer-edge din0 of
-       every macro, and four combiner addr0 pins.
+     - In the first placement 133 of the 306 SRAM input buffers were more
+       than 100 um from their pin, and 41 more than 200 um. The pins concerned
+       were the outer-edge din0 of every macro and four combiner addr0 pins.
      - low
-     - The rule is restated on the ground that makes it safe: an outer-edge
-       pin is on met4, its net runs on met3 along the corridor and joins the
-       macro's gate only at met4. The floorplan check holds outer-edge pins
+     - The rule is restated on the ground that makes it safe. An outer-edge
+       pin is on met4, and its net runs on met3 along the corridor and joins
+       the macro's gate only at met4. The floorplan check holds outer-edge pins
        to 330 um and every other pin to 100 um.
      - floorplan check and antenna check of route_5

@@ -7,8 +7,7 @@ valid/ready stream, combines the repetitions of each hop window, demaps and
 descrambles the final subframe of each window, de-rate-matches the LLRs into a
 soft buffer of two HARQ processes, and streams each finished code block to the
 decoder on a 48-bit valid/ready stream. Software describes every window with a
-descriptor written over APB. This document gives everything that is visible at
-the ports and registers. The arithmetic follows "Physical channels and
+descriptor written over APB. The arithmetic follows "Physical channels and
 modulation" (TS 36.211) sections 6.3.1, 7.1 and 7.2 and "Multiplexing and
 channel coding" (TS 36.212) sections 5.1.3.2 and 5.1.4.1.
 
@@ -97,7 +96,8 @@ Ports
      - in, out
      - 8, 8
      - ``clk``
-     - scan chains, stitched by the flow; ``scan_out`` is 0 while ``test_mode`` is 0
+     - scan chains stitched by the flow (``scan_out`` is 0 while ``test_mode``
+       is 0)
 
 Both streams follow the usual valid/ready rules. A transfer happens on a rising
 ``clk`` edge where valid and ready are both high. Once ``dec_valid`` is high,
@@ -185,11 +185,11 @@ Every hop window needs one descriptor, pushed through the APB registers
    * - ``new_block``
      - DESC0[1]
      - 
-     - first window of a code block, the process starts from zero
+     - first window of a code block (the process starts from zero)
    * - ``final_window``
      - DESC0[2]
      - 
-     - last window of the code block, readout follows
+     - last window of the code block (readout follows)
    * - ``rv``
      - DESC0[4:3]
      - 0 to 3
@@ -220,9 +220,9 @@ Every hop window needs one descriptor, pushed through the APB registers
      - scrambling initialization
 
 ``k`` must be a size of the turbo interleaver table of "Multiplexing and
-channel coding" section 5.1.3.2.3 from 40 to 1,024: 40 to 512 in steps of 8
-and 528 to 1,024 in steps of 16. A push with ``n_sub``, ``n_re`` or ``k``
-out of range is refused. The lower bound on ``n_re`` keeps each combiner
+channel coding" section 5.1.3.2.3 from 40 to 1,024, which means 40 to 512 in
+steps of 8 or 528 to 1,024 in steps of 16. A push with ``n_sub``, ``n_re`` or
+``k`` out of range is refused. The lower bound on ``n_re`` keeps each combiner
 read-modify-write ahead of the next subframe's read of the same word.
 Unused descriptor bits are ignored. Every window of a block must carry the same
 ``harq`` and ``k``.
@@ -231,11 +231,11 @@ APB registers
 -------------
 
 The slave is APB3 with 32-bit registers at word addresses. ``apb_pready`` is
-high except while the APB logic leaves reset (see Resets), so accesses
-complete without wait states. An access to an address not in the table,
-or to an address that is not a multiple of 4, completes with ``apb_pslverr``
-high, and a read of it returns 0. Writes to
-read-only registers are ignored and complete without error.
+high except while the APB logic leaves reset (see Resets), and accesses
+complete without wait states. An access to an address not in the table, or to
+an address that is not a multiple of 4, completes with ``apb_pslverr`` high,
+and a read of it returns 0. Writes to read-only registers are ignored and
+complete without error.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,8 @@ four ``pclk`` and two ``clk`` cycles) set the bit once.
 
 ``STATUS[4]`` (core ready) is set when both sides of the descriptor FIFO are
 out of reset and the flush that follows a reset of either side has ended (see
-Resets). While it is clear, ``STATUS[3:0]`` reads 0. ``STATUS[7:5]`` holds the cause of the
-most recent refused push and is cleared only by ``presetn``.
+Resets). While it is clear, ``STATUS[3:0]`` reads 0. ``STATUS[7:5]`` holds the
+cause of the most recent refused push and is cleared only by ``presetn``.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +324,8 @@ Descriptor FIFO
 ---------------
 
 The FIFO holds four descriptors. The core takes the next descriptor when it has
-accepted the last beat of the current window, or at once when it holds none, so
-with a descriptor waiting the first beat of the next window is accepted in the
+accepted the last beat of the current window, or at once when it holds none.
+With a descriptor waiting, the first beat of the next window is accepted in the
 cycle after the last beat of the previous one.
 
 Operation
@@ -336,12 +336,11 @@ Equalizer stream
 
 ``eq_ready`` is low while the core holds no window descriptor. Within a window
 the core accepts two REs per cycle during every combining subframe and during
-QPSK final subframes, and applies back-pressure in two cases only: while the
-LLR buffer (128 LLRs) is too full for the beat's LLRs, and while the
-de-rate-matcher waits on a HARQ process that is still being read out (see
-Ordering rules).
+QPSK final subframes. It applies back-pressure only while the LLR buffer
+(128 LLRs) is too full for the LLRs of the beat, or while the de-rate-matcher
+waits on a HARQ process that is still being read out (see Ordering rules).
 
-The subframe counter and RE counter of the core delimit the subframes. A
+The core delimits the subframes with its subframe and RE counters. A
 subframe ends with the beat on which its RE count reaches ``n_re``, whatever
 that beat's last flag says, and the window ends with its ``n_sub``-th
 subframe. Three faults are checked on every accepted beat and reported in
@@ -362,7 +361,7 @@ subframe. Three faults are checked on every accepted beat and reported in
      - beat processed normally
    * - second RE valid on a beat whose first RE is RE ``n_re`` - 1
      - ``EVENTS[3]``
-     - the second RE is dropped, the beat ends the subframe
+     - the second RE is dropped and the beat ends the subframe
 
 Combining and demapping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,8 +371,9 @@ the I and Q values of all subframes (16-bit two's complement sums, exact for
 16 subframes). It also sums, for each RB and symbol, the gain taken from the
 first beat of that RB and symbol in each subframe (16-bit unsigned). The first
 beat of an RB and symbol is the first beat of the subframe, or a beat whose RB
-or symbol differs from the previous beat's. In a window of one subframe the
-sum is the RE's own value and the gain G is the beat's own gain field.
+or symbol differs from that of the previous beat. In a window of one subframe
+the sum is the value of the RE itself and the gain G is the gain field of its
+beat.
 
 The final subframe of the window is demapped RE by RE with the totals I, Q and
 G. The LLRs of RE n are, in order:
@@ -425,8 +425,8 @@ LLRs of one window where E exceeds the buffer.
 
 Each LLR is added to the value stored at its position in the window's HARQ
 process, saturating to -127 to 127. The first window of a block (``new_block``
-set) starts the process from zero: positions that no window of the block has
-touched read as 0. After the final window of a block has been placed, the
+set) starts the process from zero, and positions that no window of the block
+has touched read as 0. After the final window of a block has been placed, the
 block is read out in decoder order, step k of stream i being the value at the
 position that holds d_k of stream i.
 
@@ -445,12 +445,12 @@ Where two requests meet on one resource, the outcome is as follows.
        unaffected
    * - a window on a HARQ process whose previous block is waiting for or in
        readout
-     - the window's combining subframes proceed; its LLRs wait in the LLR buffer
-       until the readout of that process has finished
+     - the combining subframes of the window proceed, and its LLRs wait in the
+       LLR buffer until the readout of that process has finished
    * - a window whose first positions are still being written by the previous
        window
      - the de-rate-matcher holds the new window until the writes have landed,
-       so the result equals strictly sequential processing
+       and the result equals strictly sequential processing
    * - two finished blocks waiting for the decoder port
      - read out in the order their final windows finished
    * - ``new_block`` on a process whose current block has no final window yet
@@ -463,9 +463,8 @@ Where two requests meet on one resource, the outcome is as follows.
    * - beats with no window descriptor held
      - not accepted (``eq_ready`` low)
 
-A result therefore never depends on timing. The stream of decoder beats is a
-function of the descriptors and beats alone, with back-pressure affecting only
-when beats move.
+No result depends on timing. The stream of decoder beats is a function of the
+descriptors and beats alone, and back-pressure affects only when beats move.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -495,14 +494,14 @@ With four lanes the de-rate-matcher places four positions a cycle, so 16QAM
 final subframes run at about one RE per cycle.
 
 A lane group that adds onto written positions reads its banks on port 1.
-While the other process's block is read out, readout asks for six of the eight
-read ports in every cycle, and the two take turns, so such groups issue at most
-every second cycle. QPSK needs a group only about every second cycle and keeps
-two REs per cycle. A 16QAM window of 936 REs at K = 1,024 gives 3,744 LLRs
-against 3,084 non-dummy positions, so about 85 lane groups of its second pass
-need a read of every bank, and those run at one group every second cycle while
-the readout lasts. Readout itself slows to about one beat every second cycle
-while the lanes ask for port 1.
+While the block of the other process is read out, readout asks for six of the
+eight read ports in every cycle and the two take turns. Such groups then issue
+at most every second cycle. QPSK needs a group only about every second cycle
+and keeps two REs per cycle. A 16QAM window of 936 REs at K = 1,024 gives
+3,744 LLRs against 3,084 non-dummy positions. About 85 lane groups of its
+second pass therefore need a read of every bank, and those run at one group
+every second cycle while the readout lasts. Readout itself slows to about one
+beat every second cycle while the lanes ask for port 1.
 
 Latency is counted from the later of two cycles, the transfer of a block's
 last RE and the transfer of the previous block's last decoder beat, to the
@@ -514,9 +513,9 @@ Resets
 ------
 
 ``rst_n`` resets the core (``clk`` domain) and ``presetn`` the APB logic
-(``pclk`` domain). Each is asserted asynchronously and released through a
-two-stage synchronizer of its own clock, and each clears asynchronously only
-registers of its own domain. No port accepts a transfer while the logic behind
+(``pclk`` domain). Each is asserted asynchronously, is released through a
+two-stage synchronizer on its own clock, and clears asynchronously only the
+registers of its domain. No port accepts a transfer while the logic behind
 it is in reset.
 
 A reset of one side reaches the other side of the descriptor FIFO and of the
@@ -536,15 +535,15 @@ or not at all, whenever either reset falls.
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - ``eq_ready`` and ``dec_valid`` go low, every window and queued block is
-       discarded, readout stops, the soft buffer reads as zero for both
-       processes, the descriptor FIFO is emptied, ``STATUS[4]`` clears and
+     - ``eq_ready`` and ``dec_valid`` go low. Every window and queued block is
+       discarded, readout stops, and the soft buffer reads as zero for both
+       processes. The descriptor FIFO is emptied, ``STATUS[4]`` clears and
        every push is refused (cause 2). The APB registers keep their contents.
    * - ``presetn`` low
      - the APB registers return to their reset values and the descriptor FIFO
-       is emptied. The core finishes the window it already holds, and any
-       queued readout, then waits for descriptors. A descriptor that the core
-       takes within two ``clk`` cycles of the fall is one that was pushed
+       is emptied. The core finishes the window it already holds and any
+       queued readout, and then waits for descriptors. A descriptor that the
+       core takes within two ``clk`` cycles of the fall is one that was pushed
        whole.
    * - either reset released
      - pushes are accepted once both sides of the FIFO are out of reset and

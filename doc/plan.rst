@@ -3,11 +3,8 @@ Nakhodka-DRM design plan
 
 Nakhodka-DRM is the PDSCH repetition combiner and turbo de-rate-matcher of
 the LTE-M modem. It is one flat block, ``nakhodka_drm``, on sky130hd with ten
-SRAM macros, closed at 80 MHz to the long-life view of the kit. The ports,
-registers and everything visible at them are specified in the interface
-specification. This plan gives the function block by
-block, the memories, the clocks and resets, the constraints and the physical
-design, with the main sizes and margins derived.
+SRAM macros, closed at 80 MHz to the long-life view of the kit. Everything
+visible at the ports and registers is specified in "Nakhodka-DRM interface".
 
 Data flow
 ---------
@@ -151,9 +148,10 @@ de-rate-matcher, the soft buffer and readout. Both use the types of
      - one-cycle pulse on the transfer of a block's last beat
 
 ``symbol_path`` keeps a credit count of free LLR buffer entries, 128 at reset.
-It takes Qm LLRs of credit for every RE of a final subframe that it accepts
-and returns ``llr_taken`` each cycle, so the LLR stream never overflows the
-buffer and needs no ready signal. The window's ``e`` is Qm ``n_re``.
+It takes Qm LLRs of credit for every RE of a final subframe that it accepts,
+and ``llr_taken`` returns credit each cycle. The LLR stream therefore cannot
+overflow the buffer and needs no ready signal. The window's ``e`` is
+Qm ``n_re``.
 
 Pipeline
 --------
@@ -201,8 +199,8 @@ is still walking, and then runs seven stages: walk (column starts and dummy
 positions), count (LLRs remaining, lane assignment, flag lookup), issue,
 port-1 address, read, saturating add and port-0 write. A write lands four
 cycles after its issue. Readout runs five stages (step, column, product j R,
-slot, launch) to the read addresses, then the read, the crossbar and a
-five-entry output buffer, so an output beat appears four cycles after launch.
+slot, launch) to the read addresses. The read, the crossbar and a five-entry
+output buffer follow, and an output beat appears four cycles after launch.
 From a block's last LLR to its first decoder beat takes 33 cycles at eight
 lanes and 49 at four, measured on the partition alone.
 
@@ -265,24 +263,25 @@ j and step k + 1 in column j + 16 of row r. The beat reads both systematic
 entries and both interlaced slots of row r in columns j and j + 16. Slot
 (j, r) holds d1 of step k and d2 of step k + 1, slot (j + 16, r) holds d1 of
 step k + 1 and d2 of step k + 2, which is kept for the next beat. The first
-beat's d2 of step 0 is fetched by a priming read. The model's own test
-enumerates every K of the table and shows that the eight positions of every
-aligned group and the six reads of every readout beat land on distinct banks
-(and the four positions of every group at four lanes).
+beat's d2 of step 0 is fetched by a priming read. A test of the reference
+model enumerates every K of the table and shows that the eight positions of
+every aligned group and the six reads of every readout beat land on distinct
+banks (and the four positions of every group at four lanes).
 
 A new block starts from zero without a clearing pass. A written flag per lane
 group and HARQ process (2 x 396 flags at K = 1,024 and eight lanes) records
 whether the group has been written in the current block. The first write of a
 group stores its LLRs and zeros its other positions, and readout returns zero
 for a group whose flag is clear. A group whose flag is clear is stored without
-a read, so during a new block's first pass read port 1 stays free for the
-other process's readout. Where readout and the lanes both want port 1 of a
-bank, they take turns cycle by cycle, so that neither waits for the other's
-whole pass. The de-rate-matcher does not start a window on a process
-until that process's readout has finished, and it compares the word address of
-every group it issues with the write-backs still in flight, stalling on a
-match, so that a window may start on words that the previous window is still
-writing.
+a read, and during the first pass of a new block read port 1 stays free for
+the readout of the other process. Where readout and the lanes both want
+port 1 of a bank, they take turns cycle by cycle, and neither waits for the
+whole pass of the other.
+
+The de-rate-matcher does not start a window on a process until the readout of
+that process has finished. It compares the word address of every group it
+issues with the write-backs still in flight and stalls on a match. A window
+may therefore start on words that the previous window is still writing.
 
 Clocks, resets and modes
 ------------------------
@@ -590,8 +589,8 @@ width and spacing, over the routed database.
 Verification
 ------------
 
-A bit-exact Python model of the interface specification is the reference. Its
-own tests include the enumeration of every code block size of the turbo
+A bit-exact Python model of "Nakhodka-DRM interface" is the reference. Its
+tests include the enumeration of every code block size of the turbo
 interleaver table, which shows distinct banks for every lane group at eight
 and four lanes and for every readout beat, a circular buffer built directly
 from the matrix description of "Multiplexing and channel coding" section
@@ -600,15 +599,24 @@ stimulus and expected output of the bench cases.
 
 The self-checking testbench compares every decoder beat with the model and
 checks the handshakes, the register map, every refusal cause, the events and
-the interrupt. Its fifteen cases, in twelve runs, cover the sustained workload
-(which prints the locked throughput and latency figures), one-subframe windows
-in both modulations, back-to-back one-subframe blocks, every rv with K from 40
-to 1,024, the window-change cases of both design reviews, RBs of 9 and 11 REs,
-a short block behind a long one, beat faults, random traffic with
-back-pressure on both streams, each reset alone in mid-traffic, each reset
-alone at a sweep of phases against the other clock, and a window on one
-process during the other's readout. The function checks of the sign-off
-command run the bench on the RTL, measure coverage and draw mutants.
+the interrupt. Its fifteen cases, in twelve runs, cover the following:
+
+- the sustained workload, which prints the locked throughput and latency
+  figures
+- one-subframe windows in both modulations
+- back-to-back one-subframe blocks
+- every rv with K from 40 to 1,024
+- the window-change cases of both design reviews
+- RBs of 9 and 11 REs
+- a short block behind a long one
+- beat faults
+- random traffic with back-pressure on both streams
+- each reset alone in mid-traffic
+- each reset alone at a sweep of phases against the other clock
+- a window on one process during the readout of the other
+
+The function checks of the sign-off command run the bench on the RTL, measure
+coverage and draw mutants.
 
 The sign-off command refuses a bench that reaches inside the design, so two
 checkers run in a second build of the same bench (``make assertions``). One
@@ -617,8 +625,8 @@ earlier lane group to that word. The other requires that every signal one
 clock domain reads from the other changes only on the reader's clock edge
 while the other domain's reset falls.
 
-A four-state simulation in Icarus (tb/xcheck) holds the control outputs known
-after reset.
+A four-state simulation in Icarus (tb/xcheck) checks that the control outputs
+are known after reset.
 
 RTL freeze
 ----------
@@ -634,7 +642,7 @@ Reset crossings
 
 Each reset clears asynchronously only registers of its own clock domain. The
 descriptor FIFO and the event crossing learn of the other domain's reset
-through a four-phase flush handshake, which the interface specification
-describes under Resets. Flush signals cross in two stages and FIFO pointers and
-event toggles in three, so that the flush is always seen no later than the
-pointer or toggle that a reset changed.
+through a four-phase flush handshake, which "Nakhodka-DRM interface"
+describes in section Resets. Flush signals cross in two stages and FIFO
+pointers and event toggles in three, so that the flush is always seen no later
+than the pointer or toggle that a reset changed.
