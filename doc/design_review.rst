@@ -57,7 +57,8 @@ may list several.
        ``rst_n`` together, asserted asynchronously and released by the
        synchronizer of each domain. Pushes and pops wait until both sides are
        out of reset. "Nakhodka-DRM interface", section Resets, states the fate
-       of a push that completes as ``rst_n`` falls.
+       of a push that completes as ``rst_n`` falls. This fix was replaced by
+       the flush handshake of R11.
      - ``reset_core`` and ``reset_apb`` (each reset alone in mid-traffic with
        the pointers at 6, an access in the first cycle after release)
    * - R5

@@ -306,9 +306,10 @@ Clocks, resets and modes
 two-flop synchronizer, a Gray pointer, data qualified by a synchronized
 pointer, or an event toggle, and is bounded by ``set_max_delay`` rather than
 cut by clock groups. Each reset is asserted asynchronously and released
-through a two-flop synchronizer of its own clock. The descriptor FIFO's
-pointers and pointer synchronizers take the combination of both resets, so a
-reset of either domain empties the FIFO without moving one pointer alone. In
+through a two-flop synchronizer of its own clock. Each reset clears
+only its own domain. The descriptor FIFO learns of the other domain's reset
+through a four-phase flush handshake, so a reset of either domain empties the
+FIFO without moving one pointer alone (design review, R11). In
 ``test_mode`` the reset synchronizers pass the raw reset, so scan controls
 every asynchronous reset.
 
