@@ -553,39 +553,54 @@ The clock root enters on the south edge on met4 (clk, with pclk beside it in
 the same column) and rises on met4 through the trunk channel to the spine. A
 clkbuf_16 above the south corridor at the foot of the channel drives three
 spine drivers at the top of the rise, one for each third of the taps in x.
-The middle third lies beside the drivers, so its driver is a clkbuf_8, which
-brings its taps level with the outer ones. Each tap covers an eighth of the
-free registers in x, and one more tap takes the clock gates. The tree builder
-grows a tree below each tap, and the flow then feeds its root buffer straight
-from the spine and puts it back on the spine band where the tap stood. The
-gates' tap hangs on the rise beside the spine drivers. Behind each clock gate
-a clkbuf_16 drives the gate's 16 registers (spread over 357 um on average),
-and it is placed in the row over the gate with its A pin on the gate's GCLK
-column wherever the row has room (54 of 84 gates). Registers that the tree
-builder hung on an inner net get buffers of their own down to the depth of
-their tap's other registers. Each SRAM clock pin gets a buffer of its own fed
-from the net above the nearest leaf buffer of a tap's tree. A clk1 buffer
+The middle third lies beside the drivers, so its driver is a clkbuf_8. Each
+spine tap covers at most 600 registers within 280 um in x (11 taps). The
+registers more than 100 um beyond the spine band, at the outer ends of the
+channels beside the SRAM inputs, have taps of their own, one for each channel
+end (5 taps), because a spine tap that also held them took their depth for
+its whole tree. One more tap takes the clock gates and hangs on the rise
+beside the spine drivers. The tree builder grows a tree below each tap, and
+the flow then feeds its root buffer straight from the spine and puts it back
+on the spine band where the tap stood.
+
+The tree builder times each tap alone, which left the taps up to 0.6 ns apart
+at ss. The flow then aligns them. A tap whose latest register arrives early
+at ss gets clkbuf_4 stages (about 0.23 ns each) ahead of its root, as many as
+keep that register within 0.05 ns of the latest register of the tree as
+built. The latest arrival is aligned rather than the median, so that
+insertion delay stays as built.
+
+Behind each clock gate a clkbuf_16 drives the gate's 16 registers (spread
+over 357 um on average), and it is placed in the row over the gate with its A
+pin on the gate's GCLK column wherever the row has room. Registers that the
+tree builder hung on an inner net get buffers of their own down to the depth
+of their tap's other registers. Each SRAM clock pin gets a buffer of its own
+fed from the net above the nearest leaf buffer of a tap's tree. A clk1 buffer
 stands beside that leaf buffer, and a clk0 buffer at the outer end of the
 channel beside the pin. Skew must stay within 0.6 ns and insertion delay
 within 3.5 ns at every corner.
 
 Every clock net that does not drive registers, latches or macro clock pins is
-a trunk net: the root and spine nets, every inner level of each tap's tree,
-each gate's input net and the net from the gate to its clkbuf_16. The trunk
-stage (``flow/trunk.py``) finds them from the netlist, locks their cells and
-keeps them from repair, moves a cell along its row where a via stack would
-meet a strap or another stack, and draws each net as ordinary wiring with
-status FIXED on met4 and met5 at twice the minimum width and spacing. Each
-pin rises to met4 through a generated via stack whose met3 landing is
-0.25 um2 (the minimum is 0.24 um2), with no met1 to met3 wire. The routers
-pass over the fixed wiring and keep it, and extraction and timing see it as
-any net. The met5 straps stand in pairs 1.6 um apart, which leaves a 22.4 um
-gap of three trunk tracks every 27.2 um, and a free met5 band along the spine
-and a free met4 column in the trunk channel stay clear of straps. A net whose
-search cannot reach every pin is left to the routers on met1 to met4 and
-listed in ``trunk_left.txt``, and the trunk report fails on it. The trunk
-report lists every segment and via stack of every trunk net with its layer,
-width and spacing, over the routed database.
+a trunk net: the root and spine nets, the delay stages, every inner level of
+each tap's tree, each gate's input net and the net from the gate to its
+clkbuf_16. The trunk stage (``flow/trunk.py``) finds them from the netlist,
+locks their cells and keeps them from repair. The trunk rule is twice the
+minimum width and spacing on met4 and met5. The met5 straps stand
+in pairs 1.6 um apart, which leaves a 22.4 um gap of three trunk tracks every
+27.2 um, and a free met5 band along the spine and a free met4 column in the
+trunk channel stay clear of straps. The trunk report lists every segment and
+via stack of every trunk net with its layer, width and spacing, over the
+routed database.
+
+The trunk is not yet drawn on met4 and met5. With ``TRUNK_PREROUTE=1`` the
+stage draws each net as ordinary wiring with status FIXED on met4 and met5,
+each pin rising to met4 through a generated via stack whose met3 landing is
+0.25 um2 (the minimum is 0.24 um2), with no met1 to met3 wire. It reached
+every pin of 85 of the 142 nets, but not the nets of the clock-gate cluster,
+and the detailed router then stopped on a pin without access at a trunk
+buffer (route_6). The setting is off by default, so the routers draw the
+trunk nets on met1 to met4 like any clock net, and the trunk report fails. A net whose search
+cannot reach every pin is listed in ``trunk_left.txt``.
 
 Verification
 ------------

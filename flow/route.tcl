@@ -11,6 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # detailed route
 set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+
 # The trunk nets are released for the repair, which cannot join a
 # dont_touch net (ODB-0373), and keep their diodes: taking diodes off after
 # a detailed route in this session stopped the second detailed route
@@ -19,13 +20,25 @@ detailed_route -output_drc $drc_report -verbose 1
 set channel [open $build/trunk_nets.txt]
 set trunk_names [split [string trim [read $channel]] \n]
 close $channel
-if {[check_antennas -report_file $build/5_route_antennas.rpt]} {
+
+# Up to three rounds of repair and detailed route, since each detailed route
+# can leave new violations on the nets it reroutes. Each repair numbers its
+# diodes from ANTENNA_0 and stops on the first name that an earlier diode
+# holds (a segmentation fault in setDiodeLoc in route_7), so the earlier
+# diodes are renamed first.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $build/5_route_antennas.rpt]} break
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+            $inst rename [string map [list ANTENNA_ ANTENNA_${round}_] [$inst getName]]
+        }
+    }
     foreach name $trunk_names { [$block findNet $name] setDoNotTouch 0 }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     foreach name $trunk_names { [$block findNet $name] setDoNotTouch 1 }
     detailed_route -output_drc $drc_report -verbose 1
-    check_antennas -report_file $build/5_route_antennas.rpt
 }
+check_antennas -report_file $build/5_route_antennas.rpt
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
