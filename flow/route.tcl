@@ -8,6 +8,17 @@ set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The antenna repair numbers its diodes from ANTENNA_0 in each session and
+# crashes on the first name taken (a segmentation fault in setDiodeLoc in
+# route_7), so the global route stage's diodes are renamed. This is done
+# before the detailed router reads the design, which loses track of a cell
+# renamed later (DRT-0297).
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+        $inst rename grt_[$inst getName]
+    }
+}
+
 # detailed route
 set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
@@ -22,17 +33,9 @@ set trunk_names [split [string trim [read $channel]] \n]
 close $channel
 
 # Up to three rounds of repair and detailed route, since each detailed route
-# can leave new violations on the nets it reroutes. Each repair numbers its
-# diodes from ANTENNA_0 and stops on the first name that an earlier diode
-# holds (a segmentation fault in setDiodeLoc in route_7), so the earlier
-# diodes are renamed first.
+# can leave new violations on the nets it reroutes.
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $build/5_route_antennas.rpt]} break
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
-            $inst rename [string map [list ANTENNA_ ANTENNA_${round}_] [$inst getName]]
-        }
-    }
     foreach name $trunk_names { [$block findNet $name] setDoNotTouch 0 }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     foreach name $trunk_names { [$block findNet $name] setDoNotTouch 1 }
