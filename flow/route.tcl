@@ -3,14 +3,14 @@ source flow/stages.tcl
 open_corners 5_1_grt
 set block [ord::get_db_block]
 
-# The trunk is fixed wiring from its own stage, so met5 is left out of the
-# detailed router's range.
+# met5 is left to the trunk's own stage
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The antenna repair numbers its diodes from ANTENNA_0 in each session and
-# crashes on the first name taken (a segmentation fault in setDiodeLoc in
-# route_7), so the global route stage's diodes are renamed. This is done
+# The antenna repair names its diodes from the first free ANTENNA_<n> of the
+# session upwards, so a gap that the global route stage leaves by taking
+# diodes off the trunk nets makes it meet a taken name and crash (a
+# segmentation fault in setDiodeLoc in route_7). Those diodes are renamed
 # before the detailed router reads the design, which loses track of a cell
 # renamed later (DRT-0297).
 foreach inst [$block getInsts] {
