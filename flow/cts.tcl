@@ -154,15 +154,15 @@ foreach item $spine_loads {
     incr position
 }
 
-# Behind each clock gate a clkbuf_16 beside the gate drives its registers,
-# when they are at most 24 within 600 um, and otherwise one clkbuf_8 at the
-# centre of each group of registers, the groups split by location, by
-# halving the longer side, to at most twelve registers within 150 um. The
-# groups' nets are trunk, and in the gate cluster of the gain table the met5
-# gaps could not hold them (594 trunk pins unreached in route_6). One
-# clkbuf_8 at the gate for all of them hung up to 26 registers on 1 mm of
-# wire (417 ps of clock slew at tt); the gate driving the group buffers
-# itself gave 0.95 ns at its output at ss.
+# Behind each clock gate the registers are split by location, by halving the
+# longer side, into groups of at most 8 within 300 um (width plus height),
+# and each group gets a clkbuf_16 of its own beside the gate, the first over
+# it. One clkbuf_16 for all 16 registers, which lie 357 um apart on average,
+# carried 0.22 pF and gave 1,130 register clock pins over 150 ps at tt (up
+# to 241 ps, route_9). Group buffers at the groups' centres left the gate
+# driving the wire to them (registers up to 0.7 ns late at ss), and clkbuf_8
+# group buffers behind the clkbuf_16 gave the gated registers a level more
+# than the free ones (577 hold buffers in route_4).
 proc split_sinks {sinks limit span} {
     set xs [lmap item $sinks {lindex $item 1}]
     set ys [lmap item $sinks {lindex $item 2}]
@@ -234,31 +234,25 @@ foreach iterm $gate_pins {
         }
     }
     lassign [centre $iterm] x y
-    set drive [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
-    place_over_gate [lindex [$drive getITerms] 0] $gate
-    set direct [split_sinks $sinks 24 600.0]
-    if {[llength $direct] == 1} {
-        foreach item [lindex $direct 0] {
-            [lindex $item 0] connect $drive
-        }
-        incr direct_gates
-        incr count
-        continue
-    }
+    set parts [split_sinks $sinks 8 300.0]
     set group 0
-    foreach part [split_sinks $sinks 12 150.0] {
-        set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
-        set branch [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_8 $x $y $drive]
+    foreach part $parts {
+        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
+        if {$group == 0} {
+            place_over_gate [lindex [$drive getITerms] 0] $gate
+        }
+        if {[llength $parts] == 1} {
+            incr direct_gates
+        }
         foreach item $part {
-            [lindex $item 0] connect $branch
+            [lindex $item 0] connect $drive
         }
         incr group
     }
     incr count
 }
 
-puts "cts: $direct_gates of $count clock gates drive their registers from the clkbuf_16 alone"
+puts "cts: $direct_gates of $count clock gates drive their registers from one clkbuf_16"
 
 # trees below the taps
 lappend tap_nets [$gates_net getName]
@@ -497,6 +491,10 @@ repair_timing -hold -hold_margin 0.12 -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 
+# The trunk stage makes the tree's cells dont_touch, which global_connect
+# passes over, so their supplies are tied here (2,032 supply pins left open
+# in route_9).
+connect_supplies
 save_stage 4_2_cts
 estimate_parasitics -placement
 report_stage 4_2_cts
