@@ -189,3 +189,23 @@ something has a record of its own.
      - stopped
      - not measured
      - route_7.rst
+   * - route_8
+     - 21b02f3 with route_7's build, route stage of a4de56f
+     - trials on route_7's databases, then the tree stage through detailed route; the antenna fault found and fixed
+     - +0.099 (after global-route repair)
+     - 0
+     - +0.105 (after global-route repair)
+     - 0, no net outside the trunk with a met5 guide
+     - 0 after each detailed route
+     - not measured
+     - route_8.rst
+   * - route_9
+     - cd5c276, clean clone beside the lock
+     - make signoff to its verdict: SIGNOFF FAIL (grid, ir, clocks)
+     - +0.188 (sign-off)
+     - 0
+     - +0.127 (sign-off)
+     - 0
+     - clean
+     - 0.440 (sign-off cell_area_um2)
+     - route_9.rst
