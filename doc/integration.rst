@@ -3,31 +3,37 @@ Integration manual
 
 Nakhodka-DRM is the PDSCH repetition combiner and turbo de-rate-matcher of the
 LTE-M modem, delivered as one hard block, ``nakhodka_drm``, on sky130hd. It
-holds 39,084 synthesized cells (route_5) and ten SRAM macros (two 512x32 and
+holds 39,084 synthesized cells (route_9) and ten SRAM macros (two 512x32 and
 eight 1024x8) and runs its core at 80 MHz and its APB port at 25 MHz. The
 block is built against the long-life view of the kit (see the design plan,
 Long-life view), and every timing figure here includes its derates. What the
 ports carry is specified in the interface specification. This manual gives
 what the modem's top level must provide and keep.
 
-Figures name the run they come from. The latest complete run is route_5
-(``runs/route_5.rst``, ``runs/signoff.csv``), a ``make signoff`` from a clean
-clone of commit ``0c3f82e`` through the final stage, the hand-off views and
-the whole sign-off run. Its verdict was SIGNOFF FAIL, so the block is not
-signed off. The flow has changed since that commit in the power grid, the
-clock trunk and the scan stage, and the sections below say where a figure of
-route_5 no longer describes what the current flow builds.
+Figures name the run they come from. The latest complete run is route_9
+(``runs/route_9.rst``), a ``make signoff`` from a clean clone of commit
+``cd5c276`` through the final stage, the hand-off views, the project's checks
+and the whole sign-off run. Its sign-off log ends with this verdict, so the
+block is not signed off::
+
+    SIGNOFF FAIL nakhodka_drm (not signed off): 26 passed; failed: grid, ir, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Of the project's own checks, the trunk report failed and every other check
+passed. Since that commit the tree stage has been changed in how it drives
+the registers behind each clock gate and in how it ties the supplies of its
+cells, and no complete run has confirmed either change yet (see Open items at
+release).
 
 Outline and pins
 ----------------
 
-The die is 3,362.6 x 1,691.84 um (5,688,981 um2, aspect 1.988, route_5), long
+The die is 3,362.6 x 1,691.84 um (5,688,981 um2, aspect 1.988, route_9), long
 east to west. Its abstract obstructs every layer from nwell to met5 over all
 but the northmost 10.64 um of the die, so the top level must not route across
 it. Signal pins are on met3 on the west and east edges and on met2 on the
 south edge, and ``clk`` and ``pclk`` are on met4, all at the die boundary.
 
-.. list-table:: Pins by edge (pin centers in the abstract of route_5)
+.. list-table:: Pins by edge (pin centers in the abstract of route_9)
    :header-rows: 1
 
    * - Group
@@ -82,7 +88,7 @@ south edge, and ``clk`` and ``pclk`` are on met4, all at the die boundary.
      - 18 ns
 
 The equalizer and decoder pins lie at the height of the spine between the
-macro rows (y 511.89 to 1,179.95 in the abstract of route_5). The south pins
+macro rows (y 511.89 to 1,179.95 in the abstract of route_9). The south pins
 enter through three channels of the south row, so that no pin net runs along
 a corridor under the macros: the APB inputs through the channel between B0
 and B1 (x 1,269.04 to 1,369.42), the clocks, resets, test and scan pins
@@ -120,34 +126,48 @@ synchronizer and is bounded by ``set_max_delay`` to the shorter period, so
 the top level needs no exception between them for this block. ``clk`` must
 have a duty cycle near 50%, because the SRAMs launch read data after the
 falling edge. Setup was closed at ss_100C_1v60 and hold at ff_n40C_1v95 and
-ss_100C_1v60, with the kit's RC extremes. Sign-off timing of route_5 gave
-+0.281 ns of setup slack and +0.129 ns of hold slack.
+ss_100C_1v60, with the kit's RC extremes. Sign-off timing of route_9 gave
++0.188 ns of setup slack at ss_100C_1v60 and +0.127 ns of hold slack at
+ff_n40C_1v95.
 
-.. list-table:: Clock tree of ``clk`` (route_5, ``checks/clock_tree.tcl`` on the flow's SPEF)
+.. list-table:: Clock trees (route_9, ``checks/clock_tree.tcl`` on the flow's SPEF)
    :header-rows: 1
 
    * - Corner
-     - Insertion delay
-     - Skew
+     - ``clk`` insertion delay
+     - ``clk`` skew
      - Macro clock pins
+     - ``pclk`` insertion delay
+     - ``pclk`` skew
    * - ss_100C_1v60
-     - 3.421 ns
-     - 0.740 ns
-     - 2.817 to 3.330 ns
+     - 3.441 ns
+     - 0.394 ns
+     - 3.100 to 3.416 ns
+     - 2.676 ns
+     - 0.538 ns
    * - tt_025C_1v80
-     - 1.839 ns
-     - 0.406 ns
-     - 1.507 to 1.779 ns
+     - 1.840 ns
+     - 0.198 ns
+     - 1.658 to 1.822 ns
+     - 1.433 ns
+     - 0.308 ns
    * - ff_n40C_1v95
-     - 1.223 ns
-     - 0.271 ns
-     - 0.996 to 1.178 ns
+     - 1.214 ns
+     - 0.133 ns
+     - 1.079 to 1.197 ns
+     - 0.938 ns
+     - 0.193 ns
 
-The skew at ss_100C_1v60 is over the specification's 0.6 ns. The latest
-registers are those of tap 0 at the western end, on 1,300 um of spine routed
-on met1 to met4, and the earliest are in the de-rate-matcher. The parent's
-tree must balance the block's ``clk`` pin against its own registers with
-these insertion delays. The Liberty models state the block's clock latency as
+``clk`` reaches 6,148 registers and 20 macro clock pins, and ``pclk`` reaches
+426 registers. The skew of ``clk`` is within the specification's 0.6 ns and
+its insertion delay within 3.5 ns at every corner, with 0.059 ns to spare at
+ss_100C_1v60. The tree stage delays the early taps with clkbuf_4 stages (36
+in route_9), so that the latest register of every tap arrives at about the
+same time. At ss_100C_1v60 the latest ``clk`` register is a gain-table
+register behind a clock gate, and the earliest is a read-data register of
+the second combiner macro. The parent's tree must balance the block's
+``clk`` and ``pclk`` pins against its own registers with these insertion
+delays. The Liberty models state the block's clock latency as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk`` and
 ``pclk``.
 
@@ -187,22 +207,22 @@ descriptor pushed before a core reset. The SRAM contents are not cleared.
 Scan
 ----
 
-Eight chains of 821 and 822 flip-flops (route_5) run from ``scan_in[i]`` to
+Eight chains of 821 and 822 flip-flops (route_9) run from ``scan_in[i]`` to
 ``scan_out[i]``. To shift, the tester holds ``test_mode`` and ``scan_en`` at
 1 and drives ``clk`` and ``pclk`` from one 25 MHz tester clock, in phase.
 The chain that carries the ``pclk`` flip-flops ends its ``clk`` part with a
 lockup latch on ``clk``, which covers the skew between the two trees. Which
 chain that is follows the placement (chain 3 and ``scan_lockup_3`` in
-route_5). In ``test_mode`` the reset synchronizers pass ``rst_n`` and
-``presetn`` straight through, so the tester controls every asynchronous
-reset. The clock gates open while ``scan_en`` is 1. The SRAMs are not in the
-chains.
+route_9), and its ``clk`` part never ends on the first stage of a
+synchronizer. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``presetn`` straight
+through, so the tester controls every asynchronous reset. The clock gates
+open while ``scan_en`` is 1. The SRAMs are not in the chains.
 
 Each ``scan_out`` is driven through an and2 with ``test_mode`` after the
 chain's last flip-flop, so it is 0 whenever ``test_mode`` is 0. Case analysis
 on ``test_mode`` removes the path from the chain to ``scan_out`` in
 functional mode, and the test port keeps its 16 ns and 18 ns budgets there.
-On route_5's routed netlist the project's shift simulation
+On route_9's routed netlist the project's shift simulation
 (``make scan-check``) passed on all eight chains. Its functional phase, run
 with ``scan_en`` and ``test_mode`` at 0, found no flip-flop changed by
 ``scan_in`` and every ``scan_out`` held at 0 (the method is described in
@@ -214,30 +234,29 @@ Power
 
 The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
 SRAMs (``vccd1`` and ``vssd1``). Its pins are the ends of the met5 straps on
-the west and east edges, where the parent's ring must meet them. The abstract
-of route_5 has 60 strap ends of each rail on each edge, every 27.2 um. The
-static IR drop is analysed with five feed points of each rail on each edge
-alone as sources, at x 1.0 um (west) and x 3,361.14 um (east).
+the west and east edges, where the parent's ring must meet them. The straps
+run in ``VPWR`` and ``VGND`` pairs 1.6 um apart, and the abstract of route_9
+has 60 strap ends of each rail on each edge, every 27.2 um. The static IR
+drop is analysed with five feed points of each rail on each edge alone as
+sources, at x 1.0 um (west) and x 3,361.14 um (east).
 
-The current flow sets the met5 straps in ``VPWR`` and ``VGND`` pairs 1.6 um
-apart, which moved every ``VPWR`` strap 10.4 um down. route_5 was built
-before that change, so its abstract and its IR analysis have the earlier
-``VPWR`` positions. The ``VGND`` straps did not move.
-
-.. list-table:: Feed points, y (um), on each edge
+.. list-table:: Feed points, y (um), on each edge (route_9)
    :header-rows: 1
 
    * - Rail
-     - route_5
-     - Current flow
+     - Feed points
    * - ``VPWR``
-     - 201.28, 527.68, 881.28, 1,207.68, 1,534.08
      - 190.88, 517.28, 870.88, 1,197.28, 1,523.68
    * - ``VGND``
      - 187.68, 514.08, 867.68, 1,194.08, 1,520.48
-     - 187.68, 514.08, 867.68, 1,194.08, 1,520.48
 
-.. list-table:: Static IR drop (route_5, 104.0 mW on the workload at tt)
+route_9 drew 103.9 mW on the workload at tt, but its IR analysis stopped
+without a figure, because 508 clock-tree cells had no supply connection (see
+Open items at release). The only IR figures are route_5's. route_5 was built
+on the earlier grid, whose ``VPWR`` straps and feed points lay 10.4 um higher
+(201.28 to 1,534.08 um). Its ``VGND`` feed points were those above.
+
+.. list-table:: Static IR drop (route_5, 104.0 mW on the workload at tt, earlier ``VPWR`` straps)
    :header-rows: 1
 
    * - Rail
@@ -257,7 +276,7 @@ The drops of the levels add, so the parent's own drop from its supply to
 these feed points must stay within what is left. The analysis counts 4 mW
 for each 512x32 and 2.5 mW for each 1024x8 macro, and the SRAM power rests on
 their typical-only views, so the drop is an estimate. No IR figure exists yet
-for the grid with the moved ``VPWR`` straps.
+for the current grid.
 
 Clock trunk
 -----------
@@ -265,34 +284,64 @@ Clock trunk
 The clock enters at the ``clk`` pin on met4 and rises through the trunk
 channel to three spine drivers, which feed the taps along the spine. Every
 clock net that does not drive registers, latches or macro clock pins is a
-trunk net: the root and spine nets, every inner level of each tap's tree,
-each clock gate's input net and the net from the gate to the clkbuf_16 that
-drives its registers. The trunk stage (``flow/trunk.py``) finds these nets
-from the netlist, 142 of them on route_6c's clock-tree database. The trunk
-lies inside the block's obstruction, so the top level cannot touch it.
+trunk net: the root and spine nets, the delay stages ahead of the taps, every
+inner level of each tap's tree, each clock gate's input net and the net from
+the gate to the clkbuf_16 that drives its registers. The trunk stage
+(``flow/trunk.py``) finds these nets from the netlist, 178 of them in
+route_9. The trunk lies inside the block's obstruction, so the top level
+cannot touch it.
 
 The long-life view puts the trunk on met4 and met5 at double width and
 spacing (met4 0.60 um, met5 3.20 um). The stage can pre-route it so, but the
 pre-route is a flow setting that is off by default (``TRUNK_PREROUTE=1`` turns
-it on). In route_6c its search reached every pin of 85 of the 142 nets but
-not the 57 in the clock-gate cluster of the gain table, where all 84 gates
-sit within 84 x 90 um and the met5 tracks run out, and the routed attempt
-stopped the detailed router on a trunk buffer pin without access
-(DRT-1231). With the pre-route off, the trunk nets keep the double rule,
-their cells are locked and kept from repair, and the routers take them on
-met1 to met4 with the other nets. The trunk is therefore not on met4 and
-met5 in any complete run.
+it on). In route_6c its search reached every pin of 85 of the then 142 nets
+but not the 57 in the clock-gate cluster of the gain table, where all 84
+gates sit within 84 x 90 um and the met5 tracks run out, and the routed
+attempt stopped the detailed router on a trunk buffer pin without access
+(DRT-1231). With the pre-route off, as in route_9, the stage locks the trunk
+nets and their cells (178 nets and 592 cells) and keeps them from repair.
+The nets keep the double rule, and the routers take them on met1 to met4
+with the other nets. The trunk is therefore not on met4 and met5 in any
+complete run.
 
 The trunk report (``make trunk-report``, ``checks/trunk_report.tcl``) lists
-every wire segment and via stack of every trunk net in the routed database,
-one line each, with its net, layer, rectangle, width and the width required,
-the spacing to the nearest other shape with the spacing required, that
-neighbour's name and a verdict (``ok`` or ``fail`` with the rules that
-failed). It prints the totals and fails on any failing segment. route_5 ran
-before the trunk set was widened and had 33 trunk nets. Its report failed
-851 of 915 segments, 271 on layer and width and 580 on layer, width and
-spacing, because those segments lie on met1 to met3 or on met4 at the default
-width. The other 64 segments are on met4 at double width and spacing.
+every wire segment of every trunk net in the routed database, one line each,
+with its net, layer, rectangle, width and the width required, the spacing to
+the nearest other shape with the spacing required, that neighbour's name and
+a verdict (``ok`` or ``fail`` with the rules that failed). Each via stack
+gets a line with its met3 landing area against the 0.24 um2 minimum and the
+width and spacing of each landing, and each net a line with its pins and
+the number of connected pieces. The report prints the totals and fails on
+any failing line. In route_9 the totals were 178 trunk nets, 4,389 wires and
+vias, 1,814 via stacks and 2,589 failing lines.
+
+.. list-table:: Trunk report of route_9
+   :header-rows: 1
+
+   * - Lines
+     - Count
+     - Failing
+     - Rules failed
+   * - wire segments on met1 to met3
+     - 2,135
+     - 2,135
+     - layer, width and spacing (1,397), layer and width (738)
+   * - wire segments on met4
+     - 75
+     - 0
+     - 
+   * - via stacks
+     - 1,814
+     - 454
+     - met3 landing area (329), met3 landing area and met4 width (125)
+   * - nets
+     - 178
+     - 0
+     - 
+
+Every trunk net is in one piece, and every met4 segment has the double width
+and spacing. The failing lines are the segments that the routers laid on met1
+to met3 and the via stacks whose met3 landing is too small.
 
 Macro timing
 ------------
@@ -302,9 +351,9 @@ of a macro is timed with that view at every corner, derated late by 1.166
 (1.10 x 1.06) and early by 0.90. Macro slack is therefore an estimate. The
 macros launch read data after the falling edge of ``clk``, 0.36 to 0.51 ns
 after it at the typical corner and about 0.6 ns derated, and the read data is
-registered next to each macro. In route_5 the macros' clock pins were reached
-2.817 to 3.330 ns after ``clk`` at ss_100C_1v60, and the block met setup by
-+0.281 ns and hold by +0.129 ns, macro paths included (sign-off timing).
+registered next to each macro. In route_9 the macros' clock pins were reached
+3.100 to 3.416 ns after ``clk`` at ss_100C_1v60, and the sign-off slack given
+under Clocks and modes includes the macro paths.
 
 Hand-off views
 --------------
@@ -313,7 +362,8 @@ Hand-off views
 (``build/flow/6_final.odb``, ``6_final.gds`` and the extracted
 ``6_final_<corner>.spef``) into ``build/flow/handoff/``, rebuilding the flow
 first where its inputs changed. It then checks the abstract and the models,
-and fails on a missing file or a failed check.
+and fails on a missing file or a failed check. The trunk report is written
+into the views as it stands, and its failure does not fail ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +397,7 @@ the min analysis). The net derates are not carried. The SDC files source
 use ``|`` as their hierarchy divider, because the flat netlist's names contain
 ``/``.
 
-The GDS and SPEF files are copies of the final stage's, and route_5's
+The GDS and SPEF files are copies of the final stage's, and route_9's
 sign-off run checked DRC and LVS on that GDS.
 
 ``checks/handoff_pins.tcl`` compares every pin of the abstract with the pin
@@ -361,60 +411,64 @@ setup and hold of inputs and the clock-to-output of outputs within 0.1 ns.
 ``HANDOFF_DB``, ``HANDOFF_GDS=`` and ``HANDOFF_SPEF=`` set builds the views
 from another database with placement parasitics, as handoff_1 did.
 
-route_5 built every view from its routed database. Its pin check was the
-earlier one, which held the south pins to 450 um around the middle of the
-south edge and ``pclk`` to met2 or met3, and it failed on the 35 APB outputs
-(710 to 757 um from the middle) and on ``pclk``, so ``make handoff`` failed.
-The corrected check, run again on route_5's abstract, gives 229 ports and no
-fault. On extracted parasitics the 32 judged figures of each corner agreed
-within 0.035 ns at ss_100C_1v60, 0.011 ns at tt_025C_1v80 and 0.008 ns at
-ff_n40C_1v95 (route_5), with no fault.
+route_9 built every view from its routed database, and ``make handoff``
+passed.
+
+.. list-table:: Hand-off checks of route_9
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - pins
+     - 229 ports, no fault
+   * - port timing, ss_100C_1v60
+     - 32 figures within 0.035 ns, no fault
+   * - port timing, tt_025C_1v80
+     - 32 figures within 0.011 ns, no fault
+   * - port timing, ff_n40C_1v95
+     - 32 figures within 0.011 ns, no fault
+
+The netlist with supply pins of route_9 has no supply connection on the 508
+clock-tree cells that the grid check found unconnected (see Open items at
+release), so that view is incomplete.
 
 Open items at release
 ---------------------
 
-- The block is not signed off. route_5 ended SIGNOFF FAIL. Structure failed
-  on the scan lockup latch ``scan_lockup_3``, which the configuration did not
-  list, and crossings failed because that latch took its data from the first
-  stage of the descriptor FIFO's flush synchronizer. Clocks failed only on a
-  pending row that no longer matched a fault, because the clock slew at
-  tt_025C_1v80 passed at every pin. The scan stage and the configuration were
-  changed after route_5 so that the latch never follows a synchronizer's
-  first stage and any chain's lockup latch is allowed. With the new
-  configuration the structure check passes on route_5's netlist, and no
-  complete run has confirmed the crossings yet.
-- 4 nets are over the antenna ratio, all on met1, the worst
-  (``u_soft_path/u_readout/net5474`` at ``entry[6]`` D) at 579.75 against
-  400 (route_5). None of them ends on an SRAM input. The route stage repairs
-  antennas once after detailed route and keeps what its second detailed
-  route makes.
-- The skew of ``clk`` is 0.740 ns at ss_100C_1v60 against 0.6 ns (route_5).
-  The western taps 0 and 1 arrive last, on 1,300 um of spine routed on met1
-  to met4. route_3c, with the trunk on met5, had 0.510 ns.
+- The block is not signed off. route_9 ended SIGNOFF FAIL on grid, ir and
+  clocks, and the project's trunk report failed.
+- 2,032 supply pins are on no supply net (route_9). They belong to 508
+  buffers and dummy loads of the two clock trees, from ``clock_root_buffer``
+  to the leaf buffers. The route stage's ``global_connect`` skips them
+  because they are marked do-not-touch (508 ODB-0383 warnings in the route
+  log). The netlist with supply pins leaves them unconnected as well. DRC
+  and LVS passed on the GDS. The tree stage now ties the supplies of its
+  cells at its end, which no complete run has confirmed.
+- Static IR drop was not measured in route_9, because the IR analysis cannot
+  count the current of those 508 cells. The figures under Power are
+  route_5's, on the earlier ``VPWR`` straps.
+- The clock slew at tt_025C_1v80 is 241.49 ps against 150 ps, and 1,130 of
+  6,575 clock pins are over the limit in both modes (route_9, worst at
+  ``u_symbol_path/u_gain_table/g_rb[4].g_symbol[0].u_entry/value[5]``). In
+  route_9 one clkbuf_16 drove all the registers of each clock gate. The tree
+  stage now splits them into groups of at most 8 within 300 um, each driven
+  by a clkbuf_16 beside the gate, which no complete run has confirmed.
 - The clock trunk is not on met4 and met5 at double width and spacing. In
-  route_5, 851 of 915 segments of its 33 trunk nets fail the trunk report.
-  The pre-route reached every pin of 85 of the 142 trunk nets but not the 57
-  in the clock-gate cluster of the gain table (route_6c), and it is off by
+  route_9, 2,589 lines of the trunk report fail over its 178 trunk nets. The
+  pre-route reached every pin of 85 of the then 142 trunk nets but not the
+  57 in the clock-gate cluster of the gain table (route_6c), and it is off by
   default. Spreading the gates of that cluster has not been tried.
-- ``make handoff`` has not run to a pass in a complete run. Its pin check was
-  corrected after route_5 and passes on route_5's abstract.
-- route_5's views predate the later changes of the flow: the ``VPWR`` straps
-  moved with the met5 pairs, the trunk set grew to 142 nets, the lockup latch
-  placement changed, and each clock gate's clkbuf_16 now drives the gate's
-  registers (195 hold buffers at the tree stage in route_6c against 577 in
-  route_4). The views must be rebuilt from a complete run of the current
-  flow, and the feed points and IR figures checked again.
-- The ECO stage found nothing to repair in route_5 and routed nothing, so
+- The ECO stage found nothing to repair in route_9 and routed nothing, so
   whether its detailed route leaves untouched nets alone was not tested
   again (route_3a opened ``clock_spine_2``).
 - The models hold one clock-to-output table, which serves as the minimum
-  too. Their minimum clock-to-output lies 0.507 to 3.616 ns above the flat
-  figure at ss_100C_1v60 (route_5, worst on ``apb_pslverr``), so hold at the
+  too. Their minimum clock-to-output lies 0.502 to 3.644 ns above the flat
+  figure at ss_100C_1v60 (route_9, worst on ``apb_pslverr``), so hold at the
   block's outputs must be checked in flat timing with the netlist and SPEF.
 - The models leave out the 5% net derates, one cause of their differences
-  from flat timing (up to 0.035 ns in route_5).
+  from flat timing (up to 0.035 ns in route_9).
 - DRC ran on the KLayout deck without the density rules, and DRC and LVS
-  treat the SRAMs as black boxes (route_5).
+  treat the SRAMs as black boxes (route_9).
 - The functional phase of the scan simulation runs one pattern for 16 cycles
   with the other inputs idle, in two-state simulation, so a path from
   ``scan_in`` that needs other inputs or state to open can stay hidden.

@@ -570,9 +570,12 @@ keep that register within 0.05 ns of the latest register of the tree as
 built. The latest arrival is aligned rather than the median, so that
 insertion delay stays as built.
 
-Behind each clock gate a clkbuf_16 drives the gate's 16 registers (spread
-over 357 um on average), and it is placed in the row over the gate with its A
-pin on the gate's GCLK column wherever the row has room. Registers that the
+Behind each clock gate the 16 registers (spread over 357 um on average) are
+split by location into groups of at most 8 within 300 um, and each group is
+driven by a clkbuf_16 beside the gate, the first placed in the row over the
+gate with its A pin on the gate's GCLK column wherever the row has room. One
+clkbuf_16 for all 16 registers carried 0.22 pF, and its own output transition
+at that load (0.234 ns at tt) broke the 150 ps clock slew limit (route_9). Registers that the
 tree builder hung on an inner net get buffers of their own down to the depth
 of their tap's other registers. Each SRAM clock pin gets a buffer of its own
 fed from the net above the nearest leaf buffer of a tap's tree. A clk1 buffer

@@ -31,10 +31,12 @@ global route stage's).
 Supply pins
 -----------
 
-The 508 cells without supplies are the trunk's cells (the root, spine and
-delay buffers, the taps' inner levels and the clock gates' buffers). The
-trunk stage makes them dont_touch, and the route stage's ``global_connect``
-after fill passes over dont_touch cells. route_5 had no trunk stage, so its
+The 508 cells without supplies are the clock tree's cells (leaf, gate,
+delay, SRAM clock and pclk buffers and the tree builder's dummy loads among
+them), one ODB-0383 warning each in the route stage's log. The trunk stage
+makes every cell of the tree dont_touch, and the route stage's
+``global_connect`` after fill passes over dont_touch cells. The hand-off
+netlist with supply pins lacks the same pins. route_5 had no trunk stage, so its
 grid check passed. The tree stage now ties the supplies of its cells before
 it saves its database. The IR error has the same cause.
 
@@ -88,9 +90,9 @@ Results
    * - hold buffers at the tree stage
      - 577 (route_4)
      - 154
-   * - trunk nets, failing wires and vias in the trunk report
-     - 33, 851 of 915
-     - 178, 2,589 of 4,389
+   * - trunk nets, failing lines of the trunk report
+     - 33, 851 of 915 segments
+     - 178, 2,589 (2,135 wire segments on met1 to met3, 454 of 1,814 via stacks)
    * - nets outside the trunk with met5 wire
      - 0
      - 0
@@ -107,7 +109,9 @@ Results
      - 0.68% / 0.67%
      - not measured (error above)
 
-DRC and LVS passed, with the SRAMs as black boxes. The project's checks all
+DRC and LVS passed, with the SRAMs as black boxes. The ECO stage found
+nothing to repair and left the database as the route stage wrote it, so
+whether its detailed route leaves untouched nets alone is still not tested. The project's checks all
 passed except the trunk report (listed in signoff/pending). The run's figures
 are in ``runs/route_9_excerpts.txt``. route_9's ``runs/signoff.csv`` was not
 kept, since route_10 recorded the same file after the fixes above.
