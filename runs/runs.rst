@@ -209,3 +209,13 @@ something has a record of its own.
      - clean
      - 0.440 (sign-off cell_area_um2)
      - route_9.rst
+   * - route_10
+     - 368f82c, clean clone beside the lock
+     - make signoff to its verdict: SIGNOFF FAIL (clocks: slew at tt); clock check fails on insertion delay
+     - +0.447 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - 0
+     - clean
+     - 0.445 (sign-off cell_area_um2)
+     - route_10.rst
