@@ -23,7 +23,9 @@ The sign-off command failed on one check::
 
 Grid and ir, which failed in route_9, passed, so the supply fix holds. The
 clock slew at tt improved from 1,130 pins over 150 ps (241.49 ps) to 107
-(213.79 ps) but still fails. The worst net, ``clock_gated_58_1``, has its
+(213.79 ps) but still fails. A timing run at tt on the routed database with
+its SPEF finds 101 ``clk`` pins over 150 ps, 100 gain-table registers behind
+clock gates and one SRAM clock pin (bank 3 clk1, 193 ps). The worst net, ``clock_gated_58_1``, has its
 clkbuf_16 at (646, 627) beside the gate and 8 registers at x 811 to 855 um
 and y 627 to 774 um, so it carries 0.15 pF of wire and 0.17 pF in all. The
 buffer's own output transition at that load is 0.183 ns at tt, and the wire

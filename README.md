@@ -9,71 +9,64 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-![routed layout](runs/route_5.png)
+![routed layout](runs/route_10.png)
 
 ## Status
 
-The block is **not signed off**. RTL freeze holds from commit `00fc1a2`
-(see below). The floorplan was revised after route_3: the outer strips are
-routing corridors held free of cells, all logic sits in the spine, the
-channels and the east bay, every SRAM input on a macro's outer half is driven
-from the outer end of its channel, and every net but the clock trunk is
-routed on met1 to met4 with met5 out of the routers' reach (design plan,
-Floorplan; design review R13 to R22).
+The block is **not signed off**. The latest complete run is **route_10**:
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `368f82c`
+beside the locked limits, through every stage to GDS, the hand-off views, the
+project's checks and the whole sign-off run (`runs/route_10.rst`). Its
+verdict is **SIGNOFF FAIL** on one check, clocks: the clock slew at
+tt_025C_1v80 is 213.79 ps against 150 ps at 107 of 6,575 clock
+pins, nearly all behind clock gates of the gain table. The other 28 checks of the
+command pass, among them antenna, structure, crossings, grid and IR, which
+failed or stood open in route_5 or route_9. Of the project's own checks, the
+clock check fails on insertion delay at ss (3.642 ns against 3.5, skew
+0.596 ns within 0.6) and the trunk report fails, because the clock trunk is
+not on met4 and met5. The figures below are route_10's unless the row says
+otherwise, and `runs/runs.rst` lists every run.
 
-The latest complete run is **route_5**: `make signoff SIGNOFF_ARGS=--record`
-in a fresh clone of commit `0c3f82e` beside the locked limits, through every
-stage to GDS, the hand-off views, the project's checks and the whole sign-off
-run (run record `runs/route_5.rst`). Its verdict is **SIGNOFF FAIL**:
-structure (the scan lockup latch now falls in chain 3, which the
-configuration did not list) and crossings (that latch follows the first stage
-of a flush synchroniser) fail, both fixed in the flow and the configuration
-at `dd3707e`, and the clocks check found its pending row stale because the
-clock slew at tt now passes. Antenna stands open on 4 nets. The figures below
-are route_5's unless the row says otherwise.
+Release 1.0 has not been tagged. It waits for the clock tree to meet its
+targets on a complete run. The hand-off views of route_10 are built and
+checked (`runs/handoff_2.rst`, `doc/integration.rst`).
 
-The trunk's pre-route on met4 and met5 (`flow/trunk.py`) reached every pin of
-85 of its 142 nets but not those in the clock-gate cluster of the gain table,
-and its routed attempt stopped the detailed router (route_6,
-`runs/route_6.rst`); it is a flow setting, off by default.
+RTL freeze holds from commit `00fc1a2`. The floorplan was revised after
+route_3: the outer strips are routing corridors held free of cells, all logic
+sits in the spine, the channels and the east bay, every SRAM input on a
+macro's outer half is driven from the outer end of its channel, and every net
+but the clock trunk is routed on met1 to met4 (design plan, Floorplan;
+design review R13 to R22).
 
-**route_7**, `make signoff` from a fresh clone of the later flow (each clock
-gate's clkbuf_16 driving its registers, the 142 trunk nets found from the
-netlist and locked, met5 straps in pairs, the scan and configuration fixes),
-did not reach its verdict: its route stage ended twice with a segmentation
-fault (`2be0207`, `d74fdc6`), which two reruns by hand placed in the antenna
-repair after the first detailed route (`grt::RepairAntennas::setDiodeLoc`),
-with or without the trunk's double rule (`runs/route_7.rst`). The pin it
-trips on is not known, so **the flow at this commit stops in the route
-stage**; `0c3f82e` (route_5) is the last commit whose flow ran to the end.
+## Targets
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.281 ns setup slack, sign-off timing (route_3c: +0.017) | route_5 (`0c3f82e`) |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.129 ns, sign-off timing | route_5 (`0c3f82e`) |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_5 (`0c3f82e`) |
-| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_5 sign-off (`0c3f82e`) |
-| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_5 sign-off (`0c3f82e`) |
-| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_5 sign-off (`0c3f82e`) |
-| lanes | 4 to 8 | 8 | bench, in route_5 sign-off (`0c3f82e`) |
-| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_5 (`0c3f82e`), floorplan check |
-| spine, corridors | logic off the outer strips | spine 668.4 um (381.5 in route_3), corridors 54.4 um with no row or cell | route_5 (`0c3f82e`), floorplan check |
-| signals | met1 to met4 | no net outside the trunk has met5 wire (218 in route_3c) | route_5 (`0c3f82e`), `make layer-check` |
-| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_5 (`0c3f82e`), floorplan check |
-| skew | 0.6 ns | **0.740 ns at ss (miss)**, 0.406 at tt, 0.271 at ff | route_5 (`0c3f82e`), `make clock-check` |
-| insertion delay | 3.5 ns | 3.421 ns at ss, 1.839 at tt, 1.223 at ff | route_5 (`0c3f82e`), `make clock-check` |
-| clock slew at tt | 150 ps | met at every pin (route_3c: 2 pins at 167 ps) | route_5 (`0c3f82e`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 851 of 915 segments of the 33 trunk nets fail; the pre-route reaches 85 of 142 nets | route_5 (`0c3f82e`), route_6c (`9738091`) |
-| antenna, slew, capacitance | kit rules, 1.0 ns data slew | **4 antenna nets on met1 (miss)**, worst ratio 579.75 against 400 (route_3c: 18); slew and capacitance met | route_5 (`0c3f82e`) |
-| hold buffers at the tree stage | fixed at the cause | 195 with each gate's clkbuf_16 driving its registers (577 with the grouped branches, route_4) | route_7 tree stage (`2be0207`) |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_5 (`0c3f82e`), `make scan-check` |
-| static IR drop per rail | 2% | 0.68% (12.2 mV) VPWR, 0.67% (12.0 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_5 (`0c3f82e`) |
-| routing rules | router's checker | clean | route_5 (`0c3f82e`) |
-| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_5 (`0c3f82e`) |
-| LVS | kit deck | clean, SRAMs as black boxes | route_5 (`0c3f82e`) |
-| opens | none | none in the extracted networks of every corner | route_5 (`0c3f82e`), `make open-check` |
-| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_5 (`0c3f82e`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_5 (`0c3f82e`) |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.447 ns setup slack, sign-off timing | route_10 (`368f82c`) |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.104 ns, sign-off timing | route_10 (`368f82c`) |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_10 (`368f82c`) |
+| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_10 (`368f82c`) sign-off |
+| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_10 (`368f82c`) sign-off |
+| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_10 (`368f82c`) sign-off |
+| lanes | 4 to 8 | 8 | bench, in route_10 (`368f82c`) sign-off |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_10 (`368f82c`), floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.1 um, corridors 54.4 um with no row or cell | route_10 (`368f82c`), floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire | route_10 (`368f82c`), `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_10 (`368f82c`), floorplan check |
+| skew | 0.6 ns | 0.596 ns at ss, 0.288 at tt, 0.185 at ff (route_5: 0.740 at ss) | route_10 (`368f82c`), `make clock-check` |
+| insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff (route_9: 3.441 at ss) | route_10 (`368f82c`), `make clock-check` |
+| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates (route_9: 1,130 pins) | route_10 (`368f82c`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 3,210 failing lines of the trunk report over 178 trunk nets; the pre-route reached 85 of 142 nets in three attempts | route_10 (`368f82c`), route_6a to 6c (`9738091`) |
+| antenna, slew, capacitance | kit rules, 1.0 ns data slew | met: no net over the antenna ratio after three rounds of repair (37, 5, 0 nets), 3,442 diodes | route_10 (`368f82c`) |
+| hold buffers at the tree stage | fixed at the cause | 362 (154 in route_9, 577 in route_4) | route_10 (`368f82c`) tree stage |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_10 (`368f82c`), `make scan-check` |
+| static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 103.9 mW, fed at the met5 strap ends only | route_10 (`368f82c`) |
+| routing rules | router's checker | clean | route_10 (`368f82c`) |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_10 (`368f82c`) |
+| LVS | kit deck | clean, SRAMs as black boxes | route_10 (`368f82c`) |
+| opens | none | none in the extracted networks of every corner | route_10 (`368f82c`), `make open-check` |
+| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_10 (`368f82c`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_10 (`368f82c`) |
 
 Other rates are printed by their own bench runs: 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
@@ -83,7 +76,6 @@ readout take turns on read port 1.
 
 Macro timing and power rest on the SRAMs' typical-only views and are
 estimates. The block is flat, so flat timing across levels does not apply.
-
 
 ## RTL freeze
 
@@ -114,7 +106,8 @@ and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
-changes.
+changes. A complete `make signoff` takes about two hours at eight threads
+(route_10).
 
 ## Layout of the repository
 
@@ -128,7 +121,7 @@ changes.
 | `flow/` | the long-life view, ORFS synthesis settings and the project's Tcl stages |
 | `checks/` | the project's own checks of the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | the design plan, the interface specification and the design review |
+| `doc/` | the design plan, the interface specification, the design review and the integration manual |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Open items
@@ -140,34 +133,32 @@ corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
 `checks/spef_opens.py`, `checks/scan_shift.tcl` and `flow/check_floorplan.tcl`.
 Open and known:
 
+- Clock slew at tt, 213.79 ps at 107 clock pins (route_10). Of the 101
+  `clk` pins over 150 ps in a timing run on the routed database, 100 are
+  gain-table registers behind clock gates and one is an SRAM clock pin
+  (bank 3 clk1, 193 ps). Each gate's group clkbuf_16 stands beside
+  the gate and drives up to 8 registers about 200 um away (0.17 pF on the
+  worst net). The tree stage judged the groups on placement parasitics, which
+  showed 1 pin over. Buffers at the groups' centres leave the sdlclkp_2 gate
+  driving the wire to them, which made gated registers 0.7 ns late at ss in a
+  trial (`runs/route_9.rst`, `runs/route_10.rst`).
+- Insertion delay 3.642 ns at ss against 3.5 (route_10). The tree stage's tap
+  alignment, judged on placement parasitics, gave the gates' tap one clkbuf_4
+  stage, and the gated registers became the latest of the routed tree. Every
+  other tap ends by 3.465 ns. Running the alignment without that stage, or
+  against the routed tree, has not been tried.
 - The clock trunk is not on met4 and met5 at double width. The pre-route
-  stage reaches every pin of 85 of the 142 trunk nets; the 57 it does not
-  reach lie in the clock-gate cluster of the gain table, where all 84 gates
-  sit within 84 x 90 um and the met5 tracks run out. The routed attempt
-  stopped on a trunk buffer's pin without access (DRT-1231). Spreading the
-  gates is the fix that remains (`runs/route_6.rst`).
-- Skew 0.740 ns at ss against 0.6 (route_5): the registers of the western
-  taps 0 and 1 arrive about 0.5 ns after those of taps 3 and 4 beside the
-  spine drivers, with the spine routed on met1 to met4 (`runs/route_5.rst`).
-- 4 nets over the antenna ratio on met1 (route_5); the route stage repairs
-  once after detailed route.
-- The route stage ends with a segmentation fault on the current flow: the
-  antenna repair after the first detailed route stops inside
-  `setDiodeLoc` (route_7 and its two reruns, `runs/route_7.rst`). Until the
-  pin it trips on is found, `make signoff` stops in the route stage.
-- route_5's sign-off failed on structure and crossings because the scan
-  lockup latch moved to chain 3, behind a synchroniser's first stage. The
-  scan stage and the configuration were fixed at `dd3707e`, and route_7's
-  scan stage put the latch behind the synchroniser's second stage instead,
-  but no completed run has confirmed the fix. The same holds for each clock
-  gate's clkbuf_16 driving its registers (195 hold buffers at the tree stage
-  in route_7 against 577 in route_4).
-- The hand-off pin check and the floorplan check on the final database were
-  corrected after route_5 (`57ffc44`) and pass when run again on route_5's
-  databases; `make handoff` itself has not run to a pass.
-- The ECO found nothing to repair in route_5, so whether its detailed route
-  leaves untouched nets alone (route_3a opened `clock_spine_2`) was not tested
-  again.
+  stage reaches every pin of 85 of the 142 trunk nets it was tried on; the
+  57 it does not reach lie in the clock-gate cluster of the gain table, where
+  all 84 gates sit within 84 x 90 um and the met5 tracks run out. The routed
+  attempt stopped on a trunk buffer's pin without access (DRT-1231).
+  Spreading the gates is the fix that remains (`runs/route_6.rst`).
+- The ECO stage found nothing to repair in route_9 or route_10, so whether
+  its detailed route leaves untouched nets alone (route_3a opened
+  `clock_spine_2`) was not tested again.
+- The sign-off command prints a clock skew figure of 0.721 ns in route_10,
+  which it does not judge and which is not the spread over register clock
+  pins that the project's check takes (0.596 ns).
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
   of the subblock interleaver, column 16 holds a dummy for every code block
   size of the table (the number of dummies is 4, 12, 20 or 28), so the mutant
@@ -180,6 +171,6 @@ Open and known:
 - The scan bench's functional phase (the assertion behind the scan_in
   multicycle) runs one pattern for 16 cycles with the other inputs idle, in
   two-state simulation (`runs/scan_bench_1.rst`).
-- The timing models carry no minimum clock-to-output (`runs/handoff_1.rst`).
-- The integration manual's figures are route_5's; no run of the current flow
-  (route_7) is in it.
+- The timing models carry no minimum clock-to-output (`runs/handoff_2.rst`).
+- The style read of the flow and check scripts against the plan's style has
+  not been done; the documents had theirs.
