@@ -3,37 +3,35 @@ Integration manual
 
 Nakhodka-DRM is the PDSCH repetition combiner and turbo de-rate-matcher of the
 LTE-M modem, delivered as one hard block, ``nakhodka_drm``, on sky130hd. It
-holds 39,084 synthesized cells (route_9) and ten SRAM macros (two 512x32 and
+holds 39,084 synthesized cells (route_10) and ten SRAM macros (two 512x32 and
 eight 1024x8) and runs its core at 80 MHz and its APB port at 25 MHz. The
 block is built against the long-life view of the kit (see the design plan,
 Long-life view), and every timing figure here includes its derates. What the
 ports carry is specified in the interface specification. This manual gives
 what the modem's top level must provide and keep.
 
-Figures name the run they come from. The latest complete run is route_9
-(``runs/route_9.rst``), a ``make signoff`` from a clean clone of commit
-``cd5c276`` through the final stage, the hand-off views, the project's checks
-and the whole sign-off run. Its sign-off log ends with this verdict, so the
-block is not signed off::
+Figures name the run they come from. The latest complete run is route_10
+(``runs/route_10.rst``), a ``make signoff`` from a clean clone of commit
+``368f82c`` through the final stage, the hand-off views, the project's checks
+and the whole sign-off run. The block is not signed off. The sign-off log of
+route_10 ends with this verdict::
 
-    SIGNOFF FAIL nakhodka_drm (not signed off): 26 passed; failed: grid, ir, clocks; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL nakhodka_drm (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-Of the project's own checks, the trunk report failed and every other check
-passed. Since that commit the tree stage has been changed in how it drives
-the registers behind each clock gate and in how it ties the supplies of its
-cells, and no complete run has confirmed either change yet (see Open items at
-release).
+Of the project's own checks, the clock-tree check and the trunk report failed
+and every other check passed (see Open items at release). Release 1.0 has not
+been tagged.
 
 Outline and pins
 ----------------
 
-The die is 3,362.6 x 1,691.84 um (5,688,981 um2, aspect 1.988, route_9), long
+The die is 3,362.6 x 1,691.84 um (5,688,981 um2, aspect 1.988, route_10), long
 east to west. Its abstract obstructs every layer from nwell to met5 over all
 but the northmost 10.64 um of the die, so the top level must not route across
 it. Signal pins are on met3 on the west and east edges and on met2 on the
 south edge, and ``clk`` and ``pclk`` are on met4, all at the die boundary.
 
-.. list-table:: Pins by edge (pin centers in the abstract of route_9)
+.. list-table:: Pins by edge (pin centers in the abstract of route_10)
    :header-rows: 1
 
    * - Group
@@ -88,7 +86,7 @@ south edge, and ``clk`` and ``pclk`` are on met4, all at the die boundary.
      - 18 ns
 
 The equalizer and decoder pins lie at the height of the spine between the
-macro rows (y 511.89 to 1,179.95 in the abstract of route_9). The south pins
+macro rows (y 511.89 to 1,179.95 in the abstract of route_10). The south pins
 enter through three channels of the south row, so that no pin net runs along
 a corridor under the macros: the APB inputs through the channel between B0
 and B1 (x 1,269.04 to 1,369.42), the clocks, resets, test and scan pins
@@ -126,11 +124,11 @@ synchronizer and is bounded by ``set_max_delay`` to the shorter period, so
 the top level needs no exception between them for this block. ``clk`` must
 have a duty cycle near 50%, because the SRAMs launch read data after the
 falling edge. Setup was closed at ss_100C_1v60 and hold at ff_n40C_1v95 and
-ss_100C_1v60, with the kit's RC extremes. Sign-off timing of route_9 gave
-+0.188 ns of setup slack at ss_100C_1v60 and +0.127 ns of hold slack at
+ss_100C_1v60, with the kit's RC extremes. Sign-off timing of route_10 gave
++0.447 ns of setup slack at ss_100C_1v60 and +0.104 ns of hold slack at
 ff_n40C_1v95.
 
-.. list-table:: Clock trees (route_9, ``checks/clock_tree.tcl`` on the flow's SPEF)
+.. list-table:: Clock trees (route_10, ``checks/clock_tree.tcl`` on the flow's SPEF)
    :header-rows: 1
 
    * - Corner
@@ -140,34 +138,37 @@ ff_n40C_1v95.
      - ``pclk`` insertion delay
      - ``pclk`` skew
    * - ss_100C_1v60
-     - 3.441 ns
-     - 0.394 ns
-     - 3.100 to 3.416 ns
-     - 2.676 ns
-     - 0.538 ns
+     - 3.642 ns
+     - 0.596 ns
+     - 3.106 to 3.445 ns
+     - 2.707 ns
+     - 0.490 ns
    * - tt_025C_1v80
-     - 1.840 ns
-     - 0.198 ns
-     - 1.658 to 1.822 ns
-     - 1.433 ns
-     - 0.308 ns
+     - 1.924 ns
+     - 0.288 ns
+     - 1.645 to 1.835 ns
+     - 1.463 ns
+     - 0.281 ns
    * - ff_n40C_1v95
-     - 1.214 ns
-     - 0.133 ns
-     - 1.079 to 1.197 ns
-     - 0.938 ns
-     - 0.193 ns
+     - 1.261 ns
+     - 0.185 ns
+     - 1.071 to 1.205 ns
+     - 0.953 ns
+     - 0.179 ns
 
 ``clk`` reaches 6,148 registers and 20 macro clock pins, and ``pclk`` reaches
-426 registers. The skew of ``clk`` is within the specification's 0.6 ns and
-its insertion delay within 3.5 ns at every corner, with 0.059 ns to spare at
-ss_100C_1v60. The tree stage delays the early taps with clkbuf_4 stages (36
-in route_9), so that the latest register of every tap arrives at about the
-same time. At ss_100C_1v60 the latest ``clk`` register is a gain-table
-register behind a clock gate, and the earliest is a read-data register of
-the second combiner macro. The parent's tree must balance the block's
-``clk`` and ``pclk`` pins against its own registers with these insertion
-delays. The Liberty models state the block's clock latency as
+426 registers. The skew of ``clk`` is within the specification's 0.6 ns at
+every corner, with 0.004 ns to spare at ss_100C_1v60. Its insertion delay is
+within 3.5 ns at tt_025C_1v80 and ff_n40C_1v95, but at ss_100C_1v60 it is
+3.642 ns, 0.142 ns over the limit (see Open items at release). The tree stage
+delays the early taps with clkbuf_4 stages (36 in route_10), so that the
+latest register of every tap arrives at about the same time. Behind each of
+the 84 clock gates the registers are split into groups of at most 8, and each
+group is driven by a clkbuf_16 beside the gate. At ss_100C_1v60 the latest
+``clk`` register is a gain-table register behind a clock gate, and the
+earliest is a read-data register of the second combiner macro. The parent's
+tree must balance the block's ``clk`` and ``pclk`` pins against its own
+registers with these insertion delays. The Liberty models state the block's clock latency as
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk`` and
 ``pclk``.
 
@@ -207,13 +208,13 @@ descriptor pushed before a core reset. The SRAM contents are not cleared.
 Scan
 ----
 
-Eight chains of 821 and 822 flip-flops (route_9) run from ``scan_in[i]`` to
+Eight chains of 821 and 822 flip-flops (route_10) run from ``scan_in[i]`` to
 ``scan_out[i]``. To shift, the tester holds ``test_mode`` and ``scan_en`` at
 1 and drives ``clk`` and ``pclk`` from one 25 MHz tester clock, in phase.
 The chain that carries the ``pclk`` flip-flops ends its ``clk`` part with a
 lockup latch on ``clk``, which covers the skew between the two trees. Which
 chain that is follows the placement (chain 3 and ``scan_lockup_3`` in
-route_9), and its ``clk`` part never ends on the first stage of a
+route_10), and its ``clk`` part never ends on the first stage of a
 synchronizer. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``presetn`` straight
 through, so the tester controls every asynchronous reset. The clock gates
 open while ``scan_en`` is 1. The SRAMs are not in the chains.
@@ -222,7 +223,7 @@ Each ``scan_out`` is driven through an and2 with ``test_mode`` after the
 chain's last flip-flop, so it is 0 whenever ``test_mode`` is 0. Case analysis
 on ``test_mode`` removes the path from the chain to ``scan_out`` in
 functional mode, and the test port keeps its 16 ns and 18 ns budgets there.
-On route_9's routed netlist the project's shift simulation
+On route_10's routed netlist the project's shift simulation
 (``make scan-check``) passed on all eight chains. Its functional phase, run
 with ``scan_en`` and ``test_mode`` at 0, found no flip-flop changed by
 ``scan_in`` and every ``scan_out`` held at 0 (the method is described in
@@ -235,12 +236,12 @@ Power
 The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
 SRAMs (``vccd1`` and ``vssd1``). Its pins are the ends of the met5 straps on
 the west and east edges, where the parent's ring must meet them. The straps
-run in ``VPWR`` and ``VGND`` pairs 1.6 um apart, and the abstract of route_9
+run in ``VPWR`` and ``VGND`` pairs 1.6 um apart, and the abstract of route_10
 has 60 strap ends of each rail on each edge, every 27.2 um. The static IR
 drop is analysed with five feed points of each rail on each edge alone as
 sources, at x 1.0 um (west) and x 3,361.14 um (east).
 
-.. list-table:: Feed points, y (um), on each edge (route_9)
+.. list-table:: Feed points, y (um), on each edge (route_10)
    :header-rows: 1
 
    * - Rail
@@ -250,13 +251,11 @@ sources, at x 1.0 um (west) and x 3,361.14 um (east).
    * - ``VGND``
      - 187.68, 514.08, 867.68, 1,194.08, 1,520.48
 
-route_9 drew 103.9 mW on the workload at tt, but its IR analysis stopped
-without a figure, because 508 clock-tree cells had no supply connection (see
-Open items at release). The only IR figures are route_5's. route_5 was built
-on the earlier grid, whose ``VPWR`` straps and feed points lay 10.4 um higher
-(201.28 to 1,534.08 um). Its ``VGND`` feed points were those above.
+route_10 drew 103.9 mW on the workload at tt. Its grid check found every
+supply pin on its net, the clock-tree cells included. The worst drop of both
+rails lies at the macro of soft-buffer bank 1 (``u_bank1``).
 
-.. list-table:: Static IR drop (route_5, 104.0 mW on the workload at tt, earlier ``VPWR`` straps)
+.. list-table:: Static IR drop (route_10, 103.9 mW on the workload at tt)
    :header-rows: 1
 
    * - Rail
@@ -275,8 +274,7 @@ on the earlier grid, whose ``VPWR`` straps and feed points lay 10.4 um higher
 The drops of the levels add, so the parent's own drop from its supply to
 these feed points must stay within what is left. The analysis counts 4 mW
 for each 512x32 and 2.5 mW for each 1024x8 macro, and the SRAM power rests on
-their typical-only views, so the drop is an estimate. No IR figure exists yet
-for the current grid.
+their typical-only views, so the drop is an estimate.
 
 Clock trunk
 -----------
@@ -286,9 +284,9 @@ channel to three spine drivers, which feed the taps along the spine. Every
 clock net that does not drive registers, latches or macro clock pins is a
 trunk net: the root and spine nets, the delay stages ahead of the taps, every
 inner level of each tap's tree, each clock gate's input net and the net from
-the gate to the clkbuf_16 that drives its registers. The trunk stage
-(``flow/trunk.py``) finds these nets from the netlist, 178 of them in
-route_9. The trunk lies inside the block's obstruction, so the top level
+the gate to the clkbuf_16 cells that drive its register groups. The trunk
+stage (``flow/trunk.py``) finds these nets from the netlist, 178 of them in
+route_10. The trunk lies inside the block's obstruction, so the top level
 cannot touch it.
 
 The long-life view puts the trunk on met4 and met5 at double width and
@@ -298,8 +296,8 @@ it on). In route_6c its search reached every pin of 85 of the then 142 nets
 but not the 57 in the clock-gate cluster of the gain table, where all 84
 gates sit within 84 x 90 um and the met5 tracks run out, and the routed
 attempt stopped the detailed router on a trunk buffer pin without access
-(DRT-1231). With the pre-route off, as in route_9, the stage locks the trunk
-nets and their cells (178 nets and 592 cells) and keeps them from repair.
+(DRT-1231). With the pre-route off, as in route_10, the stage locks the trunk
+nets and their cells (178 nets and 700 cells) and keeps them from repair.
 The nets keep the double rule, and the routers take them on met1 to met4
 with the other nets. The trunk is therefore not on met4 and met5 in any
 complete run.
@@ -312,10 +310,10 @@ a verdict (``ok`` or ``fail`` with the rules that failed). Each via stack
 gets a line with its met3 landing area against the 0.24 um2 minimum and the
 width and spacing of each landing, and each net a line with its pins and
 the number of connected pieces. The report prints the totals and fails on
-any failing line. In route_9 the totals were 178 trunk nets, 4,389 wires and
-vias, 1,814 via stacks and 2,589 failing lines.
+any failing line. In route_10 the totals were 178 trunk nets, 5,317 wires
+and vias, 2,159 via stacks and 3,210 failing lines.
 
-.. list-table:: Trunk report of route_9
+.. list-table:: Trunk report of route_10
    :header-rows: 1
 
    * - Lines
@@ -323,17 +321,17 @@ vias, 1,814 via stacks and 2,589 failing lines.
      - Failing
      - Rules failed
    * - wire segments on met1 to met3
-     - 2,135
-     - 2,135
-     - layer, width and spacing (1,397), layer and width (738)
+     - 2,696
+     - 2,696
+     - layer, width and spacing (1,875), layer and width (821)
    * - wire segments on met4
-     - 75
+     - 73
      - 0
      - 
    * - via stacks
-     - 1,814
-     - 454
-     - met3 landing area (329), met3 landing area and met4 width (125)
+     - 2,159
+     - 514
+     - met3 landing area (384), met3 landing area and met4 width (130)
    * - nets
      - 178
      - 0
@@ -351,9 +349,9 @@ of a macro is timed with that view at every corner, derated late by 1.166
 (1.10 x 1.06) and early by 0.90. Macro slack is therefore an estimate. The
 macros launch read data after the falling edge of ``clk``, 0.36 to 0.51 ns
 after it at the typical corner and about 0.6 ns derated, and the read data is
-registered next to each macro. In route_9 the macros' clock pins were reached
-3.100 to 3.416 ns after ``clk`` at ss_100C_1v60, and the sign-off slack given
-under Clocks and modes includes the macro paths.
+registered next to each macro. In route_10 the macros' clock pins were
+reached 3.106 to 3.445 ns after ``clk`` at ss_100C_1v60, and the sign-off
+slack given under Clocks and modes includes the macro paths.
 
 Hand-off views
 --------------
@@ -397,7 +395,7 @@ the min analysis). The net derates are not carried. The SDC files source
 use ``|`` as their hierarchy divider, because the flat netlist's names contain
 ``/``.
 
-The GDS and SPEF files are copies of the final stage's, and route_9's
+The GDS and SPEF files are copies of the final stage's, and route_10's
 sign-off run checked DRC and LVS on that GDS.
 
 ``checks/handoff_pins.tcl`` compares every pin of the abstract with the pin
@@ -411,10 +409,10 @@ setup and hold of inputs and the clock-to-output of outputs within 0.1 ns.
 ``HANDOFF_DB``, ``HANDOFF_GDS=`` and ``HANDOFF_SPEF=`` set builds the views
 from another database with placement parasitics, as handoff_1 did.
 
-route_9 built every view from its routed database, and ``make handoff``
-passed.
+route_10 built every view from its routed database, and ``make handoff``
+passed (``runs/handoff_2.rst``).
 
-.. list-table:: Hand-off checks of route_9
+.. list-table:: Hand-off checks of route_10
    :header-rows: 1
 
    * - Check
@@ -422,53 +420,58 @@ passed.
    * - pins
      - 229 ports, no fault
    * - port timing, ss_100C_1v60
-     - 32 figures within 0.035 ns, no fault
+     - 32 figures within 0.034 ns, no fault
    * - port timing, tt_025C_1v80
-     - 32 figures within 0.011 ns, no fault
+     - 32 figures within 0.012 ns, no fault
    * - port timing, ff_n40C_1v95
      - 32 figures within 0.011 ns, no fault
-
-The netlist with supply pins of route_9 has no supply connection on the 508
-clock-tree cells that the grid check found unconnected (see Open items at
-release), so that view is incomplete.
 
 Open items at release
 ---------------------
 
-- The block is not signed off. route_9 ended SIGNOFF FAIL on grid, ir and
-  clocks, and the project's trunk report failed.
-- 2,032 supply pins are on no supply net (route_9). They belong to 508
-  buffers and dummy loads of the two clock trees, from ``clock_root_buffer``
-  to the leaf buffers. The route stage's ``global_connect`` skips them
-  because they are marked do-not-touch (508 ODB-0383 warnings in the route
-  log). The netlist with supply pins leaves them unconnected as well. DRC
-  and LVS passed on the GDS. The tree stage now ties the supplies of its
-  cells at its end, which no complete run has confirmed.
-- Static IR drop was not measured in route_9, because the IR analysis cannot
-  count the current of those 508 cells. The figures under Power are
-  route_5's, on the earlier ``VPWR`` straps.
-- The clock slew at tt_025C_1v80 is 241.49 ps against 150 ps, and 1,130 of
-  6,575 clock pins are over the limit in both modes (route_9, worst at
-  ``u_symbol_path/u_gain_table/g_rb[4].g_symbol[0].u_entry/value[5]``). In
-  route_9 one clkbuf_16 drove all the registers of each clock gate. The tree
-  stage now splits them into groups of at most 8 within 300 um, each driven
-  by a clkbuf_16 beside the gate, which no complete run has confirmed.
+- The block is not signed off. route_10 ended SIGNOFF FAIL on clocks, for the
+  clock slew at tt_025C_1v80, and the project's clock-tree check and trunk
+  report failed.
+- The insertion delay of ``clk`` at ss_100C_1v60 is 3.642 ns against 3.5 ns,
+  and its skew is 0.596 ns, just within 0.6 ns (route_10). The latest
+  register is a gain-table register behind a clock gate
+  (``u_symbol_path/u_gain_table/g_rb[4].g_symbol[6].u_entry/value[4]``). The
+  tree stage's tap alignment delayed the gates' tap with clkbuf_4 stages,
+  which put its latest register above the alignment target at placement
+  parasitics (3.701 ns against 3.625 ns), and that register stayed the latest
+  of the routed tree. On the routed database the gated registers arrive at
+  3.316 to 3.642 ns and the latest register of every other tap at 3.208 to
+  3.465 ns, so the gated branch alone sets the insertion delay and the skew.
+  The gates' tap has not been run without that delay. route_9, in which one
+  clkbuf_16 drove all the registers of each gate, gave 3.441 ns and 0.394 ns.
+- The clock slew at tt_025C_1v80 is 213.79 ps against 150 ps, and 107 of
+  6,575 clock pins are over the limit in both modes (route_10, worst at
+  ``u_symbol_path/u_gain_table/g_rb[1].g_symbol[7].u_entry/value[3]``), at
+  gain-table registers behind clock gates. Each gate's group clkbuf_16 stands
+  beside the gate and drives up to 8 registers a further 200 um away, with
+  0.15 pF of wire on the worst net. The tree stage judged the groups on
+  placement parasitics, which showed 1 pin over. A buffer at each group's
+  centre would need a stronger source than the sdlclkp_2 gate, because a
+  trial with that placement put gated registers 0.7 ns late at ss. In
+  route_9, with one clkbuf_16 for the 16 registers of each gate, 1,130 pins
+  were over (241.49 ps).
 - The clock trunk is not on met4 and met5 at double width and spacing. In
-  route_9, 2,589 lines of the trunk report fail over its 178 trunk nets. The
-  pre-route reached every pin of 85 of the then 142 trunk nets but not the
-  57 in the clock-gate cluster of the gain table (route_6c), and it is off by
+  route_10, 3,210 lines of the trunk report fail over its 178 trunk nets
+  (2,696 wire segments on met1 to met3 and 514 of 2,159 via stacks). The
+  pre-route reached every pin of 85 of the then 142 trunk nets but not the 57
+  in the clock-gate cluster of the gain table (route_6c), and it is off by
   default. Spreading the gates of that cluster has not been tried.
-- The ECO stage found nothing to repair in route_9 and routed nothing, so
-  whether its detailed route leaves untouched nets alone was not tested
-  again (route_3a opened ``clock_spine_2``).
+- The ECO stage found nothing to repair in route_10 and left the database as
+  the route stage wrote it, so whether its detailed route leaves untouched
+  nets alone was not tested again (route_3a opened ``clock_spine_2``).
 - The models hold one clock-to-output table, which serves as the minimum
-  too. Their minimum clock-to-output lies 0.502 to 3.644 ns above the flat
-  figure at ss_100C_1v60 (route_9, worst on ``apb_pslverr``), so hold at the
+  too. Their minimum clock-to-output lies 0.501 to 3.653 ns above the flat
+  figure at ss_100C_1v60 (route_10, worst on ``apb_pslverr``), so hold at the
   block's outputs must be checked in flat timing with the netlist and SPEF.
 - The models leave out the 5% net derates, one cause of their differences
-  from flat timing (up to 0.035 ns in route_9).
+  from flat timing (up to 0.034 ns in route_10).
 - DRC ran on the KLayout deck without the density rules, and DRC and LVS
-  treat the SRAMs as black boxes (route_9).
+  treat the SRAMs as black boxes (route_10).
 - The functional phase of the scan simulation runs one pattern for 16 cycles
   with the other inputs idle, in two-state simulation, so a path from
   ``scan_in`` that needs other inputs or state to open can stay hidden.

@@ -42,14 +42,15 @@ The project's clock check fails on insertion delay at ss:
    clk ss_100C_1v60 insertion 3.642 ns limit 3.5, latest at u_symbol_path/u_gain_table/g_rb[4].g_symbol[6].u_entry/value[4]$_DFF_P_/CLK fail
    clk ss_100C_1v60 skew 0.596 ns limit 0.6, latest minus earliest at u_symbol_path/u_combiner/u_c1/read_data[31]$_DFF_P_/CLK ok
 
-The tree stage's alignment gave the gates' tap one clkbuf_4 stage
-(``clock_delay_33``), and the gates' tap then ended above the alignment
-target at placement parasitics (latest register 3.701 ns against 3.625 ns).
-On route_10's routed database at ss the gated registers arrive 3.316 to
+The tree stage's alignment, judged on placement parasitics, put two clkbuf_4
+stages ahead of the gates' tap (``clock_delay_33`` and ``clock_delay_32``),
+as in route_9. With the gates' registers now in groups driven from beside
+the gate, that tap ended above the alignment target (latest register
+3.701 ns against 3.625 ns at placement parasitics, 3.481 ns in route_9). On
+route_10's routed database at ss the gated registers arrive 3.316 to
 3.642 ns, and every other tap's latest register 3.208 to 3.465 ns, so the
-gated branch alone sets the insertion delay and the skew. The alignment
-without a stage on the gates' tap, or with its target taken from the routed
-tree, has not been run.
+gated branch alone sets the insertion delay and the skew. One stage fewer on
+the gates' tap, or an alignment against the routed tree, has not been run.
 
 Results
 -------

@@ -142,11 +142,12 @@ Open and known:
   showed 1 pin over. Buffers at the groups' centres leave the sdlclkp_2 gate
   driving the wire to them, which made gated registers 0.7 ns late at ss in a
   trial (`runs/route_9.rst`, `runs/route_10.rst`).
-- Insertion delay 3.642 ns at ss against 3.5 (route_10). The tree stage's tap
-  alignment, judged on placement parasitics, gave the gates' tap one clkbuf_4
-  stage, and the gated registers became the latest of the routed tree. Every
-  other tap ends by 3.465 ns. Running the alignment without that stage, or
-  against the routed tree, has not been tried.
+- Insertion delay 3.642 ns at ss against 3.5 (route_10). The tree stage's
+  tap alignment, judged on placement parasitics, put two clkbuf_4 stages
+  ahead of the gates' tap, as in route_9, and with the gates' registers now in
+  groups driven from beside the gate the gated registers became the latest of
+  the routed tree. Every other tap ends by 3.465 ns. One stage fewer on that
+  tap, or an alignment against the routed tree, has not been tried.
 - The clock trunk is not on met4 and met5 at double width. The pre-route
   stage reaches every pin of 85 of the 142 trunk nets it was tried on; the
   57 it does not reach lie in the clock-gate cluster of the gain table, where
