@@ -57,5 +57,24 @@ so the minimum clock-to-output of the 10 sampled outputs lies 0.501 to
 models also leave out the 5% net derates, which accounts for part of the
 differences above.
 
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - route_5 (``0c3f82e``)
+     - route_10 (``368f82c``)
+   * - ``make handoff``
+     - failed on the earlier pin check (35 APB outputs and ``pclk``)
+     - passed
+   * - pin check
+     - 0 faults only when the corrected check was rerun on its abstract
+     - 229 ports, 0 faults
+   * - largest port timing difference, ss / tt / ff (ns)
+     - 0.035 / 0.011 / 0.008
+     - 0.034 / 0.012 / 0.011
+   * - netlist with supply pins
+     - complete
+     - complete (route_9's lacked 508 clock-tree cells' supplies)
+
 Not compared: the abstract's obstruction against the routed layout, the
 netlists against each other, and the models at any port outside the sample.

@@ -219,3 +219,13 @@ something has a record of its own.
      - clean
      - 0.445 (sign-off cell_area_um2)
      - route_10.rst
+   * - handoff_2
+     - 368f82c, inside route_10's make signoff
+     - hand-off views of the routed database; pin check and port timing pass
+     - +0.447 (route_10 sign-off)
+     - 0
+     - +0.104 (route_10 sign-off)
+     - 0
+     - clean
+     - 0.445 (route_10)
+     - handoff_2.rst

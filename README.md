@@ -53,12 +53,12 @@ design review R13 to R22).
 | spine, corridors | logic off the outer strips | spine 668.1 um, corridors 54.4 um with no row or cell | route_10 (`368f82c`), floorplan check |
 | signals | met1 to met4 | no net outside the trunk has met5 wire | route_10 (`368f82c`), `make layer-check` |
 | SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_10 (`368f82c`), floorplan check |
-| skew | 0.6 ns | 0.596 ns at ss, 0.288 at tt, 0.185 at ff (route_5: 0.740 at ss) | route_10 (`368f82c`), `make clock-check` |
-| insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff (route_9: 3.441 at ss) | route_10 (`368f82c`), `make clock-check` |
-| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates (route_9: 1,130 pins) | route_10 (`368f82c`), sign-off clocks |
+| skew | 0.6 ns | 0.596 ns at ss, 0.288 at tt, 0.185 at ff (route_5, `0c3f82e`: 0.740 at ss) | route_10 (`368f82c`), `make clock-check` |
+| insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff (route_9, `cd5c276`: 3.441 at ss) | route_10 (`368f82c`), `make clock-check` |
+| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates (route_9, `cd5c276`: 1,130 pins) | route_10 (`368f82c`), sign-off clocks |
 | clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 3,210 failing lines of the trunk report over 178 trunk nets; the pre-route reached 85 of 142 nets in three attempts | route_10 (`368f82c`), route_6a to 6c (`9738091`) |
 | antenna, slew, capacitance | kit rules, 1.0 ns data slew | met: no net over the antenna ratio after three rounds of repair (37, 5, 0 nets), 3,442 diodes | route_10 (`368f82c`) |
-| hold buffers at the tree stage | fixed at the cause | 362 (154 in route_9, 577 in route_4) | route_10 (`368f82c`) tree stage |
+| hold buffers at the tree stage | fixed at the cause | 362 (154 in route_9, `cd5c276`; 577 in route_4, `3e74f9e`) | route_10 (`368f82c`) tree stage |
 | scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_10 (`368f82c`), `make scan-check` |
 | static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 103.9 mW, fed at the met5 strap ends only | route_10 (`368f82c`) |
 | routing rules | router's checker | clean | route_10 (`368f82c`) |
@@ -68,7 +68,7 @@ design review R13 to R22).
 | coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_10 (`368f82c`) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_10 (`368f82c`) |
 
-Other rates are printed by their own bench runs: 1,862 REs per 1,000 cycles
+Other rates are printed by their own bench runs (route_10 sign-off, `368f82c`): 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
 one-subframe blocks alternating QPSK and 16QAM on alternating processes, and
 1,010 for a 16QAM window during the other block's readout, where lanes and
@@ -107,7 +107,7 @@ and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
 changes. A complete `make signoff` takes about two hours at eight threads
-(route_10).
+(route_10, `368f82c`).
 
 ## Layout of the repository
 
@@ -133,7 +133,7 @@ corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
 `checks/spef_opens.py`, `checks/scan_shift.tcl` and `flow/check_floorplan.tcl`.
 Open and known:
 
-- Clock slew at tt, 213.79 ps at 107 clock pins (route_10). Of the 101
+- Clock slew at tt, 213.79 ps at 107 clock pins (route_10, `368f82c`). Of the 101
   `clk` pins over 150 ps in a timing run on the routed database, 100 are
   gain-table registers behind clock gates and one is an SRAM clock pin
   (bank 3 clk1, 193 ps). Each gate's group clkbuf_16 stands beside
@@ -142,7 +142,7 @@ Open and known:
   showed 1 pin over. Buffers at the groups' centres leave the sdlclkp_2 gate
   driving the wire to them, which made gated registers 0.7 ns late at ss in a
   trial (`runs/route_9.rst`, `runs/route_10.rst`).
-- Insertion delay 3.642 ns at ss against 3.5 (route_10). The tree stage's
+- Insertion delay 3.642 ns at ss against 3.5 (route_10, `368f82c`). The tree stage's
   tap alignment, judged on placement parasitics, put two clkbuf_4 stages
   ahead of the gates' tap, as in route_9, and with the gates' registers now in
   groups driven from beside the gate the gated registers became the latest of
@@ -157,7 +157,7 @@ Open and known:
 - The ECO stage found nothing to repair in route_9 or route_10, so whether
   its detailed route leaves untouched nets alone (route_3a opened
   `clock_spine_2`) was not tested again.
-- The sign-off command prints a clock skew figure of 0.721 ns in route_10,
+- The sign-off command prints a clock skew figure of 0.721 ns in route_10 (`368f82c`),
   which it does not judge and which is not the spread over register clock
   pins that the project's check takes (0.596 ns).
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
