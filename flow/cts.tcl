@@ -55,6 +55,30 @@ foreach iterm [$clock_port getITerms] {
     }
 }
 
+# Each clock gate moves to the centre of its registers. The placer left the
+# gates in one cluster beside their enable logic, 100 to 450 um from their
+# registers, and the wire from there broke the clock slew limit at tt on 101
+# register clock pins (route_10). Legalized here, so that the buffer over
+# each gate finds its place.
+foreach iterm $gate_pins {
+    set gate [$iterm getInst]
+    set xs {}
+    set ys {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [centre $load] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set box [$gate getBBox]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [microns [expr {[$box xMax] - [$box xMin]}]] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [microns [expr {[$box yMax] - [$box yMin]}]] / 2}]
+    $gate setLocation [dbu $x] [dbu $y]
+}
+detailed_placement
+puts "cts: [llength $gate_pins] clock gates moved to the centres of their registers"
+
 # Registers at the outer ends of the channels get taps of their own. Hung on
 # a spine tap they set the depth of its whole tree, and taps 0 and 1, which
 # held the west channels' ends, came 0.4 to 0.5 ns after the others (route_5).
@@ -154,33 +178,36 @@ foreach item $spine_loads {
     incr position
 }
 
-# Behind each clock gate the registers are split by location, by halving the
-# longer side, into groups of at most 8 within 300 um (width plus height),
-# and each group gets a clkbuf_16 of its own beside the gate, the first over
-# it. One clkbuf_16 for all 16 registers, which lie 357 um apart on average,
-# carried 0.22 pF and gave 1,130 register clock pins over 150 ps at tt (up
-# to 241 ps, route_9). Group buffers at the groups' centres left the gate
-# driving the wire to them (registers up to 0.7 ns late at ss), and clkbuf_8
-# group buffers behind the clkbuf_16 gave the gated registers a level more
-# than the free ones (577 hold buffers in route_4).
-proc split_sinks {sinks limit span} {
-    set xs [lmap item $sinks {lindex $item 1}]
-    set ys [lmap item $sinks {lindex $item 2}]
+# Behind each clock gate a clkbuf_16 over the gate drives one clkbuf_16
+# for each group of registers, and each group buffer stands 25 um from the
+# gate towards its group. The registers are split by location, by halving
+# the longer side, into groups of at most 4 whose box with the gate spans at
+# most 300 um (width plus height). Trials of this stage, judged at
+# global-route parasitics at tt (route_10's tree: 105 register clock pins
+# over the slew limit): group buffers driven by the gate itself left the
+# gate's delay to the number of groups (0.56 to 0.79 ns at ss); groups of 8
+# gave leaf nets of up to 0.13 pF; group buffers at the groups' centres
+# filled the gain table with branch wire (124 pins over); all group buffers
+# at the gate sent their nets out of the same few gcells, round detours of
+# up to 0.25 pF (40 pins over, 3 with the 25 um step).
+proc split_sinks {sinks limit span {origin {}}} {
+    set xs [concat [lmap item $sinks {lindex $item 1}] [lrange $origin 0 0]]
+    set ys [concat [lmap item $sinks {lindex $item 2}] [lrange $origin 1 1]]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $limit && $width + $height <= $span} {
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-        [split_sinks [lrange $sorted $half end] $limit $span]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $origin] \
+        [split_sinks [lrange $sorted $half end] $limit $span $origin]]
 }
-# The clkbuf_16 behind a gate stands in the row above it, its A pin over the
-# gate's GCLK pin, so that the trunk joins the two by a met4 run alone. The
-# 84 short nets between them otherwise took a met5 track each, and the met5
-# gaps of the gate cluster could not hold them.
+# The clkbuf_16 behind a gate stands in the row above or below it, its A
+# pin over the gate's GCLK pin, so that the trunk joins the two by a met4
+# run alone. The 84 short nets between them otherwise took a met5 track
+# each.
 set over_gates {}
 foreach inst [$block getInsts] {
     if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -222,7 +249,7 @@ proc place_over_gate {output gate} {
 }
 
 set count 0
-set direct_gates 0
+set group_count 0
 foreach iterm $gate_pins {
     set gate [$iterm getInst]
     set gated [[$gate findITerm GCLK] getNet]
@@ -234,25 +261,25 @@ foreach iterm $gate_pins {
         }
     }
     lassign [centre $iterm] x y
-    set parts [split_sinks $sinks 8 300.0]
+    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
+    place_over_gate [lindex [$branch getITerms] 0] $gate
     set group 0
-    foreach part $parts {
-        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
-        if {$group == 0} {
-            place_over_gate [lindex [$drive getITerms] 0] $gate
-        }
-        if {[llength $parts] == 1} {
-            incr direct_gates
-        }
+    foreach part [split_sinks $sinks 4 300.0 [list $x $y]] {
+        set dx [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part] - $x}]
+        set dy [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part] - $y}]
+        set scale [expr {min(1.0, 25.0 / max(1.0, hypot($dx, $dy)))}]
+        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 \
+            [expr {$x + $scale * $dx}] [expr {$y + $scale * $dy}] $branch]
         foreach item $part {
             [lindex $item 0] connect $drive
         }
         incr group
+        incr group_count
     }
     incr count
 }
 
-puts "cts: $direct_gates of $count clock gates drive their registers from one clkbuf_16"
+puts "cts: $count clock gates drive $group_count register groups"
 
 # trees below the taps
 lappend tap_nets [$gates_net getName]
@@ -369,9 +396,29 @@ foreach pin $sram_clocks {
         set leaf_y [expr {$upright ? max($y, $low + 8.0) : min($y, $high - 8.0)}]
     }
     set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $leaf_x $leaf_y $parent]
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    # More than 250 um from its leaf buffer, a pin gets a second clkbuf_8
+    # beside it, outside the macro edge that holds the pin: bank 3's clk1,
+    # 515 um from its buffer, had 193 ps of slew at tt (route_10). The
+    # macro's clock then comes one stage later, which its paths can take
+    # (bank 3 port 1 in route_10: 3.8 ns of setup slack, 1.3 ns of hold).
+    if {$distance > 250.0} {
+        set near_x $x
+        set near_y $y
+        if {$x > [microns [$macro xMax]] - 1.0} {
+            set near_x [expr {$x + 8.0}]
+        } elseif {$x < [microns [$macro xMin]] + 1.0} {
+            set near_x [expr {$x - 8.0 - $sram_clock_width}]
+        } elseif {$y > ($low + $high) / 2} {
+            set near_y [expr {$high + 8.0}]
+        } else {
+            set near_y [expr {$low - 8.0}]
+        }
+        set leaf [new_buffer clock_sram_${count}_near sky130_fd_sc_hd__clkbuf_8 $near_x $near_y $leaf]
+    }
     $pin connect $leaf
-    puts [format "cts: %s/%s on %s, buffer %.0f um from the pin" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] \
-        [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+    puts [format "cts: %s/%s on %s, buffer %.0f um from the pin%s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$parent getName] \
+        $distance [expr {$distance > 250.0 ? ", a second beside it" : ""}]]
     incr count
 }
 
@@ -448,22 +495,54 @@ proc tap_arrivals {} {
     }
     return $arrivals
 }
+proc delay_tap {root stages} {
+    set block [ord::get_db_block]
+    set input [[$block findInst $root] findITerm A]
+    lassign [centre $input] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set feed [new_buffer clock_delay_$::delay_count sky130_fd_sc_hd__clkbuf_4 $x [expr {$y + 2.72}] [$input getNet]]
+        $input connect $feed
+        set input [[$block findInst clock_delay_${::delay_count}_buffer] findITerm A]
+        incr ::delay_count
+    }
+}
+# The gates' tap is aligned last, against the other taps' latest register,
+# with an allowance of 0.2 ns: the group nets behind the clock gates are the
+# longest leaf nets, and placement parasitics underestimate them, so that
+# the gated registers' latest arrival came about 0.2 ns later against the
+# other taps' at global-route parasitics than at placement parasitics (a
+# trial of this stage: 3.563 against 3.664 ns at placement, 3.640 against
+# 3.528 ns at global route, which would have set the insertion delay).
+set gates_root clkbuf_0_clock_tap_gates
+set gates_aligned 0
 set delay_count 0
-set target [tcl::mathfunc::max {*}[lmap item [dict values [tap_arrivals]] {lindex $item 2}]]
-for {set round 0} {$round < 4} {incr round} {
+set built [dict remove [tap_arrivals] $gates_root]
+set target [tcl::mathfunc::max {*}[lmap item [dict values $built] {lindex $item 2}]]
+dict for {root arrival} $built {
+    if {[lindex $arrival 2] == $target} { puts [format "cts: target %.3f ns, the latest register of %s as built" $target $root] }
+}
+for {set round 0} {$round < 5} {incr round} {
     set early 0
-    dict for {root arrival} [tap_arrivals] {
+    set arrivals [tap_arrivals]
+    dict for {root arrival} $arrivals {
+        if {$root eq $gates_root} continue
         set stages [expr {int(($target + 0.05 - [lindex $arrival 2]) / 0.23)}]
         if {$stages < 1} continue
-        set input [[$block findInst $root] findITerm A]
-        lassign [centre $input] x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set feed [new_buffer clock_delay_$delay_count sky130_fd_sc_hd__clkbuf_4 $x [expr {$y + 2.72}] [$input getNet]]
-            $input connect $feed
-            set input [[$block findInst clock_delay_${delay_count}_buffer] findITerm A]
-            incr delay_count
-        }
+        delay_tap $root $stages
         incr early
+    }
+    if {$early == 0 && !$gates_aligned} {
+        set others [dict remove $arrivals $gates_root]
+        set low [tcl::mathfunc::min {*}[lmap item [dict values $others] {lindex $item 0}]]
+        set high [tcl::mathfunc::max {*}[lmap item [dict values $others] {lindex $item 2}]]
+        lassign [dict get $arrivals $gates_root] first median last
+        set stages [expr {int(($high - 0.2 - $last) / 0.23)}]
+        puts [format "cts: gates' tap %.3f to %.3f ns, the other taps %.3f to %.3f ns, %d stages" $first $last $low $high $stages]
+        if {$stages > 0} {
+            delay_tap $gates_root $stages
+            incr early
+        }
+        set gates_aligned 1
     }
     puts [format "cts: balance round %d, target %.3f ns, %d taps delayed" $round $target $early]
     if {$early == 0} break

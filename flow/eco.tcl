@@ -7,7 +7,7 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 set avoid_file $build/6_eco_avoid.txt
 
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
@@ -108,7 +108,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # already dropped the block's wires and rerouted all of it, so the stage
     # records the pin's cell and stops; make then starts the stage again from
     # the routed database, and that attempt keeps new cells away from it.
-    set_routing_layers -signal met1-met4 -clock met1-met4
+    set_routing_layers -signal met1-met4 -clock met3-met4
     if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
         flush stdout
         set log [open $build/logs/6_eco.log]

@@ -31,6 +31,6 @@ hold_trunk
 global_route -start_incremental
 global_route -end_incremental
 trunk_rule_back
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $build/6_eco_opens_drc.rpt -verbose 1
 save_stage 6_eco_routed

@@ -11,8 +11,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Every net but the trunk stays on met1 to met4, and met5 is left out of
 # the grid altogether, since the overflow passes would otherwise spread
 # nets onto it whatever their own range. The trunk is already wired on met4
-# and met5, and the global router passes over nets with wiring.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# and met5, and the global router passes over nets with wiring. Clock nets
+# take met3 and met4, which carried 12% and 8% of their tracks in route_10:
+# on met1 to met4 the crowded gain table sent group nets of the clock gates
+# round detours of up to 0.25 pF (41 register clock pins over the slew limit
+# at tt at global-route parasitics, 20 with met3 and met4; trials of the
+# tree stage).
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

@@ -4,7 +4,7 @@ open_corners 5_1_grt
 set block [ord::get_db_block]
 
 # met5 is left to the trunk's own stage
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The antenna repair names its diodes from the first free ANTENNA_<n> of the

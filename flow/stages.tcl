@@ -109,6 +109,11 @@ proc hold_trunk {} {
         if {[$net getWire] eq "NULL" && ![dict exists $left $name]} { error "trunk net $name has no pre-route" }
         set_dont_touch [sta::find_net $name]
         foreach iterm [$net getITerms] {
+            # A clock gate stays open to repair, which buffers its enable
+            # nets: repair may not buffer a net into a dont_touch pin
+            # (RSZ-3006), and with the gates at their registers the enable
+            # nets run up to 200 um.
+            if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
             dict set cells [[$iterm getInst] getName] 1
         }
         incr nets

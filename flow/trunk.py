@@ -137,9 +137,12 @@ if os.environ.get("TRUNK_PREROUTE", "0") != "1":
     for name in trunk_names:
         trunk[name].setNonDefaultRule(rule)
         trunk[name].setDoNotTouch(True)
+    # Clock gates stay open to repair, which buffers their enable nets:
+    # repair may not buffer a net into a dont_touch pin (RSZ-3006).
     for inst in trunk_cells.values():
         inst.setPlacementStatus("LOCKED")
-        inst.setDoNotTouch(True)
+        if "sdlclkp" not in inst.getMaster().getName():
+            inst.setDoNotTouch(True)
     for file_name in ("trunk_nets.txt", "trunk_left.txt"):
         with open(f"{build}/{file_name}", "w") as channel:
             for name in trunk_names:
