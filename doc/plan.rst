@@ -568,25 +568,44 @@ at ss. The flow then aligns them. A tap whose latest register arrives early
 at ss gets clkbuf_4 stages (about 0.23 ns each) ahead of its root, as many as
 keep that register within 0.05 ns of the latest register of the tree as
 built. The latest arrival is aligned rather than the median, so that
-insertion delay stays as built.
+insertion delay stays as built. The gates' tap is aligned last, against the
+other taps' latest register less 0.2 ns: its group nets are the longest leaf
+nets, and placement parasitics, by which the tree stage judges, put the gated
+registers about 0.2 ns earlier against the other taps than global-route
+parasitics do.
 
-Behind each clock gate the 16 registers (spread over 357 um on average) are
-split by location into groups of at most 8 within 300 um, and each group is
-driven by a clkbuf_16 beside the gate, the first placed in the row over the
-gate with its A pin on the gate's GCLK column wherever the row has room. One
-clkbuf_16 for all 16 registers carried 0.22 pF, and its own output transition
-at that load (0.234 ns at tt) broke the 150 ps clock slew limit (route_9). Registers that the
-tree builder hung on an inner net get buffers of their own down to the depth
-of their tap's other registers. Each SRAM clock pin gets a buffer of its own
-fed from the net above the nearest leaf buffer of a tap's tree. A clk1 buffer
-stands beside that leaf buffer, and a clk0 buffer at the outer end of the
-channel beside the pin. Skew must stay within 0.6 ns and insertion delay
-within 3.5 ns at every corner.
+The placer leaves the 84 clock gates of the gain table in one cluster beside
+their enable logic, 100 to 450 um from their registers, so the tree stage
+moves each gate to the centre of its 16 registers (spread over 357 um on
+average). A clkbuf_16 in the row over the gate, its A pin on the gate's GCLK
+column wherever the row has room, drives one clkbuf_16 for each group of
+registers, and each group buffer stands 25 um from the gate towards its
+group. The groups hold at most 4 registers, and each group's box with the
+gate spans at most 300 um (width plus height). The gates stay open to repair,
+which buffers their enable nets. Trials of the tree stage, judged at
+global-route parasitics at tt against the 150 ps clock slew limit, led here:
+groups of 8 driven from the gate cluster (route_10) put 105 register clock
+pins over; group buffers driven by the gate itself made the gate's delay
+follow its number of groups (0.56 to 0.79 ns at ss); group buffers at the
+groups' centres filled the gain table with branch wire (124 over); all group
+buffers at the gate sent their nets out of the same few gcells, round detours
+of up to 0.25 pF (40 over); the 25 um step left 3 to 9. Clock nets are routed
+on met3 and met4, where route_10 used 12% and 8% of the tracks; on met1 to
+met4 the same tree had twice the pins over.
+
+Registers that the tree builder hung on an inner net get buffers of their own
+down to the depth of their tap's other registers. Each SRAM clock pin gets a
+buffer of its own fed from the net above the nearest leaf buffer of a tap's
+tree. A clk1 buffer stands beside that leaf buffer, and a clk0 buffer at the
+outer end of the channel beside the pin. A pin more than 250 um from its
+buffer gets a second clkbuf_8 beside it, outside the macro edge: bank 3's
+clk1, 515 um away, had 193 ps of slew at tt in route_10. Skew must stay within
+0.6 ns and insertion delay within 3.5 ns at every corner.
 
 Every clock net that does not drive registers, latches or macro clock pins is
 a trunk net: the root and spine nets, the delay stages, every inner level of
-each tap's tree, each gate's input net and the net from the gate to its
-clkbuf_16. The trunk stage (``flow/trunk.py``) finds them from the netlist,
+each tap's tree, each gate's input net, the net from the gate to its
+clkbuf_16 and the net from that buffer to the group buffers. The trunk stage (``flow/trunk.py``) finds them from the netlist,
 locks their cells and keeps them from repair. The trunk rule is twice the
 minimum width and spacing on met4 and met5. The met5 straps stand
 in pairs 1.6 um apart, which leaves a 22.4 um gap of three trunk tracks every
@@ -602,7 +621,7 @@ each pin rising to met4 through a generated via stack whose met3 landing is
 every pin of 85 of the 142 nets, but not the nets of the clock-gate cluster,
 and the detailed router then stopped on a pin without access at a trunk
 buffer (route_6). The setting is off by default, so the routers draw the
-trunk nets on met1 to met4 like any clock net, and the trunk report fails. A net whose search
+trunk nets on met3 and met4 like any clock net, and the trunk report fails. A net whose search
 cannot reach every pin is listed in ``trunk_left.txt``.
 
 Verification
