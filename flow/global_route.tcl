@@ -51,8 +51,11 @@ set prerouted 0
 foreach name $names {
     if {[[$block findNet $name] getWire] ne "NULL"} { incr prerouted }
 }
+# Two rounds only: from the third round on, the reroute after each round
+# took 19 minutes and more in the crowded gain table (route_11), and the route
+# stage repairs what is left in rounds of its own.
 if {$prerouted == 0} {
-    repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+    repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
 }
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
