@@ -229,3 +229,13 @@ something has a record of its own.
      - clean
      - 0.445 (route_10)
      - handoff_2.rst
+   * - tree_11
+     - 75518ed and its working trees, route_10's scan database
+     - tree stage trials through global route, judged by the clock probe at global-route parasitics; the first make signoff of 75518ed stopped in global route's antenna loop
+     - +0.064 (global route, repaired)
+     - 0
+     - +0.098 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+     - tree_11.rst
