@@ -432,6 +432,9 @@ Open items at release
 - The block is not signed off. route_10 ended SIGNOFF FAIL on clocks, for the
   clock slew at tt_025C_1v80, and the project's clock-tree check and trunk
   report failed.
+- The tree stage behind the clock gates has changed since route_10 (design
+  plan, Clock structure), and no complete run of it has produced views yet.
+  The views, figures and clock latencies in this manual are route_10's.
 - The insertion delay of ``clk`` at ss_100C_1v60 is 3.642 ns against 3.5 ns,
   and its skew is 0.596 ns, just within 0.6 ns (route_10). The latest
   register is a gain-table register behind a clock gate

@@ -239,3 +239,13 @@ something has a record of its own.
      - not routed
      - not measured
      - tree_11.rst
+   * - route_11
+     - 57e821a, clean clone beside the lock, build up to the trunk stage copied from the first attempt at 75518ed
+     - make signoff stopped at the end of the session in the route stage's first antenna round (2,545 router violations left)
+     - +0.064 (global route, repaired)
+     - 0
+     - +0.098 (global route, repaired)
+     - 0
+     - not finished
+     - not measured
+     - route_11.rst

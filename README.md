@@ -27,6 +27,19 @@ clock check fails on insertion delay at ss (3.642 ns against 3.5, skew
 not on met4 and met5. The figures below are route_10's unless the row says
 otherwise, and `runs/runs.rst` lists every run.
 
+The flow has changed since route_10, in the tree stage behind the 84 clock
+gates of the gain table (commits `75518ed` and `57e821a`, `runs/tree_11.rst`):
+each gate now stands at the centre of its registers and drives groups of at
+most 4 through a clkbuf_16 over it, clock nets are routed on met3 and met4,
+and the gates' tap is aligned with an allowance for its long leaf nets. At
+global-route parasitics this tree has 9 register clock pins over 150 ps at tt
+against route_10's 105, and at ss a latest register at 3.538 ns with a skew
+of 0.524 ns, against 3.724 and 0.579. Its complete run, route_11, ended in
+the route stage's first antenna round when the session closed
+(`runs/route_11.rst`), so it has no routed or sign-off figures yet, and the
+committed flow has not been through a complete run. route_10's database is
+rebuilt from commit `368f82c`.
+
 Release 1.0 has not been tagged. It waits for the clock tree to meet its
 targets on a complete run. The hand-off views of route_10 are built and
 checked (`runs/handoff_2.rst`, `doc/integration.rst`).
@@ -106,8 +119,9 @@ and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
-changes. A complete `make signoff` takes about two hours at eight threads
-(route_10, `368f82c`).
+changes. A complete `make signoff` took about two hours at eight threads
+(route_10, `368f82c`); with the tree of `57e821a` the route stage alone ran
+longer than an hour and a half (route_11).
 
 ## Layout of the repository
 
@@ -120,6 +134,7 @@ changes. A complete `make signoff` takes about two hours at eight threads
 | `constraints/` | `func.sdc` and `shift.sdc` by mode, `synth.sdc` with the clocks for synthesis |
 | `flow/` | the long-life view, ORFS synthesis settings and the project's Tcl stages |
 | `checks/` | the project's own checks of the layout |
+| `scripts/` | the test and sign-off sequences, the run excerpts and the clock probe (`scripts/clock_probe.tcl`, clock slew and arrivals of a flow database at one corner) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the design plan, the interface specification, the design review and the integration manual |
 | `runs/` | the run table, run records and layout pictures |
@@ -136,24 +151,34 @@ Open and known:
 - Clock slew at tt, 213.79 ps at 107 clock pins (route_10, `368f82c`). Of the 101
   `clk` pins over 150 ps in a timing run on the routed database, 100 are
   gain-table registers behind clock gates and one is an SRAM clock pin
-  (bank 3 clk1, 193 ps). Each gate's group clkbuf_16 stands beside
-  the gate and drives up to 8 registers about 200 um away (0.17 pF on the
-  worst net). The tree stage judged the groups on placement parasitics, which
-  showed 1 pin over. Buffers at the groups' centres leave the sdlclkp_2 gate
-  driving the wire to them, which made gated registers 0.7 ns late at ss in a
-  trial (`runs/route_9.rst`, `runs/route_10.rst`).
-- Insertion delay 3.642 ns at ss against 3.5 (route_10, `368f82c`). The tree stage's
-  tap alignment, judged on placement parasitics, put two clkbuf_4 stages
-  ahead of the gates' tap, as in route_9, and with the gates' registers now in
-  groups driven from beside the gate the gated registers became the latest of
-  the routed tree. Every other tap ends by 3.465 ns. One stage fewer on that
-  tap, or an alignment against the routed tree, has not been tried.
+  (bank 3 clk1, 193 ps). The gates stood 100 to 450 um from their registers,
+  and each group clkbuf_16 beside the gate drove up to 8 registers (0.17 pF on
+  the worst net). The tree stage from `57e821a` moves the gates to their
+  registers and gives far SRAM clock pins a second buffer, with 9 pins over at
+  global-route parasitics (gate 35's far groups, whose nets still detour), but
+  it has not been routed (`runs/tree_11.rst`, `runs/route_11.rst`).
+- Insertion delay 3.642 ns at ss against 3.5 (route_10, `368f82c`). The tree
+  stage's alignment, judged on placement parasitics, put two clkbuf_4 stages
+  ahead of the gates' tap, and the gated registers became the latest of the
+  routed tree while every other tap ended by 3.465 ns. From `57e821a` the
+  gates' tap is aligned last with a 0.2 ns allowance for the placement
+  parasitics' underestimate, and took no stage: latest register 3.538 ns at
+  ss at global-route parasitics, which read about 0.1 ns pessimistic on
+  route_10. Not yet routed.
+- The global route stage's antenna repair took 19 minutes and more for each
+  reroute from its third round on with the new tree, inside FastRoute's maze
+  routing, so it now runs two rounds. The route stage then found 79 nets over
+  the antenna ratio against 37 in route_10, and its first repair round
+  rerouted slowly (about 7 minutes a pass). The density of the gain table,
+  85 to 95% of its area in cells once the gates and their buffers stand
+  there, is the likely cause and has not been addressed.
 - The clock trunk is not on met4 and met5 at double width. The pre-route
-  stage reaches every pin of 85 of the 142 trunk nets it was tried on; the
-  57 it does not reach lie in the clock-gate cluster of the gain table, where
-  all 84 gates sit within 84 x 90 um and the met5 tracks run out. The routed
-  attempt stopped on a trunk buffer's pin without access (DRT-1231).
-  Spreading the gates is the fix that remains (`runs/route_6.rst`).
+  stage reached every pin of 85 of the 142 trunk nets it was tried on; the
+  57 it did not reach lay in the clock-gate cluster of the gain table, where
+  all 84 gates then sat within 84 x 90 um and the met5 tracks ran out. The
+  routed attempt stopped on a trunk buffer's pin without access (DRT-1231).
+  The gates now stand at their registers, and the pre-route has not been
+  tried with them (`runs/route_6.rst`).
 - The ECO stage found nothing to repair in route_9 or route_10, so whether
   its detailed route leaves untouched nets alone (route_3a opened
   `clock_spine_2`) was not tested again.
