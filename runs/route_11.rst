@@ -6,7 +6,7 @@ the locked limits, with the tree stage of ``tree_11.rst``: each clock gate at
 the centre of its registers, a clkbuf_16 over it feeding one clkbuf_16 for
 each group of at most 4 registers, clock nets on met3 and met4, and the
 gates' tap aligned with a 0.2 ns allowance. It did not reach its verdict
-before the session ended, so it has no sign-off figures. What it reached is
+before it was stopped, so it has no sign-off figures. What it reached is
 below.
 
 The first attempt, in a fresh clone of ``75518ed`` with an empty build
@@ -69,7 +69,7 @@ The first detailed route ended clean (31,046 violations in its first pass,
 none after the last). The antenna check then found 79 nets over the ratio,
 against 37 in route_10, and the first repair round inserted 425 diodes. The
 detailed route after it started from 12,671 violations and had 2,545 left
-after five passes when the session ended, at about 7 minutes a pass. The
+after five passes when it was stopped, at about 7 minutes a pass. The
 reroute is large because the global route stage now runs two rounds of
 antenna repair instead of five.
 

@@ -34,8 +34,8 @@ most 4 through a clkbuf_16 over it, clock nets are routed on met3 and met4,
 and the gates' tap is aligned with an allowance for its long leaf nets. At
 global-route parasitics this tree has 9 register clock pins over 150 ps at tt
 against route_10's 105, and at ss a latest register at 3.538 ns with a skew
-of 0.524 ns, against 3.724 and 0.579. Its complete run, route_11, ended in
-the route stage's first antenna round when the session closed
+of 0.524 ns, against 3.724 and 0.579. Its make signoff, route_11, was stopped in
+the route stage's first antenna round
 (`runs/route_11.rst`), so it has no routed or sign-off figures yet, and the
 committed flow has not been through a complete run. route_10's database is
 rebuilt from commit `368f82c`.
