@@ -68,8 +68,8 @@ Route
 The first detailed route ended clean (31,046 violations in its first pass,
 none after the last). The antenna check then found 79 nets over the ratio,
 against 37 in route_10, and the first repair round inserted 425 diodes. The
-detailed route after it started from 12,671 violations and had 2,545 left
-after five passes when it was stopped, at about 7 minutes a pass. The
+detailed route after it started from 12,671 violations and had 1,062 left
+after eight passes when it was stopped, at about 7 minutes a pass. The
 reroute is large because the global route stage now runs two rounds of
 antenna repair instead of five.
 

@@ -241,7 +241,7 @@ something has a record of its own.
      - tree_11.rst
    * - route_11
      - 57e821a, clean clone beside the lock, build up to the trunk stage copied from the first attempt at 75518ed
-     - make signoff stopped at the end of the session in the route stage's first antenna round (2,545 router violations left)
+     - make signoff stopped in the route stage's first antenna round (1,062 router violations left)
      - +0.064 (global route, repaired)
      - 0
      - +0.098 (global route, repaired)
