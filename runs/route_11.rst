@@ -73,6 +73,11 @@ after eight passes when it was stopped, at about 7 minutes a pass. The
 reroute is large because the global route stage now runs two rounds of
 antenna repair instead of five.
 
+The run was stopped by hand at landing. Its global route database
+(``5_1_grt.odb``) is saved, so ``make signoff SIGNOFF_ARGS=--record`` in the
+same clone and build folder starts again at the route stage. That would not
+be a release run, which must begin with an empty build folder.
+
 Not run: the rest of the route stage, the ECO, extraction, the hand-off
 views, every project check and the sign-off command. The tree's clock slew,
 skew and insertion delay have figures only at global-route parasitics, which

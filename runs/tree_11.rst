@@ -76,6 +76,17 @@ Trials
      - 3.014 to 3.538 ns (0.524), gated 3.014 to 3.388
      - ff 1.132 to 1.342 ns (0.210); global route of route_11: setup +0.064 ns, hold +0.098 ns at ff
 
+Lines of the tools from the trials and the first attempt:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net scan_enable_0_192: heap underflow during 3D maze routing.
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_symbol_path/u_gain_table/g_rb\[4\].g_symbol\[12\].u_entry/u_gate/u_cell/GATE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_symbol_path/u_gain_table/_0065_
+   [INFO GRT-0015] Inserted 365 diodes.      (third round, 19 minutes to the next line)
+   [INFO GRT-0015] Inserted 180 diodes.      (fourth round, no next line after 35 minutes)
+   #2 grt::FastRouteCore::mazeRouteMSMD(...)  under grt::GlobalRouter::repairAntennas (gdb)
+
 The tree builder given each gate's output net hung 8 registers on each of
 two leaf buffers per gate, as wide as route_10's groups, and was not carried
 further.
