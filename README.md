@@ -32,7 +32,7 @@ gates of the gain table (commits `75518ed` and `57e821a`, `runs/tree_11.rst`):
 each gate now stands at the centre of its registers and drives groups of at
 most 4 through a clkbuf_16 over it, clock nets are routed on met3 and met4,
 and the gates' tap is aligned with an allowance for its long leaf nets. At
-global-route parasitics this tree has 9 register clock pins over 150 ps at tt
+global-route parasitics this tree (route_11, `57e821a`) has 9 register clock pins over 150 ps at tt
 against route_10's 105, and at ss a latest register at 3.538 ns with a skew
 of 0.524 ns, against 3.724 and 0.579. Its make signoff, route_11, was stopped in
 the route stage's first antenna round
@@ -121,7 +121,7 @@ and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
 committed files, and a stage is redone when the content of its inputs
 changes. A complete `make signoff` took about two hours at eight threads
 (route_10, `368f82c`); with the tree of `57e821a` the route stage alone ran
-longer than an hour and a half (route_11).
+longer than an hour and a half (route_11, `57e821a`).
 
 ## Layout of the repository
 
@@ -166,8 +166,9 @@ Open and known:
   ss at global-route parasitics, which read about 0.1 ns pessimistic on
   route_10. Not yet routed.
 - The global route stage's antenna repair took 19 minutes and more for each
-  reroute from its third round on with the new tree, inside FastRoute's maze
-  routing, so it now runs two rounds. The route stage then found 79 nets over
+  reroute from its third round on with the new tree (route_11's first attempt,
+  `75518ed`), inside FastRoute's maze routing, so it now runs two rounds. The
+  route stage of route_11 (`57e821a`) then found 79 nets over
   the antenna ratio against 37 in route_10, and its first repair round
   rerouted slowly (about 7 minutes a pass). The density of the gain table,
   85 to 95% of its area in cells once the gates and their buffers stand
