@@ -178,10 +178,10 @@ foreach item $spine_loads {
     incr position
 }
 
-# Behind each clock gate a clkbuf_16 over the gate drives one clkbuf_16
-# for each group of registers, and each group buffer stands 25 um from the
-# gate towards its group. The registers are split by location, by halving
-# the longer side, into groups of at most 4 whose box with the gate spans at
+# Behind each clock gate a clkbuf_8 over the gate drives one clkbuf_8 for
+# each group of registers, and each group buffer stands 25 um from the gate
+# towards its group. The registers are split by location, by halving the
+# longer side, into groups of at most 4 whose box with the gate spans at
 # most 300 um (width plus height). Trials of this stage, judged at
 # global-route parasitics at tt (route_10's tree: 105 register clock pins
 # over the slew limit): group buffers driven by the gate itself left the
@@ -189,7 +189,10 @@ foreach item $spine_loads {
 # gave leaf nets of up to 0.13 pF; group buffers at the groups' centres
 # filled the gain table with branch wire (124 pins over); all group buffers
 # at the gate sent their nets out of the same few gcells, round detours of
-# up to 0.25 pF (40 pins over, 3 with the 25 um step).
+# up to 0.25 pF (40 pins over, 3 with the 25 um step). route_11 used
+# clkbuf_16 for both and left the gain table's centre at 85 to 97% cell
+# density, where the detailed router's passes ran on one thread for up to
+# 10 minutes each. A clkbuf_8 takes half the area.
 proc split_sinks {sinks limit span {origin {}}} {
     set xs [concat [lmap item $sinks {lindex $item 1}] [lrange $origin 0 0]]
     set ys [concat [lmap item $sinks {lindex $item 2}] [lrange $origin 1 1]]
@@ -204,7 +207,7 @@ proc split_sinks {sinks limit span {origin {}}} {
     return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $origin] \
         [split_sinks [lrange $sorted $half end] $limit $span $origin]]
 }
-# The clkbuf_16 behind a gate stands in the row above or below it, its A
+# The clkbuf_8 behind a gate stands in the row above or below it, its A
 # pin over the gate's GCLK pin, so that the trunk joins the two by a met4
 # run alone. The 84 short nets between them otherwise took a met5 track
 # each.
@@ -261,14 +264,14 @@ foreach iterm $gate_pins {
         }
     }
     lassign [centre $iterm] x y
-    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
+    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_8 $x $y $gated]
     place_over_gate [lindex [$branch getITerms] 0] $gate
     set group 0
     foreach part [split_sinks $sinks 4 300.0 [list $x $y]] {
         set dx [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part] - $x}]
         set dy [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part] - $y}]
         set scale [expr {min(1.0, 25.0 / max(1.0, hypot($dx, $dy)))}]
-        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 \
+        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_8 \
             [expr {$x + $scale * $dx}] [expr {$y + $scale * $dy}] $branch]
         foreach item $part {
             [lindex $item 0] connect $drive

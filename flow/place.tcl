@@ -19,6 +19,13 @@ scan_replace
 # conb_1 beside o21ai_0 or and3_1 breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The gain table's cells are placed with a site of padding at each side, so
+# that the clock gates, which the tree stage moves to the centre of their
+# registers, and their buffers find room there. Without it the tree left the
+# gain table's centre at 85 to 97% cell density (route_11), against about
+# 60% elsewhere. Later stages set no such padding and fill the room.
+set_placement_padding -instances [get_cells u_symbol_path/u_gain_table/*] -left 1 -right 1
+
 # global placement, pins, and again with the pins in place
 set density 0.55
 global_placement -skip_io -density $density
