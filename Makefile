@@ -26,15 +26,15 @@ early: place
 xcheck:
 	bash tb/xcheck/run.sh
 
-# the bench again with the soft-buffer order and crossing-edge checkers bound in
+# bench with the soft-buffer order and crossing-edge checkers bound in
 assertions:
 	bash tb/assertions/run.sh
 
-# the test command of the README
+# CI checks
 check:
 	bash scripts/check.sh
 
-# rebuilds everything to GDS, then the own checks and the whole sign-off run
+# full rebuild to GDS, project checks and sign-off
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 

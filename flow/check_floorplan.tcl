@@ -1,6 +1,3 @@
-# FLOOR_DB names the database and FLOOR_SETTINGS the flow files that set routing layers and chains.
-# FLOOR_CASE names a Tcl file that alters the loaded design or the settings before the checks.
-
 set database $::env(FLOOR_DB)
 set settings $::env(FLOOR_SETTINGS)
 set failures 0
@@ -17,6 +14,8 @@ proc verdict {ok text} {
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# a test case alters the design or the settings before the checks
 if {[info exists ::env(FLOOR_CASE)]} {
     source $::env(FLOOR_CASE)
 }
@@ -27,7 +26,7 @@ proc um {value} {
     return [expr {$value / double($::units)}]
 }
 
-# utilization: cells with taps plus macros, over the core, as the placer counts it
+# utilization with taps and macros, as the placer counts it
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
@@ -60,7 +59,7 @@ set die_aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {$die_area <= 5.7e6 && $die_aspect >= 1.9 && $die_aspect <= 2.1}] \
     [format "die %.0f um2 (at most 5,700,000), aspect %.3f (1.9 to 2.1)" $die_area $die_aspect]
 
-# macro rows: south row upright, north row mirrored
+# macro rows, south upright and north mirrored
 set expected {
     sky130_sram_2kbyte_1rw1r_32x512_8 *u_c0* R0
     sky130_sram_1kbyte_1rw1r_8x1024_8 *u_bank0* R0
@@ -130,7 +129,7 @@ foreach inst $macros {
             [$inst getName] [um [$halo xMin]] [um [$halo yMin]] $intruders $mouths]
 }
 
-# corridors: hard blockages with neither rows nor cells
+# corridors free of rows and cells
 set corridors {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
@@ -249,6 +248,7 @@ foreach limit $limits {
 }
 verdict [expr {[llength $limits] && ![llength $high]}] "signal layer limits $limits reach no higher than met4"
 
+# wires above met4 outside the trunk
 set trunk {}
 if {[info exists ::env(FLOOR_TRUNK)] && [file exists $::env(FLOOR_TRUNK)]} {
     set channel [open $::env(FLOOR_TRUNK)]

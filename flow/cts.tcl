@@ -37,7 +37,7 @@ proc centre {iterm} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# trunk: root above the south corridor, up the channel to the spine
+# trunk root above the south corridor, with its rise up the channel to the spine
 set trunk_x [block_property trunk_x]
 set spine_middle [expr {([block_property spine_low] + [block_property spine_high]) / 2}]
 set rise [new_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [expr {[block_property corridor_south_top] + 5.44}] $clock_port]
@@ -182,17 +182,18 @@ foreach item $spine_loads {
 # each group of registers, and each group buffer stands 25 um from the gate
 # towards its group. The registers are split by location, by halving the
 # longer side, into groups of at most 4 whose box with the gate spans at
-# most 300 um (width plus height). Trials of this stage, judged at
-# global-route parasitics at tt (route_10's tree: 105 register clock pins
-# over the slew limit): group buffers driven by the gate itself left the
-# gate's delay to the number of groups (0.56 to 0.79 ns at ss); groups of 8
-# gave leaf nets of up to 0.13 pF; group buffers at the groups' centres
-# filled the gain table with branch wire (124 pins over); all group buffers
-# at the gate sent their nets out of the same few gcells, round detours of
-# up to 0.25 pF (40 pins over, 3 with the 25 um step). route_11 used
-# clkbuf_16 for both and left the gain table's centre at 85 to 97% cell
-# density, where the detailed router's passes ran on one thread for up to
-# 10 minutes each. A clkbuf_8 takes half the area.
+# most 300 um (width plus height).
+# Trials of this stage were judged at global-route parasitics at tt, where
+# route_10's tree had 105 register clock pins over the slew limit. Group
+# buffers driven by the gate itself left the gate's delay to the number of
+# groups (0.56 to 0.79 ns at ss). Groups of 8 gave leaf nets of up to
+# 0.13 pF. Group buffers at the groups' centres filled the gain table with
+# branch wire (124 pins over). With every group buffer at the gate, their
+# nets left the same few gcells and took detours of up to 0.25 pF (40 pins
+# over, 3 with the 25 um step). route_11 used clkbuf_16 for both and left
+# the gain table's centre at 85 to 97% cell density, where the detailed
+# router's passes ran on one thread for up to 10 minutes each. A clkbuf_8
+# takes half the area.
 proc split_sinks {sinks limit span {origin {}}} {
     set xs [concat [lmap item $sinks {lindex $item 1}] [lrange $origin 0 0]]
     set ys [concat [lmap item $sinks {lindex $item 2}] [lrange $origin 1 1]]
@@ -207,6 +208,7 @@ proc split_sinks {sinks limit span {origin {}}} {
     return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $origin] \
         [split_sinks [lrange $sorted $half end] $limit $span $origin]]
 }
+
 # The clkbuf_8 behind a gate stands in the row above or below it, its A
 # pin over the gate's GCLK pin, so that the trunk joins the two by a met4
 # run alone. The 84 short nets between them otherwise took a met5 track
@@ -217,6 +219,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend over_gates [$box yMin] [list [$box xMin] [$box xMax]]
 }
+
 proc place_over_gate {output gate} {
     set block [ord::get_db_block]
     set buffer [$output getInst]
@@ -312,6 +315,7 @@ proc clock_depth {net} {
     }
     return [list [$net getName] $depth]
 }
+
 set register_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -363,12 +367,13 @@ foreach net [$block getNets] {
             set drives_register 1
         }
     }
-    # leaf buffers of the taps' trees only: behind a clock gate the macro would be gated
+    # leaf buffers of the tap trees only, since behind a clock gate the macro would be gated
     if {$driver ne "" && $drives_register && [string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]
         && [string match clock_tap_\[0-9\]* [lindex [clock_depth $net] 0]]} {
         lappend leaf_drivers [list $driver {*}[centre $driver]]
     }
 }
+
 # A port-0 clock pin sits on the macro's outer half, so its buffer goes to
 # the outer end of the channel beside it, as the data inputs' do, and the
 # run up the channel is trunk.
@@ -400,11 +405,11 @@ foreach pin $sram_clocks {
     }
     set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $leaf_x $leaf_y $parent]
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    # More than 250 um from its leaf buffer, a pin gets a second clkbuf_8
-    # beside it, outside the macro edge that holds the pin: bank 3's clk1,
-    # 515 um from its buffer, had 193 ps of slew at tt (route_10). The
+    # A pin more than 250 um from its leaf buffer gets a second clkbuf_8
+    # beside it, outside the macro edge that holds the pin, because bank 3's
+    # clk1, 515 um from its buffer, had 193 ps of slew at tt (route_10). The
     # macro's clock then comes one stage later, which its paths can take
-    # (bank 3 port 1 in route_10: 3.8 ns of setup slack, 1.3 ns of hold).
+    # (bank 3 port 1 had 3.8 ns of setup slack and 1.3 ns of hold in route_10).
     if {$distance > 250.0} {
         set near_x $x
         set near_y $y
@@ -482,6 +487,7 @@ proc tap_root {inst} {
         set inst $driver
     }
 }
+
 set tap_registers [dict create]
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -490,6 +496,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     if {$root eq ""} { error "no tap above [$inst getName]" }
     dict lappend tap_registers [$root getName] $pin
 }
+
 proc tap_arrivals {} {
     set arrivals [dict create]
     dict for {root pins} $::tap_registers {
@@ -498,6 +505,7 @@ proc tap_arrivals {} {
     }
     return $arrivals
 }
+
 proc delay_tap {root stages} {
     set block [ord::get_db_block]
     set input [[$block findInst $root] findITerm A]
@@ -509,13 +517,14 @@ proc delay_tap {root stages} {
         incr ::delay_count
     }
 }
+
 # The gates' tap is aligned last, against the other taps' latest register,
-# with an allowance of 0.2 ns: the group nets behind the clock gates are the
-# longest leaf nets, and placement parasitics underestimate them, so that
-# the gated registers' latest arrival came about 0.2 ns later against the
-# other taps' at global-route parasitics than at placement parasitics (a
-# trial of this stage: 3.563 against 3.664 ns at placement, 3.640 against
-# 3.528 ns at global route, which would have set the insertion delay).
+# with an allowance of 0.2 ns. The group nets behind the clock gates are the
+# longest leaf nets and placement parasitics underestimate them, so the
+# gated registers' latest arrival came about 0.2 ns later against the other
+# taps' at global-route parasitics than at placement parasitics. In a trial
+# of this stage it was 3.563 against 3.664 ns at placement and 3.640 against
+# 3.528 ns at global route, which would have set the insertion delay.
 set gates_root clkbuf_0_clock_tap_gates
 set gates_aligned 0
 set delay_count 0
@@ -551,6 +560,7 @@ for {set round 0} {$round < 5} {incr round} {
     if {$early == 0} break
     estimate_parasitics -placement
 }
+
 set earliest {}
 set latest {}
 dict for {root arrival} [tap_arrivals] {

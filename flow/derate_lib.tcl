@@ -1,10 +1,7 @@
 #!/usr/bin/env tclsh
-# usage: tclsh flow/derate_lib.tcl IN OUT FACTOR
-
-# write_timing_model sets the SDC's derates aside, so the views of the
-# hand-off are written from Liberty copies whose cell delays carry them.
-# Transitions and timing checks are left as they are, as set_timing_derate
-# -cell_delay leaves them.
+# write_timing_model sets the SDC's derates aside, so the hand-off views are
+# written from Liberty copies whose cell delays carry them. Transitions and
+# timing checks stay as they are, as set_timing_derate -cell_delay leaves them.
 
 lassign $argv in out factor
 if {$in eq "" || $out eq "" || ![string is double -strict $factor]} {

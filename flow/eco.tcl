@@ -52,8 +52,8 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
     # Only new and resized cells move, and they keep a site from their
-    # neighbours: abutted, a new cell left the RESET_B pin of a flop without an
-    # access point (DRT-1231), and rerouting the nets did not clear it.
+    # neighbours, because an abutted new cell left the RESET_B pin of a flop
+    # without an access point (DRT-1231) and rerouting the nets did not clear it.
     set_placement_padding -global -left 1 -right 1
     set held {}
     foreach inst [$block getInsts] {
@@ -73,8 +73,8 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
     }
-    # the padding was for the new cells only; left in force, the placement
-    # check after fill failed on cells it had just placed (DPL-0033)
+    # The padding is for the new cells only. Left in force, it made the
+    # placement check after fill fail on cells it had just placed (DPL-0033).
     set_placement_padding -global -left 0 -right 0
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     # trunk cells stay locked from the trunk stage
@@ -106,7 +106,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # The detailed router can stop on a pin without an access point
     # (DRT-1231) beside a new cell. Run again in the same session, it had
     # already dropped the block's wires and rerouted all of it, so the stage
-    # records the pin's cell and stops; make then starts the stage again from
+    # records the pin's cell and stops. make then starts the stage again from
     # the routed database, and that attempt keeps new cells away from it.
     set_routing_layers -signal met1-met4 -clock met3-met4
     if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
@@ -130,7 +130,8 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         error "eco: detailed route stopped: $message"
     }
 }
-# Fill and the check for nets left open come in stages of their own
-# (flow.mk): a second detailed route in this session, after the block had
-# been extracted here, left 1,011 met3 shapes under the minimum area.
+
+# Fill and the check for nets left open run in separate stages (flow.mk),
+# because a second detailed route in this session, after the block had been
+# extracted here, left 1,011 met3 shapes under the minimum area.
 save_stage 6_eco_routed

@@ -7,9 +7,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The detailed router of the ECO also reroutes nets that the ECO did not
 # touch, and in route_3 it left the spine net clock_spine_2 open. Each net
 # that checks/spef_opens.py found open (lines 'open NET groups N' in the file
-# that OPEN_NETS names) is taken up and routed again, in a session of its
-# own: run in the session that had extracted the block, this route left 1,011
-# met3 shapes under the minimum area.
+# that OPEN_NETS names) is taken up and routed again in a separate session,
+# because run in the session that had extracted the block, this route left
+# 1,011 met3 shapes under the minimum area.
 set channel [open $::env(OPEN_NETS)]
 set open {}
 while {[gets $channel line] >= 0} {

@@ -53,10 +53,11 @@ set combiner_width [microns [$combiner_master_db getWidth]]
 set combiner_height [microns [$combiner_master_db getHeight]]
 set bank_width [microns [$bank_master_db getWidth]]
 set bank_height [microns [$bank_master_db getHeight]]
+
 # Channels are 60 um, and 100 um where the south pins come in. The outer strips
 # are routing corridors for the port-0 nets that turn under each macro's
 # outer edge (at most 40 per macro, on met3 at 0.68 um), so 54.4 um gives
-# twice the tracks; the rest of the height goes to the spine.
+# twice the tracks. The rest of the height goes to the spine.
 set channels {60.0 60.0 100.0 100.0 100.0}
 set corridor [expr {20 * $row_height}]
 set south_bottom [expr {$core_ly + $corridor}]
@@ -101,7 +102,7 @@ set north_bottom [expr {[on_row $north_top] - $pin_offset - $bank_height}]
 puts [format "floorplan: corridors %.2f um, spine %.2f to %.2f um (%.2f um), rows end at %.2f um" \
     $corridor $south_top $north_bottom [expr {$north_bottom - $south_top}] $row_end]
 
-# corridors: no cells, no rows
+# corridors without cells or rows
 set corridor_low [list $core_lx $core_ly $row_end [on_row $south_bottom]]
 set corridor_high [list $core_lx [on_row $north_top] $row_end $core_uy]
 create_blockage -region $corridor_low

@@ -82,8 +82,8 @@ $(SRAM_LIFT_FILES) &: $(FLOW_SUMS)/sram_lift.md5
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
-# only the design's own fields of design.json count, so that a new bench run
-# does not start the flow again
+# only the design fields of design.json are summed, so that a bench change
+# does not rerun the flow
 $(FLOW_SUMS)/synth.md5: $(RTL_FILES) flow/config.mk constraints/synth.sdc $(LONGLIFE_VIEWS) FORCE
 	$(call content_sum,$(RTL_INCLUDES) $(shell jq -c '{top, files, inc, clocks}' $(DESIGN_JSON)))
 
@@ -132,7 +132,7 @@ FLOOR_CHECK = FLOOR_DB=$(FLOOR_DB) FLOOR_TRUNK=$(FLOW_BUILD)/trunk_nets.txt FLOO
 flow-check: $(FLOW_BUILD)/4_place.odb
 	$(FLOOR_CHECK)
 
-# the same checks on the final database, where the tree's and the ECO's cells stand too
+# same checks on the final database, with the tree and ECO cells
 flow-check-final: $(FLOW_BUILD)/6_final.odb
 	FLOOR_FINAL=1 $(MAKE) --no-print-directory flow-check FLOOR_DB=$(FLOW_BUILD)/6_final.odb
 
@@ -172,9 +172,9 @@ $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
 
 trunk: $(FLOW_BUILD)/4_3_trunk.odb
 
-# The pre-route of the trunk is off by default: its search leaves the gate
-# cluster's nets unreached and the detailed router then found a trunk pin
-# without access (DRT-1231, route_6). TRUNK_PREROUTE=1 turns it on.
+# The trunk pre-route is off by default (TRUNK_PREROUTE=1 turns it on),
+# because its search leaves the gate cluster's nets unreached and the
+# detailed router then found a trunk pin without access (DRT-1231, route_6).
 TRUNK_PREROUTE ?= 0
 
 $(FLOW_SUMS)/trunk.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/trunk.py $(LONGLIFE_DIR)/trunk_rule.tcl $(FLOW_LIBS) FORCE
@@ -200,7 +200,7 @@ $(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl
 $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
 	$(call timed_stage,$(OPENROAD_STAGE) flow/route.tcl,5_route)
 
-# the ECO round reads the routed layout's own extraction at both timing corners
+# ECO on the routed extraction at both timing corners
 eco: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl flow/eco_opens.tcl flow/eco_fill.tcl checks/spef_opens.py constraints/func.sdc $(FLOW_LIBS) FORCE
@@ -232,8 +232,8 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
 	done
 	$(call timed_stage,$(OPENROAD_STAGE) flow/eco_fill.tcl,6_eco_fill)
 
-# one attempt of the ECO stage; a pin left without an access point is
-# recorded in 6_eco_avoid.txt, which the next attempt reads
+# One ECO attempt. A pin left without an access point is recorded in
+# 6_eco_avoid.txt, which the next attempt reads.
 .PHONY: eco-attempt
 eco-attempt:
 	$(call timed_stage,$(OPENROAD_STAGE) flow/eco.tcl,6_eco)

@@ -9,14 +9,14 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Every net but the trunk stays on met1 to met4, and met5 is left out of
-# the grid altogether, since the overflow passes would otherwise spread
+# the grid altogether, because the overflow passes would otherwise spread
 # nets onto it whatever their own range. The trunk is already wired on met4
-# and met5, and the global router passes over nets with wiring. Clock nets
-# take met3 and met4, which carried 12% and 8% of their tracks in route_10:
-# on met1 to met4 the crowded gain table sent group nets of the clock gates
-# round detours of up to 0.25 pF (41 register clock pins over the slew limit
-# at tt at global-route parasitics, 20 with met3 and met4; trials of the
-# tree stage).
+# and met5, and the global router passes over nets with wiring.
+# Clock nets take met3 and met4, which carried 12% and 8% of their tracks in
+# route_10. On met1 to met4 the crowded gain table sent group nets of the
+# clock gates round detours of up to 0.25 pF. In trials of the tree stage at
+# global-route parasitics, 41 register clock pins were over the slew limit at
+# tt, against 20 with met3 and met4.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -39,11 +39,12 @@ report_met5_guides
 estimate_parasitics -global_routing
 report_stage 5_2_global_route_repaired
 
-# Antennas by diodes only, with margin for the SRAM inputs that their LEF
-# copies describe. Jumpers are left out because a jumper over a met4 wire is
-# drawn on met5. With the trunk's fixed wiring in the database the repair
-# takes the routing for detailed routing and stopped on an assertion inside
-# repairAntennas (route_6), so it then waits for detailed route.
+# Antennas are repaired by diodes only, with margin for the SRAM inputs that
+# their LEF copies describe. Jumpers are left out because a jumper over a
+# met4 wire is drawn on met5. With the trunk's fixed wiring in the database
+# the repair takes the routing for a detailed route and stopped on an
+# assertion inside repairAntennas (route_6), so a pre-routed trunk leaves the
+# repair to the route stage.
 set channel [open $build/trunk_nets.txt]
 set names [split [string trim [read $channel]] \n]
 close $channel
@@ -51,9 +52,10 @@ set prerouted 0
 foreach name $names {
     if {[[$block findNet $name] getWire] ne "NULL"} { incr prerouted }
 }
-# Two rounds only: from the third round on, the reroute after each round
-# took 19 minutes and more in the crowded gain table (route_11), and the route
-# stage repairs what is left in rounds of its own.
+
+# Two rounds only, because from the third round on the reroute after each
+# round took 19 minutes and more in the crowded gain table (route_11). The
+# route stage repairs what is left in rounds of its own.
 if {$prerouted == 0} {
     repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
 }

@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: tclsh flow/longlife.tcl OUT_DIR TECH_LEF [SETTINGS]
-
 lassign $argv out_dir tech_lef settings
 if {$out_dir eq "" || $tech_lef eq ""} {
     puts stderr "usage: tclsh flow/longlife.tcl OUT_DIR TECH_LEF \[SETTINGS\]"
@@ -40,7 +38,7 @@ if {$settings ne ""} {
     source $settings
 }
 
-# liberty: every max_transition is held to the data limit
+# every Liberty max_transition held to the data limit
 set pattern {^(\s*(?:default_)?max_transition\s*:\s*)([-+0-9.eE]+)(\s*;.*)$}
 array set derived {}
 foreach path [concat \
@@ -76,7 +74,7 @@ proc pin_gate_areas {text} {
     return $areas
 }
 
-# sram abstracts: gate area on every input that has none, so that antenna repair sees the macro pins
+# gate area on every SRAM input that has none, so that antenna repair sees the macro pins
 foreach sram $srams {
     set pin ""
     set added 0
@@ -97,7 +95,7 @@ foreach sram $srams {
     puts "longlife: $sram.lef ANTENNAGATEAREA $antenna_gate_area on $added input pins"
 }
 
-# trunk rule: twice the minimum width and spacing of met4 and met5
+# trunk rule at twice the minimum width and spacing of met4 and met5
 set minimum {met4 {} met5 {}}
 set layer ""
 foreach line [split [slurp $tech_lef] \n] {

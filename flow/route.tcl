@@ -24,8 +24,8 @@ set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # The trunk nets are released for the repair, which cannot join a
-# dont_touch net (ODB-0373), and keep their diodes: taking diodes off after
-# a detailed route in this session stopped the second detailed route
+# dont_touch net (ODB-0373), and keep their diodes, because taking diodes off
+# after a detailed route in this session stopped the second detailed route
 # (route_7, exit 139). With the pre-route on, such a diode would stay
 # unconnected, which the open check reports.
 set channel [open $build/trunk_nets.txt]

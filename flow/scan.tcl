@@ -92,7 +92,7 @@ proc serpentine {insts} {
     return $order
 }
 
-# balanced chains: pclk flops end the chain whose strip holds them, the rest are cut in x
+# balanced chains cut in x, with the pclk flops at the end of the chain whose strip holds them
 set chains 8
 set clk_flops {}
 set pclk_flops {}
@@ -236,8 +236,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
-# Scan enable: a port buffer and a tree of buffers over clusters of at most
-# 24 loads. repair_design alone strings its buffers in a line (16 ns).
+# Scan enable is driven by a port buffer and a tree of buffers over clusters
+# of at most 24 loads, because repair_design alone strings its buffers in a
+# line (16 ns).
 proc bisect {points size} {
     if {[llength $points] <= $size} {
         return [list $points]

@@ -25,7 +25,7 @@ proc save_stage {name} {
     file rename -force $::build/$name.odb.tmp $::build/$name.odb
 }
 
-# the one instance of a master whose name matches a pattern, so that no full path is written down
+# single instance of a master by name pattern, so that no full path is written down
 proc find_macro {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: tclsh flow/sram_lift.tcl LONGLIFE_DIR OUT_DIR
-
 # The SRAM views limit the address and mask pins to 0.04 ns, which no cell
 # meets, and repair_design stops on them at the slow corner (RSZ-0090). The
 # flow stages read these copies with the pins at the 1.0 ns data limit, and

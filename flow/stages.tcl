@@ -9,7 +9,8 @@ proc connect_supplies {} {
     global_connect
 }
 
-# setup at ss_100C_1v60 and hold at both corners; the SRAMs have only a typical view, derated by the SDC
+# Setup at ss_100C_1v60 and hold at both corners. The SRAMs have only a
+# typical view, which the SDC derates.
 set fast_libs [list \
     $longlife/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
     $sram_lift/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
@@ -52,7 +53,7 @@ proc report_stage {name} {
     exec head -6 $report >@ stdout
 }
 
-# parasitics from the kit's RC rules: max for the slow corner, nom for typical, min for the fast one
+# kit RC rules by corner
 set rc_rules [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/sky130A/libs.tech/openlane
 array set corner_rules {
     ss_100C_1v60 max
@@ -60,10 +61,10 @@ array set corner_rules {
     ff_n40C_1v95 min
 }
 
-# Net and instance names of the flat database hold '/', which the SPEF reader
-# takes for the hierarchy divider, so nothing with such a name was annotated
-# (STA-1650). The SPEF is written with '|' as its divider and read back with
-# '|' as the separator.
+# The SPEF is written with '|' as its divider and read back with '|' as the
+# separator. Net and instance names of the flat database hold '/', which the
+# SPEF reader takes for the hierarchy divider, and nothing with such a name
+# was annotated (STA-1650).
 proc extract_corner {corner spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rc_rules/rules.openrcx.sky130A.$::corner_rules($corner).calibre
@@ -85,10 +86,10 @@ proc read_flat_spef {args} {
     set_hierarchy_separator /
 }
 
-# The trunk is pre-routed and fixed before global routing, and the global
-# router leaves a net with wiring alone. Repair must not size, buffer or move
-# anything on it either, so its nets and cells are held by dont_touch in every
-# session that repairs.
+# With the pre-route on, the trunk is wired and fixed before global routing,
+# and the global router leaves a net with wiring alone. Repair must not size,
+# buffer or move anything on the trunk either, so its nets and cells are held
+# by dont_touch in every session that repairs.
 proc hold_trunk {} {
     set block [ord::get_db_block]
     set left {}
@@ -109,10 +110,9 @@ proc hold_trunk {} {
         if {[$net getWire] eq "NULL" && ![dict exists $left $name]} { error "trunk net $name has no pre-route" }
         set_dont_touch [sta::find_net $name]
         foreach iterm [$net getITerms] {
-            # A clock gate stays open to repair, which buffers its enable
-            # nets: repair may not buffer a net into a dont_touch pin
-            # (RSZ-3006), and with the gates at their registers the enable
-            # nets run up to 200 um.
+            # Clock gates stay open to repair, because repair cannot buffer a
+            # net into a dont_touch pin (RSZ-3006), and with the gates at
+            # their registers the enable nets run up to 200 um.
             if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
             dict set cells [[$iterm getInst] getName] 1
         }
@@ -125,10 +125,10 @@ proc hold_trunk {} {
     puts "trunk: $nets nets and [dict size $cells] cells held, [dict size $left] nets without pre-route left to the routers"
 
     # The global router reads a net with the double rule as taking far more
-    # tracks than it does (one net read as 190 tracks of overflow in a gcell
-    # of 17 in route_3, and route_7's repair after it ran for over 15 minutes
-    # without a result), so the nets left to the routers go without their
-    # rule until trunk_rule_back puts it on for the detailed router.
+    # tracks than it does. In route_3 one net read as 190 tracks of overflow
+    # in a gcell of 17, and route_7's repair after it ran for over 15 minutes
+    # without a result. The nets left to the routers therefore go without
+    # their rule until trunk_rule_back puts it on for the detailed router.
     set ::held_rules {}
     foreach name [dict keys $left] {
         set net [$block findNet $name]

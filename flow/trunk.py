@@ -137,8 +137,8 @@ if os.environ.get("TRUNK_PREROUTE", "0") != "1":
     for name in trunk_names:
         trunk[name].setNonDefaultRule(rule)
         trunk[name].setDoNotTouch(True)
-    # Clock gates stay open to repair, which buffers their enable nets:
-    # repair may not buffer a net into a dont_touch pin (RSZ-3006).
+    # Clock gates stay open to repair, which buffers their enable nets and
+    # cannot buffer a net into a dont_touch pin (RSZ-3006).
     for inst in trunk_cells.values():
         inst.setPlacementStatus("LOCKED")
         if "sdlclkp" not in inst.getMaster().getName():
@@ -278,7 +278,7 @@ for inst in block.getInsts():
 print(f"trunk: obstacles read, {time.time() - started:.0f} s")
 
 
-# generated vias: the met3 landing holds the minimum area, the met4 and met5 landings the trunk width
+# generated vias, with the minimum area on the met3 landing and the trunk width on met4 and met5
 def make_via(name, bottom, cut, top, bottom_half, cut_half, top_half):
     via = block.findVia(name)
     if via is not None:
