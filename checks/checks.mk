@@ -11,7 +11,7 @@ CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(LONGLIFE_DIR)/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 CHECK_OPENROAD = CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -no_splash -exit -threads 2
 
-# inputs, each with the flow's default; % in CLOCK_SPEF stands for the corner
+# inputs with the flow's defaults, % in CLOCK_SPEF stands for the corner
 CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_SPEF ?= $(FLOW_BUILD)/6_final_%.spef
 CLOCK_SDC ?= constraints/func.sdc
@@ -35,8 +35,8 @@ SCAN_SHIFT = SCAN_LIBERTY=$(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib 
 	SCAN_CELL_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	SCAN_CLOCKS="clk pclk" SCAN_RESETS="rst_n presetn" tclsh checks/scan_shift.tcl
 
-# The tools' own notes go to the log and the check's lines to the screen.
-# A script that stops on an error before its verdict is given one.
+# Tool notes go to the log and the check's lines to the screen. A script
+# that stops on an error before its verdict is given a FAIL.
 define show_check
 	grep -v -E '^\[(INFO|WARNING)|^ +sky130_sram' $(1); \
 	if [ $$status != 0 ] && [ "$$(tail -n 1 $(1))" != FAIL ]; then echo "stopped with status $$status"; echo FAIL; fi
@@ -100,9 +100,9 @@ longlife-selftest:
 		tclsh flow/longlife.tcl $(CHECKS_BUILD)/selftest/longlife $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		tests/cases/longlife/loosening.tcl)
 
-# the hand-off checks must refuse a pin off its edge or layer, and a model
-# of the fast corner compared at the slow one; the second reads the views
-# that make handoff built
+# The hand-off checks must refuse a pin off its edge or layer, and a model
+# of the fast corner compared at the slow one. The second case reads the
+# views that make handoff built.
 handoff-selftest:
 	$(call expect_failure,handoff_pins_moved,^apb_psel on met1$(comma) planned met2 or met3 fail$$,\
 		PINS_LEF=tests/cases/handoff/pins_moved.lef PINS_FLOORPLAN=tests/cases/handoff/pins_floorplan.txt \

@@ -88,8 +88,8 @@ proc arrival {pin edge} {
     return $value
 }
 
-# skew is the spread of the latest arrivals over the registers' clock pins,
-# and insertion delay the latest of them; macro clock pins are only reported
+# Skew is the spread of the latest arrivals over the registers' clock pins,
+# and insertion delay the latest of them. Macro clock pins are only reported.
 set failed 0
 foreach clock_name [concat $judged $reported] {
     set clock [get_clocks -quiet $clock_name]

@@ -142,7 +142,7 @@ dict for {pin fields} $pins {
     }
 }
 
-# one line a group
+# one line per group
 dict for {group members} $groups {
     if {![dict exists $seen $group]} continue
     set shapes [dict get $seen $group]

@@ -59,7 +59,7 @@ set env(TIMING_PORTS) $ports
 set env(TIMING_LOAD) 0.010
 set env(SIGNOFF_ROLE) [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
 
-# flat: the block's own database at this corner, with its SDC's derates
+# flat timing of the block's database at this corner, with its SDC's derates
 set env(TIMING_SIDE) flat
 set env(TIMING_FIGURES) $out/flat.txt
 set env(TIMING_LIBS) [list $cell_lib {*}$sram_libs]
@@ -68,7 +68,7 @@ if {[run $out/flat.log openroad -no_init -no_splash -exit -threads 4 $here/port_
 }
 set flat [read_figures $out/flat.txt]
 
-# model: the Liberty view in a wrapper that passes every port through
+# model timing of the Liberty view, in a wrapper that passes every port through
 set buses {}
 array set highest {}
 foreach line $flat {

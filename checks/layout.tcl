@@ -70,8 +70,8 @@ proc trunk_nets {block} {
     return $nets
 }
 
-# every shape of a net as {layer kind xl yl xh yh}, kind wire, via or special;
-# a via gives one shape on each of its layers
+# every shape of a net as {layer kind xl yl xh yh}, kind wire, via or special,
+# with one shape on each layer of a via
 proc net_shapes {net} {
     set shapes {}
     set wire [$net getWire]

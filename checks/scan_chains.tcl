@@ -113,9 +113,9 @@ proc from_port {net name} {
     }
 }
 
-# scan flops and scan outputs that a net reaches, through buffers, inverters,
-# lockup latches and the and2 gates that test_mode opens; a lockup latch
-# passes data in the same cycle, so it adds no shift to the chain
+# Scan flops and scan outputs that a net reaches, through buffers, inverters,
+# lockup latches and the and2 gates that test_mode opens. A lockup latch
+# passes data in the same cycle, so it adds no shift to the chain.
 proc reached {net polarity} {
     set found {}
     set frontier [list [list $net $polarity]]

@@ -1,6 +1,6 @@
-// Models of the kit cells sky130_fd_sc_hd__dlclkp and __sdlclkp, which
-// yosys read_liberty leaves out because GCLK is given by a statetable.
-// The latch is open while CLK is low, as in the Liberty statetable.
+// yosys read_liberty leaves out sky130_fd_sc_hd__dlclkp and __sdlclkp,
+// because their GCLK is given by a statetable. As in that statetable, the
+// latch is open while CLK is low.
 
 module sky130_fd_sc_hd__dlclkp_1 (GCLK, GATE, CLK);
     output GCLK;

@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Opens in a SPEF: a net whose resistor network does not join all its pins.
-
-usage: spef_opens.py SPEF
-
-Every net with a *RES section is judged: its pins (*CONN) and the nodes of
-its resistors are joined by union-find, and a net whose pins fall into more
-than one group is an open. Each open prints one line 'open NET groups N'.
-A net with two or more pins and no *RES section cannot be judged (the
-extractor lumps a net that it did not split into segments); such nets are
-counted and named on the summary line, and are not called connected.
-
-Exit status 1 when an open is found or the file cannot be read or parsed.
-The last line is PASS or FAIL.
-"""
 import sys
 
 
@@ -95,6 +81,8 @@ def main():
                     if groups > 1:
                         opens.append((net, groups))
                 elif len(pins) > 1:
+                    # A net without resistors was lumped by the extractor and
+                    # cannot be judged. It is counted and named, never called connected.
                     unjudged.append(net)
                 net = None
                 continue

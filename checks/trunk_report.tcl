@@ -47,7 +47,7 @@ proc place_box {inst box} {
         [expr {max($x1, $x2) + $origin_x}] [expr {max($y1, $y2) + $origin_y}]]
 }
 
-# wires, patches and vias of each trunk net; a via keeps its boxes together
+# wires, patches and vias of each trunk net, with each via's boxes kept together
 set objects {}
 dict for {name net} $trunks {
     set wire [$net getWire]
@@ -321,6 +321,7 @@ proc touches {a b} {
     lassign $b other oxl oyl oxh oyh
     return [expr {$layer eq $other && $xl <= $oxh && $oxl <= $xh && $yl <= $oyh && $oyl <= $yh}]
 }
+
 proc find {item} {
     while {$::parent($item) ne $item} {
         set ::parent($item) $::parent($::parent($item))
@@ -328,6 +329,7 @@ proc find {item} {
     }
     return $item
 }
+
 row [format "%-28s %5s %10s %s" net pins pieces verdict] 0
 dict for {name net} $trunks {
     array unset ::parent

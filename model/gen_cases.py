@@ -447,8 +447,8 @@ def case_window_change_groups():
     return builder, run_model(builder.words, builder.beats)
 
 
-# windows 2 and 5 are the measured ones: each adds onto groups that window 0 or 3 wrote on
-# process 1 while process 0's block of window 1 or 4 is read out
+# windows 2 and 5 are measured, each adding onto groups that window 0 or 3 wrote on process 1
+# while process 0's block of window 1 or 4 is read out
 READOUT_OVERLAP_MEASURED = (2, 5)
 
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# runs every step and prints one line of totals, so a failing step does not
-# hide the ones after it
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
@@ -8,6 +6,8 @@ mkdir -p build/check
 steps=(model-test cases-check bench-mutants xcheck assertions place flow-check flow-check-selftest early)
 passed=0
 failed=0
+
+# every step runs, so that a failing step hides none after it
 for step in "${steps[@]}"; do
   echo "=== $step"
   if make --no-print-directory "$step" > >(tee "build/check/$step.log") 2>&1; then

@@ -1,9 +1,3 @@
-# usage, from the repository:
-#   PROBE_BUILD=build PROBE_DB=4_3_trunk PROBE_CORNER=tt PROBE_PARASITICS=global_route \
-#   PROBE_OUT=/tmp/probe openroad -no_init -no_splash -exit scripts/clock_probe.tcl
-# PROBE_PARASITICS is placement, global_route or a SPEF written by the flow.
-# It prints figures for judging a tree before routing, and no verdict.
-
 foreach name {PROBE_BUILD PROBE_DB PROBE_CORNER PROBE_PARASITICS PROBE_OUT} {
     if {![info exists ::env($name)]} { error "clock probe: $name is not set" }
 }

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Writes short excerpts of a make signoff run's reports to stdout, for a run
-# record under runs/: the sign-off verdict and its check lines, the project's
-# checks, and the ECO's opens rounds. Usage: scripts/run_excerpts.sh BUILD_DIR
 set -eu
 build=${1:?usage: run_excerpts.sh BUILD_DIR}
 for file in signoff-run/signoff.log checks/clock_ss_100C_1v60.log checks/trunk_report.log checks/signal_layers.log checks/opens_ss_100C_1v60.log checks/opens_tt_025C_1v80.log checks/opens_ff_n40C_1v95.log checks/clock_tt_025C_1v80.log checks/clock_ff_n40C_1v95.log checks/trunk_report.txt flow/logs/6_eco.log; do

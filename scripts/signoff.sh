@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# rebuilds the block to GDS, runs the project's own checks and the sign-off
-# command, and prints one line of totals; a failing step does not stop the
-# steps after it, so every miss of one run is known
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-run
@@ -9,6 +6,8 @@ mkdir -p build/signoff-run
 steps=(final handoff handoff-selftest xcheck assertions flow-check flow-check-final clock-check open-check layer-check trunk-report scan-check checks-selftest)
 passed=0
 failed=0
+
+# every step runs, so that one run shows every miss
 for step in "${steps[@]}"; do
   echo "=== $step"
   if make --no-print-directory "$step" > >(tee "build/signoff-run/$step.log") 2>&1; then

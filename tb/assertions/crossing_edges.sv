@@ -45,7 +45,7 @@ module crossing_edges (
     end
   endfunction
 
-  // read by the clk domain; the head word counts only while it is flagged valid
+  // read by the clk domain, the head word only while it is flagged valid
   always @(desc_valid)
     judge("desc_valid", core_armed, rst_n, clk_edge, "clk", core_changes);
 
