@@ -252,8 +252,9 @@ a 1024x8 macro) are assigned as follows.
      - 4 s + ((a + 2 [j >= 16]) mod 4)
      - {harq, floor(w / 8)}
 
-The pattern changes only at w = 16 R, 32 R, 64 R and 96 R, all multiples of
-8, so an aligned group of eight positions always covers eight different banks.
+The pattern changes only at w = 16 R, 32 R, 64 R and 96 R. These are all
+multiples of 8, and an aligned group of eight positions therefore always covers
+eight different banks.
 The lane crossbar is then a compaction of the next LLRs onto the group's
 non-dummy positions followed by one of four fixed lane-to-bank permutations.
 
@@ -264,9 +265,9 @@ entries and both interlaced slots of row r in columns j and j + 16. Slot
 (j, r) holds d1 of step k and d2 of step k + 1, slot (j + 16, r) holds d1 of
 step k + 1 and d2 of step k + 2, which is kept for the next beat. The first
 beat's d2 of step 0 is fetched by a priming read. A test of the reference
-model enumerates every K of the table and shows that the eight positions of
-every aligned group and the six reads of every readout beat land on distinct
-banks (and the four positions of every group at four lanes).
+model enumerates each K of the table and shows that the eight positions of
+each aligned group, the four positions of each group at four lanes, and the
+six reads of each readout beat land on distinct banks.
 
 A new block starts from zero without a clearing pass. A written flag per lane
 group and HARQ process (2 x 396 flags at K = 1,024 and eight lanes) records
@@ -302,16 +303,16 @@ Clocks, resets and modes
      - 40 ns
      - ``test_mode`` = 1, ``scan_en`` = 1
 
-``clk`` and ``pclk`` are asynchronous. Every crossing between them is a
+``clk`` and ``pclk`` are asynchronous. Each crossing between them is a
 two-flop synchronizer, a Gray pointer, data qualified by a synchronized
 pointer, or an event toggle, and is bounded by ``set_max_delay`` rather than
-cut by clock groups. Each reset is asserted asynchronously and released
-through a two-flop synchronizer of its own clock. Each reset clears
-only its own domain. The descriptor FIFO learns of the other domain's reset
-through a four-phase flush handshake, so a reset of either domain empties the
-FIFO without moving one pointer alone (design review, R11). In
-``test_mode`` the reset synchronizers pass the raw reset, so scan controls
-every asynchronous reset.
+cut by clock groups. Each reset is asserted asynchronously, is released
+through a two-flop synchronizer of its clock, and clears only its domain. The
+descriptor FIFO learns of the other domain's reset through a four-phase flush
+handshake. A reset of either domain therefore empties the FIFO without moving
+one pointer alone (design review, R11). In ``test_mode`` the reset
+synchronizers pass the raw reset, which gives scan control of every
+asynchronous reset.
 
 Scan uses eight chains, stitched by location after placement, shifted at
 25 MHz. The clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
@@ -320,8 +321,8 @@ Scan uses eight chains, stitched by location after placement, shifted at
 Long-life view
 --------------
 
-The meters are rated for fifteen years of continuous operation, so the block
-is closed to a view that tightens the kit and never loosens it. The kit's DRC,
+Because the meters are rated for fifteen years of continuous operation, the
+block is closed to a view that only tightens the kit. The kit's DRC,
 LVS and antenna decks therefore apply unchanged. ``flow/longlife.tcl`` writes
 run-time copies of the kit's cell and SRAM Liberty files and SRAM abstracts,
 and the trunk rule, at build time. The constraints add the derates. Nothing of
@@ -459,15 +460,15 @@ Seven of a bank's ten addr1 bits, and five of a combiner's nine, sit on the
 east edge near the port-0 end. All logic therefore sits in the spine, the
 channels and the east bay, and every net to a port-0 pin comes down a channel
 and turns under the macro's outer edge. The outer strips are routing
-corridors only. A hard placement blockage keeps cells out of them and no rows
-are made there, so they carry neither taps nor rails. Every macro input on the
-outer half of a macro is driven by a buf_4 at the outer end of the channel
-beside it, and so is every clk0 by its clock buffer. Setup repair runs without
-buffer removal in every stage so that these buffers stay. A pin on the west or east edge is then within 100 um of its
-driver. An outer-edge pin is on met4 and may lie up to 330 um away along the
-corridor, where the net runs on met3 and joins the macro's gate only at met4,
-so the long run does not count against the pin's antenna ratio. The
-floorplan check measures both limits.
+corridors only. A hard placement blockage keeps cells out of them, and no rows
+are made there, which leaves them without taps or rails. Each macro input on
+the outer half of a macro is driven by a buf_4 at the outer end of the channel
+beside it, and each clk0 likewise by its clock buffer. Setup repair runs
+without buffer removal in all stages to keep these buffers. A pin on the west
+or east edge is then within 100 um of its driver. An outer-edge pin is on met4
+and may lie up to 330 um away along the corridor. The net runs on met3 there
+and joins the macro's gate only at met4, so the long run does not count
+against the pin's antenna ratio. The floorplan check measures both limits.
 
 .. list-table:: Outline (core inside a 10.12 x 10.88 um margin)
    :header-rows: 1
@@ -523,15 +524,15 @@ global router's derating (met1 0.45, met2 0.35, met3 and met4 0.1).
      - 88 + 72
 
 The south pins come in through the three 100 um channels, so that no pin net
-runs along a corridor: APB inputs in the western one, clocks, resets, test
-and scan in the trunk's, and APB outputs in the eastern one, with clk and pclk
-on met4 in the trunk column. The equalizer pins sit on the west edge and the
-decoder pins on the east edge, both at spine height. Soft placement blockages
-keep the placer out of the channel mouths. Every net but the clock trunk is
-routed on met1 to met4, and met5 is left out of the routers' grids, so no
-signal or leaf clock can reach it. A floorplan or routing change is judged at
-global route, which prints its overflow and the number of nets outside the
-trunk with a met5 guide. In the route_4 global-route probe (met1 to met4
+runs along a corridor. The APB inputs use the western channel, the clocks,
+resets, test and scan pins the trunk channel, and the APB outputs the eastern
+channel. clk and pclk are on met4 in the trunk column. The equalizer pins sit
+on the west edge and the decoder pins on the east edge, both at spine height.
+Soft placement blockages keep the placer out of the channel mouths. Every net
+but the clock trunk is routed on met1 to met4, and met5 is left out of the
+routers' grids, which keeps signals and leaf clocks off it. A floorplan or
+routing change is judged at global route, which prints its overflow and the
+number of nets outside the trunk with a met5 guide. In the route_4 global-route probe (met1 to met4
 alone, trunk not yet pre-routed) both were zero after seven overflow passes.
 
 Power grid
@@ -553,10 +554,10 @@ The clock root enters on the south edge on met4 (clk, with pclk beside it in
 the same column) and rises on met4 through the trunk channel to the spine. A
 clkbuf_16 above the south corridor at the foot of the channel drives three
 spine drivers at the top of the rise, one for each third of the taps in x.
-The middle third lies beside the drivers, so its driver is a clkbuf_8. Each
-spine tap covers at most 600 registers within 280 um in x (11 taps). The
+The driver of the middle third, which lies beside the drivers, is a
+clkbuf_8. Each spine tap covers at most 600 registers within 280 um in x (11 taps). The
 registers more than 100 um beyond the spine band, at the outer ends of the
-channels beside the SRAM inputs, have taps of their own, one for each channel
+channels beside the SRAM inputs, have separate taps, one for each channel
 end (5 taps), because a spine tap that also held them took their depth for
 its whole tree. One more tap takes the clock gates and hangs on the rise
 beside the spine drivers. The tree builder grows a tree below each tap, and
@@ -569,7 +570,7 @@ at ss gets clkbuf_4 stages (about 0.23 ns each) ahead of its root, as many as
 keep that register within 0.05 ns of the latest register of the tree as
 built. The latest arrival is aligned rather than the median, so that
 insertion delay stays as built. The gates' tap is aligned last, against the
-other taps' latest register less 0.2 ns: its group nets are the longest leaf
+other taps' latest register less 0.2 ns. Its group nets are the longest leaf
 nets, and placement parasitics, by which the tree stage judges, put the gated
 registers about 0.2 ns earlier against the other taps than global-route
 parasitics do.
@@ -582,35 +583,50 @@ column wherever the row has room, drives one clkbuf_16 for each group of
 registers, and each group buffer stands 25 um from the gate towards its
 group. The groups hold at most 4 registers, and each group's box with the
 gate spans at most 300 um (width plus height). The gates stay open to repair,
-which buffers their enable nets. Trials of the tree stage, judged at
-global-route parasitics at tt against the 150 ps clock slew limit, led here:
-groups of 8 driven from the gate cluster (route_10) put 105 register clock
-pins over; group buffers driven by the gate itself made the gate's delay
-follow its number of groups (0.56 to 0.79 ns at ss); group buffers at the
-groups' centres filled the gain table with branch wire (124 over); all group
-buffers at the gate sent their nets out of the same few gcells, round detours
-of up to 0.25 pF (40 over); the 25 um step left 3 to 9. Clock nets are routed
-on met3 and met4, where route_10 used 12% and 8% of the tracks; on met1 to
-met4 the same tree had twice the pins over.
+which buffers their enable nets. The arrangement was chosen from trials of the
+tree stage, judged at global-route parasitics at tt against the 150 ps clock
+slew limit.
 
-Registers that the tree builder hung on an inner net get buffers of their own
-down to the depth of their tap's other registers. Each SRAM clock pin gets a
-buffer of its own fed from the net above the nearest leaf buffer of a tap's
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outcome
+   * - groups of 8 driven from the gate cluster (route_10)
+     - 105 register clock pins over
+   * - group buffers driven by the gate itself
+     - the gate's delay followed its number of groups (0.56 to 0.79 ns at ss)
+   * - group buffers at the groups' centres
+     - branch wire filled the gain table (124 over)
+   * - all group buffers at the gate
+     - their nets left the same few gcells, round detours of up to 0.25 pF
+       (40 over)
+   * - group buffers 25 um from the gate
+     - 3 to 9 over
+
+Clock nets are routed on met3 and met4, where route_10 used 12% and 8% of the
+tracks. On met1 to met4 the same tree had twice the pins over.
+
+Registers that the tree builder hung on an inner net get added buffers down
+to the depth of the other registers of their tap. Each SRAM clock pin gets a
+separate buffer fed from the net above the nearest leaf buffer of a tap's
 tree. A clk1 buffer stands beside that leaf buffer, and a clk0 buffer at the
 outer end of the channel beside the pin. A pin more than 250 um from its
-buffer gets a second clkbuf_8 beside it, outside the macro edge: bank 3's
-clk1, 515 um away, had 193 ps of slew at tt in route_10. Skew must stay within
+buffer gets a second clkbuf_8 beside it, outside the macro edge. In route_10
+the clk1 pin of bank 3, 515 um from its buffer, had 193 ps of slew at tt.
+Skew must stay within
 0.6 ns and insertion delay within 3.5 ns at every corner.
 
 Every clock net that does not drive registers, latches or macro clock pins is
 a trunk net: the root and spine nets, the delay stages, every inner level of
 each tap's tree, each gate's input net, the net from the gate to its
-clkbuf_16 and the net from that buffer to the group buffers. The trunk stage (``flow/trunk.py``) finds them from the netlist,
-locks their cells and keeps them from repair. The trunk rule is twice the
+clkbuf_16 and the net from that buffer to the group buffers. The trunk stage
+(``flow/trunk.py``) finds them from the netlist, locks their cells and keeps
+them from repair. The trunk rule is twice the
 minimum width and spacing on met4 and met5. The met5 straps stand
 in pairs 1.6 um apart, which leaves a 22.4 um gap of three trunk tracks every
 27.2 um, and a free met5 band along the spine and a free met4 column in the
-trunk channel stay clear of straps. The trunk report lists every segment and
+trunk channel stay clear of straps. The trunk report lists each segment and
 via stack of every trunk net with its layer, width and spacing, over the
 routed database.
 
@@ -621,8 +637,8 @@ each pin rising to met4 through a generated via stack whose met3 landing is
 every pin of 85 of the 142 nets, but not the nets of the clock-gate cluster,
 and the detailed router then stopped on a pin without access at a trunk
 buffer (route_6). The setting is off by default, so the routers draw the
-trunk nets on met3 and met4 like any clock net, and the trunk report fails. A net whose search
-cannot reach every pin is listed in ``trunk_left.txt``.
+trunk nets on met3 and met4 like any clock net, and the trunk report fails. A
+net whose search cannot reach every pin is listed in ``trunk_left.txt``.
 
 Verification
 ------------
@@ -678,7 +694,7 @@ its commit message.
 Reset crossings
 ---------------
 
-Each reset clears asynchronously only registers of its own clock domain. The
+Each reset clears asynchronously only registers of its clock domain. The
 descriptor FIFO and the event crossing learn of the other domain's reset
 through a four-phase flush handshake, which "Nakhodka-DRM interface"
 describes in section Resets. Flush signals cross in two stages and FIFO
