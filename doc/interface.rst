@@ -8,8 +8,8 @@ descrambles the final subframe of each window, de-rate-matches the LLRs into a
 soft buffer of two HARQ processes, and streams each finished code block to the
 decoder on a 48-bit valid/ready stream. Software describes every window with a
 descriptor written over APB. The arithmetic follows "Physical channels and
-modulation" (TS 36.211) sections 6.3.1, 7.1 and 7.2 and "Multiplexing and
-channel coding" (TS 36.212) sections 5.1.3.2 and 5.1.4.1.
+modulation" sections 6.3.1, 7.1 and 7.2 and "Multiplexing and channel coding"
+sections 5.1.3.2 and 5.1.4.1.
 
 Ports
 -----
@@ -523,8 +523,8 @@ event crossing only through synchronizers, as a flush. The side that was reset
 holds a flush request until the other side has answered it. The answering side
 stops transfers, clears its FIFO pointer synchronously and holds its answer
 until the request is withdrawn. While a flush is in progress the core takes no
-descriptor, every push is refused with cause 2, ``STATUS[4]`` is clear and core
-events are not recorded. Each FIFO pointer crosses through three stages and
+descriptor, each push is refused with cause 2, ``STATUS[4]`` is clear and
+core events are not recorded. Each FIFO pointer crosses through three stages and
 each flush signal through two, so a pointer that a reset has changed is never
 seen before the flush that explains it. A descriptor is therefore taken whole
 or not at all, whenever either reset falls.
