@@ -63,8 +63,8 @@ may list several.
        the pointers at 6, an access in the first cycle after release)
    * - R5
      - A one-subframe window after a window that left non-zero sums met two
-       rules at once: as a final subframe it added the old sums, as a first
-       subframe it passed nothing on.
+       rules at once. As a final subframe it added the old sums, and as a
+       first subframe it passed nothing on.
      - medium
      - A one-subframe window bypasses the combiner macros and the gain table,
        and each RE is demapped with its own beat's gain.
@@ -195,8 +195,8 @@ accepted, the first with its rule restated as in R22.
        macro's outer half, within 100 um of a side pin (R22 for the outer
        edge). Setup repair runs without buffer removal, so they stay.
      - floorplan check (SRAM drivers, all 306 within their limit), antenna
-       check of route_5 (4 nets, all on met1, none at an SRAM input; 3,201
-       diodes at global route in route_4 against 5,896 in route_3a)
+       check of route_5 (4 nets, all on met1, none at an SRAM input), and
+       3,201 diodes at global route in route_4 against 5,896 in route_3a
    * - R14
      - Behind a clock gate the clkbuf_8 of each group is the last buffer
        before its leaf cluster, so the gate's branch and the inner levels of
