@@ -5,13 +5,13 @@ Nakhodka-DRM is the PDSCH repetition combiner and turbo de-rate-matcher of the
 LTE-M modem, delivered as one hard block, ``nakhodka_drm``, on sky130hd. It
 holds 39,084 synthesized cells (route_10) and ten SRAM macros (two 512x32 and
 eight 1024x8) and runs its core at 80 MHz and its APB port at 25 MHz. The
-block is built against the long-life view of the kit (see the design plan,
-Long-life view), and every timing figure here includes its derates. What the
-ports carry is specified in the interface specification. This manual gives
-what the modem's top level must provide and keep.
+block is built against the long-life view of the kit (see "Nakhodka-DRM
+design plan", section Long-life view), and every timing figure here includes
+its derates. What the ports carry is specified in "Nakhodka-DRM interface".
+This manual gives what the modem's top level must provide and keep.
 
 Figures name the run they come from. The latest complete run is route_10
-(``runs/route_10.rst``), a ``make signoff`` from a clean clone of commit
+(run record route_10), a ``make signoff`` from a clean clone of commit
 ``368f82c`` through the final stage, the hand-off views, the project's checks
 and the whole sign-off run. The block is not signed off. The sign-off log of
 route_10 ends with this verdict::
@@ -88,8 +88,8 @@ south edge, and ``clk`` and ``pclk`` are on met4, all at the die boundary.
 The equalizer and decoder pins lie at the height of the spine between the
 macro rows (y 511.89 to 1,179.95 in the abstract of route_10). The south pins
 enter through three channels of the south row, so that no pin net runs along
-a corridor under the macros: the APB inputs through the channel between B0
-and B1 (x 1,269.04 to 1,369.42), the clocks, resets, test and scan pins
+a corridor under the macros. The APB inputs enter through the channel between
+B0 and B1 (x 1,269.04 to 1,369.42), the clocks, resets, test and scan pins
 through the trunk channel between B1 and B2 (x 1,824.72 to 1,925.10), and the
 APB outputs through the channel between B2 and B3 (x 2,380.40 to 2,480.78).
 ``clk`` runs on met4 from its pin up the trunk channel to the root buffer
@@ -167,17 +167,17 @@ the 84 clock gates the registers are split into groups of at most 8, and each
 group is driven by a clkbuf_16 beside the gate. At ss_100C_1v60 the latest
 ``clk`` register is a gain-table register behind a clock gate, and the
 earliest is a read-data register of the second combiner macro. The parent's
-tree must balance the block's ``clk`` and ``pclk`` pins against its own
-registers with these insertion delays. The Liberty models state the block's clock latency as
-``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk`` and
-``pclk``.
+tree must balance the block's ``clk`` and ``pclk`` pins against its
+registers with these insertion delays. The Liberty models state the block's
+clock latency as ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on
+``clk`` and ``pclk``.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock, and it clears only registers of its own
-domain. No port accepts a transfer while the logic behind it is in reset.
+synchronizer of its clock, and it clears only registers of its domain. No
+port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +215,9 @@ The chain that carries the ``pclk`` flip-flops ends its ``clk`` part with a
 lockup latch on ``clk``, which covers the skew between the two trees. Which
 chain that is follows the placement (chain 3 and ``scan_lockup_3`` in
 route_10), and its ``clk`` part never ends on the first stage of a
-synchronizer. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``presetn`` straight
-through, so the tester controls every asynchronous reset. The clock gates
-open while ``scan_en`` is 1. The SRAMs are not in the chains.
+synchronizer. In ``test_mode`` the reset synchronizers pass ``rst_n`` and
+``presetn`` straight through, so the tester controls every asynchronous
+reset. The clock gates open while ``scan_en`` is 1. The SRAMs are not in the chains.
 
 Each ``scan_out`` is driven through an and2 with ``test_mode`` after the
 chain's last flip-flop, so it is 0 whenever ``test_mode`` is 0. Case analysis
@@ -226,8 +226,8 @@ functional mode, and the test port keeps its 16 ns and 18 ns budgets there.
 On route_10's routed netlist the project's shift simulation
 (``make scan-check``) passed on all eight chains. Its functional phase, run
 with ``scan_en`` and ``test_mode`` at 0, found no flip-flop changed by
-``scan_in`` and every ``scan_out`` held at 0 (the method is described in
-``runs/scan_bench_1.rst``). In functional operation ``test_mode`` and ``scan_en``
+``scan_in`` and every ``scan_out`` held at 0 (run record scan_bench_1
+describes the method). In functional operation ``test_mode`` and ``scan_en``
 must be held at 0, and ``scan_in`` should be tied low.
 
 Power
@@ -271,7 +271,7 @@ rails lies at the macro of soft-buffer bank 1 (``u_bank1``).
      - 33%
      - 24.0 mV (1.33%)
 
-The drops of the levels add, so the parent's own drop from its supply to
+Because the drops of the levels add, the parent's drop from its supply to
 these feed points must stay within what is left. The analysis counts 4 mW
 for each 512x32 and 2.5 mW for each 1024x8 macro, and the SRAM power rests on
 their typical-only views, so the drop is an estimate.
@@ -410,7 +410,7 @@ setup and hold of inputs and the clock-to-output of outputs within 0.1 ns.
 from another database with placement parasitics, as handoff_1 did.
 
 route_10 built every view from its routed database, and ``make handoff``
-passed (``runs/handoff_2.rst``).
+passed (run record handoff_2).
 
 .. list-table:: Hand-off checks of route_10
    :header-rows: 1
@@ -432,8 +432,9 @@ Open items at release
 - The block is not signed off. route_10 ended SIGNOFF FAIL on clocks, for the
   clock slew at tt_025C_1v80, and the project's clock-tree check and trunk
   report failed.
-- The tree stage behind the clock gates has changed since route_10 (design
-  plan, Clock structure), and no complete run of it has produced views yet.
+- The tree stage behind the clock gates has changed since route_10
+  ("Nakhodka-DRM design plan", section Clock structure), and no complete run
+  of it has produced views yet.
   The views, figures and clock latencies in this manual are route_10's.
 - The insertion delay of ``clk`` at ss_100C_1v60 is 3.642 ns against 3.5 ns,
   and its skew is 0.596 ns, just within 0.6 ns (route_10). The latest
