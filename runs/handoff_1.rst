@@ -2,8 +2,9 @@ handoff_1: hand-off views and their checks on the clock-tree database
 ======================================================================
 
 No routed database was at hand, so ``make handoff`` ran on a copy of the
-placed and clock-tree database of the trunk (``4_2_cts``), with parasitics
-estimated from placement, at commit 212870f plus the hand-off scripts:
+placed and clock-tree database of the main branch (``4_2_cts``), with
+parasitics estimated from placement, at commit 212870f plus the hand-off
+scripts:
 
 .. code-block:: text
 
@@ -15,15 +16,15 @@ the trunk report were missing, as expected without routing, and the trunk
 report stopped with ``error: none of the 30 trunk nets has a wire``.
 
 The first model of the slow corner was written straight from the long-life
-Liberty with the SDC's derates set, and the port timing check refused it at all 32 judged figures:
-``eq_valid`` needed 3.498 ns of setup in flat timing and 2.829 ns in the
-model. OpenSTA's ``write_timing_model`` sets every ``set_timing_derate`` aside
-while it builds the model. With derates reset to 1.0, flat timing gave exactly
-the model's figure (9.671 ns of slack against 9.671), which confirmed the
-cause. The models are now written from run-time Liberty copies whose cell
-delays carry the derates of ``func.sdc`` (``flow/derate_lib.tcl``), read with
-``-max`` for the late and ``-min`` for the early analysis. The net derates
-(1.05 and 0.95) are not carried.
+Liberty with the SDC's derates set, and the port timing check refused it at
+all 32 judged figures. ``eq_valid`` needed 3.498 ns of setup in flat timing
+and 2.829 ns in the model. OpenSTA's ``write_timing_model`` sets every
+``set_timing_derate`` aside while it builds the model. With derates reset to
+1.0, flat timing gave the model's figure (9.671 ns of slack against 9.671),
+which confirmed the cause. The models are now written from run-time Liberty
+copies whose cell delays carry the derates of ``func.sdc``
+(``flow/derate_lib.tcl``), read with ``-max`` for the late and ``-min`` for
+the early analysis. The net derates (1.05 and 0.95) are not carried.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +54,10 @@ as the minimum too, so their minimum clock-to-output exceeds the flat one by
 The pin check found one fault, ``clk on met2, planned met4 fail``. The
 floorplan stage places ``clk`` on met2 at the foot of the trunk column, while
 the plan has the root enter on met4. Every other pin lies on its planned edge
-and layer: the equalizer on met3 at x 0.40 between y 657.22 and 955.06, the
-decoder on met3 between y 791.86 and 995.86 (spine 656.6 to 1,038.14), and
-the south group on met2 between x 1,233.49 and 1,846.21, within 450 um of the
-middle (1,681.3).
+and layer. The equalizer pins are on met3 at x 0.40 between y 657.22 and
+955.06, the decoder pins on met3 between y 791.86 and 995.86 (spine 656.6 to
+1,038.14), and the south group on met2 between x 1,233.49 and 1,846.21, within
+450 um of the middle (1,681.3).
 
 ``make handoff-selftest`` refused both bad inputs: a small abstract with
 ``apb_psel`` on met1 and ``eq_ready`` on the south edge, and the fast corner's

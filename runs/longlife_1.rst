@@ -54,8 +54,8 @@ Liberty copies now equal the kit's.
 The lifted copies changed from 0.5 to 1.0 ns, the data limit that sign-off
 holds these pins to. The flow then ran from synthesis (on the long-life SRAM
 views) through the clock tree at four threads, its stages on the lifted
-copies (views_1): no stage stopped on RSZ-0090, placement took 599 s, and the
+copies (views_1). No stage stopped on RSZ-0090, placement took 599 s, and the
 repaired tree closed setup at +0.078 ns (ss_100C_1v60) and hold at +0.120 ns
-(ff_n40C_1v95), against +0.223 and +0.120 ns for the trunk's own tree
-database. Nothing of views_1 was routed, so the effect of the 1.0 ns limit on
-the SRAM input nets after routing is unchecked.
+(ff_n40C_1v95), against +0.223 and +0.120 ns for the tree database of the
+main branch. Nothing of views_1 was routed, so the effect of the 1.0 ns limit
+on the SRAM input nets after routing is unchecked.

@@ -17,7 +17,7 @@ runs passed on the RTL in Verilator:
 Every run failed on its first decoder beat. Replacing one module at a time of
 ``soft_path`` with its Yosys reading isolated ``readout``, and a comparison of
 the two simulations' waveforms showed the first difference on
-``read_address``: the priming read of a block fetched word 0 of bank 6 instead
+``read_address``. The priming read of a block fetched word 0 of bank 6 instead
 of the word holding d2 of step 0. The address mux wrote
 ``bank_address[10*item_bank[item] +: 10]`` with a bank number held in a
 signal, which Yosys read as a constant zero. The mux was rewritten as a loop
@@ -39,12 +39,17 @@ over banks with constant part-selects (commit e4b4aa2).
      - not drawn
      - 20 of 20 caught
 
-The four survivors of the second run were a gain-table flag for OFDM symbol 0,
-which no case used, the de-rate-matcher's new-block register, seen only when a
-window's first lane group is held, readout's launch valid, seen only when a
-reset pulse falls between two clock edges in test mode, and the gain table's
-``update_valid`` without reset. Tests were added for the first three, which
-they now kill. The last survives: it changes the design only until the first
+The four survivors of the second run were these:
+
+- a gain-table flag for OFDM symbol 0, which no case used
+- the de-rate-matcher's new-block register, seen only when a window's first
+  lane group is held
+- readout's launch valid, seen only when a reset pulse falls between two
+  clock edges in test mode
+- the gain table's ``update_valid`` without reset
+
+Tests were added for the first three, which they now kill. The last survives.
+It changes the design only until the first
 clock edge after reset asserts, and its one lasting effect (a spurious table
 store in test mode) is overwritten by the next window's first beat before
 anything reads it. No test at the ports has been found that shows it.

@@ -1,5 +1,5 @@
 route_1: scan, clock tree and first routing of the full design
-=============================================================
+==============================================================
 
 The placed database of place_1 was taken through the new stages at eight
 threads: scan stitching, the clock tree with its long-life trunk, global and
@@ -59,10 +59,10 @@ the next one removed:
      - global and detailed routing split into two stages, detailed routing
        given met1 to met5
 
-Try 4 routed to zero router violations: global route in 534 s with no
-overflow (setup -0.526 ns before repair, +0.110 ns after), detailed routing
-in 51.7 minutes, antenna diodes, and a second detailed routing in 21.0
-minutes, again to zero violations.
+Try 4 routed to zero router violations. Global route took 534 s with no
+overflow (setup -0.526 ns before repair, +0.110 ns after), and detailed
+routing took 51.7 minutes. After the antenna diodes a second detailed routing
+took 21.0 minutes, again to zero violations.
 
 Sign-off on the routed database
 -------------------------------

@@ -3,8 +3,8 @@ route_10: make signoff with the gates' clkbuf_16 groups
 
 route_10 is ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a
 fresh clone of commit ``368f82c`` beside the locked limits, with an empty
-build folder. It carries route_9's two fixes, both in the tree stage: the
-supplies of the tree's cells are tied before the trunk stage makes them
+build folder. It carries the two fixes of route_9, both in the tree stage.
+The supplies of the tree's cells are tied before the trunk stage makes them
 dont_touch, and each clock gate's registers are split into groups of at most
 8 within 300 um, each driven by a clkbuf_16 beside the gate. Every stage ran
 to the end (synthesis 56 s, placement 479 s, tree 86 s, global route 210 s,
@@ -25,15 +25,15 @@ Grid and ir, which failed in route_9, passed, so the supply fix holds. The
 clock slew at tt improved from 1,130 pins over 150 ps (241.49 ps) to 107
 (213.79 ps) but still fails. A timing run at tt on the routed database with
 its SPEF finds 101 ``clk`` pins over 150 ps, 100 gain-table registers behind
-clock gates and one SRAM clock pin (bank 3 clk1, 193 ps). The worst net, ``clock_gated_58_1``, has its
-clkbuf_16 at (646, 627) beside the gate and 8 registers at x 811 to 855 um
-and y 627 to 774 um, so it carries 0.15 pF of wire and 0.17 pF in all. The
-buffer's own output transition at that load is 0.183 ns at tt, and the wire
-adds the rest. The tree stage judged the groups on placement parasitics,
-which showed 1 register clock pin over 150 ps. Buffers at the groups'
-centres would shorten these nets but leave the sdlclkp_2 gate driving the
-wire to them, which put gated registers up to 0.7 ns late at ss in a trial of
-the tree stage (route_9's record).
+clock gates and one SRAM clock pin (bank 3 clk1, 193 ps). The worst net,
+``clock_gated_58_1``, has its clkbuf_16 at (646, 627) beside the gate and 8
+registers at x 811 to 855 um and y 627 to 774 um, so it carries 0.15 pF of
+wire and 0.17 pF in all. The output transition of the buffer itself at that
+load is 0.183 ns at tt, and the wire adds the rest. The tree stage judged the
+groups on placement parasitics, which showed 1 register clock pin over 150 ps.
+Buffers at the groups' centres would shorten these nets but leave the
+sdlclkp_2 gate driving the wire to them, which put gated registers up to 0.7
+ns late at ss in a trial of the tree stage (route_9's record).
 
 The project's clock check fails on insertion delay at ss:
 
