@@ -35,7 +35,7 @@ Changes since route_1
        driver carried four or five taps, and a tap buffer stood in front of
        every tree's own root buffer
      - buffers down to the tap's depth, three spine drivers, tap buffers
-       taken out (see the design plan, Clock structure)
+       taken out (see "Nakhodka-DRM design plan", section Clock structure)
    * - ECO stopped on DRT-1231
      - a pin without an access point beside a new cell
      - the ECO takes up the wires around that pin and routes again
@@ -110,10 +110,10 @@ Stages
    * - global route, repaired
      - +0.038
      - +0.079
-     - 488 buffers for slew, 95 hold buffers; 5,592 diodes in five rounds,
+     - 488 buffers for slew, 95 hold buffers, 5,592 diodes in five rounds,
        21 nets left over the antenna ratio
 
-Detailed routing took 86 minutes in two rounds: the first ended with no
+Detailed routing took 86 minutes in two rounds. The first ended with no
 violations, the antenna check then found 53 nets, 582 more diodes went in, and
 the second round ended with none again after 27 iterations. 22 nets were
 still over the antenna ratio.
@@ -121,15 +121,16 @@ still over the antenna ratio.
 The ECO stage read the flow's own extraction, which now annotates every net
 (STA-1650 is gone), and found setup at -0.108 ns with seven slew or
 capacitance violations. Its detailed route stopped on a pin without an access
-point (DRT-1231 on ``u_soft_path/u_written_flags/written[274]``, RESET_B).
-The stage took up the 51 wires around that pin and started the router again,
-but the router had already dropped the block's wires on its first pass, so
-the second pass rerouted the whole block, in 75 minutes. The stage then
-failed the placement check after fill (DPL-0033), because the padding set
-for the new cells was still in force; ``flow/eco.tcl`` now takes it off after
-their legalisation, which has not been run yet. The sign-off command and the project's own checks
-were therefore run on the routed database before the ECO, streamed to GDS by
-the flow's final stage into a folder of its own (``-D flow=...``).
+point (DRT-1231 on ``u_soft_path/u_written_flags/written[274]``, RESET_B). The
+stage took up the 51 wires around that pin and started the router again, but
+the router had already dropped the block's wires on its first pass, so the
+second pass rerouted the whole block, in 75 minutes. The stage then failed the
+placement check after fill (DPL-0033), because the padding set for the new
+cells was still in force. ``flow/eco.tcl`` now takes it off after their
+legalisation, which has not been run yet. The sign-off command and the
+project's checks were therefore run on the routed database before the ECO,
+streamed to GDS by the flow's final stage into a folder of its own
+(``-D flow=...``).
 
 Sign-off
 --------
@@ -148,15 +149,15 @@ in ``runs/signoff.csv``.
        gatesim
      - pass: the rtl check now proves every register but 94 compare points
        (FIFO words and a few wide window fields), which rest on 20,000 random
-       cycles; gatesim passes every run on the synthesized and the final
+       cycles. Gatesim passes every run on the synthesized and the final
        netlist
    * - parasitics, corners, power, grid, ir, placement, routing, macros,
        goals
      - pass: 104.0 mW on the workload at tt, IR drop 0.76% (VPWR) and 0.72%
        (VGND) fed at the met5 strap ends, router rules, opens and shorts 0
    * - drc, lvs
-     - the deck ran clean (236 rules; SRAMs as black boxes, density not
-       checked) and LVS compared 455,559 instances with no fault; both failed
+     - the deck ran clean (236 rules, SRAMs as black boxes, density not
+       checked) and LVS compared 455,559 instances with no fault. Both failed
        only on their stale pending rows, which were then removed
    * - slack
      - **fail**: setup -0.184 ns at ss (51 endpoints, -6.875 ns), hold
@@ -176,11 +177,10 @@ in ``runs/signoff.csv``.
 
 With the pending rows brought up to date and the crossing listed, the checks
 crossings, electrical, constrained, exceptions, sdc and record were run again
-on the same database with ``--record`` at ``4b0a950``:
-crossings 12 of 12, electrical 19 of 19, constrained 19 of 19 and
-exceptions 3 of 3 pass, and sdc stands open under its pending row. drc and lvs
-were not run again, since their only failure was the stale row.
-
+on the same database with ``--record`` at ``4b0a950``. Crossings 12 of 12,
+electrical 19 of 19, constrained 19 of 19 and exceptions 3 of 3 pass, and sdc
+stands open under its pending row. drc and lvs were not run again, since
+their only failure was the stale row.
 
 The project's own checks on the same database:
 
@@ -191,12 +191,12 @@ The project's own checks on the same database:
      - Result
    * - clock tree (checks/clock_tree.tcl, the flow's SPEF)
      - pass at every corner: insertion 3.458, 1.817 and 1.203 ns and skew
-       0.539, 0.283 and 0.180 ns at ss, tt and ff; macro clock pins arrive
+       0.539, 0.283 and 0.180 ns at ss, tt and ff, and macro clock pins arrive
        2.913 to 3.433 ns at ss
    * - signal layers
      - **fail**: 151 signal nets carry met5 wire (578 shapes)
    * - trunk report
-     - **fail**: 1,130 of 1,417 trunk segments on met1 to met3; every met4
+     - **fail**: 1,130 of 1,417 trunk segments on met1 to met3. Every met4
        and met5 segment meets double width and spacing
    * - scan shift
      - pass: eight chains of 821 and 822 flops shift without a mismatch

@@ -6,8 +6,8 @@ corridors, logic in the spine, the channels and the east bay). It ran in the
 working build of the main checkout at eight threads, from synthesis to
 detailed route, at commit ``3e74f9e`` for placement and the clock tree and
 ``b7dcdc4`` flow settings for global and detailed route (the working tree
-held the same flow files; only documentation and checks changed between
-them). The trunk was not yet pre-routed: its nets went through the global and
+held the same flow files, and only documentation and checks changed between
+them). The trunk was not yet pre-routed. Its nets went through the global and
 detailed router like the others, held to met1 to met4 with the double rule on
 met4. The run answers whether the floorplan routes on met1 to met4 alone and
 what it does to timing and antennas. It stopped after detailed route. The
@@ -59,7 +59,7 @@ The route_4 stage's own lines, before and after its repair::
     [INFO ANT-0002] Found 0 net violations.
 
 The first-pass overflow of the third probe lies where pattern routes cross a
-macro (capacity 0 under the macro's obstruction); the overflow passes move
+macro (capacity 0 under the macro's obstruction). The overflow passes move
 them into the channels and corridors. With met5 out of the grid no net can
 reach it, and the floorplan has the room on met1 to met4 that route_3's did
 not.
@@ -101,18 +101,18 @@ Hold buffers at the tree stage
 A probe timed the tree stage's database before its repair (the stage run with
 ``TREE_ONLY``, parasitics from placement) at ff_n40C_1v95. Of the 653
 endpoints under the 0.12 ns margin, 491 are launched by registers and 162 by
-input ports. 432 of them are registers of the gain table, which sit behind
-its clock gates, and 119 are in the ingress stage. On every one the capture
-clock is later than the launch clock, by 0.31 to 0.50 ns for clk and about
-1.26 ns for the pclk paths. The registers' own arrival times differ far less:
-behind the gates the median is 1.201 ns and in the free trees 1.226 ns (1.096
-to 1.484 ns). The rest comes from the long-life derates (early 0.95, late
-1.05 on cells and nets), which apply to the whole non-common part of two
-clock paths, and the gated branches leave the free tree at the rise, so
-launch and capture share only the root. The hold buffers therefore answer
-derated clock paths, not a mistake in the tree. Sharing more of the tree
-between the gain table and its launching registers, or a shorter gated
-branch, would reduce them; neither was tried in this run.
+input ports. 432 of them are registers of the gain table, which sit behind its
+clock gates, and 119 are in the ingress stage. On every one the capture clock
+is later than the launch clock, by 0.31 to 0.50 ns for clk and about 1.26 ns
+for the pclk paths. The arrival times of the registers themselves differ far
+less. Behind the gates the median is 1.201 ns and in the free trees 1.226 ns
+(1.096 to 1.484 ns). The rest comes from the long-life derates (early 0.95,
+late 1.05 on cells and nets), which apply to the whole non-common part of two
+clock paths, and the gated branches leave the free tree at the rise, so launch
+and capture share only the root. The hold buffers therefore answer derated
+clock paths, not a mistake in the tree. Sharing more of the tree between the
+gain table and its launching registers, or a shorter gated branch, would
+reduce them. Neither was tried in this run.
 
 Insertion delay at ss with parasitics from placement reached 3.84 ns on the
 registers of taps 0 and 1 (the western taps, 1,300 um of spine wire from the
@@ -139,9 +139,9 @@ Detailed route converged to 0 violations in its first pass::
     [INFO ANT-0002] Found 38 net violations.
     ...
     [INFO ANT-0002] Found 4 net violations.
- The antenna
-check then found 38 nets, the repair added diodes, and the second detailed
-route left 4 nets over the ratio, none of them at an SRAM input.
+
+The antenna check then found 38 nets, the repair added diodes, and the second
+detailed route left 4 nets over the ratio, none of them at an SRAM input.
 
 .. list-table::
    :header-rows: 1

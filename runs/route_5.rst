@@ -7,7 +7,7 @@ of commit ``0c3f82e`` beside the locked limits, with an empty build folder
 clock tree current). It is route_4's design through detailed route (same
 inputs, the same detailed-route counts iteration by iteration) and goes on to
 the ECO, the final stage, the hand-off views, the project's checks and the
-whole sign-off run. The clock trunk is not pre-routed in this commit: the 33
+whole sign-off run. The clock trunk is not pre-routed in this commit. The 33
 trunk nets of the tree stage went through the routers on met1 to met4 with
 the double rule on met4. Short excerpts of its reports are in
 ``runs/route_5_excerpts.txt`` (``scripts/run_excerpts.sh``), the layout picture
@@ -101,7 +101,7 @@ of that chain ended on the first stage of the FIFO's flush synchroniser, so
 the latch hung on it. The scan stage now ends the clk part on a free-tree flop
 that is not a synchroniser's first stage, and the configuration allows
 ``scan_lockup_*`` (both at ``dd3707e``). With that configuration, structure
-passes on route_5's netlist (``--only structure``, 7 of 7); crossings needs
+passes on route_5's netlist (``--only structure``, 7 of 7). Crossings needs
 the new scan stage and was not run again. The clock slew at tt now passes at
 every pin, so the pending row of clocks goes.
 
