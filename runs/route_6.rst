@@ -1,17 +1,17 @@
 route_6: the clock trunk pre-routed on met4 and met5
 ====================================================
 
-route_6 tries the trunk as the plan now reads it: every clock net that does
-not drive registers or macro clock pins is a trunk net, pre-routed by its own
-stage (``flow/trunk.py``, between the clock tree and global route) on met4 and
-met5 at twice the minimum width and spacing, with a generated via stack from
-each cell pin to met4 (met3 landing 0.25 um2 against the 0.24 um2 minimum) and
-no met1 to met3 wire. Trunk cells are locked and kept from repair, and the
-wiring is ordinary wiring with status FIXED. The stage reads macros, straps
-and cells from the database, moves a trunk cell along its row where a stack
-would meet a strap or another stack, and searches each net on a grid of met4
-columns and met5 tracks between the met5 straps. It stops a net's search
-after 50,000 expansions.
+route_6 tries the trunk as the plan now reads it. Every clock net that does
+not drive registers or macro clock pins is a trunk net, pre-routed by a
+separate stage (``flow/trunk.py``, between the clock tree and global route) on
+met4 and met5 at twice the minimum width and spacing, with a generated via
+stack from each cell pin to met4 (met3 landing 0.25 um2 against the 0.24 um2
+minimum) and no met1 to met3 wire. Trunk cells are locked and kept from
+repair, and the wiring is ordinary wiring with status FIXED. The stage reads
+macros, straps and cells from the database, moves a trunk cell along its row
+where a stack would meet a strap or another stack, and searches each net on a
+grid of met4 columns and met5 tracks between the met5 straps. It stops a net's
+search after 50,000 expansions.
 
 Three attempts were made at the stage before a routed run. Each ran the
 stage alone on the tree stage's database.

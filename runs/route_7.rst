@@ -1,5 +1,5 @@
 route_7: make signoff from a clean checkout of the current flow
-==============================================================
+===============================================================
 
 route_7 is ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a fresh
 clone of commit ``dd3707e`` beside the locked limits, with an empty build
@@ -20,15 +20,15 @@ the commit that fixed the fault (flow changes only, from the stage named):
    * - ``dd3707e``
      - global route
      - the repair after global route ran over 15 minutes on its first
-       iteration and was stopped; the 142 trunk nets carried the double rule
+       iteration and was stopped. The 142 trunk nets carried the double rule
        through the global router
      - ``2be0207``: the nets left to the routers go without the rule until
-       the detailed router, as route_3's 30 trunk nets did; the stage then
+       the detailed router, as route_3's 30 trunk nets did. The stage then
        took 232 s
    * - ``2be0207``
      - detailed route
      - the stage ended with a segmentation fault (exit 139) after 1,611 s, at
-       the second detailed route that follows the antenna repair; that repair
+       the second detailed route that follows the antenna repair. That repair
        had been followed by taking diodes off the trunk nets in the same
        session
      - ``d74fdc6``: the trunk nets keep their diodes after detailed route
@@ -64,13 +64,13 @@ ended with a segmentation fault inside the antenna repair that follows it::
      4# grt::RepairAntennas::insertDiode(...)
      5# grt::RepairAntennas::repairAntennas(odb::dbMTerm*)
 
-So the fault is in the repair's placement of a diode, not in the detailed
-router, and the trunk's double rule does not cause it. route_5 ran the same
-repair after detailed route without a fault (38 nets then). Which pin the
-repair trips on was not found; the differences from route_5 are the 142
-locked trunk nets and cells released from dont_touch for the repair, the
-clock gates' clkbuf_16 (54 placed FIRM over their gates) driving 16 registers
-each, and the met5 straps in pairs.
+The fault is therefore in the repair's placement of a diode, not in the
+detailed router, and the trunk's double rule does not cause it. route_5 ran
+the same repair after detailed route without a fault (38 nets then). Which pin
+the repair trips on was not found. The differences from route_5 are the 142
+locked trunk nets and cells released from dont_touch for the repair, the clock
+gates' clkbuf_16 (54 placed FIRM over their gates) driving 16 registers each,
+and the met5 straps in pairs.
 
 .. list-table:: route_5 and route_7 at the stages route_7 reached
    :header-rows: 1

@@ -21,15 +21,16 @@ repair's debug output on::
     [DEBUG GRT-repair_antennas] antenna llr_data\[44\] insert 1 diodes
     Signal 11 received
 
-Rerun from the saved database at one thread, and again with a ratio margin
-of 0 (43 violations instead of 97), it stopped the same way, each time at the
+Rerun from the saved database at one thread, and again with a ratio margin of
+0 (43 violations instead of 97), it stopped the same way, each time at the
 second diode. The repair of this OpenROAD build names its diodes from the
 first free ``ANTENNA_<n>`` upwards. route_7's global route stage takes the
-diodes off the trunk nets after its repair (3 diodes), which left 3,309
-diodes named from ``ANTENNA_1`` to ``ANTENNA_3312`` with three gaps. The first new diode
-took a gap and the second met a taken name, so the instance was never made
-and the diode placement read it. route_5 took no diodes off (3,201 diodes,
-``ANTENNA_1`` to ``ANTENNA_3201``, no gap), which is why its repair ran.
+diodes off the trunk nets after its repair (3 diodes), which left 3,309 diodes
+named from ``ANTENNA_1`` to ``ANTENNA_3312`` with three gaps. The first new
+diode took a gap and the second met a taken name, so the instance was never
+made and the diode placement read it. route_5 took no diodes off (3,201
+diodes, ``ANTENNA_1`` to ``ANTENNA_3201``, no gap), which is why its repair
+ran.
 
 The route stage now renames the global route stage's diodes before the
 first detailed route. Renaming them after it was tried first and stopped the

@@ -31,14 +31,14 @@ global route stage's).
 Supply pins
 -----------
 
-The 508 cells without supplies are the clock tree's cells (leaf, gate,
-delay, SRAM clock and pclk buffers and the tree builder's dummy loads among
-them), one ODB-0383 warning each in the route stage's log. The trunk stage
-makes every cell of the tree dont_touch, and the route stage's
-``global_connect`` after fill passes over dont_touch cells. The hand-off
-netlist with supply pins lacks the same pins. route_5 had no trunk stage, so its
-grid check passed. The tree stage now ties the supplies of its cells before
-it saves its database. The IR error has the same cause.
+The 508 cells without supplies are the clock tree's cells (leaf, gate, delay,
+SRAM clock and pclk buffers and the tree builder's dummy loads among them),
+one ODB-0383 warning each in the route stage's log. The trunk stage makes
+every cell of the tree dont_touch, and the route stage's ``global_connect``
+after fill passes over dont_touch cells. The hand-off netlist with supply pins
+lacks the same pins. route_5 had no trunk stage, so its grid check passed. The
+tree stage now ties the supplies of its cells before it saves its database.
+The IR error has the same cause.
 
 Clock slew at tt
 ----------------
@@ -109,9 +109,10 @@ Results
      - 0.68% / 0.67%
      - not measured (error above)
 
-DRC and LVS passed, with the SRAMs as black boxes. The ECO stage found
-nothing to repair and left the database as the route stage wrote it, so
-whether its detailed route leaves untouched nets alone is still not tested. The project's checks all
-passed except the trunk report (listed in signoff/pending). The run's figures
-are in ``runs/route_9_excerpts.txt``. route_9's ``runs/signoff.csv`` was not
-kept, since route_10 recorded the same file after the fixes above.
+DRC and LVS passed, with the SRAMs as black boxes. The ECO stage found nothing
+to repair and left the database as the route stage wrote it, so whether its
+detailed route leaves untouched nets alone is still not tested. The project's
+checks all passed except the trunk report (listed in signoff/pending). The
+run's figures are in ``runs/route_9_excerpts.txt``. route_9's
+``runs/signoff.csv`` was not kept, since route_10 recorded the same file after
+the fixes above.

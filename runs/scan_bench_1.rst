@@ -19,8 +19,8 @@ twin's ``scan_in`` is 1 at every rising edge and 0 between, so a path from
 are compared bit for bit with ``!==``, and ``scan_out`` of both copies must be
 0 at the middle and after the rising edge of every functional cycle
 (``scan_out high`` counts the samples that were not, two per cycle and
-copy). Resets
-are held inactive and every other input at 0, identical in both copies.
+copy). Resets are held inactive and every other input at 0, identical in
+both copies.
 
 Two copies are used instead of two passes through one copy. The SRAM contents
 are not in the chains, and the first pass's writes would leave the second pass
@@ -57,8 +57,8 @@ Bad inputs
 
 The netlist was edited so that the D input of
 ``u_symbol_path/u_demapper/rounded[111]`` (chain 2, position 618, ungated
-``clk``) takes ``scan_in_buffered_4``. The chain tracer and the shift test still
-passed, and the functional phase failed at that flip-flop:
+``clk``) takes ``scan_in_buffered_4``. The chain tracer and the shift test
+still passed, and the functional phase failed at that flip-flop:
 
 .. code-block:: text
 
