@@ -76,7 +76,11 @@ foreach iterm $gate_pins {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [microns [expr {[$box yMax] - [$box yMin]}]] / 2}]
     $gate setLocation [dbu $x] [dbu $y]
 }
+
+# gates and their buffers spread by padding
+set_placement_padding -masters sky130_fd_sc_hd__sdlclkp_2 -left 2 -right 2
 detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__sdlclkp_2 -left 0 -right 0
 puts "cts: [llength $gate_pins] clock gates moved to the centres of their registers"
 
 # Registers at the outer ends of the channels get taps of their own. Hung on
@@ -178,10 +182,10 @@ foreach item $spine_loads {
     incr position
 }
 
-# Behind each clock gate a clkbuf_8 over the gate drives one clkbuf_8 for
-# each group of registers, and each group buffer stands 25 um from the gate
-# towards its group. The registers are split by location, by halving the
-# longer side, into groups of at most 4 whose box with the gate spans at
+# Behind each clock gate a clkbuf_16 over the gate drives one clkbuf_16
+# for each group of registers, and each group buffer stands 50 um from the
+# gate towards its group. The registers are split by location, by halving
+# the longer side, into groups of at most 4 whose box with the gate spans at
 # most 300 um (width plus height).
 # Trials of this stage were judged at global-route parasitics at tt, where
 # route_10's tree had 105 register clock pins over the slew limit. Group
@@ -189,11 +193,9 @@ foreach item $spine_loads {
 # groups (0.56 to 0.79 ns at ss). Groups of 8 gave leaf nets of up to
 # 0.13 pF. Group buffers at the groups' centres filled the gain table with
 # branch wire (124 pins over). With every group buffer at the gate, their
-# nets left the same few gcells and took detours of up to 0.25 pF (40 pins
-# over, 3 with the 25 um step). route_11 used clkbuf_16 for both and left
-# the gain table's centre at 85 to 97% cell density, where the detailed
-# router's passes ran on one thread for up to 10 minutes each. A clkbuf_8
-# takes half the area.
+# nets left the same few gcells and took detours of up to 0.25 pF. On the
+# global route stage's own database, after repair and diodes, 25 um steps
+# left 65 pins over and 50 um steps 37 (route_11 and tree_12 trials).
 proc split_sinks {sinks limit span {origin {}}} {
     set xs [concat [lmap item $sinks {lindex $item 1}] [lrange $origin 0 0]]
     set ys [concat [lmap item $sinks {lindex $item 2}] [lrange $origin 1 1]]
@@ -209,7 +211,7 @@ proc split_sinks {sinks limit span {origin {}}} {
         [split_sinks [lrange $sorted $half end] $limit $span $origin]]
 }
 
-# The clkbuf_8 behind a gate stands in the row above or below it, its A
+# The clkbuf_16 behind a gate stands in the row above or below it, its A
 # pin over the gate's GCLK pin, so that the trunk joins the two by a met4
 # run alone. The 84 short nets between them otherwise took a met5 track
 # each.
@@ -267,14 +269,14 @@ foreach iterm $gate_pins {
         }
     }
     lassign [centre $iterm] x y
-    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_8 $x $y $gated]
+    set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
     place_over_gate [lindex [$branch getITerms] 0] $gate
     set group 0
     foreach part [split_sinks $sinks 4 300.0 [list $x $y]] {
         set dx [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part] - $x}]
         set dy [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part] - $y}]
-        set scale [expr {min(1.0, 25.0 / max(1.0, hypot($dx, $dy)))}]
-        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_8 \
+        set scale [expr {min(1.0, 50.0 / max(1.0, hypot($dx, $dy)))}]
+        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 \
             [expr {$x + $scale * $dx}] [expr {$y + $scale * $dy}] $branch]
         foreach item $part {
             [lindex $item 0] connect $drive
@@ -292,7 +294,9 @@ lappend tap_nets [$gates_net getName]
 set clock_nets [join [concat $tap_nets pclk] " "]
 puts "cts: [llength $tap_nets] taps, [llength $gate_pins] clock gates, [llength $sram_clocks] SRAM clock pins held back"
 
+set_placement_padding -masters sky130_fd_sc_hd__clkbuf_16 -left 1 -right 1
 detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__clkbuf_16 -left 0 -right 0
 clock_tree_synthesis -clk_nets $clock_nets \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -518,13 +522,11 @@ proc delay_tap {root stages} {
     }
 }
 
-# The gates' tap is aligned last, against the other taps' latest register,
-# with an allowance of 0.2 ns. The group nets behind the clock gates are the
-# longest leaf nets and placement parasitics underestimate them, so the
-# gated registers' latest arrival came about 0.2 ns later against the other
-# taps' at global-route parasitics than at placement parasitics. In a trial
-# of this stage it was 3.563 against 3.664 ns at placement and 3.640 against
-# 3.528 ns at global route, which would have set the insertion delay.
+# The gates' tap is aligned last, against the other taps' latest register.
+# route_11 aligned it 0.2 ns early, because its gated registers came that
+# much later at global route than at placement parasitics. With the gain
+# table spread (tree_12 trials) they no longer do, and the allowance left
+# them 0.4 ns early, which set the skew (0.643 ns at global route).
 set gates_root clkbuf_0_clock_tap_gates
 set gates_aligned 0
 set delay_count 0
@@ -548,7 +550,7 @@ for {set round 0} {$round < 5} {incr round} {
         set low [tcl::mathfunc::min {*}[lmap item [dict values $others] {lindex $item 0}]]
         set high [tcl::mathfunc::max {*}[lmap item [dict values $others] {lindex $item 2}]]
         lassign [dict get $arrivals $gates_root] first median last
-        set stages [expr {int(($high - 0.2 - $last) / 0.23)}]
+        set stages [expr {int(($high - $last) / 0.23)}]
         puts [format "cts: gates' tap %.3f to %.3f ns, the other taps %.3f to %.3f ns, %d stages" $first $last $low $high $stages]
         if {$stages > 0} {
             delay_tap $gates_root $stages

@@ -19,13 +19,6 @@ scan_replace
 # conb_1 beside o21ai_0 or and3_1 breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The gain table's cells are placed with a site of padding at each side, so
-# that the clock gates, which the tree stage moves to the centre of their
-# registers, and their buffers find room there. Without it the tree left the
-# gain table's centre at 85 to 97% cell density (route_11), against about
-# 60% elsewhere. Later stages set no such padding and fill the room.
-set_placement_padding -instances [get_cells u_symbol_path/u_gain_table/*] -left 1 -right 1
-
 # global placement, pins, and again with the pins in place
 set density 0.55
 global_placement -skip_io -density $density
@@ -35,7 +28,13 @@ foreach index {0 1 2} {
 }
 constrain_pins [block_property spine_low] [block_property spine_high] $south_spans
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 1.38
-global_placement -density $density -timing_driven
+# Routability mode spreads the gain table, which the tree stage fills with
+# its clock gates and their buffers. Without it the gain table's centre
+# reached 85 to 97% cell density at global route, where the router sent
+# clock leaf nets round detours (65 register clock pins over the slew limit
+# at tt, route_11) and the detailed router ran single-threaded passes.
+# Instance padding is not read by the global placer and changed nothing.
+global_placement -density $density -timing_driven -routability_driven
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
