@@ -19,6 +19,12 @@ routed (free registers 3.145 to 3.564 ns against 3.046 to 3.465 ns). The
 probe reads global routing about 0.1 ns pessimistic at ss and about right
 for slew at tt.
 
+Note that the trials below were probed on the tree database, before the
+global route stage's repair and diodes, while route_10's 105 pins come from
+that stage's saved database. On the saved database of route_11's own global
+route stage the last tree has 65 pins over, not 9, and route_10's tree
+database gives 83 (tree_12).
+
 Trials
 ------
 
