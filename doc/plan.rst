@@ -569,23 +569,29 @@ at ss. The flow then aligns them. A tap whose latest register arrives early
 at ss gets clkbuf_4 stages (about 0.23 ns each) ahead of its root, as many as
 keep that register within 0.05 ns of the latest register of the tree as
 built. The latest arrival is aligned rather than the median, so that
-insertion delay stays as built. The gates' tap is aligned last, against the
-other taps' latest register less 0.2 ns. Its group nets are the longest leaf
-nets, and placement parasitics, by which the tree stage judges, put the gated
-registers about 0.2 ns earlier against the other taps than global-route
-parasitics do.
+insertion delay stays as built. The gates' tap is aligned last, with as many
+stages as fit below the other taps' latest register. An allowance of 0.2 ns,
+which route_11 took for its long group nets, left the gated registers 0.4 ns
+early once the gain table was spread, and set the skew.
 
 The placer leaves the 84 clock gates of the gain table in one cluster beside
 their enable logic, 100 to 450 um from their registers, so the tree stage
 moves each gate to the centre of its 16 registers (spread over 357 um on
-average). A clkbuf_16 in the row over the gate, its A pin on the gate's GCLK
-column wherever the row has room, drives one clkbuf_16 for each group of
-registers, and each group buffer stands 25 um from the gate towards its
-group. The groups hold at most 4 registers, and each group's box with the
-gate spans at most 300 um (width plus height). The gates stay open to repair,
-which buffers their enable nets. The arrangement was chosen from trials of the
+average) and legalizes the gates with 2 sites of padding at each side. A
+clkbuf_16 in the row over the gate, its A pin on the gate's GCLK column
+wherever the row has room, drives one clkbuf_16 for each group of registers,
+and each group buffer stands 50 um from the gate towards its group. The
+groups hold at most 4 registers, and each group's box with the gate spans at
+most 300 um (width plus height). The clkbuf_16 cells are legalized with one
+site of padding at each side, and both paddings are taken off once legalized.
+The gates stay open to repair, which buffers their enable nets.
+
+Global placement is routability-driven. Without that mode the gain table's
+centre reached 85 to 97% cell density at global route, and the router sent
+the group nets round detours. The arrangement was chosen from trials of the
 tree stage, judged at global-route parasitics at tt against the 150 ps clock
-slew limit.
+slew limit (register clock pins over the limit on the global route stage's
+database).
 
 .. list-table::
    :header-rows: 1
@@ -593,16 +599,22 @@ slew limit.
    * - Trial
      - Outcome
    * - groups of 8 driven from the gate cluster (route_10)
-     - 105 register clock pins over
+     - 111 register clock pins over
    * - group buffers driven by the gate itself
      - the gate's delay followed its number of groups (0.56 to 0.79 ns at ss)
    * - group buffers at the groups' centres
-     - branch wire filled the gain table (124 over)
-   * - all group buffers at the gate
-     - their nets left the same few gcells, round detours of up to 0.25 pF
-       (40 over)
-   * - group buffers 25 um from the gate
-     - 3 to 9 over
+     - branch wire filled the gain table (124 over, tree database)
+   * - group buffers 25 um from the gate (route_11)
+     - 65 over
+   * - group buffers 50 um from the gate
+     - 37 over
+   * - and gates and buffers padded while legalized
+     - 35 over, skew 0.783 ns at ss
+   * - and routability-driven global placement, 0.2 ns allowance
+     - 13 over, skew 0.643 ns at ss
+   * - and no allowance (route_12)
+     - 9 over (0.17 ns at worst), skew 0.543 ns at ss, latest register
+       3.612 ns at ss
 
 Clock nets are routed on met3 and met4, where route_10 used 12% and 8% of the
 tracks. On met1 to met4 the same tree had twice the pins over.
