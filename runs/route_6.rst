@@ -77,6 +77,33 @@ it. The fix that remains is in the placement of the gate cluster (spreading
 the gates, for example by padding on the gate cell, so that each gate has its
 own met4 column and a met5 track within reach), which was not tried.
 
+A fourth attempt on the route_12 tree
+-------------------------------------
+
+The stage ran once more, with ``TRUNK_PREROUTE=1`` at four threads, on
+route_12's tree database (commit ``3a231e2``), where each gate stands at the
+centre of its registers and a clkbuf_16 over it drives one clkbuf_16 for each
+group of at most 4 registers 50 um out. The gates no longer stand in one
+cluster, but the branch from each gate's clkbuf_16 to its group buffers is a
+trunk net again, so the trunk holds 262 nets. The stage's last lines::
+
+    trunk: nets 262, pins 660, via stacks 658, via4 814
+    trunk: met4 23888.0 um, met5 12461.1 um
+    trunk: 325 cells moved, median 1.84 um, largest 22.26 um
+    trunk: 345 pins unreached, 101 of 262 nets left to the routers (trunk_left.txt)
+
+Of the 101 nets left, 76 are branches from a gate's clkbuf_16 to its group
+buffers (clock_gated_N, 267 of the 345 pins), 11 are nets from a gate to its
+clkbuf_16, 9 belong to the gates' tap tree and 5 are spine, delay and root
+nets. The search reached 161 nets against 85 in route_6c, but a smaller
+share. Each gate's branch runs about 100 um in the gain table, and the 84
+branches share the three met5 trunk tracks of each 27.2 um strap gap over
+it. The search stops a net after 50,000 expansions. A higher limit, an order
+of routing by length, and met4 alone for branches shorter than a strap gap
+were not tried. The database went no further, so the pre-route stays off,
+and the trunk report of route_12 fails as route_10's did.
+
+
 Global and detailed route of route_6c
 -------------------------------------
 
