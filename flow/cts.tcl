@@ -186,7 +186,8 @@ foreach item $spine_loads {
 # for each group of registers, and each group buffer stands 50 um from the
 # gate towards its group. The registers are split by location, by halving
 # the longer side, into groups of at most 4 whose box with the gate spans at
-# most 300 um (width plus height).
+# most 250 um (width plus height). With 300 um, the 8 pins over the clock
+# slew limit at global route in route_12 lay on two groups of 285 um.
 # Trials of this stage were judged at global-route parasitics at tt, where
 # route_10's tree had 105 register clock pins over the slew limit. Group
 # buffers driven by the gate itself left the gate's delay to the number of
@@ -272,7 +273,7 @@ foreach iterm $gate_pins {
     set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
     place_over_gate [lindex [$branch getITerms] 0] $gate
     set group 0
-    foreach part [split_sinks $sinks 4 300.0 [list $x $y]] {
+    foreach part [split_sinks $sinks 4 250.0 [list $x $y]] {
         set dx [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part] - $x}]
         set dy [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part] - $y}]
         set scale [expr {min(1.0, 50.0 / max(1.0, hypot($dx, $dy)))}]
@@ -380,8 +381,10 @@ foreach net [$block getNets] {
 
 # A port-0 clock pin sits on the macro's outer half, so its buffer goes to
 # the outer end of the channel beside it, as the data inputs' do, and the
-# run up the channel is trunk.
-set sram_clock_width [microns [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] getWidth]]
+# run up the channel is trunk. The buffer is a clkbuf_16, because a clkbuf_8
+# 197 um from combiner c0's clk1 pin gave it just over 150 ps of slew at tt at
+# global route (route_12).
+set sram_clock_width [microns [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] getWidth]]
 set count 0
 foreach pin $sram_clocks {
     set box [$pin getBBox]
@@ -407,7 +410,7 @@ foreach pin $sram_clocks {
         set leaf_x [expr {[microns [$macro xMin]] - 8.0 - $sram_clock_width}]
         set leaf_y [expr {$upright ? max($y, $low + 8.0) : min($y, $high - 8.0)}]
     }
-    set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_8 $leaf_x $leaf_y $parent]
+    set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_16 $leaf_x $leaf_y $parent]
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     # A pin more than 250 um from its leaf buffer gets a second clkbuf_8
     # beside it, outside the macro edge that holds the pin, because bank 3's
@@ -522,11 +525,13 @@ proc delay_tap {root stages} {
     }
 }
 
-# The gates' tap is aligned last, against the other taps' latest register.
-# route_11 aligned it 0.2 ns early, because its gated registers came that
-# much later at global route than at placement parasitics. With the gain
-# table spread (tree_12 trials) they no longer do, and the allowance left
-# them 0.4 ns early, which set the skew (0.643 ns at global route).
+# The gates' tap is aligned last, against the other taps' latest register
+# less 0.1 ns. Against the free registers, the gated ones come 0.04 to
+# 0.10 ns later at global route than at placement parasitics (route_12 and
+# tree_13 trial A), and one more stage there made them the latest of the
+# tree (3.656 ns at ss at global route, trial A). route_11's allowance of
+# 0.2 ns, taken when the gain table was dense, left them 0.4 ns early and set
+# the skew (0.643 ns at global route, tree_12 trial H).
 set gates_root clkbuf_0_clock_tap_gates
 set gates_aligned 0
 set delay_count 0
@@ -550,7 +555,7 @@ for {set round 0} {$round < 5} {incr round} {
         set low [tcl::mathfunc::min {*}[lmap item [dict values $others] {lindex $item 0}]]
         set high [tcl::mathfunc::max {*}[lmap item [dict values $others] {lindex $item 2}]]
         lassign [dict get $arrivals $gates_root] first median last
-        set stages [expr {int(($high - $last) / 0.23)}]
+        set stages [expr {int(($high - 0.1 - $last) / 0.23)}]
         puts [format "cts: gates' tap %.3f to %.3f ns, the other taps %.3f to %.3f ns, %d stages" $first $last $low $high $stages]
         if {$stages > 0} {
             delay_tap $gates_root $stages
