@@ -570,9 +570,11 @@ at ss gets clkbuf_4 stages (about 0.23 ns each) ahead of its root, as many as
 keep that register within 0.05 ns of the latest register of the tree as
 built. The latest arrival is aligned rather than the median, so that
 insertion delay stays as built. The gates' tap is aligned last, with as many
-stages as fit below the other taps' latest register. An allowance of 0.2 ns,
-which route_11 took for its long group nets, left the gated registers 0.4 ns
-early once the gain table was spread, and set the skew.
+stages as fit below the other taps' latest register less 0.1 ns, because the
+gated registers come 0.04 to 0.10 ns later against the free ones at global
+route than at placement parasitics. route_11's allowance of 0.2 ns, taken
+when the gain table was dense, left the gated registers 0.4 ns early once
+the gain table was spread, and set the skew.
 
 The placer leaves the 84 clock gates of the gain table in one cluster beside
 their enable logic, 100 to 450 um from their registers, so the tree stage
@@ -582,7 +584,7 @@ clkbuf_16 in the row over the gate, its A pin on the gate's GCLK column
 wherever the row has room, drives one clkbuf_16 for each group of registers,
 and each group buffer stands 50 um from the gate towards its group. The
 groups hold at most 4 registers, and each group's box with the gate spans at
-most 300 um (width plus height). The clkbuf_16 cells are legalized with one
+most 250 um (width plus height). The clkbuf_16 cells are legalized with one
 site of padding at each side, and both paddings are taken off once legalized.
 The gates stay open to repair, which buffers their enable nets.
 
@@ -615,13 +617,16 @@ database).
    * - and no allowance (route_12)
      - 9 over (0.17 ns at worst), skew 0.543 ns at ss, latest register
        3.612 ns at ss
+   * - and groups within 250 um, SRAM clock buffers clkbuf_16 (trial A)
+     - none over, skew 0.582 ns at ss, latest register 3.656 ns at ss
+       (gated)
 
 Clock nets are routed on met3 and met4, where route_10 used 12% and 8% of the
 tracks. On met1 to met4 the same tree had twice the pins over.
 
 Registers that the tree builder hung on an inner net get added buffers down
 to the depth of the other registers of their tap. Each SRAM clock pin gets a
-separate buffer fed from the net above the nearest leaf buffer of a tap's
+separate clkbuf_16 fed from the net above the nearest leaf buffer of a tap's
 tree. A clk1 buffer stands beside that leaf buffer, and a clk0 buffer at the
 outer end of the channel beside the pin. A pin more than 250 um from its
 buffer gets a second clkbuf_8 beside it, outside the macro edge. In route_10
