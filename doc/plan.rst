@@ -567,12 +567,14 @@ on the spine band where the tap stood.
 The tree builder times each tap alone, which left the taps up to 0.6 ns apart
 at ss. The flow then aligns them. A tap whose latest register arrives early
 at ss gets clkbuf_4 stages (about 0.23 ns each) ahead of its root, as many as
-keep that register within 0.05 ns of the latest register of the tree as
-built. The latest arrival is aligned rather than the median, so that
-insertion delay stays as built. The gates' tap is aligned last, with as many
-stages as fit below the other taps' latest register less 0.1 ns, because the
-gated registers come 0.04 to 0.10 ns later against the free ones at global
-route than at placement parasitics. route_11's allowance of 0.2 ns, taken
+keep that register at or below the latest register of the tree as built.
+The latest arrival is aligned rather than the median, so that insertion
+delay stays as built. The gates' tap is aligned last, with as many stages as
+fit below the other taps' latest register less 0.1 ns. Placement
+parasitics, by which the tree stage judges, overstate the routed arrivals
+of the free taps by 0.16 to 0.40 ns at ss and those of the gated registers
+not at all (route_12), and at global route the gated registers already come
+0.04 to 0.10 ns later against the free ones. route_11's allowance of 0.2 ns, taken
 when the gain table was dense, left the gated registers 0.4 ns early once
 the gain table was spread, and set the skew.
 

@@ -476,9 +476,13 @@ estimate_parasitics -placement
 # The tree builder times each tap's tree alone, so the taps end up to 0.6 ns
 # apart. Each tap whose latest register arrives early at ss gets clkbuf_4
 # stages ahead of its root, about 0.23 ns each, as many as keep its latest
-# register within 0.05 ns of the latest register of the tree as built. The
+# register at or below the latest register of the tree as built. The
 # latest arrival is aligned rather than the median, so that insertion delay
-# stays as built. The target stays fixed, because a delayed tap lightens its
+# stays as built. A rounding that let a tap end up to 0.05 ns above that
+# target left tap 8 0.033 ns above it, and tap 8 became the latest free tap
+# of the routed tree (3.492 ns at ss in route_12), because placement
+# parasitics overstate its routed arrivals least (by 0.16 ns, against 0.20
+# to 0.40 ns for the other free taps). The target stays fixed, because a delayed tap lightens its
 # spine net and the taps left on it speed up.
 proc tap_root {inst} {
     while 1 {
@@ -545,7 +549,7 @@ for {set round 0} {$round < 5} {incr round} {
     set arrivals [tap_arrivals]
     dict for {root arrival} $arrivals {
         if {$root eq $gates_root} continue
-        set stages [expr {int(($target + 0.05 - [lindex $arrival 2]) / 0.23)}]
+        set stages [expr {int(($target - [lindex $arrival 2]) / 0.23)}]
         if {$stages < 1} continue
         delay_tap $root $stages
         incr early

@@ -32,9 +32,11 @@ set channel [open $build/trunk_nets.txt]
 set trunk_names [split [string trim [read $channel]] \n]
 close $channel
 
-# Up to three rounds of repair and detailed route, since each detailed route
-# can leave new violations on the nets it reroutes.
-for {set round 1} {$round <= 3} {incr round} {
+# Up to five rounds of repair and detailed route, since each detailed route
+# can leave new violations on the nets it reroutes. Three rounds left 2 nets
+# over the ratio in route_12 (49, 5, 3 and 2 nets before each round and
+# after the last).
+for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file $build/5_route_antennas.rpt]} break
     foreach name $trunk_names { [$block findNet $name] setDoNotTouch 0 }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
