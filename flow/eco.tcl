@@ -82,10 +82,12 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         $inst setPlacementStatus PLACED
     }
     set touched {}
+    set changed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} continue
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        lappend changed "[$inst getName] [[$inst getMaster] getName]"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
@@ -93,6 +95,31 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
             }
         }
     }
+    # The detailed router can also find a pin without an access point on a
+    # net that the ECO did not touch, boxed in by its neighbours' wires. In
+    # route_12 a flop's RESET_B in the written flags, 900 um from the two
+    # resized cells, stopped three attempts, since keeping new cells away
+    # does nothing there. Every net of the cells within 3 um of a recorded
+    # cell is rerouted as well, which let route_12's fourth attempt route.
+    set neighbours 0
+    foreach item $avoid {
+        lassign $item name x0 y0 x1 y1
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[microns [$box xMax]] < $x0 - 3 || [microns [$box xMin]] > $x1 + 3} continue
+            if {[microns [$box yMax]] < $y0 - 3 || [microns [$box yMin]] > $y1 + 3} continue
+            if {[[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+                    dict set touched [$net getName] $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+    puts "eco: [llength $changed] cells new, resized or moved: [join [lrange $changed 0 19] {, }]"
+    puts "eco: $neighbours nets of cells beside [llength $avoid] pins without access"
     foreach net [dict values $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
