@@ -249,3 +249,43 @@ something has a record of its own.
      - not finished
      - not measured
      - route_11.rst
+   * - tree_12
+     - 3a231e2 and its working trees, route_11's scan database
+     - tree stage and placement trials through global route, judged by the clock probe on the global route stage's database
+     - -0.063 (global route, repaired, trial H2)
+     - -0.079
+     - +0.104 (global route, repaired, trial H2)
+     - 0
+     - not routed
+     - not measured
+     - tree_12.rst
+   * - route_12
+     - 56220c9 (flow of 3a231e2), clean clone beside the lock
+     - make signoff stopped in the ECO after three attempts on a pin without access (DRT-1231); routed clock registers 3.040 to 3.509 ns at ss
+     - +0.287 (routed, extracted)
+     - 0
+     - +0.085 (routed, extracted)
+     - 0
+     - clean, 2 nets over the antenna ratio
+     - not measured
+     - route_12.rst
+   * - tree_13
+     - working tree of 3a231e2 with bab73f9's tree, route_12's placement, four threads
+     - trial A of the tree stage through global route, judged by the clock probe
+     - -0.003 (global route, repaired)
+     - -0.003
+     - +0.102 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+     - tree_13.rst
+   * - route_13
+     - bab73f9, clean clone beside the lock
+     - make signoff stopped in the ECO's first attempt, once route_14 had taken over its flow; routed latest register 3.525 ns at ss (tap 8)
+     - +0.256 (routed, extracted)
+     - 0
+     - +0.089 (routed, extracted)
+     - 0
+     - clean, no net over the antenna ratio
+     - not measured
+     - route_13.rst
