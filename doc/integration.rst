@@ -446,8 +446,10 @@ Open items at release
   of the routed tree. On the routed database the gated registers arrive at
   3.316 to 3.642 ns and the latest register of every other tap at 3.208 to
   3.465 ns, so the gated branch alone sets the insertion delay and the skew.
-  The gates' tap has not been run without that delay. route_9, in which one
-  clkbuf_16 drove all the registers of each gate, gave 3.441 ns and 0.394 ns.
+  route_9, in which one clkbuf_16 drove all the registers of each gate, gave
+  3.441 ns and 0.394 ns. The present tree stage came to 3.509 ns (route_12)
+  and 3.525 ns (route_13) on the route stage's extraction at ss, and no run
+  of it has reached the final stage.
 - The clock slew at tt_025C_1v80 is 213.79 ps against 150 ps, and 107 of
   6,575 clock pins are over the limit in both modes (route_10, worst at
   ``u_symbol_path/u_gain_table/g_rb[1].g_symbol[7].u_entry/value[3]``), at
@@ -458,16 +460,23 @@ Open items at release
   centre would need a stronger source than the sdlclkp_2 gate, because a
   trial with that placement put gated registers 0.7 ns late at ss. In
   route_9, with one clkbuf_16 for the 16 registers of each gate, 1,130 pins
-  were over (241.49 ps).
+  were over (241.49 ps). The present tree stage, with each gate at its
+  registers and groups of at most 4 within 250 um, has no pin over 150 ps at
+  global-route parasitics (route_13, route_14), but has not been measured
+  routed at tt.
 - The clock trunk is not on met4 and met5 at double width and spacing. In
   route_10, 3,210 lines of the trunk report fail over its 178 trunk nets
   (2,696 wire segments on met1 to met3 and 514 of 2,159 via stacks). The
   pre-route reached every pin of 85 of the then 142 trunk nets but not the 57
   in the clock-gate cluster of the gain table (route_6c), and it is off by
-  default. Spreading the gates of that cluster has not been tried.
+  default. On route_12's tree, with the gates spread to their registers, it
+  reached 161 of 262 trunk nets, and 76 of the branches from a gate's
+  clkbuf_16 to its group buffers were left.
 - The ECO stage found nothing to repair in route_10 and left the database as
-  the route stage wrote it, so whether its detailed route leaves untouched
-  nets alone was not tested again (route_3a opened ``clock_spine_2``).
+  the route stage wrote it. In route_12 its detailed route stopped three
+  times on a pin without access point on a net it had not touched
+  (DRT-1231). The stage now reroutes the nets beside such a pin in its next
+  attempt, which has not been through a complete run.
 - The models hold one clock-to-output table, which serves as the minimum
   too. Their minimum clock-to-output lies 0.501 to 3.653 ns above the flat
   figure at ss_100C_1v60 (route_10, worst on ``apb_pslverr``), so hold at the

@@ -289,3 +289,23 @@ something has a record of its own.
      - clean, no net over the antenna ratio
      - not measured
      - route_13.rst
+   * - route_14
+     - e033cb9, clean clone beside the lock, moved to c618d96 (ECO script only) in its route stage
+     - make signoff stopped after the route stage failed its last placement check (a diode beside a conb_1, DPL-0033); antenna clean after four rounds
+     - +0.027 (global route, repaired)
+     - 0
+     - +0.100 (global route, repaired)
+     - 0
+     - clean
+     - not measured
+     - route_14.rst
+   * - route_15
+     - c618d96, clean clone beside the lock
+     - the same databases as route_14 through global route; stopped in the route stage's second antenna round, since it would fail as route_14 did
+     - +0.027 (global route, repaired)
+     - 0
+     - +0.100 (global route, repaired)
+     - 0
+     - not finished
+     - not measured
+     - route_14.rst

@@ -9,40 +9,36 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-![routed layout](runs/route_10.png)
+<img src="runs/route_10.png" alt="routed layout of route_10" width="640">
 
 ## Status
 
-The block is **not signed off**. The latest complete run is **route_10**:
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `368f82c`
-beside the locked limits, through every stage to GDS, the hand-off views, the
-project's checks and the whole sign-off run (`runs/route_10.rst`). Its
-verdict is **SIGNOFF FAIL** on one check, clocks: the clock slew at
-tt_025C_1v80 is 213.79 ps against 150 ps at 107 of 6,575 clock
-pins, nearly all behind clock gates of the gain table. The other 28 checks of the
-command pass, among them antenna, structure, crossings, grid and IR, which
-failed or stood open in route_5 or route_9. Of the project's own checks, the
-clock check fails on insertion delay at ss (3.642 ns against 3.5, skew
-0.596 ns within 0.6) and the trunk report fails, because the clock trunk is
-not on met4 and met5. The figures below are route_10's unless the row says
-otherwise, and `runs/runs.rst` lists every run.
+The block is **not signed off**, and release 1.0 has not been tagged. The
+latest complete run is **route_10**: `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of commit `368f82c` beside the locked limits, through every
+stage to GDS, the hand-off views, the project's checks and the whole
+sign-off run (`runs/route_10.rst`). Its verdict is **SIGNOFF FAIL** on one
+check, clocks: the clock slew at tt_025C_1v80 is 213.79 ps against 150 ps at
+107 of 6,575 clock pins, nearly all behind clock gates of the gain table.
+The other 28 checks of the command pass. Of the project's own checks, the
+clock check fails on insertion delay at ss (3.642 ns against 3.5) and the
+trunk report fails, because the clock trunk is not on met4 and met5. The
+figures in the table below are route_10's unless the row says otherwise,
+and `runs/runs.rst` lists every run. route_10's database is rebuilt from
+commit `368f82c`.
 
-The flow has changed since route_10, in the tree stage behind the 84 clock
-gates of the gain table (commits `75518ed` and `57e821a`, `runs/tree_11.rst`):
-each gate now stands at the centre of its registers and drives groups of at
-most 4 through a clkbuf_16 over it, clock nets are routed on met3 and met4,
-and the gates' tap is aligned with an allowance for its long leaf nets. At
-global-route parasitics this tree (route_11, `57e821a`) has 9 register clock pins over 150 ps at tt
-against route_10's 105, and at ss a latest register at 3.538 ns with a skew
-of 0.524 ns, against 3.724 and 0.579. Its make signoff, route_11, was stopped in
-the route stage's first antenna round
-(`runs/route_11.rst`), so it has no routed or sign-off figures yet, and the
-committed flow has not been through a complete run. route_10's database is
-rebuilt from commit `368f82c`.
-
-Release 1.0 has not been tagged. It waits for the clock tree to meet its
-targets on a complete run. The hand-off views of route_10 are built and
-checked (`runs/handoff_2.rst`, `doc/integration.rst`).
+The tree stage and placement have changed since route_10, and the committed
+flow (`b4fc98d`) has not been through a complete run. Judged at the global
+route stage's database with the clock probe, the changes cleared the clock
+slew at tt: no register or macro clock pin over 150 ps in route_13
+(`bab73f9`) and route_14 (`e033cb9`), against 111 in route_10 and 9 in
+route_12 (`56220c9`). Routed, the insertion delay at ss came to 3.509 ns in
+route_12 and 3.525 ns in route_13, and route_14's tree moved the taps that
+set it by one stage. None of these runs reached the sign-off command:
+route_12 and route_13 stopped in the ECO stage, and route_14 and route_15
+(`c618d96`) stopped at the route stage's placement check
+(`runs/route_12.rst` to `runs/route_14.rst`, `runs/tree_12.rst`,
+`runs/tree_13.rst`). route_16 is described in `runs/route_16.rst`.
 
 RTL freeze holds from commit `00fc1a2`. The floorplan was revised after
 route_3: the outer strips are routing corridors held free of cells, all logic
@@ -67,11 +63,11 @@ design review R13 to R22).
 | signals | met1 to met4 | no net outside the trunk has met5 wire | route_10 (`368f82c`), `make layer-check` |
 | SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_10 (`368f82c`), floorplan check |
 | skew | 0.6 ns | 0.596 ns at ss, 0.288 at tt, 0.185 at ff (route_5, `0c3f82e`: 0.740 at ss) | route_10 (`368f82c`), `make clock-check` |
-| insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff (route_9, `cd5c276`: 3.441 at ss) | route_10 (`368f82c`), `make clock-check` |
-| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates (route_9, `cd5c276`: 1,130 pins) | route_10 (`368f82c`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 3,210 failing lines of the trunk report over 178 trunk nets; the pre-route reached 85 of 142 nets in three attempts | route_10 (`368f82c`), route_6a to 6c (`9738091`) |
+| insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff; routed, by the clock probe on the ECO's extraction at ss: 3.509 ns (route_12, `56220c9`), 3.525 ns (route_13, `bab73f9`) | route_10 (`368f82c`), `make clock-check` |
+| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates; at the global route stage's database by the clock probe: 9 register and macro clock pins over in route_12 (`56220c9`), none in route_13 (`bab73f9`) and route_14 (`e033cb9`) | route_10 (`368f82c`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 3,210 failing lines of the trunk report over 178 trunk nets; the pre-route reached 85 of 142 nets in route_6c and 161 of 262 on route_12's tree | route_10 (`368f82c`), route_6a to 6c (`9738091`), route_12 tree (`3a231e2`) |
 | antenna, slew, capacitance | kit rules, 1.0 ns data slew | met: no net over the antenna ratio after three rounds of repair (37, 5, 0 nets), 3,442 diodes | route_10 (`368f82c`) |
-| hold buffers at the tree stage | fixed at the cause | 362 (154 in route_9, `cd5c276`; 577 in route_4, `3e74f9e`) | route_10 (`368f82c`) tree stage |
+| hold buffers at the tree stage | fixed at the cause | **362, cause not fixed** (154 in route_9, `cd5c276`; 577 in route_4, `3e74f9e`; 408 in route_12, `56220c9`; 469 in route_13, `bab73f9`) | route_10 (`368f82c`) tree stage |
 | scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_10 (`368f82c`), `make scan-check` |
 | static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 103.9 mW, fed at the met5 strap ends only | route_10 (`368f82c`) |
 | routing rules | router's checker | clean | route_10 (`368f82c`) |
@@ -120,8 +116,9 @@ and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
 changes. A complete `make signoff` took about two hours at eight threads
-(route_10, `368f82c`); with the tree of `57e821a` the route stage alone ran
-longer than an hour and a half (route_11, `57e821a`).
+(route_10, `368f82c`). With the present tree the route stage alone took 73
+minutes at eight threads (route_12), and nearly two hours beside two other
+runs (route_14).
 
 ## Layout of the repository
 
@@ -148,41 +145,43 @@ corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
 `checks/spef_opens.py`, `checks/scan_shift.tcl` and `flow/check_floorplan.tcl`.
 Open and known:
 
-- Clock slew at tt, 213.79 ps at 107 clock pins (route_10, `368f82c`). Of the 101
-  `clk` pins over 150 ps in a timing run on the routed database, 100 are
-  gain-table registers behind clock gates and one is an SRAM clock pin
-  (bank 3 clk1, 193 ps). The gates stood 100 to 450 um from their registers,
-  and each group clkbuf_16 beside the gate drove up to 8 registers (0.17 pF on
-  the worst net). The tree stage from `57e821a` moves the gates to their
-  registers and gives far SRAM clock pins a second buffer, with 9 pins over at
-  global-route parasitics (gate 35's far groups, whose nets still detour), but
-  it has not been routed (`runs/tree_11.rst`, `runs/route_11.rst`).
-- Insertion delay 3.642 ns at ss against 3.5 (route_10, `368f82c`). The tree
-  stage's alignment, judged on placement parasitics, put two clkbuf_4 stages
-  ahead of the gates' tap, and the gated registers became the latest of the
-  routed tree while every other tap ended by 3.465 ns. From `57e821a` the
-  gates' tap is aligned last with a 0.2 ns allowance for the placement
-  parasitics' underestimate, and took no stage: latest register 3.538 ns at
-  ss at global-route parasitics, which read about 0.1 ns pessimistic on
-  route_10. Not yet routed.
-- The global route stage's antenna repair took 19 minutes and more for each
-  reroute from its third round on with the new tree (route_11's first attempt,
-  `75518ed`), inside FastRoute's maze routing, so it now runs two rounds. The
-  route stage of route_11 (`57e821a`) then found 79 nets over
-  the antenna ratio against 37 in route_10, and its first repair round
-  rerouted slowly (about 7 minutes a pass). The density of the gain table,
-  85 to 95% of its area in cells once the gates and their buffers stand
-  there, is the likely cause and has not been addressed.
+- The committed flow has not completed a run. route_14 and route_15 stopped
+  at the route stage's last placement check, on a diode of the fourth antenna
+  round beside a conb_1 tie cell (DPL-0033). From `b4fc98d` the tie cells'
+  padding is taken off before that check, which route_16 tests
+  (`runs/route_14.rst`, `runs/route_16.rst`).
+- Clock slew at tt, 213.79 ps at 107 clock pins (route_10, `368f82c`), at
+  gain-table registers whose group clkbuf_16 stood beside a distant clock
+  gate. The tree stage now moves each gate to its registers and drives groups
+  of at most 4 within 250 um from clkbuf_16 cells 50 um out, and global
+  placement is routability-driven. At the global route stage's database no
+  clock pin is over 150 ps (route_13, route_14), but no routed or sign-off
+  figure exists for this tree (`runs/tree_12.rst`, `runs/tree_13.rst`).
+- Insertion delay 3.642 ns at ss against 3.5 (route_10). Routed, it was
+  3.509 ns in route_12 and 3.525 ns in route_13 (clock probe on the ECO's
+  extraction at ss). Placement parasitics, by which the tree stage aligns its
+  taps, overstate the free taps' routed arrivals by 0.16 to 0.40 ns and
+  understate the gated registers' leaf nets, which route far longer in the
+  crowded gain table than their Steiner estimate (0.23 ns at the latest
+  gated register of route_13). route_14 aligns the free taps at or below the
+  target, which takes a stage off the taps that were latest routed, but the
+  gated registers of route_13, with no stage, still arrived at 3.517 ns.
+  Aligning the gates' tap at global-route parasitics, or splitting the gates'
+  leaf nets further, has not been tried.
 - The clock trunk is not on met4 and met5 at double width. The pre-route
-  stage reached every pin of 85 of the 142 trunk nets it was tried on; the
-  57 it did not reach lay in the clock-gate cluster of the gain table, where
-  all 84 gates then sat within 84 x 90 um and the met5 tracks ran out. The
-  routed attempt stopped on a trunk buffer's pin without access (DRT-1231).
-  The gates now stand at their registers, and the pre-route has not been
-  tried with them (`runs/route_6.rst`).
-- The ECO stage found nothing to repair in route_9 or route_10, so whether
-  its detailed route leaves untouched nets alone (route_3a opened
-  `clock_spine_2`) was not tested again.
+  stage reached every pin of 85 of 142 trunk nets in route_6c, when the 84
+  gates sat in one cluster, and of 161 of 262 on route_12's tree, where each
+  gate's branch to its group buffers is a trunk net and 76 of those 84
+  branches were left (`runs/route_6.rst`). The routed attempt of route_6c
+  stopped on a trunk buffer's pin without access (DRT-1231). The pre-route is
+  off by default.
+- The ECO stage's detailed route stopped on a pin without access point on a
+  net it had not touched, three attempts in a row, in route_12. From
+  `c618d96` the nets of the cells beside such a pin are rerouted in the next
+  attempt, which routed in a fourth attempt by hand; no complete run has used
+  it yet.
+- Hold buffers at the tree stage (408 in route_12, 469 in route_13) have not
+  been traced to their paths.
 - The sign-off command prints a clock skew figure of 0.721 ns in route_10 (`368f82c`),
   which it does not judge and which is not the spread over register clock
   pins that the project's check takes (0.596 ns).
@@ -199,5 +198,7 @@ Open and known:
   multicycle) runs one pattern for 16 cycles with the other inputs idle, in
   two-state simulation (`runs/scan_bench_1.rst`).
 - The timing models carry no minimum clock-to-output (`runs/handoff_2.rst`).
-- The style read of the flow and check scripts against the plan's style has
-  not been done; the documents had theirs.
+- The flow, check and test scripts and the documents were read once against
+  the plan's style (brief reference-manual documents, few lower-case label
+  comments, plain tool commands). The comments added since then for the
+  tree, route and ECO stages are longer than that style asks.
