@@ -461,9 +461,9 @@ Open items at release
   trial with that placement put gated registers 0.7 ns late at ss. In
   route_9, with one clkbuf_16 for the 16 registers of each gate, 1,130 pins
   were over (241.49 ps). The present tree stage, with each gate at its
-  registers and groups of at most 4 within 250 um, has no pin over 150 ps at
-  global-route parasitics (route_13, route_14), but has not been measured
-  routed at tt.
+  registers and groups of at most 4 within 250 um, had no pin over 150 ps at
+  global-route parasitics in route_13 and one (180 ps) in route_14, but has
+  not been measured routed at tt.
 - The clock trunk is not on met4 and met5 at double width and spacing. In
   route_10, 3,210 lines of the trunk report fail over its 178 trunk nets
   (2,696 wire segments on met1 to met3 and 514 of 2,159 via stacks). The

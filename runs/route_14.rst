@@ -18,7 +18,31 @@ registers of taps 8 and 12 moved from 3.661 and 3.637 ns to 3.443 and
 3.417 ns. Tap 1, which has no stage, stays at 3.662 ns. Global route after
 repair gave +0.027 ns of setup slack at ss and +0.100 ns of hold at ff, with
 no overflow and no net outside the trunk with a met5 guide, and 30 nets over
-the antenna ratio after two rounds of repair.
+the antenna ratio after two rounds of repair. The clock probe on route_15's
+global route database (the same as route_14's) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_12
+     - route_13
+     - route_14
+   * - clock pins over 150 ps at tt
+     - 9 (0.17 ns)
+     - none
+     - 1 (0.18 ns, ``clock_gated_7_0``)
+   * - ss registers (skew)
+     - 3.069 to 3.612 ns (0.543)
+     - latest 3.622 ns (tap 12)
+     - 3.080 to 3.494 ns (0.414)
+   * - ss, gated registers
+     - 3.214 to 3.514 ns
+     - not probed
+     - 3.081 to 3.420 ns
+
+The one pin over is on the group whose register was route_13's latest gated
+register routed, where the leaf net runs far longer than its estimate.
 
 The detailed route ended clean. The antenna rounds of the route stage found
 69, 9, 3 and 3 nets over the ratio (479, 77, 24 and 34 diodes) and none

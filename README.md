@@ -30,11 +30,13 @@ commit `368f82c`.
 The tree stage and placement have changed since route_10, and the committed
 flow (`b4fc98d`) has not been through a complete run. Judged at the global
 route stage's database with the clock probe, the changes cleared the clock
-slew at tt: no register or macro clock pin over 150 ps in route_13
-(`bab73f9`) and route_14 (`e033cb9`), against 111 in route_10 and 9 in
-route_12 (`56220c9`). Routed, the insertion delay at ss came to 3.509 ns in
-route_12 and 3.525 ns in route_13, and route_14's tree moved the taps that
-set it by one stage. None of these runs reached the sign-off command:
+slew at tt nearly: no register or macro clock pin over 150 ps in route_13
+(`bab73f9`) and one (180 ps) in route_14 (`e033cb9`), against 111 in route_10
+and 9 in route_12 (`56220c9`). Routed, the insertion delay at ss came to
+3.509 ns in route_12 and 3.525 ns in route_13. route_14's tree, which moved
+the taps that set it by one stage, has its latest register at 3.494 ns at ss
+at global route (route_12: 3.612, route_13: 3.622), but was not routed to
+the end. None of these runs reached the sign-off command:
 route_12 and route_13 stopped in the ECO stage, and route_14 and route_15
 (`c618d96`) stopped at the route stage's placement check
 (`runs/route_12.rst` to `runs/route_14.rst`, `runs/tree_12.rst`,
@@ -64,7 +66,7 @@ design review R13 to R22).
 | SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_10 (`368f82c`), floorplan check |
 | skew | 0.6 ns | 0.596 ns at ss, 0.288 at tt, 0.185 at ff (route_5, `0c3f82e`: 0.740 at ss) | route_10 (`368f82c`), `make clock-check` |
 | insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff; routed, by the clock probe on the ECO's extraction at ss: 3.509 ns (route_12, `56220c9`), 3.525 ns (route_13, `bab73f9`) | route_10 (`368f82c`), `make clock-check` |
-| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates; at the global route stage's database by the clock probe: 9 register and macro clock pins over in route_12 (`56220c9`), none in route_13 (`bab73f9`) and route_14 (`e033cb9`) | route_10 (`368f82c`), sign-off clocks |
+| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates; at the global route stage's database by the clock probe: 9 register and macro clock pins over in route_12 (`56220c9`), none in route_13 (`bab73f9`), one (180 ps) in route_14 (`e033cb9`) | route_10 (`368f82c`), sign-off clocks |
 | clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 3,210 failing lines of the trunk report over 178 trunk nets; the pre-route reached 85 of 142 nets in route_6c and 161 of 262 on route_12's tree | route_10 (`368f82c`), route_6a to 6c (`9738091`), route_12 tree (`3a231e2`) |
 | antenna, slew, capacitance | kit rules, 1.0 ns data slew | met: no net over the antenna ratio after three rounds of repair (37, 5, 0 nets), 3,442 diodes | route_10 (`368f82c`) |
 | hold buffers at the tree stage | fixed at the cause | **362, cause not fixed** (154 in route_9, `cd5c276`; 577 in route_4, `3e74f9e`; 408 in route_12, `56220c9`; 469 in route_13, `bab73f9`) | route_10 (`368f82c`) tree stage |
@@ -155,7 +157,8 @@ Open and known:
   gate. The tree stage now moves each gate to its registers and drives groups
   of at most 4 within 250 um from clkbuf_16 cells 50 um out, and global
   placement is routability-driven. At the global route stage's database no
-  clock pin is over 150 ps (route_13, route_14), but no routed or sign-off
+  clock pin is over 150 ps in route_13 and one in route_14 (180 ps, on a
+  group net that detours in the gain table), but no routed or sign-off
   figure exists for this tree (`runs/tree_12.rst`, `runs/tree_13.rst`).
 - Insertion delay 3.642 ns at ss against 3.5 (route_10). Routed, it was
   3.509 ns in route_12 and 3.525 ns in route_13 (clock probe on the ECO's
