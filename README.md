@@ -29,10 +29,10 @@ commit `368f82c`.
 
 The tree stage and placement have changed since route_10, and the committed
 flow (`b4fc98d`) has not been through a complete run. Judged at the global
-route stage's database with the clock probe, the changes cleared the clock
-slew at tt nearly: no register or macro clock pin over 150 ps in route_13
-(`bab73f9`) and one (180 ps) in route_14 (`e033cb9`), against 111 in route_10
-and 9 in route_12 (`56220c9`). Routed, the insertion delay at ss came to
+route stage's database with the clock probe, the changes nearly cleared the
+clock slew at tt. Register and macro clock pins over 150 ps numbered none
+in route_13 (`bab73f9`) and one (180 ps) in route_14 (`e033cb9`), against 111
+in route_10 and 9 in route_12 (`56220c9`). Routed, the insertion delay at ss came to
 3.509 ns in route_12 and 3.525 ns in route_13. route_14's tree, which moved
 the taps that set it by one stage, has its latest register at 3.494 ns at ss
 at global route (route_12: 3.612, route_13: 3.622), but was not routed to
