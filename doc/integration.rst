@@ -298,9 +298,10 @@ gates sit within 84 x 90 um and the met5 tracks run out, and the routed
 attempt stopped the detailed router on a trunk buffer pin without access
 (DRT-1231). With the pre-route off, as in route_10, the stage locks the trunk
 nets and their cells (178 nets and 700 cells) and keeps them from repair.
-The nets keep the double rule, and the routers take them on met1 to met4
-with the other nets. The trunk is therefore not on met4 and met5 in any
-complete run.
+The nets keep the double rule, and in route_10 the routers took them on
+met1 to met4 with the other nets. The flow has since routed every clock
+net, the trunk nets included, on met3 and met4. The trunk is not on met4
+and met5 in any complete run.
 
 The trunk report (``make trunk-report``, ``checks/trunk_report.tcl``) lists
 every wire segment of every trunk net in the routed database, one line each,
