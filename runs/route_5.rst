@@ -97,9 +97,9 @@ crossings and clocks failed, and antenna stands open under its pending row::
 The scan stage puts the lockup latch in the chain that carries the pclk
 flops, and which chain that is follows the placement: chain 4 in route_3,
 chain 3 here, where the configuration listed ``scan_lockup_4``. The clk part
-of that chain ended on the first stage of the FIFO's flush synchroniser, so
+of that chain ended on the first stage of the FIFO's flush synchronizer, so
 the latch hung on it. The scan stage now ends the clk part on a free-tree flop
-that is not a synchroniser's first stage, and the configuration allows
+that is not a synchronizer's first stage, and the configuration allows
 ``scan_lockup_*`` (both at ``dd3707e``). With that configuration, structure
 passes on route_5's netlist (``--only structure``, 7 of 7). Crossings needs
 the new scan stage and was not run again. The clock slew at tt now passes at

@@ -6,7 +6,7 @@ clone of commit ``dd3707e`` beside the locked limits, with an empty build
 folder. It carries what came after route_5: each clock gate's clkbuf_16
 driving the gate's registers, the 142 trunk nets found from the netlist and
 locked, the trunk pre-route off, the met5 straps in pairs 1.6 um apart, the
-scan lockup latch kept off synchronisers and the configuration's pattern for
+scan lockup latch kept off synchronizers and the configuration's pattern for
 it. Two faults stopped it on the way, and the clone was moved each time to
 the commit that fixed the fault (flow changes only, from the stage named):
 

@@ -23,7 +23,7 @@ every project check and the sign-off command::
     SIGNOFF FAIL nakhodka_drm (not signed off): 26 passed; failed: grid, ir, clocks
 
 Structure, crossings and antenna, which failed or stood open in route_5,
-passed. The lockup latch follows the second stage of the flush synchroniser,
+passed. The lockup latch follows the second stage of the flush synchronizer,
 and the route stage's three rounds of repair left no antenna violation
 (44, 5, 2 and 0 nets after each detailed route, 238 diodes on top of the
 global route stage's).
