@@ -115,6 +115,18 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 `TRUNK_PREROUTE=1` on any make command turns on the trunk's pre-route on met4
 and met5 (`flow/trunk.py`), which is off by default (`runs/route_6.rst`).
 
+The clock probe reads one flow database at one corner and prints the
+register and macro clock pins over 150 ps (tt) or the clock arrivals of the
+free and gated registers (ss, ff). It is run from the repository's root:
+
+```
+PROBE_BUILD=build PROBE_DB=5_1_grt PROBE_CORNER=tt PROBE_PARASITICS=global_route \
+  PROBE_OUT=/tmp/probe openroad -no_init -no_splash -exit scripts/clock_probe.tcl
+```
+
+`PROBE_PARASITICS` is `placement`, `global_route` (a fresh global route with
+the flow's settings) or the path of a SPEF.
+
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
 changes. A complete `make signoff` took about two hours at eight threads
