@@ -9,5 +9,18 @@ make kept them and started at the route stage, which ran at 14 threads to
 save time. It is therefore not a release run, and its figures would not
 repeat at the flow's default of eight threads.
 
-The detailed route ended clean after 32 minutes, and the first antenna round
-found 69 nets over the ratio and inserted 479 diodes, as in route_14.
+The detailed route ended clean after 32 minutes. The antenna rounds found
+69, 9, 3 and 3 nets over the ratio (479, 77, 24 and 34 diodes) and none after
+the fourth, the same sequence as route_14's at eight threads. With the tie
+cells' padding taken off, the last placement check passed after the filler
+placement (329,699 fillers), and the stage saved ``5_route.odb`` after
+5,261 s::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DPL-0001] Placed 329699 filler instances.
+    Design area 2700724 um^2 48% utilization.
+
+So the fix of ``b4fc98d`` holds on this database. The ECO stage had started
+its first attempt when the session ended, which stopped the run. No ECO,
+final stage, hand-off view, project check or sign-off figure exists for it,
+and its routed clock arrivals were not probed.

@@ -309,3 +309,13 @@ something has a record of its own.
      - not finished
      - not measured
      - route_14.rst
+   * - route_16
+     - b4fc98d, clean clone beside the lock, route_15's build copied in up to global route, route stage at 14 threads
+     - route stage completed (antenna clean after four rounds, placement check passed); stopped in the ECO's first attempt when the session ended
+     - +0.027 (global route, repaired)
+     - 0
+     - +0.100 (global route, repaired)
+     - 0
+     - clean
+     - not measured
+     - route_16.rst

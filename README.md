@@ -40,7 +40,10 @@ the end. None of these runs reached the sign-off command:
 route_12 and route_13 stopped in the ECO stage, and route_14 and route_15
 (`c618d96`) stopped at the route stage's placement check
 (`runs/route_12.rst` to `runs/route_14.rst`, `runs/tree_12.rst`,
-`runs/tree_13.rst`). route_16 is described in `runs/route_16.rst`.
+`runs/tree_13.rst`). route_16 (`b4fc98d`, the route stage again from
+route_15's global route database at 14 threads) passed that check with
+the tie cells' padding taken off, and was stopped in its ECO stage
+(`runs/route_16.rst`).
 
 RTL freeze holds from commit `00fc1a2`. The floorplan was revised after
 route_3: the outer strips are routing corridors held free of cells, all logic
@@ -162,7 +165,8 @@ Open and known:
 - The committed flow has not completed a run. route_14 and route_15 stopped
   at the route stage's last placement check, on a diode of the fourth antenna
   round beside a conb_1 tie cell (DPL-0033). From `b4fc98d` the tie cells'
-  padding is taken off before that check, which route_16 tests
+  padding is taken off before that check, and route_16's route stage then
+  passed it, but route_16 was stopped in its ECO stage
   (`runs/route_14.rst`, `runs/route_16.rst`).
 - Clock slew at tt, 213.79 ps at 107 clock pins (route_10, `368f82c`), at
   gain-table registers whose group clkbuf_16 stood beside a distant clock
