@@ -24,3 +24,27 @@ So the fix of ``b4fc98d`` holds on this database. The ECO stage had started
 its first attempt when the session ended, which stopped the run. No ECO,
 final stage, hand-off view, project check or sign-off figure exists for it,
 and its routed clock arrivals were not probed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_14 (``e033cb9`` and ``c618d96``, 8 threads)
+     - route_16 (``b4fc98d``, 14 threads)
+   * - detailed route
+     - clean
+     - clean, 32 minutes
+   * - nets over the antenna ratio before each round
+     - 69, 9, 3, 3, then none
+     - 69, 9, 3, 3, then none
+   * - last placement check
+     - failed, a diode beside ``u_bank1/u_macro_8312`` (DPL-0033)
+     - passed
+   * - ``5_route.odb``
+     - not saved
+     - saved after 5,261 s
+
+The picture ``route_16.png`` is the routed database before the ECO, drawn
+by ``flow/layout_image.py`` from a DEF written out of ``5_route.odb``. The run
+can be taken up from that saved stage with ``make signoff`` in the same
+clone and build folder, which starts at the ECO stage.

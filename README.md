@@ -9,7 +9,7 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/route_10.png" alt="routed layout of route_10" width="640">
+<img src="runs/route_16.png" alt="routed layout of route_16 before its ECO stage (commit b4fc98d)" width="640">
 
 ## Status
 
