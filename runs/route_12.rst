@@ -34,10 +34,11 @@ Routed clock arrivals
 ---------------------
 
 The ECO stage's extraction at ss_100C_1v60 (``5_route_ss_100C_1v60.spef``),
-read by the clock probe, puts the registers at 3.040 to 3.509 ns (skew
-0.469 ns): free registers 3.040 to 3.492 ns and gated ones 3.200 to
-3.509 ns. The insertion delay misses 3.5 ns by 9 ps, at a gated register.
-The latest register of each tap, at the tree stage's placement parasitics
+read by the clock probe, puts the registers at 3.040 to 3.509 ns::
+
+    probe ss build/flow/5_route_ss_100C_1v60.spef: registers 3.040 to 3.509 ns (skew 0.469), free 3.040 to 3.492, gated 3.200 to 3.509
+
+The insertion delay misses 3.5 ns by 9 ps, at a gated register. The latest register of each tap, at the tree stage's placement parasitics
 (after alignment) and routed:
 
 .. list-table::

@@ -18,10 +18,19 @@ at tt, and the latest register at ss at 3.622 ns (tap 12). Setup after
 repair at global route was -0.067 ns at ss and hold +0.100 ns at ff, with no
 overflow and no net outside the trunk with a met5 guide.
 
+The probe's lines on that database (the ss figures were taken by a copy of
+the probe that prints the latest register's clock path)::
+
+    probe tt global_route: 0 register and macro clock pins over 150 ps, worst 0.000 ns
+    probe ff global_route: registers 1.121 to 1.383 ns (skew 0.261), free 1.173 to 1.383, gated 1.121 to 1.260
+
 The detailed route ended clean, and three antenna rounds took the nets over
-the ratio from 73 to 13, 4 and none (478, 60 and 40 diodes). The extracted
-database had +0.256 ns of setup slack at ss, +0.089 ns of hold and 36 slew
-or capacitance violations.
+the ratio from 73 to 13, 4 and none (478, 60 and 40 diodes). The ECO stage's
+first lines on the extracted database::
+
+    eco: setup 0.256 ns, hold 0.089 ns, 36 slew or capacitance violations
+    eco: 0 cells kept clear from earlier attempts
+    eco: 21 nets rerouted
 
 Routed clock arrivals
 ---------------------

@@ -41,6 +41,11 @@ global route database (the same as route_14's) gives:
      - not probed
      - 3.081 to 3.420 ns
 
+The probe's lines for route_14::
+
+    probe tt global_route: 1 register and macro clock pins over 150 ps, worst 0.180 ns
+    probe ss global_route: registers 3.080 to 3.494 ns (skew 0.414), free 3.080 to 3.494, gated 3.081 to 3.420
+
 The one pin over is on the group whose register was route_13's latest gated
 register routed, where the leaf net runs far longer than its estimate.
 

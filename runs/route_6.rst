@@ -92,6 +92,25 @@ trunk net again, so the trunk holds 262 nets. The stage's last lines::
     trunk: 325 cells moved, median 1.84 um, largest 22.26 um
     trunk: 345 pins unreached, 101 of 262 nets left to the routers (trunk_left.txt)
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_6c
+     - route_12 tree
+   * - trunk nets, pins
+     - 142, 492
+     - 262, 660
+   * - nets reached at every pin
+     - 85
+     - 161
+   * - nets left to the routers
+     - 57
+     - 101
+   * - search time
+     - 98 s
+     - 175 s
+
 Of the 101 nets left, 76 are branches from a gate's clkbuf_16 to its group
 buffers (clock_gated_N, 267 of the 345 pins), 11 are nets from a gate to its
 clkbuf_16, 9 belong to the gates' tap tree and 5 are spine, delay and root

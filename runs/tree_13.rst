@@ -59,6 +59,11 @@ trial's ``5_1_grt``.
      - 17
      - 22
 
+The probe's lines for trial A::
+
+    probe tt global_route: 0 register and macro clock pins over 150 ps, worst 0.000 ns
+    probe ss global_route: registers 3.074 to 3.656 ns (skew 0.582), free 3.074 to 3.586, gated 3.354 to 3.656
+
 The slew was cured, but the gated registers became the latest of the tree.
 The gates' tap took one clkbuf_4 stage, as in route_12, from a latest
 register 0.115 ns later, and at global route the gated registers came
