@@ -304,6 +304,36 @@ clock_tree_synthesis -clk_nets $clock_nets \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80 \
     -obstruction_aware -repair_clock_nets -apply_ndr none
 
+# Leaf buffers to their registers: the tree builder left the APB clock's
+# leaf buffers at the ends of the macro channel that holds their registers,
+# 60 to 250 um from them, with 154 ps of slew at tt at a register of the
+# routed leaf net (route_16). Each leaf buffer more than 50 um from the
+# centre of its registers goes to that centre; the detailed placement below
+# legalizes it. Moving the APB clock's two inner buffers to the centres of
+# their loads as well left the leaf buffers' input slew as it was (0.25 and
+# 0.38 ns at tt at global route, trial before route_18), since their nets
+# must reach the same places.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [centre [$inst findITerm X]] leaf_x leaf_y
+    if {hypot($x - $leaf_x, $y - $leaf_y) <= 50.0} continue
+    $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+    incr moved
+}
+puts "cts: $moved leaf buffers moved to the centre of their registers"
+
 # Registers that the tree builder hung on an inner net of a tap's tree
 # arrive one buffer early. Each such group gets buffers of its own down to
 # the depth of the deepest registers under the same tap.
