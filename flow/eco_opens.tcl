@@ -17,16 +17,26 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {[llength $open] == 0} { error "eco opens: no open net listed in $::env(OPEN_NETS)" }
+set left [trunk_left]
+set trunk_open {}
 foreach name $open {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { error "eco opens: no net $name in the database" }
-    # a trunk net is fixed wiring, and the router would give it back on met1 to met4
-    if {[$net isDoNotTouch]} { error "eco opens: trunk net $name is open" }
+    # A pre-routed trunk net is fixed wiring, and the router would give it
+    # back on met1 to met4. A trunk net that the pre-route left to the
+    # routers (trunk_left.txt) is routed again as the route stage routed it,
+    # with its rule back for the detailed router: route_16's ECO left two
+    # gate branches of that kind open (clock_gated_17 and clock_gated_35),
+    # with no violation in its detailed router's report.
+    if {[$net isDoNotTouch]} {
+        if {![dict exists $left [$net getName]]} { error "eco opens: pre-routed trunk net $name is open" }
+        lappend trunk_open $name
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco opens: [llength $open] nets routed again: [lrange $open 0 9]"
+puts "eco opens: [llength $open] nets routed again, [llength $trunk_open] of them trunk nets left to the routers: [lrange $open 0 9]"
 hold_trunk
 global_route -start_incremental
 global_route -end_incremental

@@ -90,8 +90,8 @@ proc read_flat_spef {args} {
 # and the global router leaves a net with wiring alone. Repair must not size,
 # buffer or move anything on the trunk either, so its nets and cells are held
 # by dont_touch in every session that repairs.
-proc hold_trunk {} {
-    set block [ord::get_db_block]
+# the trunk nets that the pre-route left to the routers, as a dict of names
+proc trunk_left {} {
     set left {}
     if {[file exists $::build/trunk_left.txt]} {
         set channel [open $::build/trunk_left.txt]
@@ -100,6 +100,12 @@ proc hold_trunk {} {
         }
         close $channel
     }
+    return $left
+}
+
+proc hold_trunk {} {
+    set block [ord::get_db_block]
+    set left [trunk_left]
     set channel [open $::build/trunk_nets.txt]
     set nets 0
     set cells {}
