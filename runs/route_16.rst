@@ -48,3 +48,53 @@ The picture ``route_16.png`` is the routed database before the ECO, drawn
 by ``flow/layout_image.py`` from a DEF written out of ``5_route.odb``. The run
 can be taken up from that saved stage with ``make signoff`` in the same
 clone and build folder, which starts at the ECO stage.
+
+The ECO, taken up in the next session
+-------------------------------------
+
+The run was taken up with ``make signoff NUM_CORES=6 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record`` in the same clone and build folder (six threads,
+beside route_18). The ECO's extraction read setup +0.414 ns at ss and hold
++0.097 ns at ff (the flow's derates, see ``hold_trace.rst``), with 73 slew or
+capacitance violations, and resized or added nine cells in the gain table
+and one in the ingress. Its first attempt stopped on a flop that it had not
+touched::
+
+    [ERROR DRT-1231] Pin u_soft_path/u_written_flags/written\[705\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The second attempt rerouted the nets beside that flop and routed with no
+violation in the router's report, but the opens check of the ECO's
+extraction then found two gate branches of the clock trunk open, which the
+opens round refused to touch, and the stage failed::
+
+    open clock_gated_17 groups 2
+    open clock_gated_35 groups 2
+    Error: eco_opens.tcl, 28 eco opens: trunk net clock_gated_17 is open
+
+Both nets had lost part of their wire (363.2 to 357.7 um and 239.2 to
+226.0 um); their cells sit in the gain table beside the ECO's cells, 1.5 mm
+from the flop of the first attempt. The trunk is not pre-routed (its
+pre-route is off, ``route_6.rst``), so these nets are the routers' wiring
+like any other, and the ECO's detailed router reworked them. The opens
+round (``flow/eco_opens.tcl``) now routes a trunk net that the pre-route
+left to the routers again, with its rule back, and stops only on a
+pre-routed one (``98745a6``). Run by hand on the saved ECO database, the
+first round rerouted both nets and opened a third (``clock_gated_65``, a
+wire ending at a node that joins no other), and the second round closed it::
+
+    eco opens: 2 nets routed again, 2 of them trunk nets left to the routers: clock_gated_17 clock_gated_35
+    open clock_gated_65 groups 2
+    eco opens: 1 nets routed again, 1 of them trunk nets left to the routers: clock_gated_65
+    nets 43791, judged 43791, opens 0, not judged (no resistors, two or more pins) 0
+
+The fill stage then saved ``6_final.odb``. Because ``98745a6`` also changed
+``flow/stages.tcl``, which every later stage's checksum reads, the stamps of
+the scan to ECO stages were brought up to date by hand and their databases
+touched, so that make went on at the final stage instead of starting again
+at the scan stage; the new procedure in ``flow/stages.tcl`` does not change
+what those stages did. route_16 is therefore a record of the flow's
+figures on this tree, not a release run.
+
+The ECO's detailed router still reworks trunk nets that the ECO does not
+change (the issue of ``route_3``'s ``clock_spine_2``); the opens rounds
+repair the result but do not keep the nets as they were.

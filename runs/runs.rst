@@ -319,3 +319,33 @@ something has a record of its own.
      - clean
      - not measured
      - route_16.rst
+   * - tree_18
+     - working tree of f83e8fe with e05ae42's tree (trial A) and a variant (trial B), route_16's scan database, four threads
+     - trials of the tree stage through global route, judged by the clock probe and the APB clock's pin slews; A kept
+     - +0.020 (global route, repaired)
+     - 0
+     - +0.100 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+     - tree_18.rst
+   * - hold_trace
+     - e05ae42's tree stage with TREE_ONLY=1, route_16's scan database, two threads
+     - the tree before timing repair, read by scripts/hold_trace.tcl at ff
+     - 
+     - 
+     - -0.056 (sign-off derates), -0.096 (the flow's), before repair
+     - not routed
+     - not routed
+     - not measured
+     - hold_trace.rst
+   * - route_17
+     - f83e8fe, clean clone beside the lock, eight threads
+     - make signoff stopped by hand in its route stage once route_16's routed figures showed the APB clock's slew (its databases through global route equal route_15's)
+     - +0.027 (global route, repaired)
+     - 0
+     - +0.100 (global route, repaired)
+     - 0
+     - not finished
+     - not measured
+     - tree_18.rst
