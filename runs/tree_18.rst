@@ -79,3 +79,9 @@ nets' slew (0.25 to 0.38 ns, within the 0.5 ns clock limit) is what is left
 of the APB pins' slew; a deeper APB tree would lower it and was not tried.
 
 A was committed as ``e05ae42`` and is the tree of route_18.
+
+route_17 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+``f83e8fe`` beside the locked limits, eight threads) had been started at the
+beginning of the session; its global route database was bit for bit
+route_15's, so its tree was route_16's. It was stopped by hand in its route
+stage once the figures above were read, and route_18 took its threads.
