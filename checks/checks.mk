@@ -147,4 +147,6 @@ checks-selftest: longlife-selftest
 		SCAN_NETLIST=$(CASES)/scan_out_ungated.v SCAN_REPORT= SCAN_TOP=scan_case SCAN_OUT=$(CHECKS_BUILD)/selftest/scan $(SCAN_SHIFT))
 	$(call expect_failure,spef_open_net,^open split groups 2$$,\
 		python3 checks/spef_opens.py $(CASES)/spef_open_net.spef)
+	$(call expect_failure,spef_missing_port,^open clock_in groups 2$$,\
+		python3 checks/spef_opens.py $(CASES)/spef_missing_port.spef)
 	@echo "checks-selftest PASS"

@@ -28,10 +28,34 @@ def judge(name, pins, resistors):
     return len({find(parent, pin) for pin in pins})
 
 
+def plain(name):
+    # the database and the SPEF escape brackets differently
+    return name.replace("\\", "")
+
+
+def read_terminals(path):
+    # 'NET COUNT' for every signal net with two or more terminals
+    terminals = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 2 or not words[1].isdigit():
+                fail(f"{path} line {number}: unparsed terminal line")
+            terminals[plain(words[0])] = (int(words[1]), words[0])
+    if not terminals:
+        fail(f"no net in {path}")
+    return terminals
+
+
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: spef_opens.py SPEF")
+    if len(sys.argv) not in (2, 3):
+        fail("usage: spef_opens.py SPEF [TERMINALS], TERMINALS by default SPEF.pins")
     path = sys.argv[1]
+    terminals = read_terminals(sys.argv[2] if len(sys.argv) == 3 else path + ".pins")
     try:
         handle = open(path)
     except OSError as error:
@@ -42,6 +66,7 @@ def main():
     judged = 0
     opens = []
     unjudged = []
+    seen = set()
     section = None
     net = None
     pins = []
@@ -75,11 +100,16 @@ def main():
                 continue
             if key == "*END":
                 nets += 1
+                seen.add(plain(net))
+                # a terminal that the network leaves out is a group of its own
+                missing = max(0, terminals.get(plain(net), (0, net))[0] - len(pins))
                 if section == "*RES" or resistors:
                     judged += 1
-                    groups = judge(net, pins, resistors)
+                    groups = judge(net, pins, resistors) + missing
                     if groups > 1:
                         opens.append((net, groups))
+                elif missing:
+                    opens.append((net, len(pins) + missing))
                 elif len(pins) > 1:
                     # A net without resistors was lumped by the extractor and
                     # cannot be judged. It is counted and named, never called connected.
@@ -98,6 +128,10 @@ def main():
         fail(f"the file ends inside the net {net}")
     if nets == 0:
         fail(f"no net in {path}")
+    # a net with two or more terminals and no network at all
+    for key, (count, name) in terminals.items():
+        if key not in seen:
+            opens.append((name, count))
 
     for name, groups in opens:
         print(f"open {name} groups {groups}")
