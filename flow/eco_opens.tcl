@@ -18,6 +18,26 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {[llength $open] == 0} { error "eco opens: no open net listed in $::env(OPEN_NETS)" }
 set left [trunk_left]
+
+# The two clock ports' nets run side by side from the south edge at the
+# trunk's double spacing, and a detailed route that rerouted one of them cut
+# the other: in route_16, rounds alternated between pclk open and clk open.
+# Routed again together, as in the route stage, both joined their ports.
+# So when one trunk net of a port is open, every trunk net of a port is
+# routed again.
+set port_trunk {}
+foreach name [dict keys $left] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { lappend port_trunk [$net getName] }
+}
+foreach name $open {
+    if {[lsearch -exact $port_trunk $name] >= 0} {
+        foreach other $port_trunk {
+            if {[lsearch -exact $open $other] < 0} { lappend open $other }
+        }
+        break
+    }
+}
 set trunk_open {}
 foreach name $open {
     set net [$block findNet $name]
