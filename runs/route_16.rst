@@ -87,9 +87,43 @@ wire ending at a node that joins no other), and the second round closed it::
     eco opens: 1 nets routed again, 1 of them trunk nets left to the routers: clock_gated_65
     nets 43791, judged 43791, opens 0, not judged (no resistors, two or more pins) 0
 
-The fill stage then saved ``6_final.odb``. Because ``98745a6`` also changed
-``flow/stages.tcl``, which every later stage's checksum reads, the stamps of
-the scan to ECO stages were brought up to date by hand and their databases
+The fill stage then saved ``6_final.odb``, and the run went on through the
+final stage, the hand-off views and the project's checks, until the clock
+check failed on every corner::
+
+    clock pin pclk has no parasitics from build/flow/6_final_ss_100C_1v60.spef
+    clock pin clkbuf_0_pclk/A has no parasitics from build/flow/6_final_ss_100C_1v60.spef
+    clock pin ANTENNA_1/DIODE has no parasitics from build/flow/6_final_ss_100C_1v60.spef
+    clock pins without parasitics 3 fail
+
+``pclk`` had 860.2 um of wire in ``5_route`` and 9.2 um in ``6_final``: the
+ECO's detailed router had cut it from its port (341.6 um after the second
+attempt, and ``clk`` 2.9 um of its 69.9), and the opens rounds had not seen
+it, because the extracted net listed only the two cell pins that its
+remaining wire joined, and the opens check judged the pins that the SPEF
+lists. The check now also reads each net's terminal count, which every
+extraction writes beside its SPEF, and calls a net open when its network
+leaves a terminal out or is missing (``2e6e093``; self-test case
+``spef_missing_port``). On route_16's final SPEF it named ``pclk`` alone.
+
+Run again by hand with that check, the rounds alternated: routed again
+alone, ``pclk`` joined its port and ``clk`` lost its own (with
+``clock_gated_65``), and routed again, ``clk`` joined and ``pclk`` was cut.
+A round without the incremental global route and with the rule left on
+(trial G) cut ``pclk`` the same way (341.6 um), so it is the detailed
+router's rework of the two port nets, which run side by side from the
+south edge at the trunk's double spacing. Routed again together, with
+``clock_gated_65``, both joined and the check passed::
+
+    eco opens: 3 nets routed again, 3 of them trunk nets left to the routers: clk pclk clock_gated_65
+    nets 43791, judged 43791, opens 0, not judged (no resistors, two or more pins) 0
+    PASS
+
+The opens round now routes both port nets again whenever one of them is
+open (``f7cc6d6``). The fill stage saved ``6_final.odb`` once more. Because ``98745a6`` also changed
+``flow/stages.tcl``, which every later stage's checksum reads, and the later
+commits the ECO's inputs, the stamps of the scan to ECO stages were brought
+up to date by hand and their databases
 touched, so that make went on at the final stage instead of starting again
 at the scan stage; the new procedure in ``flow/stages.tcl`` does not change
 what those stages did. route_16 is therefore a record of the flow's
