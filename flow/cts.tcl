@@ -42,6 +42,18 @@ set trunk_x [block_property trunk_x]
 set spine_middle [expr {([block_property spine_low] + [block_property spine_high]) / 2}]
 set rise [new_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [expr {[block_property corridor_south_top] + 5.44}] $clock_port]
 
+# The APB clock's root beside it, above the corridor at its pin, so that the
+# port net is short. The tree builder put its root buffer 850 um from the
+# pin, and with the port's driving cell that net's slew was 1.107 ns at ss
+# against the 1.0 ns limit (route_16, sign-off electrical).
+set apb_port [[$block findBTerm pclk] getNet]
+set apb_loads [$apb_port getITerms]
+set apb_root [new_buffer clock_apb_root sky130_fd_sc_hd__clkbuf_16 [expr {$trunk_x + 12.0}] \
+    [expr {[block_property corridor_south_top] + 5.44}] $apb_port]
+foreach iterm $apb_loads {
+    $iterm connect $apb_root
+}
+
 # Clock gates get a tap of their own, so that their branch starts one
 # level earlier and the gated registers arrive with the free ones.
 set gate_pins {}
@@ -292,7 +304,7 @@ puts "cts: $count clock gates drive $group_count register groups"
 
 # trees below the taps
 lappend tap_nets [$gates_net getName]
-set clock_nets [join [concat $tap_nets pclk] " "]
+set clock_nets [join [concat $tap_nets [$apb_root getName]] " "]
 puts "cts: [llength $tap_nets] taps, [llength $gate_pins] clock gates, [llength $sram_clocks] SRAM clock pins held back"
 
 set_placement_padding -masters sky130_fd_sc_hd__clkbuf_16 -left 1 -right 1
