@@ -132,3 +132,50 @@ figures on this tree, not a release run.
 The ECO's detailed router still reworks trunk nets that the ECO does not
 change (the issue of ``route_3``'s ``clock_spine_2``); the opens rounds
 repair the result but do not keep the nets as they were.
+
+Checks and sign-off
+-------------------
+
+``make signoff`` then went on from the final stage to its verdict. The
+project's checks passed but the trunk report: the clock check on every
+corner (insertion 3.384 ns at ss against 3.5, latest at
+``u_soft_path/u_written_flags/written[615]``; skew 0.388 ns at ss, 0.234 at
+tt, 0.159 at ff), the open check with the terminal counts, the signal-layer
+check, the floorplan checks, the scan shift and the check self-tests. The
+trunk report failed as expected with the pre-route off::
+
+    trunk nets 256, wires and vias 9932, via stacks 4161, failing 6632, report build/checks/trunk_report.txt
+
+The sign-off command gave::
+
+    SIGNOFF FAIL nakhodka_drm (not signed off): 26 passed; failed: antenna, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tool's line
+     - Cause and fix
+   * - antenna
+     - ``2 nets break an antenna rule: u_soft_path/u_written_flags/net8071 on met3 at u_soft_path/u_written_flags/_16737_/B1 (ratio 752.70, at most 400.00), u_symbol_path/u_gain_table/net8233 on met3 at u_symbol_path/u_gain_table/g_rb[5].g_symbol[2].u_entry/u_gate/u_cell/SCE (ratio 786.77, at most 400.00)``
+     - nets that the ECO's detailed route rerouted (beside the flop of its
+       first attempt, and in the gain table), which no antenna round
+       follows; antenna rounds after the ECO's detailed route are written
+       and were not yet in a run (see the README)
+   * - electrical
+     - ``slew/func/ss_100C_1v60: 3 pins over; worst clkbuf_0_pclk/A 1.107 ns (at most 1), ANTENNA_1/DIODE 1.107 ns (at most 1)``
+     - the tree builder's APB root buffer stood 850 um from the ``pclk``
+       pin, driven over that wire by the port's driving cell; the tree
+       stage now puts an APB root clkbuf_16 above the corridor beside the
+       core clock's root (``47fa71d``)
+   * - clocks
+     - ``pending/*: nothing fails under the pending row nakhodka_drm:clocks: remove the row``
+     - the clock slew at tt passed, 139.99 ps at most (``u_apb_regs/last_refusal[1]``)
+       with 0 of 6,575 pins over; the row was removed (``a5f45b8``)
+
+Setup slack was +0.348 ns at ss and hold +0.131 ns (the command's
+figures), on 456,174 um2 of cells, with 104.0 mW and an IR drop of 0.677%
+(12.2 mV) on ``VPWR``. DRC, LVS, routing, timing, crossings, gate-level
+simulation and the rest passed. The figures are in route_16's clone
+(``runs/signoff.csv`` there, recorded with ``--record``) and were not
+copied here, since route_16 is not a release run.
