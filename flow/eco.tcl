@@ -23,6 +23,14 @@ incr electrical [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations" $setup $hold $electrical]
 
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
+    # The antenna repair below names its diodes from the first free
+    # ANTENNA_<n> upwards and crashed on a gap in route_7, so the route
+    # stage's diodes are renamed before the detailed router reads the design.
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+            $inst rename route_[$inst getName]
+        }
+    }
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -156,6 +164,26 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
         close $channel
         error "eco: detailed route stopped: $message"
     }
+
+    # Antenna rounds as in the route stage, because the nets that this
+    # detailed route reroutes are not repaired anywhere else: in route_16
+    # two of them broke the rule at sign-off (ratio 752.7 against 400 on
+    # met3). The trunk nets are released for the repair as there.
+    set channel [open $build/trunk_nets.txt]
+    set trunk_names [split [string trim [read $channel]] \n]
+    close $channel
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas -report_file $build/6_eco_antennas.rpt]
+        puts "eco: antenna round $round, $violations nets over the ratio"
+        if {!$violations} break
+        foreach name $trunk_names { [$block findNet $name] setDoNotTouch 0 }
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+        foreach name $trunk_names { [$block findNet $name] setDoNotTouch 1 }
+        if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
+            error "eco: detailed route after antenna repair stopped: $message"
+        }
+    }
+    if {[check_antennas -report_file $build/6_eco_antennas.rpt]} { error "eco: nets over the antenna ratio after three rounds" }
 }
 
 # Fill and the check for nets left open run in separate stages (flow.mk),
