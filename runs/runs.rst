@@ -310,14 +310,14 @@ something has a record of its own.
      - not measured
      - route_14.rst
    * - route_16
-     - b4fc98d, clean clone beside the lock, route_15's build copied in up to global route, route stage at 14 threads
-     - route stage completed (antenna clean after four rounds, placement check passed); stopped in the ECO's first attempt when the session ended
-     - +0.027 (global route, repaired)
+     - b4fc98d, clean clone beside the lock, route_15's build copied in up to global route, route stage at 14 threads; the ECO and later at six threads by hand with 98745a6 to f7cc6d6 (stamps brought up to date by hand)
+     - SIGNOFF FAIL on antenna (2 ECO-rerouted nets), electrical (pclk port net 1.107 ns at ss) and clocks (the stale clock slew row; slew at tt 139.99 ps); project's clock check passed (3.384 ns at ss); trunk report failed
+     - +0.348 (sign-off)
      - 0
-     - +0.100 (global route, repaired)
+     - +0.131 (sign-off)
      - 0
      - clean
-     - not measured
+     - 0.456
      - route_16.rst
    * - tree_18
      - working tree of f83e8fe with e05ae42's tree (trial A) and a variant (trial B), route_16's scan database, four threads
@@ -349,3 +349,14 @@ something has a record of its own.
      - not finished
      - not measured
      - tree_18.rst
+
+   * - route_18
+     - e05ae42, clean clone beside the lock, eight threads; took 98745a6 before its scan stage and 2e6e093 and f7cc6d6 before its ECO (the flow of f7cc6d6)
+     - SIGNOFF FAIL on clocks (162.42 ps at tt, a 654 um leaf net in the gain table), electrical (pclk port net, 14 gain-table data pins) and antenna (2 ECO-rerouted nets); project's checks passed but the trunk report
+     - +0.125 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - clean
+     - 0.456
+     - route_18.rst
