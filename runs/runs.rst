@@ -349,7 +349,6 @@ something has a record of its own.
      - not finished
      - not measured
      - tree_18.rst
-
    * - route_18
      - e05ae42, clean clone beside the lock, eight threads; took 98745a6 before its scan stage and 2e6e093 and f7cc6d6 before its ECO (the flow of f7cc6d6)
      - SIGNOFF FAIL on clocks (162.42 ps at tt, a 654 um leaf net in the gain table), electrical (pclk port net, 14 gain-table data pins) and antenna (2 ECO-rerouted nets); project's checks passed but the trunk report
