@@ -1,0 +1,34 @@
+route_19: the APB clock's root at its pin, and antenna rounds in the ECO
+========================================================================
+
+route_19 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+``47fa71d`` beside the locked limits, at the flow's eight threads, with an
+empty build folder. ``47fa71d`` puts the APB clock's root clkbuf_16 above the
+south corridor beside the core clock's (trial in ``tree_18.rst``'s build:
+the root's input slew 0.05 ns at tt at global route, against 0.72 ns with
+the tree builder's root 850 um away; the APB pins' worst 139 ps). During its
+route stage the clone took the commits up to ``a788654``, whose only change
+to a stage's input is the ECO's antenna rounds (``flow/eco.tcl``); the ECO
+stage is the first to read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Figures
+   * - placement
+     - 391 s
+     - the same inputs as route_18
+   * - tree
+     - 54 s
+     - 14 APB leaf buffers moved to their registers; 443 hold buffers;
+       setup +0.225 ns at ss, hold +0.118 ns at ff
+   * - global route
+     - 159 s
+     - setup +0.009 ns, hold +0.100 ns after repair; no net outside the
+       trunk with a met5 guide
+   * - route
+     - 4,091 s
+     - antenna rounds on 64 and 6 nets (438 and 52 diodes), none after
+       the second; 329,698 fillers; placement check passed

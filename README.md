@@ -9,41 +9,42 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/route_16.png" alt="routed layout of route_16 before its ECO stage (commit b4fc98d)" width="640">
+<img src="runs/route_18.png" alt="final layout of route_18 (the flow of commit f7cc6d6)" width="640">
 
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been tagged. The
-latest complete run is **route_10**: `make signoff SIGNOFF_ARGS=--record` in
-a fresh clone of commit `368f82c` beside the locked limits, through every
-stage to GDS, the hand-off views, the project's checks and the whole
-sign-off run (`runs/route_10.rst`). Its verdict is **SIGNOFF FAIL** on one
-check, clocks: the clock slew at tt_025C_1v80 is 213.79 ps against 150 ps at
-107 of 6,575 clock pins, nearly all behind clock gates of the gain table.
-The other 28 checks of the command pass. Of the project's own checks, the
-clock check fails on insertion delay at ss (3.642 ns against 3.5) and the
-trunk report fails, because the clock trunk is not on met4 and met5. The
-figures in the table below are route_10's unless the row says otherwise,
-and `runs/runs.rst` lists every run. route_10's database is rebuilt from
-commit `368f82c`.
+latest complete run is **route_18**: `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone beside the locked limits at eight threads, through every stage
+to GDS, the hand-off views, the project's checks and the whole sign-off run
+(`runs/route_18.rst`). It ran the flow of commit `f7cc6d6` (it started at
+`e05ae42` and took the later commits before the stages that read them).
+Its verdict is **SIGNOFF FAIL** on three checks:
 
-The tree stage and placement have changed since route_10, and the committed
-flow (`b4fc98d`) has not been through a complete run. Judged at the global
-route stage's database with the clock probe, the changes nearly cleared the
-clock slew at tt. Register and macro clock pins over 150 ps numbered none
-in route_13 (`bab73f9`) and one (180 ps) in route_14 (`e033cb9`), against 111
-in route_10 and 9 in route_12 (`56220c9`). Routed, the insertion delay at ss came to
-3.509 ns in route_12 and 3.525 ns in route_13. route_14's tree, which moved
-the taps that set it by one stage, has its latest register at 3.494 ns at ss
-at global route (route_12: 3.612, route_13: 3.622), but was not routed to
-the end. None of these runs reached the sign-off command:
-route_12 and route_13 stopped in the ECO stage, and route_14 and route_15
-(`c618d96`) stopped at the route stage's placement check
-(`runs/route_12.rst` to `runs/route_14.rst`, `runs/tree_12.rst`,
-`runs/tree_13.rst`). route_16 (`b4fc98d`, the route stage again from
-route_15's global route database at 14 threads) passed that check with
-the tie cells' padding taken off, and was stopped in its ECO stage
-(`runs/route_16.rst`).
+- clocks: the clock slew at tt_025C_1v80 is 162.42 ps against 150 ps at 4 of
+  6,575 clock pins, all on one group net in the gain table that the route
+  stage detoured (654 um of wire for four registers);
+- electrical: the `pclk` port net's slew is 1.131 ns at ss against 1.0 ns,
+  because the tree builder put the APB clock's root 850 um from its pin, and
+  14 data pins in the gain table are at 1.035 to 1.057 ns;
+- antenna: two nets that the ECO stage rerouted break the ratio, since no
+  antenna round followed the ECO's detailed route.
+
+The other 26 checks of the command pass. Of the project's own checks, all
+pass but the trunk report, because the clock trunk is not on met4 and met5.
+The clock check passes at every corner: insertion delay 3.402 ns at ss
+against 3.5, skew 0.434 ns. The figures in the table below are route_18's
+unless the row says otherwise, and `runs/runs.rst` lists every run.
+
+Two of the three failures have fixes committed since: the tree stage puts an
+APB root clkbuf_16 above the south corridor beside the core clock's root
+(`47fa71d`), and the ECO stage runs antenna rounds after its detailed route
+(`a788654`). route_19, a fresh clone of `47fa71d` at eight threads that took
+`a788654` before its ECO stage, was under way when this README was written;
+its state is in `runs/route_19.rst`. route_16 (the tree of `c618d96`, not a
+release run) gave SIGNOFF FAIL on the same antenna and `pclk` causes and
+passed the clock slew at tt (139.99 ps), which route_18 missed on a
+different net (`runs/route_16.rst`).
 
 RTL freeze holds from commit `00fc1a2`. The floorplan was revised after
 route_3: the outer strips are routing corridors held free of cells, all logic
@@ -56,33 +57,34 @@ design review R13 to R22).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.447 ns setup slack, sign-off timing | route_10 (`368f82c`) |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.104 ns, sign-off timing | route_10 (`368f82c`) |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_10 (`368f82c`) |
-| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_10 (`368f82c`) sign-off |
-| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_10 (`368f82c`) sign-off |
-| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_10 (`368f82c`) sign-off |
-| lanes | 4 to 8 | 8 | bench, in route_10 (`368f82c`) sign-off |
-| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_10 (`368f82c`), floorplan check |
-| spine, corridors | logic off the outer strips | spine 668.1 um, corridors 54.4 um with no row or cell | route_10 (`368f82c`), floorplan check |
-| signals | met1 to met4 | no net outside the trunk has met5 wire | route_10 (`368f82c`), `make layer-check` |
-| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_10 (`368f82c`), floorplan check |
-| skew | 0.6 ns | 0.596 ns at ss, 0.288 at tt, 0.185 at ff (route_5, `0c3f82e`: 0.740 at ss) | route_10 (`368f82c`), `make clock-check` |
-| insertion delay | 3.5 ns | **3.642 ns at ss (miss)**, 1.924 at tt, 1.261 at ff; routed, by the clock probe on the ECO's extraction at ss: 3.509 ns (route_12, `56220c9`), 3.525 ns (route_13, `bab73f9`) | route_10 (`368f82c`), `make clock-check` |
-| clock slew at tt | 150 ps | **213.79 ps at 107 of 6,575 clock pins (miss)**, nearly all behind gain-table clock gates; at the global route stage's database by the clock probe: 9 register and macro clock pins over in route_12 (`56220c9`), none in route_13 (`bab73f9`), one (180 ps) in route_14 (`e033cb9`) | route_10 (`368f82c`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 3,210 failing lines of the trunk report over 178 trunk nets; the pre-route reached 85 of 142 nets in route_6c and 161 of 262 on route_12's tree | route_10 (`368f82c`), route_6a to 6c (`9738091`), route_12 tree (`3a231e2`) |
-| antenna, slew, capacitance | kit rules, 1.0 ns data slew | met: no net over the antenna ratio after three rounds of repair (37, 5, 0 nets), 3,442 diodes | route_10 (`368f82c`) |
-| hold buffers at the tree stage | fixed at the cause | **362, cause not fixed** (154 in route_9, `cd5c276`; 577 in route_4, `3e74f9e`; 408 in route_12, `56220c9`; 469 in route_13, `bab73f9`) | route_10 (`368f82c`) tree stage |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_10 (`368f82c`), `make scan-check` |
-| static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 103.9 mW, fed at the met5 strap ends only | route_10 (`368f82c`) |
-| routing rules | router's checker | clean | route_10 (`368f82c`) |
-| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_10 (`368f82c`) |
-| LVS | kit deck | clean, SRAMs as black boxes | route_10 (`368f82c`) |
-| opens | none | none in the extracted networks of every corner | route_10 (`368f82c`), `make open-check` |
-| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_10 (`368f82c`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_10 (`368f82c`) |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.125 ns setup slack, sign-off timing (route_10, `368f82c`: +0.447) | route_18 (`f7cc6d6`) |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.130 ns, sign-off timing | route_18 (`f7cc6d6`) |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_18 (`f7cc6d6`) |
+| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_18 (`f7cc6d6`) sign-off |
+| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_18 (`f7cc6d6`) sign-off |
+| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_18 (`f7cc6d6`) sign-off |
+| lanes | 4 to 8 | 8 | bench, in route_18 (`f7cc6d6`) sign-off |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_18 (`f7cc6d6`), floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.1 um, corridors 54.4 um with no row or cell | route_18 (`f7cc6d6`), floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire | route_18 (`f7cc6d6`), `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all 306 | route_18 (`f7cc6d6`), floorplan check |
+| skew | 0.6 ns | 0.434 ns at ss, 0.223 at tt, 0.153 at ff (route_10, `368f82c`: 0.596 at ss) | route_18 (`f7cc6d6`), `make clock-check` |
+| insertion delay | 3.5 ns | 3.402 ns at ss, 1.800 at tt, 1.190 at ff (route_10: 3.642 at ss; route_16: 3.384) | route_18 (`f7cc6d6`), `make clock-check` |
+| clock slew at tt | 150 ps | **162.42 ps at 4 of 6,575 clock pins (miss)**, one gain-table group net of 654 um; route_16 (tree of `c618d96`): 139.99 ps, none over; route_10: 213.79 ps at 107 pins | route_18 (`f7cc6d6`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 6,996 failing lines of the trunk report over 256 trunk nets (route_10: 3,210 over 178); the pre-route reached 85 of 142 nets in route_6c and 161 of 262 on route_12's tree | route_18 (`f7cc6d6`), route_6a to 6c (`9738091`), route_12 tree (`3a231e2`) |
+| antenna | kit rules | **2 nets over the ratio (miss)**, both rerouted by the ECO (route_16: 2 likewise); antenna rounds after the ECO's detailed route from `a788654` | route_18 (`f7cc6d6`), sign-off antenna |
+| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | **17 pins over 1.0 ns at ss (miss)**: the `pclk` port net (1.131 ns) and 14 gain-table data pins (up to 1.057 ns); APB root at the pin from `47fa71d` | route_18 (`f7cc6d6`), sign-off electrical |
+| hold buffers at the tree stage | fixed at the cause | **443, traced, cause not fixed**: 500 endpoints under the stage's margin with the flow's derates, 148 with sign-off's (`runs/hold_trace.rst`) | route_18 (`f7cc6d6`) tree stage |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_18 (`f7cc6d6`), `make scan-check` |
+| static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_18 (`f7cc6d6`) |
+| routing rules | router's checker | clean | route_18 (`f7cc6d6`) |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_18 (`f7cc6d6`) |
+| LVS | kit deck | clean, SRAMs as black boxes | route_18 (`f7cc6d6`) |
+| opens | none | none in the extracted networks of every corner, terminals counted | route_18 (`f7cc6d6`), `make open-check` |
+| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_18 (`f7cc6d6`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_18 (`f7cc6d6`) |
 
-Other rates are printed by their own bench runs (route_10 sign-off, `368f82c`): 1,862 REs per 1,000 cycles
+Other rates are printed by their own bench runs (route_18 sign-off): 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
 one-subframe blocks alternating QPSK and 16QAM on alternating processes, and
 1,010 for a 16QAM window during the other block's readout, where lanes and
@@ -132,10 +134,9 @@ the flow's settings) or the path of a SPEF.
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
-changes. A complete `make signoff` took about two hours at eight threads
-(route_10, `368f82c`). With the present tree the route stage alone took 73
-minutes at eight threads (route_12), and nearly two hours beside two other
-runs (route_14).
+changes. A complete `make signoff` took 3.5 hours at eight threads in
+route_18, of which the route stage took 88 minutes and the ECO stage with
+its retry and opens round about 45 (`runs/route_18.rst`).
 
 ## Layout of the repository
 
@@ -155,55 +156,54 @@ runs (route_14).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause. The
+`signoff/pending` holds the misses that three attempts have not closed, with
+their figure and cause; at present that is the trunk report alone. The
+misses of the latest run that have fixes under way are listed below. The
 project's own checks stand in for the targets that the sign-off command does
 not measure: `checks/clock_tree.tcl` (skew and insertion delay at every
 corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
 `checks/spef_opens.py`, `checks/scan_shift.tcl` and `flow/check_floorplan.tcl`.
 Open and known:
 
-- The committed flow has not completed a run. route_14 and route_15 stopped
-  at the route stage's last placement check, on a diode of the fourth antenna
-  round beside a conb_1 tie cell (DPL-0033). From `b4fc98d` the tie cells'
-  padding is taken off before that check, and route_16's route stage then
-  passed it, but route_16 was stopped in its ECO stage
-  (`runs/route_14.rst`, `runs/route_16.rst`).
-- Clock slew at tt, 213.79 ps at 107 clock pins (route_10, `368f82c`), at
-  gain-table registers whose group clkbuf_16 stood beside a distant clock
-  gate. The tree stage now moves each gate to its registers and drives groups
-  of at most 4 within 250 um from clkbuf_16 cells 50 um out, and global
-  placement is routability-driven. At the global route stage's database no
-  clock pin is over 150 ps in route_13 and one in route_14 (180 ps, on a
-  group net that detours in the gain table), but no routed or sign-off
-  figure exists for this tree (`runs/tree_12.rst`, `runs/tree_13.rst`).
-- Insertion delay 3.642 ns at ss against 3.5 (route_10). Routed, it was
-  3.509 ns in route_12 and 3.525 ns in route_13 (clock probe on the ECO's
-  extraction at ss). Placement parasitics, by which the tree stage aligns its
-  taps, overstate the free taps' routed arrivals by 0.16 to 0.40 ns and
-  understate the gated registers' leaf nets, which route far longer in the
-  crowded gain table than their Steiner estimate (0.23 ns at the latest
-  gated register of route_13). route_14 aligns the free taps at or below the
-  target, which takes a stage off the taps that were latest routed, but the
-  gated registers of route_13, with no stage, still arrived at 3.517 ns.
-  Aligning the gates' tap at global-route parasitics, or splitting the gates'
-  leaf nets further, has not been tried.
+- Not signed off: route_18 ended SIGNOFF FAIL on clocks, electrical and
+  antenna (Status). The fixes for the `pclk` port net and the ECO's antenna
+  are committed (`47fa71d`, `a788654`) and are in route_19
+  (`runs/route_19.rst`); no complete run has shown them at sign-off yet.
+- Clock slew at tt: route_18 missed by 12.42 ps on one gain-table group net
+  that the route stage routed with 654 um of wire for four registers; the
+  same tree stage with different routing (route_16) passed at 139.99 ps on
+  an APB register. Nothing in the flow bounds a leaf net's routed length;
+  the ECO does not repair clock nets.
+- 14 gain-table data pins at 1.035 to 1.057 ns of slew at ss in route_18
+  (the fanout of `store_value[7]` and `value[7]`), which the ECO's repair
+  left; route_16 had none.
 - The clock trunk is not on met4 and met5 at double width. The pre-route
   stage reached every pin of 85 of 142 trunk nets in route_6c, when the 84
   gates sat in one cluster, and of 161 of 262 on route_12's tree, where each
   gate's branch to its group buffers is a trunk net and 76 of those 84
   branches were left (`runs/route_6.rst`). The routed attempt of route_6c
   stopped on a trunk buffer's pin without access (DRT-1231). The pre-route is
-  off by default.
-- The ECO stage's detailed route stopped on a pin without access point on a
-  net it had not touched, three attempts in a row, in route_12. From
-  `c618d96` the nets of the cells beside such a pin are rerouted in the next
-  attempt, which routed in a fourth attempt by hand; no complete run has used
-  it yet.
-- Hold buffers at the tree stage (408 in route_12, 469 in route_13) have not
-  been traced to their paths.
-- The sign-off command prints a clock skew figure of 0.721 ns in route_10 (`368f82c`),
-  which it does not judge and which is not the spread over register clock
-  pins that the project's check takes (0.596 ns).
+  off by default, and the trunk report fails (6,996 lines in route_18).
+- The ECO's detailed router reworks trunk nets that the ECO does not change:
+  eight in route_18, among them both clock ports' nets, which it cut from
+  their ports. The opens rounds route them again (a trunk net left to the
+  routers is routed like any open net, and both port nets together), which
+  restored all eight in one round, but the ECO does not leave untouched
+  nets as they were. Its detailed route also stops on a pin without access
+  point on an untouched flop in each run so far (DRT-1231); the next
+  attempt reroutes the nets beside it.
+- Hold buffers at the tree stage (443 in route_18) come mostly from the
+  flow timing the fast corner with the slow corner's derates, since its one
+  SDC is read once for both corners: 500 endpoints under the stage's 0.12 ns
+  margin, against 148 under the sign-off's fast derates, 361 of them scan
+  shifts (`runs/hold_trace.rst`). One mode per corner was tried on the tree
+  database and did not reproduce the constraints; the fix is open.
+- The opens check (`checks/spef_opens.py`) judged only the pins that a
+  SPEF listed until `2e6e093`, so a net cut from one of its terminals passed
+  it (route_16's `pclk`). Runs before that commit were judged that way.
+- The sign-off command prints a clock skew figure that it does not judge and
+  that is not the spread over register clock pins that the project's check
+  takes.
 - One mutant (`walk_dummy[16]` stuck at 1) survives. By the column pattern
   of the subblock interleaver, column 16 holds a dummy for every code block
   size of the table (the number of dummies is 4, 12, 20 or 28), so the mutant
