@@ -174,6 +174,12 @@ Open and known:
   same tree stage with different routing (route_16) passed at 139.99 ps on
   an APB register. Nothing in the flow bounds a leaf net's routed length;
   the ECO does not repair clock nets.
+- The project's clock check judges insertion delay and skew at register
+  clock pins and only reports the SRAMs' clock pins, which arrive at 2.953
+  to 3.571 ns at ss in route_18 (route_16: up to 3.592 ns), above the 3.5 ns
+  insertion limit if that limit is read to cover macro clock pins. The SRAM
+  clock buffers are fed from the net above a leaf buffer, and a second
+  buffer stands beside a pin more than 250 um away.
 - 14 gain-table data pins at 1.035 to 1.057 ns of slew at ss in route_18
   (the fanout of `store_value[7]` and `value[7]`), which the ECO's repair
   left; route_16 had none.
