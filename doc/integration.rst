@@ -482,6 +482,9 @@ Open items at release
   stopped once on a pin without access point on a flip-flop that the ECO
   had not touched (DRT-1231), and the second attempt rerouted the 37 nets
   beside that pin.
+- The clock-tree check judges the register clock pins. The SRAM clock pins
+  arrive at 2.953 to 3.571 ns at ss_100C_1v60 (route_18), so the latest is
+  above the 3.5 ns insertion limit if that limit covers macro clock pins.
 - The models hold one clock-to-output table, which serves as the minimum
   too. Their minimum clock-to-output lies 0.496 to 3.914 ns above the flat
   figure at ss_100C_1v60 (route_18, worst on ``apb_pslverr``), so hold at
