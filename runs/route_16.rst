@@ -179,3 +179,27 @@ figures), on 456,174 um2 of cells, with 104.0 mW and an IR drop of 0.677%
 simulation and the rest passed. The figures are in route_16's clone
 (``runs/signoff.csv`` there, recorded with ``--record``) and were not
 copied here, since route_16 is not a release run.
+
+The ECO of ``a788654`` on route_16's routed database
+-----------------------------------------------------
+
+With ``flow/eco.tcl`` of ``a788654`` in its working tree (the clone's other
+stage inputs unchanged), ``make`` ran the ECO stage again from route_16's
+``5_route`` at four threads, and ``make signoff`` went on from there at six
+(run row route_16b). The first attempt stopped on the same flop
+(DRT-1231); the second routed, and its antenna rounds found the two nets of
+the earlier sign-off and then none::
+
+    eco: antenna round 1, 2 nets over the ratio
+    eco: antenna round 2, 0 nets over the ratio
+
+One opens round rerouted four trunk nets (both port nets among them) and
+the next check passed. The sign-off then failed on the ``pclk`` port net
+alone::
+
+    SIGNOFF FAIL nakhodka_drm (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail slew/func/ss_100C_1v60: 3 pins over; worst clkbuf_0_pclk/A 1.107 ns (at most 1), route_ANTENNA_1/DIODE 1.107 ns (at most 1)
+
+Antenna passed (0 nets), the clock slew at tt passed at 139.99 ps, setup
+was +0.348 ns and hold +0.131 ns. route_16's tree predates the APB root
+of ``47fa71d``, which is the fix for the remaining failure.

@@ -349,6 +349,16 @@ something has a record of its own.
      - not finished
      - not measured
      - tree_18.rst
+   * - route_16b
+     - route_16's clone and build with flow/eco.tcl of a788654, ECO at four threads, checks and sign-off at six
+     - SIGNOFF FAIL on electrical alone (the pclk port net, 1.107 ns at ss); antenna clean after the ECO's antenna rounds (2, then 0 nets); clock slew at tt 139.99 ps
+     - +0.348 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - 0
+     - clean
+     - 0.456
+     - route_16.rst
    * - route_18
      - e05ae42, clean clone beside the lock, eight threads; took 98745a6 before its scan stage and 2e6e093 and f7cc6d6 before its ECO (the flow of f7cc6d6)
      - SIGNOFF FAIL on clocks (162.42 ps at tt, a 654 um leaf net in the gain table), electrical (pclk port net, 14 gain-table data pins) and antenna (2 ECO-rerouted nets); project's checks passed but the trunk report
