@@ -44,7 +44,9 @@ APB root clkbuf_16 above the south corridor beside the core clock's root
 its state is in `runs/route_19.rst`. route_16 (the tree of `c618d96`, not a
 release run) gave SIGNOFF FAIL on the same antenna and `pclk` causes and
 passed the clock slew at tt (139.99 ps), which route_18 missed on a
-different net (`runs/route_16.rst`).
+different net. With the ECO of `a788654` run again on its routed database
+(route_16b), its sign-off failed on the `pclk` port net alone, with no net
+over the antenna ratio (`runs/route_16.rst`).
 
 RTL freeze holds from commit `00fc1a2`. The floorplan was revised after
 route_3: the outer strips are routing corridors held free of cells, all logic
