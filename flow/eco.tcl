@@ -168,11 +168,12 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # Antenna rounds as in the route stage, because the nets that this
     # detailed route reroutes are not repaired anywhere else: in route_16
     # two of them broke the rule at sign-off (ratio 752.7 against 400 on
-    # met3). The trunk nets are released for the repair as there.
+    # met3). Up to five rounds, as there, because route_19's needed more than
+    # two (3 and then 2 nets). The trunk nets are released for the repair.
     set channel [open $build/trunk_nets.txt]
     set trunk_names [split [string trim [read $channel]] \n]
     close $channel
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= 5} {incr round} {
         set violations [check_antennas -report_file $build/6_eco_antennas.rpt]
         puts "eco: antenna round $round, $violations nets over the ratio"
         if {!$violations} break
@@ -183,7 +184,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
             error "eco: detailed route after antenna repair stopped: $message"
         }
     }
-    if {[check_antennas -report_file $build/6_eco_antennas.rpt]} { error "eco: nets over the antenna ratio after three rounds" }
+    if {[check_antennas -report_file $build/6_eco_antennas.rpt]} { error "eco: nets over the antenna ratio after five rounds" }
 }
 
 # Fill and the check for nets left open run in separate stages (flow.mk),
