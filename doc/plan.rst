@@ -623,6 +623,16 @@ database).
      - none over, skew 0.582 ns at ss, latest register 3.656 ns at ss
        (gated)
 
+The APB clock has a root clkbuf_16 of its own above the south corridor,
+beside the root of ``clk``, and the tree builder grows its tree from there.
+With the builder's own root 850 um from the ``pclk`` pin, the port net's
+slew was 1.107 to 1.131 ns at ss against the 1.0 ns limit (route_16,
+route_18). The builder also left the APB leaf buffers at the ends of the
+macro channel that holds their registers, up to 250 um away, so each leaf
+buffer more than 50 um from the centre of its registers is moved there
+before legalization (worst APB register at tt 137 ps at global route,
+against 149 ps).
+
 Clock nets are routed on met3 and met4, where route_10 used 12% and 8% of the
 tracks. On met1 to met4 the same tree had twice the pins over.
 
