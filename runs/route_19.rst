@@ -32,3 +32,22 @@ stage is the first to read it.
      - 4,091 s
      - antenna rounds on 64 and 6 nets (438 and 52 diodes), none after
        the second; 329,698 fillers; placement check passed
+
+The ECO
+-------
+
+The ECO's extraction read setup +0.036 ns at ss and hold +0.082 ns at ff
+(the flow's derates) with 89 slew or capacitance violations, and the repair
+resized or added 12 cells in the gain table. The first attempt stopped on
+the flop of route_18's first attempt::
+
+    [ERROR DRT-1231] Pin u_soft_path/u_written_flags/written\[513\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The second rerouted 63 nets (37 beside that flop) and routed clean. Its
+antenna rounds then found 3 nets and, after the first repair, 2::
+
+    eco: antenna round 1, 3 nets over the ratio
+    eco: antenna round 2, 2 nets over the ratio
+
+so the ECO of ``a788654``, with three rounds, stops the stage if the third
+leaves any; ``f63aeaa`` allows five, as the route stage does.
