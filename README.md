@@ -40,8 +40,10 @@ Two of the three failures have fixes committed since: the tree stage puts an
 APB root clkbuf_16 above the south corridor beside the core clock's root
 (`47fa71d`), and the ECO stage runs antenna rounds after its detailed route
 (`a788654`). route_19, a fresh clone of `47fa71d` at eight threads that took
-`a788654` before its ECO stage, was under way when this README was written;
-its state is in `runs/route_19.rst`. route_16 (the tree of `c618d96`, not a
+`a788654` before its ECO stage, routed clean and was in its ECO stage's
+antenna rounds when it was stopped, so it has no sign-off figure
+(`runs/route_19.rst`). Up to five antenna rounds in the ECO (`f63aeaa`) have
+not been run. route_16 (the tree of `c618d96`, not a
 release run) gave SIGNOFF FAIL on the same antenna and `pclk` causes and
 passed the clock slew at tt (139.99 ps), which route_18 missed on a
 different net. With the ECO of `a788654` run again on its routed database
