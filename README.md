@@ -36,10 +36,11 @@ The clock check passes at every corner: insertion delay 3.402 ns at ss
 against 3.5, skew 0.434 ns. The figures in the table below are route_18's
 unless the row says otherwise, and `runs/runs.rst` lists every run.
 
-Two of the three failures have fixes committed since: the tree stage puts an
-APB root clkbuf_16 above the south corridor beside the core clock's root
-(`47fa71d`), and the ECO stage runs antenna rounds after its detailed route
-(`a788654`). route_19, a fresh clone of `47fa71d` at eight threads that took
+The antenna failure and the `pclk` part of the electrical failure have fixes
+committed since: the tree stage puts an APB root clkbuf_16 above the south
+corridor beside the core clock's root (`47fa71d`), and the ECO stage runs
+antenna rounds after its detailed route (`a788654`). The detoured group net
+and the 14 data pins have none. route_19, a fresh clone of `47fa71d` at eight threads that took
 `a788654` before its ECO stage, routed clean and was in its ECO stage's
 antenna rounds when it was stopped, so it has no sign-off figure
 (`runs/route_19.rst`). Up to five antenna rounds in the ECO (`f63aeaa`) have
