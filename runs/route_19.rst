@@ -49,5 +49,27 @@ antenna rounds then found 3 nets and, after the first repair, 2::
     eco: antenna round 1, 3 nets over the ratio
     eco: antenna round 2, 2 nets over the ratio
 
-so the ECO of ``a788654``, with three rounds, stops the stage if the third
-leaves any; ``f63aeaa`` allows five, as the route stage does.
+The third round found none, and the attempt ended after 4,045 s, most of
+it in the two detailed routes after the antenna repairs. Three rounds would
+have stopped the stage had the third left any, so ``f63aeaa`` allows five,
+as the route stage does::
+
+    eco: antenna round 3, 0 nets over the ratio
+
+The opens check of the ECO's extraction then found nine trunk nets open,
+both clock ports' nets among them, as in route_18::
+
+    open clk groups 2
+    open pclk groups 2
+    open clock_gated_7 groups 2
+    open clock_gated_21 groups 2
+    open clock_gated_27 groups 2
+    open clock_gated_31 groups 2
+    open clock_gated_36 groups 2
+    open clock_gated_68 groups 2
+    open clock_gated_83 groups 2
+
+The run was stopped during its first opens round, when the session was
+landed, so no final stage, project check or sign-off figure exists for it.
+Its build folder holds ``5_route.odb``, and ``make signoff`` in the same
+clone would take it up at the ECO stage.

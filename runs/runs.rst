@@ -369,3 +369,13 @@ something has a record of its own.
      - clean
      - 0.456
      - route_18.rst
+   * - route_19
+     - 47fa71d, clean clone beside the lock, eight threads; took a788654 (the ECO's antenna rounds) during its route stage
+     - route stage clean (antenna 64, 6, then none); the ECO routed on its second attempt with three antenna rounds (3, 2, 0 nets); stopped in its first opens round (nine trunk nets) when the session was landed
+     - +0.009 (global route, repaired)
+     - 0
+     - +0.100 (global route, repaired)
+     - 0
+     - clean (route stage)
+     - not measured
+     - route_19.rst
