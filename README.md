@@ -41,8 +41,9 @@ committed since: the tree stage puts an APB root clkbuf_16 above the south
 corridor beside the core clock's root (`47fa71d`), and the ECO stage runs
 antenna rounds after its detailed route (`a788654`). The detoured group net
 and the 14 data pins have none. route_19, a fresh clone of `47fa71d` at eight threads that took
-`a788654` before its ECO stage, routed clean and was in its ECO stage's
-antenna rounds when it was stopped, so it has no sign-off figure
+`a788654` before its ECO stage, routed clean, and its ECO stage cleared
+the antenna ratio in three rounds (3, 2, then 0 nets); it was stopped in the
+ECO's first opens round (nine trunk nets), so it has no sign-off figure
 (`runs/route_19.rst`). Up to five antenna rounds in the ECO (`f63aeaa`) have
 not been run. route_16 (the tree of `c618d96`, not a
 release run) gave SIGNOFF FAIL on the same antenna and `pclk` causes and
