@@ -160,8 +160,8 @@ The sign-off command gave::
      - ``2 nets break an antenna rule: u_soft_path/u_written_flags/net8071 on met3 at u_soft_path/u_written_flags/_16737_/B1 (ratio 752.70, at most 400.00), u_symbol_path/u_gain_table/net8233 on met3 at u_symbol_path/u_gain_table/g_rb[5].g_symbol[2].u_entry/u_gate/u_cell/SCE (ratio 786.77, at most 400.00)``
      - nets that the ECO's detailed route rerouted (beside the flop of its
        first attempt, and in the gain table), which no antenna round
-       follows; antenna rounds after the ECO's detailed route are written
-       and were not yet in a run (see the README)
+       follows; antenna rounds after the ECO's detailed route came with
+       ``a788654`` (route_16b below)
    * - electrical
      - ``slew/func/ss_100C_1v60: 3 pins over; worst clkbuf_0_pclk/A 1.107 ns (at most 1), ANTENNA_1/DIODE 1.107 ns (at most 1)``
      - the tree builder's APB root buffer stood 850 um from the ``pclk``
