@@ -69,7 +69,25 @@ both clock ports' nets among them, as in route_18::
     open clock_gated_68 groups 2
     open clock_gated_83 groups 2
 
-The run was stopped during its first opens round, when the session was
-landed, so no final stage, project check or sign-off figure exists for it.
-Its build folder holds ``5_route.odb``, and ``make signoff`` in the same
-clone would take it up at the ECO stage.
+One opens round rerouted all nine and the next check passed::
+
+    eco opens: 9 nets routed again, 9 of them trunk nets left to the routers: clk pclk clock_gated_7 clock_gated_21 clock_gated_27 clock_gated_31 clock_gated_36 clock_gated_68 clock_gated_83
+    nets 43785, judged 43785, opens 0, not judged (no resistors, two or more pins) 0
+
+Checks
+------
+
+The final stage, the hand-off views (pin check 229 ports, 0 faults; port
+timing 32 figures a corner, 0 faults) and the project's checks through the
+signal-layer check passed. The clock check passed at every corner, with
+the insertion delay 12 ps inside the limit at ss::
+
+    clk ss_100C_1v60 insertion 3.488 ns limit 3.5, latest at u_symbol_path/u_gain_table/g_rb[0].g_symbol[7].u_entry/value[7]$_DFF_P_/CLK ok
+    clk ss_100C_1v60 skew 0.478 ns limit 0.6, latest minus earliest at u_symbol_path/u_combiner/store_c0_address[1]$_DFF_P_/CLK ok
+    clk ss_100C_1v60 macro clock pins arrive 2.961 to 3.561 ns report
+
+The open check found no open net at any corner. The run was in its trunk
+report and scan check when the session was landed, so the sign-off command
+did not run on it and no verdict exists. Its build folder holds every stage
+to ``6_final``, and ``make signoff`` in the same clone would go on from the
+project's checks.

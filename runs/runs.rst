@@ -371,7 +371,7 @@ something has a record of its own.
      - route_18.rst
    * - route_19
      - 47fa71d, clean clone beside the lock, eight threads; took a788654 (the ECO's antenna rounds) during its route stage
-     - route stage clean (antenna 64, 6, then none); the ECO routed on its second attempt with three antenna rounds (3, 2, 0 nets); stopped in its first opens round (nine trunk nets) when the session was landed
+     - route stage clean (antenna 64, 6, then none); the ECO routed on its second attempt with three antenna rounds (3, 2, 0 nets) and one opens round (nine trunk nets); project's checks passed through the signal-layer check (insertion 3.488 ns at ss, skew 0.478); stopped before the sign-off command when the session was landed
      - +0.009 (global route, repaired)
      - 0
      - +0.100 (global route, repaired)

@@ -42,9 +42,11 @@ corridor beside the core clock's root (`47fa71d`), and the ECO stage runs
 antenna rounds after its detailed route (`a788654`). The detoured group net
 and the 14 data pins have none. route_19, a fresh clone of `47fa71d` at eight threads that took
 `a788654` before its ECO stage, routed clean, and its ECO stage cleared
-the antenna ratio in three rounds (3, 2, then 0 nets); it was stopped in the
-ECO's first opens round (nine trunk nets), so it has no sign-off figure
-(`runs/route_19.rst`). Up to five antenna rounds in the ECO (`f63aeaa`) have
+the antenna ratio in three rounds (3, 2, then 0 nets) and its nine open
+trunk nets in one opens round. Its final stage, hand-off views and the
+project's checks through the signal-layer check passed (insertion delay
+3.488 ns at ss, skew 0.478 ns). It was stopped before the sign-off command
+when the session was landed, so it has no verdict (`runs/route_19.rst`). Up to five antenna rounds in the ECO (`f63aeaa`) have
 not been run. route_16 (the tree of `c618d96`, not a
 release run) gave SIGNOFF FAIL on the same antenna and `pclk` causes and
 passed the clock slew at tt (139.99 ps), which route_18 missed on a
