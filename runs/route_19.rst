@@ -91,3 +91,37 @@ report and scan check when the session was landed, so the sign-off command
 did not run on it and no verdict exists. Its build folder holds every stage
 to ``6_final``, and ``make signoff`` in the same clone would go on from the
 project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_18 (``f7cc6d6``)
+     - route_19 (``47fa71d``, ECO of ``a788654``)
+   * - APB root's input slew, tt, global route
+     - 0.72 ns (tree builder's root, 850 um from the pin)
+     - 0.05 ns (root at the pin, tree trial)
+   * - setup, hold after repair at global route
+     - +0.020, +0.100 ns
+     - +0.009, +0.100 ns
+   * - route stage, antenna rounds
+     - 5,281 s; 75, 6, 4, 2 nets, then none
+     - 4,091 s; 64, 6 nets, then none
+   * - ECO antenna rounds
+     - none (2 nets over at sign-off)
+     - 3, 2, then 0 nets
+   * - trunk nets open after the ECO, rounds to close
+     - 8, one round
+     - 9, one round
+   * - insertion delay, skew at ss (project's check)
+     - 3.402, 0.434 ns
+     - 3.488, 0.478 ns
+   * - SRAM clock pins at ss
+     - 2.953 to 3.571 ns
+     - 2.961 to 3.561 ns
+   * - sign-off
+     - SIGNOFF FAIL on clocks, electrical, antenna
+     - not run
+
+The picture ``route_19.png`` is the run's ``6_final.png``, the latest routed
+database.

@@ -9,7 +9,7 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/route_18.png" alt="final layout of route_18 (the flow of commit f7cc6d6)" width="640">
+<img src="runs/route_19.png" alt="final layout of route_19 (commit 47fa71d with the ECO of a788654), the latest routed database" width="640">
 
 ## Status
 
@@ -164,9 +164,9 @@ its retry and opens round about 45 (`runs/route_18.rst`).
 
 ## Open items
 
-`signoff/pending` holds the misses that three attempts have not closed, with
-their figure and cause; at present that is the trunk report alone. The
-misses of the latest run that have fixes under way are listed below. The
+`signoff/pending` holds every miss of the latest sign-off run (route_18,
+`f7cc6d6`) with its figure and cause: clock slew at tt, slew at ss, antenna,
+and the trunk report. The
 project's own checks stand in for the targets that the sign-off command does
 not measure: `checks/clock_tree.tcl` (skew and insertion delay at every
 corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
