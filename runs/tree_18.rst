@@ -85,3 +85,8 @@ route_17 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
 beginning of the session; its global route database was bit for bit
 route_15's, so its tree was route_16's. It was stopped by hand in its route
 stage once the figures above were read, and route_18 took its threads.
+Its global route stage printed route_15's figures::
+
+    global route: 0 nets outside the trunk with a met5 guide (0 signal, 0 clock)
+    setup wns 0.027 tns 0.000
+    hold wns 0.100 tns 0.000
