@@ -48,7 +48,7 @@ define check_run
 	$(call show_check,$(CHECKS_BUILD)/$(2).log); exit $$status
 endef
 
-.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest handoff-selftest
+.PHONY: clock-check layer-check trunk-report open-check scan-check checks-selftest longlife-selftest derates-selftest handoff-selftest
 
 # one corner per openroad session
 clock-check:
@@ -94,6 +94,16 @@ define expect_failure
 	echo "$(1): refused, $$(grep -m 1 -E '$(2)' $$log)"
 endef
 
+# The derated Liberty copies of the flow's two-corner sessions must refuse a
+# derate that they cannot carry, or a role without an early cell derate.
+derates-selftest:
+	$(call expect_failure,derates_unknown_flag,^derates: .*set_timing_derate flag -cell_check is not handled$$,\
+		tclsh flow/derates.tcl tests/cases/derates/unknown_flag.sdc slow $(CHECKS_BUILD)/selftest/derates $(SRAM_LIFT_LIBS))
+	$(call expect_failure,derates_no_early,^derates: .*gives no early cell derate for role slow$$,\
+		tclsh flow/derates.tcl tests/cases/derates/no_early.sdc slow $(CHECKS_BUILD)/selftest/derates $(SRAM_LIFT_LIBS))
+	$(call expect_failure,derates_cell_objects,^derates: .*objects other than library cells$$,\
+		tclsh flow/derates.tcl tests/cases/derates/cell_objects.sdc slow $(CHECKS_BUILD)/selftest/derates $(SRAM_LIFT_LIBS))
+
 # the long-life view must refuse a settings file that loosens the kit
 longlife-selftest:
 	$(call expect_failure,longlife_loosening,^longlife: looser than the kit: sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib line [0-9]+ max_transition 1.0 above the kit.s 0.04$$,\
@@ -111,7 +121,7 @@ handoff-selftest:
 		TIMING_CORNER=ss_100C_1v60 TIMING_MODEL=$(HANDOFF)/nakhodka_drm_ff_n40C_1v95.lib TIMING_SPEF=$(subst %,ss_100C_1v60,$(HANDOFF_SPEF)) \
 		TIMING_REPORT=$(CHECKS_BUILD)/selftest/model_corner.txt TIMING_OUT=$(CHECKS_BUILD)/selftest/model_corner $(HANDOFF_TIMING))
 
-checks-selftest: longlife-selftest
+checks-selftest: longlife-selftest derates-selftest
 	$(call expect_failure,clock_skew,^clk ss_100C_1v60 skew [0-9.]+ ns .* fail$$,\
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SPEF= $(CLOCK_TREE))
 	$(call expect_failure,clock_spef_missing,^error: cannot read .*missing.spef$$,\

@@ -32,6 +32,13 @@ SRAM_LIFT_LIBS = $(SRAM_LIFT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_
 SRAM_LIFT_FILES = $(SRAM_LIFT_LIBS) $(SRAM_LIFT_DIR)/lifted_pins.txt
 FLOW_LIBS = $(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(SRAM_LIFT_LIBS)
+# Liberty copies of the fast corner's views scaled by the fast role's cell
+# derates over the slow role's, for the stages that time both corners in one
+# session with the SDC read for the slow role (flow/derates.tcl)
+DERATED_DIR = $(FLOW_BUILD)/derated
+FLOW_FAST_LIBS = $(LONGLIFE_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIFT_LIBS)
+DERATED_LIBS = $(foreach lib,$(FLOW_FAST_LIBS),$(foreach side,late early,\
+	$(DERATED_DIR)/fast_over_slow/$(basename $(notdir $(lib)))_$(side).lib))
 LONGLIFE_SLOW_LIBS = $(abspath $(LONGLIFE_DIR))/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(abspath $(LONGLIFE_DIR))/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(abspath $(LONGLIFE_DIR))/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
@@ -57,7 +64,7 @@ define timed_stage
 	tail -n 5 $(FLOW_LOGS)/$(2).log; exit $$status
 endef
 
-.PHONY: longlife sram-lift synth floorplan pdn place flow-check flow-check-final flow-check-selftest FORCE
+.PHONY: longlife sram-lift derated synth floorplan pdn place flow-check flow-check-final flow-check-selftest FORCE
 FORCE:
 
 longlife: $(LONGLIFE_FILES)
@@ -79,6 +86,15 @@ $(FLOW_SUMS)/sram_lift.md5: flow/sram_lift.tcl $(LONGLIFE_DIR)/lib/sky130_sram_2
 $(SRAM_LIFT_FILES) &: $(FLOW_SUMS)/sram_lift.md5
 	tclsh flow/sram_lift.tcl $(LONGLIFE_DIR) $(SRAM_LIFT_DIR)
 	touch $(SRAM_LIFT_FILES)
+
+derated: $(DERATED_LIBS)
+
+$(FLOW_SUMS)/derated.md5: flow/derates.tcl flow/derate_lib.tcl constraints/func.sdc $(FLOW_FAST_LIBS) FORCE
+	$(call content_sum,)
+
+$(DERATED_LIBS) &: $(FLOW_SUMS)/derated.md5
+	tclsh flow/derates.tcl constraints/func.sdc fast/slow $(DERATED_DIR)/fast_over_slow $(FLOW_FAST_LIBS)
+	touch $(DERATED_LIBS)
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
@@ -156,7 +172,7 @@ KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 
 scan: $(FLOW_BUILD)/4_1_scan.odb
 
-$(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/setup.tcl flow/stages.tcl flow/scan.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
+$(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/setup.tcl flow/stages.tcl flow/derates.tcl flow/scan.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
@@ -164,7 +180,7 @@ $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
 
 cts: $(FLOW_BUILD)/4_2_cts.odb
 
-$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
+$(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
@@ -186,7 +202,7 @@ $(FLOW_BUILD)/4_3_trunk.odb: $(FLOW_SUMS)/trunk.md5
 
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/global_route.tcl constraints/func.sdc $(FLOW_LIBS) FORCE
+$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/global_route.tcl constraints/func.sdc $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5
@@ -194,7 +210,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5
 
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/route.tcl $(FLOW_LIBS) FORCE
+$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/route.tcl $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
@@ -205,7 +221,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5
 # route_21 needed three (5, 1 and 3 nets), since each round cut others.
 eco: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl flow/eco_opens.tcl flow/eco_fill.tcl checks/spef_opens.py constraints/func.sdc $(FLOW_LIBS) FORCE
+$(FLOW_SUMS)/eco.md5: $(FLOW_BUILD)/5_route.odb flow/setup.tcl flow/stages.tcl flow/extract.tcl flow/eco.tcl flow/eco_opens.tcl flow/eco_fill.tcl checks/spef_opens.py constraints/func.sdc $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
@@ -246,7 +262,7 @@ $(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--reference-dir $(FLOW_BUILD) --lef-files $(LAYOUT_LEFS)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stages.tcl flow/final.tcl flow/extract.tcl $(KLAYOUT_TECH)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/stages.tcl flow/derates.tcl flow/final.tcl flow/extract.tcl $(KLAYOUT_TECH)
 	$(call timed_stage,$(OPENROAD_STAGE) flow/final.tcl,6_final)
 	for corner in $(SPEF_CORNERS); do \
 		EXTRACT_STAGE=6_final EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FLOW_BUILD)/6_final_$$corner.spef \
@@ -276,7 +292,7 @@ HANDOFF_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(L
 HANDOFF_TIMING = TIMING_DB=$(HANDOFF_DB) TIMING_SDC=$(HANDOFF_WORK)/func_views.sdc TIMING_LIB_DIR=$(LONGLIFE_DIR)/lib \
 	TIMING_RC_SCRIPT=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl tclsh checks/handoff_timing.tcl
 
-handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(LONGLIFE_FILES) flow/handoff.tcl flow/derate_lib.tcl \
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(LONGLIFE_FILES) flow/handoff.tcl flow/derates.tcl flow/derate_lib.tcl \
 		checks/handoff_pins.tcl checks/handoff_timing.tcl checks/port_timing.tcl
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(FLOW_LOGS)

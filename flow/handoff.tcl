@@ -6,18 +6,18 @@ set role [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $c
 set ::env(SIGNOFF_ROLE) $role
 
 # write_timing_model sets the SDC's derates aside, so the cell delays of this
-# session come from Liberty copies that carry the derates of func.sdc, late
-# for the max and early for the min analysis. Net derates are not carried.
-lassign [dict get {slow {1.113 0.95 1.166 0.90} typical {1.05 0.95 1.10 0.90} fast {1.05 0.95 1.10 0.90}} $role] \
-    cell_late cell_early sram_late sram_early
+# session come from Liberty copies that carry the derates of func.sdc for the
+# corner's role (flow/derates.tcl), late for the max and early for the min
+# analysis. Net derates are not carried.
+set derates [sdc_derates constraints/func.sdc $role]
 set derated $::env(HANDOFF_WORK)/derated_$corner
 file mkdir $derated
-foreach {name late early} [list sky130_fd_sc_hd__$corner $cell_late $cell_early \
-        ${combiner_master}_TT_1p8V_25C $sram_late $sram_early ${bank_master}_TT_1p8V_25C $sram_late $sram_early] {
-    exec tclsh flow/derate_lib.tcl $longlife/lib/$name.lib $derated/${name}_late.lib $late
-    exec tclsh flow/derate_lib.tcl $longlife/lib/$name.lib $derated/${name}_early.lib $early
-    read_liberty -max $derated/${name}_late.lib
-    read_liberty -min $derated/${name}_early.lib
+foreach name [list sky130_fd_sc_hd__$corner ${combiner_master}_TT_1p8V_25C ${bank_master}_TT_1p8V_25C] {
+    set lib $longlife/lib/$name.lib
+    foreach {side min_max} {late -max early -min} {
+        exec tclsh flow/derate_lib.tcl $lib $derated/${name}_$side.lib [lib_factor $derates $side $lib]
+        read_liberty $min_max $derated/${name}_$side.lib
+    }
 }
 
 # One corner a session, or the fast view takes the slow clock-to-output.

@@ -16,20 +16,39 @@ set fast_libs [list \
     $sram_lift/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $sram_lift/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
 
+# OpenSTA's derates hold for the whole session, and the SDC is read for the
+# slow role. The fast corner therefore reads Liberty copies scaled by the
+# fast role's cell derates over the slow role's (flow/derates.tcl, written by
+# make into build/flow/derated/fast_over_slow), late for the max and early
+# for the min analysis, so that with the SDC's derates on top it is timed
+# with its own role's, as in the sign-off. Read with the SDC's derates alone,
+# the fast corner took the slow role's late derate (run hold_trace).
+source flow/derates.tcl
 proc open_corners {name} {
     define_corners ss_100C_1v60 ff_n40C_1v95
     foreach lib $::slow_libs {
         read_liberty -corner ss_100C_1v60 $lib
     }
     foreach lib $::fast_libs {
-        read_liberty -corner ff_n40C_1v95 $lib
+        set base [file rootname [file tail $lib]]
+        foreach {side min_max} {late -max early -min} {
+            set copy $::build/derated/fast_over_slow/${base}_$side.lib
+            if {![file exists $copy]} { error "open_corners: $copy is missing (make writes it)" }
+            read_liberty -corner ff_n40C_1v95 $min_max $copy
+        }
     }
+    set ::flow_corners 1
     read_db $::build/$name.odb
 }
 
 # Functional constraints with scan_en left free, so that shift paths see
-# repair. Sign-off holds scan_en by case analysis.
+# repair. Sign-off holds scan_en by case analysis. In a session of
+# open_corners the SDC is read for the slow role, whose derates the fast
+# corner's library copies assume.
 proc read_flow_constraints {} {
+    if {[info exists ::flow_corners] && [info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
+        error "read_flow_constraints: SIGNOFF_ROLE is $::env(SIGNOFF_ROLE); the flow reads the SDC for the slow role"
+    }
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]

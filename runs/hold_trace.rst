@@ -84,3 +84,8 @@ session, and the flow still times ff with the slow derates. The fix at the
 cause is open: a mode for each corner in every stage that repairs timing,
 checked against the sign-off's figures before it replaces the present
 session.
+
+The fix at the cause followed without modes: the fast corner's views are
+read as Liberty copies scaled by the fast role's derates over the slow
+role's, which took the tree stage's hold buffers from 496 to 157 on
+route_21's tree (run derates_23).

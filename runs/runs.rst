@@ -439,3 +439,13 @@ something has a record of its own.
      - clean (ECO detailed route)
      - not measured
      - eco_21.rst
+   * - derates_23
+     - the tree, trunk and global route stages of the fast-corner library copies (after 616c24a) and of 616c24a on route_21's scan database (four threads); scripts/derate_check.tcl on route_21's final database
+     - global route; hold buffers at the tree stage 157 against 496
+     - +0.127 (global route, repaired; baseline +0.002)
+     - 0
+     - +0.094 (global route; baseline +0.080)
+     - 0
+     - not routed
+     - not measured
+     - derates_23.rst

@@ -11,8 +11,8 @@ source flow/stages.tcl
 foreach lib $::fast_libs { read_liberty $lib }
 read_db $::build/$::env(TRACE_DB).odb
 set ::clock_tree_built 1
-# fast: the derates that sign-off gives this corner; slow: the flow's, whose
-# one SDC gives every corner the slow corner's derates
+# fast: the derates that sign-off gives this corner; slow: those that the
+# flow gave it before its fast-corner library copies (flow/derates.tcl)
 if {$::env(TRACE_ROLE) ni {fast slow}} { error "hold trace: TRACE_ROLE is $::env(TRACE_ROLE), not fast or slow" }
 set ::env(SIGNOFF_ROLE) $::env(TRACE_ROLE)
 read_flow_constraints

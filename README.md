@@ -114,7 +114,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, case check, the sign-off function checks with coverage and mutants, the four-state check, the bench with its two checkers bound in, synthesis through placement, the floorplan check and its self-test, and `signoff run --early` on the placed database |
+| `make check` | the test command: model tests, case check, the sign-off function checks with coverage and mutants, the four-state check, the bench with its two checkers bound in, the derate copies' self-test, synthesis through placement, the floorplan check and its self-test, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make assertions` | the bench again with the soft-buffer order and crossing-edge checkers |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow/` |
