@@ -449,3 +449,33 @@ something has a record of its own.
      - not routed
      - not measured
      - derates_23.rst
+   * - route_22
+     - 616c24a, fresh clone beside the locked limits, eight threads
+     - flow and the project's checks finished (floorplan check on the final database and clock check passed, trunk report failed); cut off by a shutdown while the sign-off command ran, no verdict
+     - not read
+     - not read
+     - +0.095 (global route, repaired)
+     - 0
+     - not read
+     - not measured
+     - route_22.rst
+   * - route_23
+     - f74d843, fresh clone beside the locked limits, eight threads
+     - cut off by the same shutdown in the route stage; 157 hold buffers at the tree stage
+     - +0.069 (global route, repaired)
+     - 0
+     - +0.095 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+     - route_22.rst
+   * - route_24
+     - 52bbf02 (flow inputs of f74d843), fresh clone beside the locked limits, empty build folder, eight threads
+     - SIGNOFF PASS (29 passed); project's checks passed but the trunk report (7,433 lines over 257 nets); ECO changed nothing; --release on the same build also SIGNOFF PASS
+     - +0.349 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - clean
+     - 0.455
+     - route_24.rst
