@@ -222,7 +222,8 @@ accepted, the first with its rule restated as in R22.
      - route_6 (the pre-route premise tried on the kit's gcd example, where
        the fixed wiring was kept, and the routed attempt, which stopped on
        DRT-1231 before extraction), and the open check at every corner on
-       route_5
+       route_5 and on route_24 (43,492 nets, none open), whose sign-off
+       parasitics check passed
    * - R16
      - A plain via2 and via3 stack gives a met3 landing of about 0.125 um2
        against the 0.24 um2 minimum (the rule behind route_3b's 1,011

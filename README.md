@@ -9,46 +9,38 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/route_21.png" alt="final layout of route_21 (commit cdb1919), the latest routed database" width="640">
+<img src="runs/route_24.png" alt="final layout of route_24 (commit 52bbf02)" width="640">
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been tagged. The
-latest run with a sign-off verdict is **route_21**: `make signoff
-SIGNOFF_ARGS=--record` at eight threads in the clone of route_20 (a fresh
-clone of `10708f9` beside the locked limits, whose route stage had stopped),
-after a pull of `cdb1919`; synthesis and placement had the same inputs in
-both commits, and every stage from the scan stage on ran with `cdb1919`'s
-(`runs/route_21.rst`). Its `signoff/pending` was that of `192627e`. Its
-verdict is **SIGNOFF OPEN** with one open check:
+The block is **not signed off**: the sign-off command passes, but one of
+the project's own checks, the clock-trunk report, fails. Release 1.0 has not
+been tagged.
 
-- electrical: 8 pins over the 1.0 ns slew limit at ss: five on the
-  gain-table net `_0904_` at up to 1.28 ns, a net that the routers send round
-  a detour in every run and that the ECO's repair does not see, and three
-  on the `pclk` port net at 1.07 ns, because the tree builder had moved the
-  APB root 800 um from the pin.
+The latest run is **route_24**: `make signoff SIGNOFF_ARGS=--record` at
+eight threads in a fresh clone of `52bbf02` beside the locked limits, with
+an empty build folder (`runs/route_24.rst`). Its flow inputs are those of
+`f74d843`. The sign-off command ended
 
-The other 28 checks of the command pass, the clocks check among them
-(clock slew at tt 134.69 ps against 150, none over; route_19 missed at
-160.02 ps) and antenna. Two of the project's own checks fail: the trunk
-report, because the clock trunk is not on met4 and met5, and, for the first
-time, the floorplan check on the final database, where the global route
-stage's legalization had moved one SRAM input buffer 8.3 um and c0's
-`din0[30]` is driven from 331 um along the corridor against 330. The clock
-check passes at every corner: insertion delay 3.488 ns at ss against 3.5,
-skew 0.573 ns against 0.6. The figures in the table below are route_21's
-unless the row says otherwise, and `runs/runs.rst` lists every run.
+    SIGNOFF PASS nakhodka_drm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Committed after route_21, with trials but no complete run: the APB root put
-back at the pin after the tree builder (`2d6ba97`, tree_20's trial C: port
-net guides over 76 um), a buf_8 at the driver of each signal net still over
-the slew limit after the ECO's repair (`6a8a110`, eco_21: `_0904_` buffered
-and no pin but the SRAMs' over 1.0 ns at ss after the ECO's route), up to
-five opens rounds after the ECO (`25a554a`; route_21 needed three), and the
-SRAM input buffers fixed once placed (`af24330`). Each answers one of
-route_21's misses; the next complete run decides them. `d204527` moves the
-timed stages' session setup into `flow/stages.tcl`; the global route and
-ECO stages repeated their trial results with it.
+and `signoff run --release` on the same build also passed. Every project
+check passed but the trunk report, which failed with 7,433 lines over the
+257 trunk nets, because the clock trunk is routed with the other nets on
+met1 to met4 and not on met4 and met5 at double width and spacing. Its
+pre-route stage (`flow/trunk.py`) is off by default, since none of its
+attempts reached every trunk pin (route_6a to 6c, route_12's tree); the
+trunk report's row in `signoff/pending` gives the figures and the cause.
+
+route_24 closed the two misses of route_21 (`cdb1919`, SIGNOFF OPEN): no
+pin is over the 1.0 ns slew limit at any corner (route_21: eight, up to
+1.28 ns), and the floorplan check passes on the final database (route_21:
+c0's `din0[30]` from 331 um). The tree stage added 157 hold buffers against
+497 in route_21, because the flow now times the fast corner with Liberty
+copies scaled by the fast role's derates (`flow/derates.tcl`,
+`runs/derates_23.rst`). The ECO found nothing to repair and changed no
+cell and no wire. The figures in the table below are route_24's unless the
+row says otherwise, and `runs/runs.rst` lists every run.
 
 RTL freeze holds from commit `00fc1a2`. The floorplan was revised after
 route_3: the outer strips are routing corridors held free of cells, all logic
@@ -61,34 +53,34 @@ design review R13 to R22).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.378 ns setup slack, sign-off timing (route_19: +0.022; route_10, `368f82c`: +0.447) | route_21 (`cdb1919`) |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.108 ns at ff, +0.367 at ss, sign-off timing | route_21 (`cdb1919`) |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_21 (`cdb1919`) |
-| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_21 (`cdb1919`) sign-off |
-| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_21 (`cdb1919`) sign-off |
-| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_21 (`cdb1919`) sign-off |
-| lanes | 4 to 8 | 8 | bench, in route_21 (`cdb1919`) sign-off |
-| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_21 (`cdb1919`), floorplan check |
-| spine, corridors | logic off the outer strips | spine 668.1 um, corridors 54.4 um with no row or cell | route_21 (`cdb1919`), floorplan check |
-| signals | met1 to met4 | no net outside the trunk has met5 wire | route_21 (`cdb1919`), `make layer-check` |
-| SRAM input drivers | within 100 um, 330 um along a corridor | **305 of 306 (miss)** on the final database: c0's `din0[30]` from 331 um, its buffer moved 8.3 um by the global route stage (all 306 on the placed database; buffers fixed from `af24330`) | route_21 (`cdb1919`), floorplan check |
-| skew | 0.6 ns | 0.573 ns at ss, 0.276 at tt, 0.169 at ff (route_19: 0.478 at ss) | route_21 (`cdb1919`), `make clock-check` |
-| insertion delay | 3.5 ns | 3.488 ns at ss, 1.833 at tt, 1.203 at ff; SRAM clock pins 2.897 to 3.500 at ss | route_21 (`cdb1919`), `make clock-check` |
-| clock slew at tt | 150 ps | 134.69 ps, none of 6,575 clock pins over (route_19: 160.02 ps at 2 pins; route_18: 162.42 ps at 4) | route_21 (`cdb1919`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,177 failing lines of the trunk report over 257 trunk nets (route_10: 3,210 over 178); the pre-route reached 85 of 142 nets in route_6c and 161 of 262 on route_12's tree | route_21 (`cdb1919`), route_6a to 6c (`9738091`), route_12 tree (`3a231e2`) |
-| antenna | kit rules | no net over the ratio | route_21 (`cdb1919`), sign-off antenna |
-| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | **8 pins over 1.0 ns at ss (open)**: 5 on `_0904_` up to 1.28 ns, 3 on the `pclk` port net at 1.07 ns | route_21 (`cdb1919`), sign-off electrical |
-| hold buffers at the tree stage | fixed at the cause | **497, traced, cause not fixed**: the flow times the fast corner with the slow corner's derates (`runs/hold_trace.rst`, on route_18's tree: 500 endpoints under the stage's margin against 148 with sign-off's) | route_21 (`cdb1919`) tree stage |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_21 (`cdb1919`), `make scan-check` |
-| static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_21 (`cdb1919`) |
-| routing rules | router's checker | clean | route_21 (`cdb1919`) |
-| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_21 (`cdb1919`) |
-| LVS | kit deck | clean, SRAMs as black boxes | route_21 (`cdb1919`) |
-| opens | none | none in the extracted networks of every corner, terminals counted | route_21 (`cdb1919`), `make open-check` |
-| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_21 (`cdb1919`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_21 (`cdb1919`) |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.349 ns setup slack, sign-off timing (route_21, `cdb1919`: +0.378) | route_24 (`52bbf02`) |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.075 ns at ff, +0.336 at ss, sign-off timing | route_24 (`52bbf02`) |
+| APB clock, shift mode | 40 ns | met in both modes at every corner | route_24 (`52bbf02`) |
+| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_24 (`52bbf02`) sign-off |
+| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_24 (`52bbf02`) sign-off |
+| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_24 (`52bbf02`) sign-off |
+| lanes | 4 to 8 | 8 | bench, in route_24 (`52bbf02`) sign-off |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_24 (`52bbf02`), floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.1 um, corridors with no row or cell | route_24 (`52bbf02`), floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire | route_24 (`52bbf02`), `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all on the placed and the final database | route_24 (`52bbf02`), floorplan check |
+| skew | 0.6 ns | 0.475 ns at ss, 0.239 at tt, 0.152 at ff | route_24 (`52bbf02`), `make clock-check` |
+| insertion delay | 3.5 ns | 3.450 ns at ss, 1.819 at tt, 1.197 at ff; SRAM clock pins 2.924 to 3.547 at ss | route_24 (`52bbf02`), `make clock-check` |
+| clock slew at tt | 150 ps | 136 ps, none of 6,575 clock pins over (route_19: 160.02 ps at 2 pins) | route_24 (`52bbf02`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,433 failing lines of the trunk report over 257 trunk nets; the pre-route reached 85 of 142 nets in route_6c and 161 of 262 on route_12's tree | route_24 (`52bbf02`), route_6a to 6c (`9738091`), route_12 tree (`3a231e2`) |
+| antenna | kit rules | no net over the ratio, 4,094 diodes | route_24 (`52bbf02`), sign-off antenna |
+| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.639 ns at ss (an SRAM `addr1`) | route_24 (`52bbf02`), sign-off electrical |
+| hold buffers at the tree stage | fixed at the cause | 157 (route_21: 497); the flow timed the fast corner with the slow corner's derates, and times it with its own since `f74d843` | route_24 (`52bbf02`) tree stage, `runs/derates_23.rst` |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_24 (`52bbf02`), `make scan-check` |
+| static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_24 (`52bbf02`) |
+| routing rules | router's checker | clean | route_24 (`52bbf02`) |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_24 (`52bbf02`) |
+| LVS | kit deck | clean, SRAMs as black boxes | route_24 (`52bbf02`) |
+| opens | none | none in the extracted networks of every corner, terminals counted | route_24 (`52bbf02`), `make open-check` |
+| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_24 (`52bbf02`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_24 (`52bbf02`) |
 
-Other rates are printed by their own bench runs (route_21, `cdb1919`, sign-off): 1,862 REs per 1,000 cycles
+Other rates are printed by their own bench runs (route_24 (`52bbf02`), sign-off): 1,862 REs per 1,000 cycles
 for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
 one-subframe blocks alternating QPSK and 16QAM on alternating processes, and
 1,010 for a 16QAM window during the other block's readout, where lanes and
@@ -140,12 +132,10 @@ SPEF.
 
 `build/` may be a link to a scratch disk. Every result is rebuilt from
 committed files, and a stage is redone when the content of its inputs
-changes. A complete `make signoff` took about 3.5 hours at eight threads in
-route_18 (flow of `f7cc6d6`) and route_19 (`47fa71d`, ECO of `a788654`); in route_19 the route stage took 68 minutes and the
-ECO stage with its retry, antenna rounds and opens round about 80
-(`runs/route_19.rst`). route_21 (`cdb1919`), from its scan stage, took two hours: its
-route stage 57 minutes and its ECO 7 minutes and three opens rounds
-(`runs/route_21.rst`).
+changes. A complete `make signoff` from an empty build folder took 2 hours
+16 minutes at eight threads in route_24 (`52bbf02`): 1 hour 37 minutes to
+the final database, of which the route stage took 78 minutes, then the
+project's checks and the sign-off command (`runs/route_24.rst`).
 
 ## Layout of the repository
 
@@ -165,60 +155,64 @@ route stage 57 minutes and its ECO 7 minutes and three opens rounds
 
 ## Open items
 
-`signoff/pending` holds every miss of the latest sign-off run (route_21,
-`cdb1919`) with its figure and cause: slew at ss, and the trunk report. The
-project's own checks stand in for the targets that the sign-off command does
-not measure: `checks/clock_tree.tcl` (skew and insertion delay at every
-corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
-`checks/spef_opens.py`, `checks/scan_shift.tcl` and `flow/check_floorplan.tcl`.
-The runs named below are those of `runs/runs.rst`: route_21 ran `cdb1919`,
-route_19 `47fa71d` with the ECO of `a788654`, route_18 the flow of
-`f7cc6d6`, route_16 the tree of `c618d96`, route_12's tree `3a231e2`,
-route_6a to 6c `9738091`, and route_10 `368f82c`. Open and known:
+`signoff/pending` holds the one miss of the latest run (route_24,
+`52bbf02`), the trunk report, with its figure and cause. The project's own
+checks stand in for the targets that the sign-off command does not measure:
+`checks/clock_tree.tcl` (skew and insertion delay at every corner),
+`checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
+`checks/spef_opens.py`, `checks/scan_shift.tcl` and
+`flow/check_floorplan.tcl`. The runs named below are those of
+`runs/runs.rst`: route_24 ran `52bbf02`, route_21 `cdb1919`, route_19
+`47fa71d` with the ECO of `a788654`, route_18 the flow of `f7cc6d6`,
+route_16 the tree of `c618d96`, route_12's tree `3a231e2`, route_6a to 6c
+`9738091`, and route_10 `368f82c`. Open and known:
 
-- Not signed off: route_21 ended SIGNOFF OPEN on electrical (Status), and
-  its floorplan check on the final database failed on one SRAM input. The
-  fixes committed since (`2d6ba97`, `6a8a110`, `25a554a`, `af24330`) have
-  trials but no complete run.
+- Not signed off: the trunk report fails in route_24 (below), although the
+  sign-off command passes.
 - The gain table's centre is 90 to 101% covered by cells on the global
   route stage's database (40 um windows), where the 84 clock gates and
   their clkbuf_16 stand. Every incremental global route there (after the
   antenna repair's diodes, after the timing repair's buffers) sends nets
   round detours. route_18's and route_19's clock slew misses and the
   `_0904_` net of route_19 and route_21 are such detours. Nothing in the
-  flow bounds a net's routed length; from `6a8a110` the ECO buffers a net
+  flow bounds a net's routed length. From `6a8a110` the ECO buffers a net
   that stays over the slew limit, and the ECO does not repair clock nets.
-- Clock slew at tt: route_21 passed at 134.69 ps with the group buffers
-  100 um from their gates (`cdb1919`); route_19 and route_18 missed at
-  160.02 and 162.42 ps on detoured group nets. Skew at ss rose from 0.478
-  to 0.573 ns against 0.6 with that change.
-- The ECO's detailed route cuts trunk nets that it does not change: five
-  in route_21, nine in route_19, eight in route_18. The opens rounds route
-  them again, but each round can cut others (route_21: 5, 1 and 3 nets in
-  three rounds), so the ECO does not leave untouched nets as they were. Its
-  detailed route also stopped on a pin without access point on an untouched
-  flop in every run before route_21 (DRT-1231); the next attempt reroutes the
-  nets beside it.
+  route_24 had no such net, so that repair has not yet run in a complete
+  run (eco_21 is its trial).
+- Insertion delay at ss is 3.450 ns against 3.5 in route_24 (route_21:
+  3.488, route_22: 3.494), a margin of 50 ps or less in every run since
+  route_19.
+- The ECO's detailed route cut trunk nets that it did not change (five in
+  route_21, nine in route_19, eight in route_18), and the opens rounds
+  routed them again. route_24's ECO found nothing to repair and changed no
+  wire, so it did not show this, but the cause is not fixed: an ECO that
+  does repair will reroute nets beside its edits. Its detailed route also
+  stopped on a pin without access point on an untouched flop in every run
+  before route_21 (DRT-1231); the next attempt reroutes the nets beside it.
 - The project's clock check judges insertion delay and skew at register
-  clock pins and only reports the SRAMs' clock pins, which arrive at 2.897
-  to 3.500 ns at ss in route_21 (route_19: up to 3.561 ns), above the 3.5 ns
-  insertion limit in route_19 if that limit is read to cover macro clock
-  pins. The SRAM clock buffers are fed from the net above a leaf buffer, and
-  a second buffer stands beside a pin more than 250 um away.
+  clock pins and only reports the SRAMs' clock pins, which arrive at 2.924
+  to 3.547 ns at ss in route_24 (route_21: up to 3.500 ns), above the
+  3.5 ns insertion limit if that limit is read to cover macro clock pins.
+  The SRAM clock buffers are fed from the net above a leaf buffer, and a
+  second buffer stands beside a pin more than 250 um away.
 - The clock trunk is not on met4 and met5 at double width. The pre-route
   stage reached every pin of 85 of 142 trunk nets in route_6c, when the 84
   gates sat in one cluster, and of 161 of 262 on route_12's tree, where each
   gate's branch to its group buffers is a trunk net and 76 of those 84
   branches were left (`runs/route_6.rst`). The routed attempt of route_6c
   stopped on a trunk buffer's pin without access (DRT-1231). The pre-route is
-  off by default, and the trunk report fails (7,177 lines in route_21).
-- Hold buffers at the tree stage (443 in route_18 and route_19, 497 in
-  route_21 with `cdb1919`'s group buffers) come mostly from the
+  off by default, and the trunk report fails (7,433 lines in route_24,
+  7,177 in route_21).
+- Hold buffers at the tree stage: 157 in route_24, against 443 in route_18
+  and route_19 and 497 in route_21. Most of the earlier ones came from the
   flow timing the fast corner with the slow corner's derates, since its one
-  SDC is read once for both corners: 500 endpoints under the stage's 0.12 ns
-  margin, against 148 under the sign-off's fast derates, 361 of them scan
-  shifts (`runs/hold_trace.rst`). One mode per corner was tried on the tree
-  database and did not reproduce the constraints; the fix is open.
+  SDC is read once for both corners (`runs/hold_trace.rst`). From
+  `f74d843` the fast corner's Liberty copies are scaled by the fast role's
+  derates over the slow role's (`runs/derates_23.rst`). In the flow's
+  two-corner session the port budgets' reference register is picked near
+  the mean arrival of both corners at once, so slow-corner setup at up to
+  332 endpoints differs from one corner alone by up to 0.022 ns (route_21's
+  database).
 - The opens check (`checks/spef_opens.py`) judged only the pins that a
   SPEF listed until `2e6e093`, so a net cut from one of its terminals passed
   it (route_16's `pclk`). Runs before that commit were judged that way.
