@@ -203,6 +203,14 @@ route_16 the tree of `c618d96`, route_12's tree `3a231e2`, route_6a to 6c
   stopped on a trunk buffer's pin without access (DRT-1231). The pre-route is
   off by default, and the trunk report fails (7,433 lines in route_24,
   7,177 in route_21).
+- Met4 trunk segments under the double spacing: one in route_3 (0.47 um
+  from `net1049`, against 0.6), 12 in route_21, none of 680 in route_24.
+  The runs with such segments had an ECO that routed again (route_21:
+  6 nets and three opens rounds), and route_24's ECO routed nothing, so the
+  likely cause is the ECO's detailed route laying a neighbour's wire at the
+  default spacing beside a trunk wire that it does not reroute. This was
+  inferred from the three runs and not confirmed on a database, because
+  neither route_3's nor route_21's is kept.
 - Hold buffers at the tree stage: 157 in route_24, against 443 in route_18
   and route_19 and 497 in route_21. Most of the earlier ones came from the
   flow timing the fast corner with the slow corner's derates, since its one
