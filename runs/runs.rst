@@ -479,3 +479,13 @@ something has a record of its own.
      - clean
      - 0.455
      - route_24.rst
+   * - release_1
+     - a887474 (route_24's flow inputs and figures), fresh clone beside the locked limits, empty build folder, eight threads, --release
+     - SIGNOFF PASS with the release bars (30 passed, record 27 of 27); every stage as route_24; trunk report failed as in route_24
+     - +0.349 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - clean
+     - 0.455
+     - release_1.rst

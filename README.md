@@ -14,8 +14,12 @@ long-life view of the kit at 80 MHz.
 ## Status
 
 The block is **not signed off**: the sign-off command passes, but one of
-the project's own checks, the clock-trunk report, fails. Release 1.0 has not
-been tagged.
+the project's own checks, the clock-trunk report, fails. Release 1.0 is
+this state, released as not signed off with the trunk report open: its
+release run, release_1 (`a887474`, the same flow inputs as route_24, from
+an empty build folder), passed the release bars with `SIGNOFF PASS`
+(`runs/release_1.rst`), and the hand-off views are those that `make
+handoff` builds from its final database (`doc/integration.rst`).
 
 The latest run is **route_24**: `make signoff SIGNOFF_ARGS=--record` at
 eight threads in a fresh clone of `52bbf02` beside the locked limits, with
