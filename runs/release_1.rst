@@ -28,3 +28,20 @@ the sign-off command 18 minutes, DRC last.
 
 A second pass judged the commit that carries the release's documents
 (see below).
+
+Second pass
+-----------
+
+The same clone was then pulled to ``fbc1a59``, which differs from
+``a887474`` in documents and run records only, and ``make signoff
+SIGNOFF_ARGS=--release`` ran again on the same build folder. No flow stage
+ran again, since no stage's inputs had changed. The hand-off views, the
+project's checks and the sign-off command ran in full and gave the same
+results::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS nakhodka_drm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: 13 passed, 1 failed
+
+The failing step is again the trunk report. Release 1.0 is tag ``v1.0``
+on ``fbc1a59``.
