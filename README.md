@@ -19,9 +19,9 @@ this state, released as not signed off with the trunk report open: its
 release run, release_1 (`a887474`, the same flow inputs as route_24, from
 an empty build folder), passed the release bars with `SIGNOFF PASS`
 (`runs/release_1.rst`). Release 1.0 is tag `v1.0` on `fbc1a59`, whose
-checkout a second release pass judged with the same result, and the
-hand-off views are those that `make
-handoff` builds from its final database (`doc/integration.rst`).
+checkout a second release pass judged with the same result. The
+hand-off views are those that `make handoff` builds from its final
+database (`doc/integration.rst`).
 
 The latest run is **route_24**: `make signoff SIGNOFF_ARGS=--record` at
 eight threads in a fresh clone of `52bbf02` beside the locked limits, with
