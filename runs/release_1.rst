@@ -29,6 +29,37 @@ the sign-off command 18 minutes, DRC last.
 A second pass judged the commit that carries the release's documents
 (see below).
 
+Its final DEF and layout picture are byte for byte those of route_24, so
+``route_24.png`` is release_1's layout too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_24 (``52bbf02``)
+     - release_1 (``a887474``)
+   * - sign-off
+     - SIGNOFF PASS, 29 passed (``--record``)
+     - SIGNOFF PASS, 30 passed (``--release``, record 27 of 27)
+   * - setup at ss, hold at ff
+     - +0.349, +0.075 ns
+     - +0.349, +0.075 ns (record within 2%)
+   * - hold buffers at the tree stage, global route
+     - 157, 38
+     - 157, 38
+   * - route stage antenna rounds
+     - 124, 8, 2 nets
+     - 124, 8, 2 nets
+   * - ECO
+     - nothing changed
+     - nothing changed
+   * - ``6_final.def``
+     - 
+     - identical to route_24's
+   * - trunk report, failing lines
+     - 7,433
+     - 7,433
+
 Second pass
 -----------
 

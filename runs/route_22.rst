@@ -55,3 +55,28 @@ buffers (route_22: 496), and its global route stage ended with setup
 +0.069 ns at ss, hold +0.095 ns at ff, 38 hold buffers and 133 nets over
 the antenna ratio. route_24 runs the same flow inputs at the same thread
 count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_21 (``cdb1919``)
+     - route_22 (``616c24a``)
+   * - hold buffers at the tree stage
+     - 497
+     - 496
+   * - ECO opens rounds
+     - three (5, 1, 3 nets)
+     - one (4 nets), then none open
+   * - floorplan check, final database
+     - failed (``din0[30]``, 331 um)
+     - passed
+   * - insertion delay, skew at ss
+     - 3.488, 0.573 ns
+     - 3.494, 0.489 ns
+   * - pins over 1.0 ns at ss
+     - 8
+     - none but the SRAMs' bus pins (own report)
+   * - sign-off verdict
+     - SIGNOFF OPEN on electrical
+     - none (cut off)

@@ -171,7 +171,8 @@ checks stand in for the targets that the sign-off command does not measure:
 `runs/runs.rst`: route_24 ran `52bbf02`, route_21 `cdb1919`, route_19
 `47fa71d` with the ECO of `a788654`, route_18 the flow of `f7cc6d6`,
 route_16 the tree of `c618d96`, route_12's tree `3a231e2`, route_6a to 6c
-`9738091`, and route_10 `368f82c`. Open and known:
+`9738091`, route_10 `368f82c`, route_3 `8d7fac6` (its ECO, route_3c) and
+route_22 `616c24a`. Open and known:
 
 - Not signed off: the trunk report fails in route_24 (below), although the
   sign-off command passes.
