@@ -146,6 +146,9 @@ checks-selftest: longlife-selftest derates-selftest trunk-clean-selftest eco-sel
 	$(call expect_failure,clock_spef_partial,^clock pins without parasitics 1 fail$$,\
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=tt_025C_1v80 CHECK_SDC=$(CASES)/clock_case.sdc \
 		CHECK_SPEF=$(CASES)/clock_case_partial.spef $(CLOCK_TREE))
+	$(call expect_failure,clock_trunk_empty,^error: .*clock_trunk_empty.spef holds no net$$,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=tt_025C_1v80 CHECK_SDC=$(CASES)/clock_case.sdc \
+		CHECK_SPEF= CHECK_TRUNK_SPEF=$(CASES)/clock_trunk_empty.spef $(CLOCK_TREE))
 	$(call expect_failure,signal_on_met5,^net data_b SIGNAL above met4: .*met5.* fail$$,\
 		CHECK_DB=$(CASES)/signal_on_met5.def $(SIGNAL_LAYERS_CASE))
 	$(call expect_failure,layers_unrouted,^routed signal nets 0,\

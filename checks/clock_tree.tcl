@@ -110,6 +110,24 @@ if {$spef ne ""} {
     puts "parasitics estimated from placement, no SPEF given"
 }
 
+# On the trunk stage's database the trunk alone is wired, so its own
+# extraction is read over the placement estimate of the leaf nets.
+set trunk_spef [expr {[info exists ::env(CHECK_TRUNK_SPEF)] ? $::env(CHECK_TRUNK_SPEF) : ""}]
+if {$trunk_spef ne ""} {
+    if {$spef ne ""} { fail "CHECK_SPEF and CHECK_TRUNK_SPEF are both given" }
+    if {![file readable $trunk_spef]} { fail "cannot read $trunk_spef" }
+    set channel [open $trunk_spef]
+    set nets [regexp -all -line {^\*D_NET } [read $channel]]
+    close $channel
+    if {$nets == 0} { fail "$trunk_spef holds no net" }
+    attempt {
+        set_hierarchy_separator |
+        read_spef $trunk_spef
+        set_hierarchy_separator /
+    }
+    puts "trunk parasitics of $nets nets from $trunk_spef over the placement estimate"
+}
+
 # every pin that the timer lists as unannotated must lie off the clock network
 if {$spef ne ""} {
     sta::redirect_string_begin

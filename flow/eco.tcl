@@ -51,6 +51,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0} {
     }
     remove_fillers
     hold_trunk
+    if {[trunk_prerouted]} { add_trunk_keepouts }
     global_route -start_incremental
 
     # Cells whose pins lost their access points in an earlier attempt keep
@@ -316,4 +317,6 @@ puts "eco: [dict size $eco_nets] nets logged as changed on purpose in 6_eco_nets
 # Fill and the check for nets left open run in separate stages (flow.mk),
 # because a second detailed route in this session, after the block had been
 # extracted here, left 1,011 met3 shapes under the minimum area.
+remove_trunk_keepouts
+check_trunk_diodes
 save_stage 6_eco_routed

@@ -27,9 +27,11 @@ file delete $build/6_eco_antenna_nets.txt
 if {[dict size $route] == 0} { error "eco antennas: no net to route in round $round" }
 
 hold_wires $route
+if {[trunk_prerouted]} { add_trunk_keepouts }
 if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
     error "eco antennas: detailed route after antenna repair stopped: $message"
 }
+remove_trunk_keepouts
 release_wires
 set channel [open $build/6_eco_drc.rpt]
 set violations [regexp -all {violation type:} [read $channel]]
@@ -41,4 +43,5 @@ puts "eco: antenna round $round, $violations nets over the ratio"
 if {$violations && $round > 5} { error "eco: nets over the antenna ratio after five rounds" }
 if {$violations} { repair_antennas_logged $round }
 write_eco_nets $build/6_eco_nets.txt a
+check_trunk_diodes
 save_stage 6_eco_routed

@@ -58,9 +58,12 @@ foreach name $open {
 }
 puts "eco opens: [llength $open] nets routed again, [llength $trunk_open] of them trunk nets left to the routers: [lrange $open 0 9]"
 hold_trunk
+if {[trunk_prerouted]} { add_trunk_keepouts }
 global_route -start_incremental
 global_route -end_incremental
 trunk_rule_back
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $build/6_eco_opens_drc.rpt -verbose 1
+remove_trunk_keepouts
+check_trunk_diodes
 save_stage 6_eco_routed

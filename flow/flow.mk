@@ -186,23 +186,46 @@ $(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl 
 $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
 	$(call timed_stage,$(OPENROAD_STAGE) flow/cts.tcl,4_2_cts)
 
-trunk: $(FLOW_BUILD)/4_3_trunk.odb
-
-# The trunk pre-route is off by default (TRUNK_PREROUTE=1 turns it on),
-# because its search leaves the gate cluster's nets unreached and the
-# detailed router then found a trunk pin without access (DRT-1231, route_6).
-TRUNK_PREROUTE ?= 0
+trunk: $(FLOW_BUILD)/4_4_trunk.odb
 
 $(FLOW_SUMS)/trunk.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/trunk.py $(LONGLIFE_DIR)/trunk_rule.tcl $(FLOW_LIBS) FORCE
+	$(call content_sum,)
+
+$(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) &: $(FLOW_SUMS)/trunk.md5
+	$(call timed_stage,FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) \
+		openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk.py,4_3_trunk)
+
+# The trunk is routed alone on met4 and met5 and its wiring fixed before any
+# other net is routed. TRUNK_PREROUTE=0 leaves it to the routers with the
+# other nets instead, for comparison with the releases up to 1.1.
+TRUNK_PREROUTE ?= 1
+
+$(FLOW_SUMS)/trunk_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/trunk_route.tcl \
+		flow/trunk_fix.py flow/trunk_wires.py flow/extract.tcl checks/clock_tree.tcl checks/layout.tcl constraints/func.sdc \
+		$(LONGLIFE_DIR)/trunk_rule.tcl $(FLOW_LIBS) FORCE
 	$(call content_sum,TRUNK_PREROUTE=$(TRUNK_PREROUTE))
 
-$(FLOW_BUILD)/4_3_trunk.odb: $(FLOW_SUMS)/trunk.md5
-	$(call timed_stage,FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) TRUNK_PREROUTE=$(TRUNK_PREROUTE) \
-		openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk.py,4_3_trunk)
+$(FLOW_BUILD)/4_4_trunk.odb: $(FLOW_SUMS)/trunk_route.md5
+ifeq ($(TRUNK_PREROUTE),1)
+	$(call timed_stage,$(OPENROAD_STAGE) flow/trunk_route.tcl,4_4_trunk_route)
+	$(call timed_stage,FLOW_BUILD=$(FLOW_BUILD) openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk_fix.py,4_4_trunk_fix)
+	: > $(FLOW_BUILD)/trunk_left.txt
+	for corner in $(SPEF_CORNERS); do \
+		EXTRACT_STAGE=4_4_trunk EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FLOW_BUILD)/4_4_trunk_$$corner.spef \
+		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/4_4_trunk_extract_$$corner.log 2>&1 || exit 1; \
+		CHECK_DB=$(FLOW_BUILD)/4_4_trunk.odb CHECK_CORNER=$$corner CHECK_SPEF= CHECK_TRUNK_SPEF=$(FLOW_BUILD)/4_4_trunk_$$corner.spef \
+		CHECK_SDC=constraints/func.sdc $(CLOCK_TREE) > $(FLOW_LOGS)/4_4_trunk_clock_$$corner.log 2>&1; status=$$?; \
+		grep -E '^(clk|pclk) .* (insertion|skew) ' $(FLOW_LOGS)/4_4_trunk_clock_$$corner.log; \
+		[ $$status = 0 ] || { echo "trunk: clock check failed at $$corner"; tail -n 5 $(FLOW_LOGS)/4_4_trunk_clock_$$corner.log; exit 1; }; \
+	done
+else
+	cp $(FLOW_BUILD)/4_3_trunk.odb $@
+	cp $(TRUNK_NETS) $(FLOW_BUILD)/trunk_left.txt
+endif
 
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/global_route.tcl constraints/func.sdc $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
+$(FLOW_SUMS)/global_route.md5: $(FLOW_BUILD)/4_4_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/eco_wires.tcl flow/global_route.tcl constraints/func.sdc $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5

@@ -1,33 +1,22 @@
 source flow/setup.tcl
 source flow/stages.tcl
-open_timed_stage 4_3_trunk
+source flow/eco_wires.tcl
+open_timed_stage 4_4_trunk
 set block [ord::get_db_block]
 global_route_settings
 
 # global route, the antenna repair, and the global route again in full
 hold_trunk
+if {[trunk_prerouted]} { add_trunk_keepouts }
 global_route -congestion_report_file $build/5_route_congestion_first.rpt -verbose
 
 # Antennas are repaired by diodes only, with margin for the SRAM inputs that
 # their LEF copies describe. Jumpers are left out because a jumper over a
-# met4 wire is drawn on met5. With the trunk's fixed wiring in the database
-# the repair takes the routing for a detailed route and stopped on an
-# assertion inside repairAntennas (route_6), so a pre-routed trunk leaves the
-# repair to the route stage.
-set channel [open $build/trunk_nets.txt]
-set names [split [string trim [read $channel]] \n]
-close $channel
-set prerouted 0
-foreach name $names {
-    if {[[$block findNet $name] getWire] ne "NULL"} { incr prerouted }
-}
-
-# Two rounds only, because from the third round on the reroute after each
-# round took 19 minutes and more in the crowded gain table (route_11). The
-# route stage repairs what is left in rounds of its own.
-if {$prerouted == 0} {
-    repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
-}
+# met4 wire is drawn on met5. Two rounds only, because from the third round
+# on the reroute after each round took 19 minutes and more in the crowded
+# gain table (route_11). The route stage repairs what is left in rounds of
+# its own.
+repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
 
 # The antenna repair's incremental route reroutes every net of a cell that
 # its diodes moved, in a gain table already full, and in route_19 it sent
@@ -39,7 +28,7 @@ global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 report_met5_guides
 
 # repair with its parasitics
-estimate_parasitics -global_routing
+estimate_parasitics_with_trunk
 report_stage 5_1_global_route
 repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -repair_tns 100
@@ -48,10 +37,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repaired.rpt
 report_met5_guides
-estimate_parasitics -global_routing
+estimate_parasitics_with_trunk
 report_stage 5_2_global_route_repaired
 
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
 trunk_rule_back
+remove_trunk_keepouts
+check_trunk_diodes
 save_stage 5_1_grt

@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 }
 
 # detailed route
+if {[trunk_prerouted]} { add_trunk_keepouts }
 set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
@@ -48,5 +49,7 @@ connect_supplies
 # checks, so it is taken off for the final check.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
+remove_trunk_keepouts
+check_trunk_diodes
 save_stage 5_route
 report_design_area

@@ -234,7 +234,31 @@ proc report_met5_guides {} {
 # (ODB-0373), and a diode on a pre-routed net would be left unconnected by
 # the detailed router, so the trunk nets are released for the repair and
 # any diode it hangs on them is taken off again.
+# With the trunk routed by its own stage, its nets keep their wiring and
+# their diodes, and the repair leaves them alone. Without it, the trunk nets
+# are released for the repair and their diodes taken off again.
+proc trunk_prerouted {} {
+    return [expr {[file exists $::build/trunk_left.txt] && [dict size [trunk_left]] == 0}]
+}
+
+# With the trunk's wiring in the database the repair takes the routing
+# source for a detailed route, and its update of the nets that its diodes
+# moved stopped on an assertion in removeWireUsage (route_6, and again on a
+# trunk routed alone on met4 and met5). The trunk is held as special wiring
+# for the repair, which then reads the global route as for any other block.
 proc repair_antennas_off_trunk {args} {
+    if {[trunk_prerouted]} {
+        set trunk {}
+        foreach name [trunk_names] { dict set trunk $name 1 }
+        set others {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {![dict exists $trunk [$net getName]]} { dict set others [$net getName] 1 }
+        }
+        hold_wires $others
+        repair_antennas {*}$args
+        release_wires
+        return
+    }
     set block [ord::get_db_block]
     set channel [open $::build/trunk_nets.txt]
     set nets {}
@@ -268,6 +292,10 @@ proc repair_antennas_off_trunk {args} {
 # (GRT-0273) and then stopped on a data net (GRT-0183, heap underflow during
 # 3D maze routing). The rule is back on for the detailed route.
 proc repair_antennas_routed {args} {
+    if {[trunk_prerouted]} {
+        repair_antennas {*}$args
+        return
+    }
     set block [ord::get_db_block]
     set channel [open $::build/trunk_nets.txt]
     set names [split [string trim [read $channel]] \n]
@@ -291,4 +319,112 @@ proc repair_antennas_routed {args} {
         [$block findNet $name] setDoNotTouch 1
     }
     puts "antennas: repaired with the double rule off [llength $rules] trunk nets"
+}
+
+proc trunk_names {} {
+    set channel [open $::build/trunk_nets.txt]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return $names
+}
+
+# Other nets keep the trunk rule's spacing from every met4 and met5 trunk
+# shape, because the routers hold them only to the layer's spacing beside a
+# wire of a non-default rule. Each shape gets an obstruction widened by the
+# rule's extra spacing, which the global router also counts against the
+# tracks. The obstructions are taken off again before the database is saved.
+proc add_trunk_keepouts {} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule clock_trunk]
+    foreach layer_name {met4 met5} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        dict set extra $layer_name [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+        dict set layers $layer_name $layer
+    }
+    set ::trunk_keepouts {}
+    foreach name [trunk_names] {
+        foreach box [wire_boxes [$block findNet $name]] {
+            lassign $box layer_name x0 y0 x1 y1
+            if {![dict exists $extra $layer_name]} continue
+            set grow [dict get $extra $layer_name]
+            lappend ::trunk_keepouts [odb::dbObstruction_create $block [dict get $layers $layer_name] \
+                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        }
+    }
+    puts "trunk: [llength $::trunk_keepouts] keep-outs on met4 and met5 trunk shapes"
+}
+
+# routing-layer boxes of a net's wiring, vias by their layers
+proc wire_boxes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set boxes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set point [$path_shape cget -point]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                lappend boxes [list [$layer getName] [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                    [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc remove_trunk_keepouts {} {
+    if {![info exists ::trunk_keepouts]} return
+    foreach obstruction $::trunk_keepouts {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "trunk: [llength $::trunk_keepouts] keep-outs removed"
+    set ::trunk_keepouts {}
+}
+
+# Parasitics estimated from the global route cover only nets that have one,
+# so a pre-routed trunk net would be timed as ideal wire. Its own extraction
+# from the trunk stage is read over the estimate at both corners.
+proc estimate_parasitics_with_trunk {} {
+    estimate_parasitics -global_routing
+    if {![trunk_prerouted]} return
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        set spef $::build/4_4_trunk_$corner.spef
+        if {![file exists $spef]} { error "trunk: $spef is missing (the trunk stage writes it)" }
+        read_flat_spef -corner $corner $spef
+    }
+}
+
+# The trunk stage writes its diode count, and every later stage must find
+# the same number of diodes on the trunk nets.
+proc check_trunk_diodes {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [trunk_names] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} { incr count }
+        }
+    }
+    set file $::build/trunk_diodes.txt
+    if {![trunk_prerouted]} {
+        puts "trunk: $count diodes on trunk nets"
+        return
+    }
+    if {![file exists $file]} { error "trunk: $file is missing (the trunk stage writes it)" }
+    set channel [open $file]
+    set expected [string trim [read $channel]]
+    close $channel
+    puts "trunk: $count diodes on trunk nets, $expected after the trunk stage"
+    if {$count != $expected} { error "trunk: $count diodes on trunk nets against $expected after the trunk stage" }
 }

@@ -1,0 +1,24 @@
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from trunk_wires import fix_wire
+
+build = os.environ["FLOW_BUILD"]
+design = Design(Tech())
+design.readDb(f"{build}/4_4_trunk_routed.odb")
+block = design.getBlock()
+names = open(f"{build}/trunk_nets.txt").read().split()
+
+fixed = 0
+for name in names:
+    net = block.findNet(name)
+    if net.getWire() is None:
+        sys.exit(f"trunk: {name} has no wiring to fix")
+    fix_wire(net)
+    fixed += 1
+print(f"trunk: wiring of {fixed} nets fixed")
+design.writeDb(f"{build}/4_4_trunk.odb")
