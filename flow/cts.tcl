@@ -195,11 +195,10 @@ foreach item $spine_loads {
 }
 
 # Behind each clock gate a clkbuf_16 over the gate drives one clkbuf_16
-# for each group of registers, and each group buffer stands 100 um from the
-# gate towards its group (50 um up to route_20, whose gain-table centre was
-# 90 to 101% covered by cells; tree_20's trial B). The registers are split
-# by location, by halving the longer side, into groups of at most 4 whose
-# box with the gate spans at most 250 um (width plus height). With 300 um, the 8 pins over the clock
+# for each group of registers. The registers are split by location, by
+# halving the longer side, into groups of at most 4 whose box with the gate
+# spans at most 250 um (width plus height), and along x until the group is
+# at most twice the reach wide. With 300 um, the 8 pins over the clock
 # slew limit at global route in route_12 lay on two groups of 285 um.
 # Trials of this stage were judged at global-route parasitics at tt, where
 # route_10's tree had 105 register clock pins over the slew limit. Group
@@ -210,19 +209,21 @@ foreach item $spine_loads {
 # nets left the same few gcells and took detours of up to 0.25 pF. On the
 # global route stage's own database, after repair and diodes, 25 um steps
 # left 65 pins over and 50 um steps 37 (route_11 and tree_12 trials).
-proc split_sinks {sinks limit span {origin {}}} {
-    set xs [concat [lmap item $sinks {lindex $item 1}] [lrange $origin 0 0]]
+proc split_sinks {sinks limit span reach {origin {}}} {
+    set sink_xs [lmap item $sinks {lindex $item 1}]
+    set xs [concat $sink_xs [lrange $origin 0 0]]
     set ys [concat [lmap item $sinks {lindex $item 2}] [lrange $origin 1 1]]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    set wide [expr {[tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs] > 2.0 * $reach}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span && !$wide)} {
         return [list $sinks]
     }
-    set axis [expr {$width >= $height ? 1 : 2}]
+    set axis [expr {$wide || $width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $origin] \
-        [split_sinks [lrange $sorted $half end] $limit $span $origin]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $reach $origin] \
+        [split_sinks [lrange $sorted $half end] $limit $span $reach $origin]]
 }
 
 # The clkbuf_16 behind a gate stands in the row above or below it, its A
@@ -270,6 +271,18 @@ proc place_over_gate {output gate} {
     return 0
 }
 
+# Each group buffer stands in the column nearest its gate within the reach
+# of every register of its group, and up to 100 um from the gate towards
+# the group vertically, so that the branch takes on met5 only the width that
+# the leaf nets cannot (with the buffers offset in both axes, 91 trunk nets
+# crossed the gain table against 56 met5 trunk tracks, trunk_25). A reach of
+# 100 um left 5 register clock pins over the slew limit at tt at global
+# route, and with 80 um two branch nets took detours there that made a gated
+# register the latest sink (3.741 ns at ss).
+set reach 60.0
+set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_x [microns [[[lindex [$block getRows] 0] getBBox] xMin]]
+set buffer_width [microns [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] getWidth]]
 set count 0
 set group_count 0
 foreach iterm $gate_pins {
@@ -286,12 +299,13 @@ foreach iterm $gate_pins {
     set branch [new_buffer clock_gated_$count sky130_fd_sc_hd__clkbuf_16 $x $y $gated]
     place_over_gate [lindex [$branch getITerms] 0] $gate
     set group 0
-    foreach part [split_sinks $sinks 4 250.0 [list $x $y]] {
-        set dx [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part] - $x}]
+    foreach part [split_sinks $sinks 4 250.0 $reach [list $x $y]] {
+        set part_xs [lmap item $part {lindex $item 1}]
+        set column [expr {max([tcl::mathfunc::max {*}$part_xs] - $reach, min([tcl::mathfunc::min {*}$part_xs] + $reach, $x))}]
+        set column [expr {$row_x + round(($column - $buffer_width / 2 - $row_x) / $site) * $site}]
         set dy [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part] - $y}]
-        set scale [expr {min(1.0, 100.0 / max(1.0, hypot($dx, $dy)))}]
         set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 \
-            [expr {$x + $scale * $dx}] [expr {$y + $scale * $dy}] $branch]
+            $column [expr {$y + max(-100.0, min(100.0, $dy))}] $branch]
         foreach item $part {
             [lindex $item 0] connect $drive
         }
