@@ -13,8 +13,9 @@ puts "trunk: $guided of [llength $names] nets with guides"
 set start [clock seconds]
 set layers [expr {[info exists ::env(DRT_LAYERS)] ? $::env(DRT_LAYERS) : "met1-met5"}]
 set extra [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : ""}]
+set iterations [expr {[info exists ::env(DRT_ITER)] ? $::env(DRT_ITER) : 20}]
 set_routing_layers -signal $layers
-detailed_route -output_drc $build/trunk_drc.rpt -verbose 1 -droute_end_iter 20 {*}$extra
+detailed_route -output_drc $build/trunk_drc.rpt -verbose 1 -droute_end_iter $iterations {*}$extra
 puts "trunk: detailed route [expr {[clock seconds] - $start}] s"
 save_stage 4_4_trunk_routed
 set wired 0
