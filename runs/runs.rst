@@ -529,3 +529,13 @@ something has a record of its own.
      - clean
      - 0.454
      - release_2.rst
+   * - trunk_26_columns
+     - 5e21faa on trunk_25's tree database (trunk cells moved to free met4 columns), trunk nets alone, four threads
+     - detailed route of the trunk alone on met4 and met5, five iterations, not converged (3,908 violations, 25 outside the gain table)
+     - not timed
+     - not timed
+     - not timed
+     - 18, trunk alone
+     - 3,908, trunk alone
+     - not measured
+     - trunk_26_columns.rst
