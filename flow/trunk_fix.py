@@ -20,5 +20,9 @@ for name in names:
         sys.exit(f"trunk: {name} has no wiring to fix")
     fix_wire(net)
     fixed += 1
-print(f"trunk: wiring of {fixed} nets fixed")
+diodes = sum(1 for name in names for iterm in block.findNet(name).getITerms()
+             if "diode" in iterm.getInst().getMaster().getName())
+with open(f"{build}/trunk_diodes.txt", "w") as channel:
+    channel.write(f"{diodes}\n")
+print(f"trunk: wiring of {fixed} nets fixed, {diodes} diodes on trunk nets")
 design.writeDb(f"{build}/4_4_trunk.odb")

@@ -1,19 +1,17 @@
 source flow/setup.tcl
 source flow/stages.tcl
-open_stage 4_3_trunk
+open_stage 4_4_trunk_input
 set block [ord::get_db_block]
 set names [trunk_names]
 set nets [lmap name $names {$block findNet $name}]
 set rule [$block findNonDefaultRule clock_trunk]
 
-# trunk alone on met4 and met5
-set_routing_layers -signal met4-met5 -clock met4-met5
-set_global_routing_layer_adjustment met4 0.5
-set_global_routing_layer_adjustment met5 0.5
-
 # The global router reads a wire of the double rule as taking far more
 # tracks than it does (GRT-0228, trunk_25), so the rule is off for it and the
 # adjustment of 0.5 gives each trunk wire its two tracks on met4 and met5.
+set_routing_layers -signal met4-met5 -clock met4-met5
+set_global_routing_layer_adjustment met4 0.5
+set_global_routing_layer_adjustment met5 0.5
 foreach net $nets { $net setNonDefaultRule NULL }
 
 # The macros block nearly all of met4 over their area, and trunk wires
@@ -42,32 +40,21 @@ close $channel
 puts "trunk: [llength $nets] nets wired, $violations routing violations"
 if {$violations} { error "trunk: $violations routing violations (4_4_trunk_drc.rpt)" }
 
-# Trunk inputs over the antenna ratio get diodes on the trunk net itself,
-# routed here with the trunk. The diodes become trunk cells, locked and
-# kept from every later repair.
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $build/4_4_trunk_antennas.rpt]} break
-    foreach net $nets { $net setDoNotTouch 0 }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
-    foreach net $nets { $net setDoNotTouch 1 }
-    detailed_route -output_drc $build/4_4_trunk_drc.rpt -verbose 1 -droute_end_iter 20
+# Trunk inputs over the antenna ratio are listed for diodes of their own,
+# placed by the next step, after which the trunk is routed again. The tool's
+# repair after this detailed route crashed, on a block whose other nets have
+# no route yet (addDirtyNet from updateDirtyPAData).
+set count [check_antennas -report_file $build/4_4_trunk_antennas.rpt]
+set pins {}
+set channel [open $build/4_4_trunk_antennas.rpt]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} { lappend pins $pin }
 }
-if {[check_antennas -report_file $build/4_4_trunk_antennas.rpt]} {
-    error "trunk: trunk nets over the antenna ratio after three rounds (4_4_trunk_antennas.rpt)"
-}
-set diodes 0
-foreach net $nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match *diode* [[$inst getMaster] getName]]} continue
-        $inst setPlacementStatus LOCKED
-        $inst setDoNotTouch 1
-        incr diodes
-    }
-}
-puts "trunk: $diodes diodes on trunk nets"
-set channel [open $build/trunk_diodes.txt w]
-puts $channel $diodes
 close $channel
-
+if {$count && ![llength $pins]} { error "trunk: $count nets over the antenna ratio, but no pin read from the report" }
+set channel [open $build/4_4_trunk_antenna_pins.txt w]
+foreach pin $pins { puts $channel $pin }
+close $channel
+puts "trunk: $count nets and [llength $pins] inputs over the antenna ratio"
 save_stage 4_4_trunk_routed
