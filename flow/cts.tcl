@@ -277,9 +277,10 @@ proc place_over_gate {output gate} {
 # the leaf nets cannot (with the buffers offset in both axes, 91 trunk nets
 # crossed the gain table against 56 met5 trunk tracks, trunk_25). A reach of
 # 100 um left 5 register clock pins over the slew limit at tt at global
-# route, and with 80 um two branch nets took detours there that made a gated
-# register the latest sink (3.741 ns at ss).
-set reach 60.0
+# route. On the uncut grid the trunk's own detailed route stalled at 71
+# violations with 60 um and cleared with 80 um, and over the trunk stage's
+# strap cut 80 um gave every sink within the clock limits (trunk_26).
+set reach 80.0
 set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_x [microns [[[lindex [$block getRows] 0] getBBox] xMin]]
 set buffer_width [microns [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] getWidth]]

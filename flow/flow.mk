@@ -200,27 +200,36 @@ $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) &: $(FLOW_SUMS)/trunk.md5
 # other nets instead, for comparison with the releases up to 1.1.
 TRUNK_PREROUTE ?= 1
 
-$(FLOW_SUMS)/trunk_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/trunk_route.tcl flow/trunk_diodes.tcl \
-		flow/trunk_fix.py flow/trunk_wires.py flow/extract.tcl checks/clock_tree.tcl checks/layout.tcl constraints/func.sdc \
+# The trunk's detailed route is held at four threads, with which its
+# convergence was measured, since the router's result depends on the count.
+TRUNK_THREADS = 4
+TRUNK_STAGE = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) NUM_CORES=$(TRUNK_THREADS) \
+	openroad -no_init -no_splash -exit -threads $(TRUNK_THREADS)
+
+$(FLOW_SUMS)/trunk_route.md5: $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) flow/setup.tcl flow/stages.tcl flow/trunk_grid.tcl flow/trunk_route.tcl flow/trunk_diodes.tcl \
+		flow/trunk_fix.py flow/trunk_wires.py flow/extract.tcl checks/clock_tree.tcl checks/trunk_report.tcl checks/layout.tcl constraints/func.sdc \
 		$(LONGLIFE_DIR)/trunk_rule.tcl $(FLOW_LIBS) FORCE
 	$(call content_sum,TRUNK_PREROUTE=$(TRUNK_PREROUTE))
 
 $(FLOW_BUILD)/4_4_trunk.odb: $(FLOW_SUMS)/trunk_route.md5
 ifeq ($(TRUNK_PREROUTE),1)
 	cp $(FLOW_BUILD)/4_3_trunk.odb $(FLOW_BUILD)/4_4_trunk_input.odb
+	$(TRUNK_STAGE) flow/trunk_grid.tcl > $(FLOW_LOGS)/4_4_trunk_grid.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/4_4_trunk_grid.log; exit 1; }
+	@grep '^trunk: ' $(FLOW_LOGS)/4_4_trunk_grid.log
 	@for round in 1 2 3 4; do \
-		start=$$(date +%s); $(OPENROAD_STAGE) flow/trunk_route.tcl > $(FLOW_LOGS)/4_4_trunk_route_$$round.log 2>&1 \
+		start=$$(date +%s); $(TRUNK_STAGE) flow/trunk_route.tcl > $(FLOW_LOGS)/4_4_trunk_route_$$round.log 2>&1 \
 			|| { tail -n 20 $(FLOW_LOGS)/4_4_trunk_route_$$round.log; exit 1; }; \
-		echo "4_4_trunk_route round $$round $$(( $$(date +%s) - start )) s, $(NUM_CORES) threads" | tee $(FLOW_LOGS)/4_4_trunk_route_$$round.time; \
+		echo "4_4_trunk_route round $$round $$(( $$(date +%s) - start )) s, $(TRUNK_THREADS) threads" | tee $(FLOW_LOGS)/4_4_trunk_route_$$round.time; \
 		grep '^trunk: ' $(FLOW_LOGS)/4_4_trunk_route_$$round.log; \
 		[ -s $(FLOW_BUILD)/4_4_trunk_antenna_pins.txt ] || break; \
 		[ $$round -lt 4 ] || { echo "trunk: inputs over the antenna ratio after three rounds of diodes"; exit 1; }; \
-		$(OPENROAD_STAGE) flow/trunk_diodes.tcl > $(FLOW_LOGS)/4_4_trunk_diodes_$$round.log 2>&1 \
+		$(TRUNK_STAGE) flow/trunk_diodes.tcl > $(FLOW_LOGS)/4_4_trunk_diodes_$$round.log 2>&1 \
 			|| { tail -n 20 $(FLOW_LOGS)/4_4_trunk_diodes_$$round.log; exit 1; }; \
 		grep '^trunk: ' $(FLOW_LOGS)/4_4_trunk_diodes_$$round.log; \
 	done
 	$(call timed_stage,FLOW_BUILD=$(FLOW_BUILD) openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk_fix.py,4_4_trunk_fix)
 	: > $(FLOW_BUILD)/trunk_left.txt
+	-$(MAKE) --no-print-directory trunk-report ROUTED_DB=$(FLOW_BUILD)/4_4_trunk.odb TRUNK_REPORT=$(FLOW_BUILD)/4_4_trunk_report.txt
 	for corner in $(SPEF_CORNERS); do \
 		EXTRACT_STAGE=4_4_trunk EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FLOW_BUILD)/4_4_trunk_$$corner.spef \
 		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/4_4_trunk_extract_$$corner.log 2>&1 || exit 1; \

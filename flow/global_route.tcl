@@ -27,8 +27,12 @@ repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 3
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 report_met5_guides
 
-# repair with its parasitics
-estimate_parasitics_with_trunk
+# Repair with the global route's parasitics. Its estimate covers the
+# pre-routed trunk as well, if not at the rule's width. Reading the trunk's
+# own extraction over it was tried and dropped, because read_spef takes
+# away the estimate of every other net (a data net's wire capacitance
+# went from 11.4 fF to none).
+estimate_parasitics -global_routing
 report_stage 5_1_global_route
 repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -repair_tns 100
@@ -37,7 +41,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repaired.rpt
 report_met5_guides
-estimate_parasitics_with_trunk
+estimate_parasitics -global_routing
 report_stage 5_2_global_route_repaired
 
 check_placement -verbose

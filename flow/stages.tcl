@@ -393,18 +393,6 @@ proc remove_trunk_keepouts {} {
     set ::trunk_keepouts {}
 }
 
-# Parasitics estimated from the global route cover only nets that have one,
-# so a pre-routed trunk net would be timed as ideal wire. Its own extraction
-# from the trunk stage is read over the estimate at both corners.
-proc estimate_parasitics_with_trunk {} {
-    estimate_parasitics -global_routing
-    if {![trunk_prerouted]} return
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-        set spef $::build/4_4_trunk_$corner.spef
-        if {![file exists $spef]} { error "trunk: $spef is missing (the trunk stage writes it)" }
-        read_flat_spef -corner $corner $spef
-    }
-}
 
 # The trunk stage writes its diode count, and every later stage must find
 # the same number of diodes on the trunk nets.

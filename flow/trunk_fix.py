@@ -8,7 +8,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from trunk_wires import fix_wire
 
 build = os.environ["FLOW_BUILD"]
-design = Design(Tech())
+tech = Tech()
+design = Design(tech)
 design.readDb(f"{build}/4_4_trunk_routed.odb")
 block = design.getBlock()
 names = open(f"{build}/trunk_nets.txt").read().split()

@@ -31,7 +31,7 @@ foreach net $nets { $net setNonDefaultRule $rule }
 
 # detailed route with the rule, every layer open for the pins' via stacks
 set_routing_layers -signal met1-met5
-detailed_route -output_drc $build/4_4_trunk_drc.rpt -verbose 1 -droute_end_iter 20
+detailed_route -output_drc $build/4_4_trunk_drc.rpt -verbose 1
 set unwired [lmap net $nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
 if {[llength $unwired]} { error "trunk: [llength $unwired] nets without wiring: [lrange $unwired 0 9]" }
 set channel [open $build/4_4_trunk_drc.rpt]
