@@ -7,8 +7,12 @@ global_route_settings
 
 # global route, the antenna repair, and the global route again in full
 hold_trunk
+# The fixed trunk's jogs and stacks on met1 to met3 and its keep-outs on met4
+# left 35 gcells of overflow among the gain table's clock gates in the first
+# global route (trunk_26), where route_25 had none, so the global routes
+# carry on over congestion and the detailed router clears what is left.
 if {[trunk_prerouted]} { add_trunk_keepouts }
-global_route -congestion_report_file $build/5_route_congestion_first.rpt -verbose
+global_route -congestion_report_file $build/5_route_congestion_first.rpt -verbose -allow_congestion
 
 # Antennas are repaired by diodes only, with margin for the SRAM inputs that
 # their LEF copies describe. Jumpers are left out because a jumper over a
@@ -24,7 +28,7 @@ repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 3
 # 310.5 to 841.8 um, 160 ps at tt at sign-off) and data nets round detours
 # that the repair before it had not seen (8 pins over the slew limit at
 # sign-off). The global route after it routes every net again together.
-global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $build/5_route_congestion.rpt -verbose -allow_congestion
 report_met5_guides
 
 # Repair with the global route's parasitics. Its estimate covers the
