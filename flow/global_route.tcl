@@ -20,7 +20,13 @@ global_route -congestion_report_file $build/5_route_congestion_first.rpt -verbos
 # on the reroute after each round took 19 minutes and more in the crowded
 # gain table (route_11). The route stage repairs what is left in rounds of
 # its own.
-repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
+#
+# Over the trunk's congestion the repair's reroute of the nets that its
+# diodes moved spent over 20 minutes in the maze router's overflow passes
+# (trunk_26), so those passes are held to ten and the repair carries on over
+# congestion as well.
+grt::set_congestion_iterations 10
+repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only -allow_congestion
 
 # The antenna repair's incremental route reroutes every net of a cell that
 # its diodes moved, in a gain table already full, and in route_19 it sent
@@ -28,7 +34,7 @@ repair_antennas_off_trunk sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 3
 # 310.5 to 841.8 um, 160 ps at tt at sign-off) and data nets round detours
 # that the repair before it had not seen (8 pins over the slew limit at
 # sign-off). The global route after it routes every net again together.
-global_route -congestion_report_file $build/5_route_congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $build/5_route_congestion.rpt -verbose -allow_congestion -congestion_iterations 50
 report_met5_guides
 
 # Repair with the global route's parasitics. Its estimate covers the
