@@ -287,7 +287,8 @@ The trunk method, the power grid over the trunk and the clock limits were
 revised after release 1.0. A review of the revised plan against the
 requirements gave R23 to R27. The specification's clock and power
 requirements and the revised plan were then given once more to a reader with
-no part in them, which gave R28 to R36.
+no part in them, which gave R28 to R36. A review of the plan as changed for
+the trunk stage gave R37 to R41.
 
 .. list-table::
    :header-rows: 1
@@ -304,18 +305,24 @@ no part in them, which gave R28 to R36.
        after the last timing repair, where incremental reroutes have
        lengthened leaf clock nets (route_19).
      - high
-     - The other nets' antenna repair stays at global route.
-     - Not exercised. The pre-route stays off in route_25, whose global route
-       stage repairs antennas as route_24's did.
+     - The other nets' antenna repair stays at global route. With the trunk's
+       wiring in the database the repair took the routing source for a
+       detailed route and stopped on an assertion in removeWireUsage, so the
+       trunk is held as special wiring for the repair.
+     - trunk_26 (the repair on trial 4's trunk: 960 and 95 violations, 3,221
+       diodes, trunk wires attached again unchanged) and the global route
+       stage of route_26
    * - R24
      - A fixed trunk has no antenna repair path. A 430 um met4 run into a
        clkbuf_4 input gives a ratio near 3,200 against 400.
      - high
      - The antenna check runs on the trunk alone as part of its route, and a
-       trunk input that needs it gets a diode as a trunk pin or a met5 hop
-       near the input.
+       trunk input that needs it gets a diode as a trunk pin, placed by the
+       trunk stage and routed with the trunk in the next round. A trunk input
+       still over the ratio after three rounds stops the stage.
      - trunk_25 (12 trunk nets over the ratio in trial 1, 7 in trial 4, up
-       to 919 against 400). The diodes are not yet drawn.
+       to 919 against 400), trunk_26 (16 diodes in three rounds, none over
+       the ratio) and the trunk stage of route_26
    * - R25
      - The 22.4 um strap gap holds two double-rule met5 wires on the 3.4 um
        grid, not three.
@@ -330,7 +337,8 @@ no part in them, which gave R28 to R36.
      - medium
      - A landing on met4 or met5 is judged with the net's own wire there, and
        a landing that no double-width wire covers must meet the double width
-       itself. The trunk rule has no generated vias yet.
+       itself. The trunk rule has no generated vias yet, and the router's
+       stock vias serve the trunk (trunk_26_columns).
      - the trunk report's bad-input cases, its run on trunk_25's trial 4, and
        the trunk report of release_2
    * - R27
@@ -357,11 +365,12 @@ no part in them, which gave R28 to R36.
        are locked after the tree stage, so a miss found there means a rerun
        from the tree. Placement parasitics have been off by up to 0.4 ns.
      - high
-     - The tree stage change for route_25 was judged at global route
-       (``scripts/trunk_trial/sram_sinks.tcl``). A check over every sink on
-       the trunk stage's database is not yet a flow step.
-     - route_25's global route stage and sign-off clock check. Open for the
-       trunk-only route.
+     - The trunk stage extracts the trunk alone at every corner and runs the
+       clock check over every sink with that extraction over a placement
+       estimate of the leaf nets, and a miss stops the stage.
+     - trunk_26 (reach 80 um with the strap cut: 3.178 ns and 0.569 ns at
+       ss, every corner within the limits), the trunk stage of route_26, and
+       the clock check's case of an empty trunk extraction
    * - R30
      - The block alone is held to the whole 2% of IR drop, while a parent
        that drops 0.5% to the block edge would leave the cells 2.2% low if the
@@ -378,10 +387,11 @@ no part in them, which gave R28 to R36.
        out of the trunk list on the next run, since every load must pass the
        clock on.
      - medium
-     - Not fixed. No trunk net carries a diode yet, and the tree of route_25's
-       tree-stage trial has no net of the first kind, since its leaf nets
-       carry besides their sinks only the tree builder's dummy loads, whose
-       outputs are open.
+     - The trunk list counts no diode as a load, so a rerun on a database
+       with the trunk's diodes gives the same list. Nets of the first kind
+       are still not trunk nets, and none was found in route_25's tree-stage
+       trial, since its leaf nets carry besides their sinks only the tree
+       builder's dummy loads, whose outputs are open.
      - ``scripts/trunk_trial/mixed_clock_nets.tcl`` on that trial's trunk
        stage database (0 nets)
    * - R32
@@ -389,11 +399,13 @@ no part in them, which gave R28 to R36.
        next track, under the trunk's 0.6 um spacing, and the global router
        counts one track where the trunk takes three against other nets.
      - medium
-     - Not fixed. Routing the other nets around a fixed trunk was not tried
-       (trunk_25). The trunk report judges the spacing to every other shape,
-       and the ECO's reroute beside a trunk wire shows the fault (route_25,
-       release_2).
-     - trunk report of route_25 and release_2
+     - While every other net is routed (global route, detailed route, the
+       ECO and its antenna and opens rounds), each met4 and met5 trunk shape
+       carries an obstruction widened by the rule's extra spacing, which the
+       global router counts against the tracks. The obstructions are removed
+       before each stage saves its database.
+     - trunk report of route_25 and release_2 (the fault), and the trunk
+       report of route_26
    * - R33
      - The plan stated the clock limits for clk only, while the requirement
        names no clock.
@@ -421,5 +433,55 @@ no part in them, which gave R28 to R36.
      - Cells placed after the trunk is fixed can stand beside a trunk cell,
        where its stack covers their pin access (DRT-1231 in route_6).
      - low
-     - Not fixed. The pre-route stays off.
-     - none yet
+     - The trunk's wiring is fixed before any later cell is placed, and the
+       detailed router of the route stage and the sign-off DRC judge every
+       new cell against it. No placement keep-out guards the stacks.
+     - route_26
+   * - R37
+     - Cut guides do not keep the trunk off met1 to met3, since the router
+       reads guides by gcell and adds the pin's whole gcell on every lower
+       layer.
+     - high
+     - Not fixed. The detailed router held to met4 and met5 with the pins
+       reached by via stacks did not converge, even with the trunk cells
+       moved to free met4 columns (3,908 violations after five iterations,
+       99% among the gain table's clock gates). The trunk stage runs with
+       every layer open and the trunk report lists every jog.
+     - trunk_26_columns, trunk_26_pins, trunk_26
+   * - R38
+     - The global route stage's antenna repair releases the trunk nets and
+       destroys every diode on them.
+     - high
+     - With the trunk pre-routed, no later repair releases the trunk nets or
+       takes a diode off them, the trunk's diodes are locked and dont_touch,
+       and every later stage compares the diode count on trunk nets with the
+       trunk stage's and stops on a difference.
+     - route_26 (diode count at the global route, route and ECO stages)
+   * - R39
+     - Group buffers held to the gate's column leave leaf nets up to about
+       250 um (403.6 ps at tt), and 0.2 ns more at ss would break the 87 ps
+       insertion margin.
+     - high
+     - Registers are split along x until each lies within 80 um of its group
+       buffer's column, and each group buffer stands in the column nearest
+       its gate within that reach.
+     - trunk_26 (clock check on the trunk stage's database) and route_26
+   * - R40
+     - A strap cut larger than the trunk needs moves the block's IR drop
+       without cause.
+     - medium
+     - Partly fixed. The cut covers the trunk-only global route's met5
+       overflow region alone (x 620 to 880 um, y 370 to 930 um), smaller than
+       trial 2's. Its IR drop was not analysed before the trunk is routed on
+       it.
+     - sign-off IR drop of route_26
+   * - R41
+     - The trunk is timed as ideal wire in the repairs between the trunk
+       stage and sign-off.
+     - medium
+     - Partly fixed. Reading the trunk's extraction over the global route's
+       estimate takes away every other net's estimate, so the global route
+       stage's repairs time the trunk by the global router's estimate of its
+       fixed wiring (at ss 0.10 ns later at one spine load than the
+       extraction). The ECO reads the full extraction.
+     - trunk_26, sink arrivals of route_26

@@ -539,3 +539,13 @@ something has a record of its own.
      - 3,908, trunk alone
      - not measured
      - trunk_26_columns.rst
+   * - trunk_26
+     - trunk stage scripts of ``2d85da1`` on tree databases of release_2's flow (reach 60 and 80 um, trial 3's tree), trunk nets alone, four threads
+     - trunk stage with diodes, FIXED wiring, extraction and clock check over every sink (reach 80 um with the strap cut: three rounds clean, 16 diodes, insertion 3.178 ns and skew 0.569 ns at ss)
+     - not timed
+     - not timed
+     - not timed
+     - 147 (27, 120), trunk alone, strap cut
+     - 0 in every round, trunk alone (71 and 2 left on the uncut grid)
+     - not measured
+     - trunk_26.rst
