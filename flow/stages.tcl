@@ -416,3 +416,37 @@ proc check_trunk_diodes {} {
     puts "trunk: $count diodes on trunk nets, $expected after the trunk stage"
     if {$count != $expected} { error "trunk: $count diodes on trunk nets against $expected after the trunk stage" }
 }
+
+# Met5 straps are cut over a region (x0 y0 x1 y1 in um), and the grid's vias
+# to met5 under the cut go with them, because their met5 pads crowded and
+# shorted the trunk's wires there (trunk_26_columns).
+proc cut_met5_straps {region} {
+    lassign [lmap value $region {dbu $value}] x0 y0 x1 y1
+    set pieces 0
+    set vias 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} { set via [$box getTechVia] }
+                    if {[[$via getTopLayer] getName] ne "met5"} continue
+                    lassign [$box getViaXY] x y
+                    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+                    odb::dbSBox_destroy $box
+                    incr vias
+                    continue
+                }
+                if {[[$box getTechLayer] getName] ne "met5"} continue
+                if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+                lassign [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] layer bx0 by0 bx1 by1 shape
+                odb::dbSBox_destroy $box
+                if {$bx0 < $x0} { odb::dbSBox_create $swire $layer $bx0 $by0 $x0 $by1 $shape }
+                if {$bx1 > $x1} { odb::dbSBox_create $swire $layer $x1 $by0 $bx1 $by1 $shape }
+                incr pieces
+            }
+        }
+    }
+    puts "trunk: $pieces met5 strap pieces cut and $vias grid vias to met5 removed over x [lindex $region 0] to [lindex $region 2] um, y [lindex $region 1] to [lindex $region 3] um"
+}

@@ -16,41 +16,7 @@ foreach name $names {
 puts "trunk: $pins instance pins on trunk nets"
 
 # met5 straps cut over a region (x0 y0 x1 y1 in um)
-if {[info exists ::env(TRUNK_FREE_MET5)]} {
-    foreach {x0 y0 x1 y1} $::env(TRUNK_FREE_MET5) {}
-    lassign [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] x0 y0 x1 y1
-    set cut 0
-    set vias 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                # The grid's met4 to met5 vias under a cut strap would keep
-                # their met5 pads, which the trunk's wires then short or
-                # crowd (trunk_26), so they go with the strap.
-                if {[$box isVia]} {
-                    set via [$box getBlockVia]
-                    if {$via eq "NULL"} { set via [$box getTechVia] }
-                    if {[[$via getTopLayer] getName] ne "met5"} continue
-                    lassign [$box getViaXY] vx vy
-                    if {$vx <= $x0 || $vx >= $x1 || $vy <= $y0 || $vy >= $y1} continue
-                    odb::dbSBox_destroy $box
-                    incr vias
-                    continue
-                }
-                if {[[$box getTechLayer] getName] ne "met5"} continue
-                if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-                set layer [$box getTechLayer]
-                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] bx0 by0 bx1 by1 shape
-                odb::dbSBox_destroy $box
-                if {$bx0 < $x0} { odb::dbSBox_create $swire $layer $bx0 $by0 $x0 $by1 $shape }
-                if {$bx1 > $x1} { odb::dbSBox_create $swire $layer $x1 $by0 $bx1 $by1 $shape }
-                incr cut
-            }
-        }
-    }
-    puts "trunk: $cut met5 strap pieces cut and $vias grid vias to met5 removed over $::env(TRUNK_FREE_MET5)"
-}
+if {[info exists ::env(TRUNK_FREE_MET5)]} { cut_met5_straps $::env(TRUNK_FREE_MET5) }
 
 set_routing_layers -signal met4-met5 -clock met4-met5
 if {[info exists ::env(TRUNK_ADJUST)]} {
