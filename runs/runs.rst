@@ -549,3 +549,13 @@ something has a record of its own.
      - 0 in every round, trunk alone (71 and 2 left on the uncut grid)
      - not measured
      - trunk_26.rst
+   * - route_26
+     - 2d85da1, fresh clone beside the locked limits, empty build folder, eight threads (trunk stage at four), --record; took a810dce and 2ccec8a before its global route stage
+     - trunk stage clean (three rounds, 16 diodes, every sink within the clock limits); global route stage failed its placement check (DPL-0033) after repair, stopped there
+     - +0.157 (global route, after repair)
+     - 0
+     - +0.057 (global route, after repair)
+     - 108 (second global route)
+     - not routed
+     - not measured
+     - route_26.rst

@@ -13,13 +13,24 @@ long-life view of the kit at 80 MHz.
 
 ## Status
 
-The block is **not signed off**: the sign-off command passes, but one of
-the project's own checks, the clock-trunk report, fails, because the clock
-trunk is routed with the other nets on met1 to met4 and not on met4 and met5
-at double width and spacing. That row stays in `signoff/pending` after three
-methods (`runs/trunk_25.rst`, `runs/route_6.rst`). Every other target is
-met, and every clock sink, SRAM clock pins included, is within the
-insertion delay and skew limits at every corner.
+The block is **not signed off**. Releases 1.0 and 1.1 pass the sign-off
+command, but one of the project's own checks, the clock-trunk report, fails,
+because in those releases the clock trunk is routed with the other nets on
+met1 to met4. That row stays in `signoff/pending`.
+
+Since release 1.1 the flow has a trunk stage, on by default, that routes the
+trunk alone on met4 and met5 at the double rule, with diodes of its own,
+before any other net (`runs/trunk_26.rst`). On the trunk alone every round is
+clean and every clock sink is within the limits at every corner, but the
+pins still jog on met1 to met3 (4,477 failing lines of the trunk report),
+and the first full run with the stage, route_26 (`2d85da1`, with `a810dce`
+and `2ccec8a` taken before its global route), stopped in the global route
+stage: the trunk's congestion in the gain table left overflow, and the
+stage failed its placement check after repair (`runs/route_26.rst`).
+Release 1.2 was therefore not made, and main does not yet complete
+`make signoff`. `TRUNK_PREROUTE=0` gives the trunk back to the routers, but
+with the tree of main (80 um reach) that form was judged only at global
+route, where it missed the insertion delay limit (3.741 ns at ss).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -29,7 +40,7 @@ insertion delay and skew limits at every corner.
 Releases are named by commit. A tag made for release 1.0 was local to one
 checkout and does not travel with a clone.
 
-The latest complete run is **route_25**: `make signoff SIGNOFF_ARGS=--record`
+The latest complete run is still **route_25**: `make signoff SIGNOFF_ARGS=--record`
 at eight threads in a fresh clone of `a44ebe6` beside the locked limits,
 with an empty build folder (`runs/route_25.rst`). The sign-off command ended
 
@@ -72,7 +83,7 @@ otherwise, and `runs/runs.rst` lists every run.
 | skew, every sink of `clk` and `pclk` | 0.6 ns | `clk` 0.569 ns at ss (set by bank 3's `clk1`), 0.283 at tt, 0.181 at ff; `pclk` 0.291, 0.159, 0.106 | route_25 (`a44ebe6`), `make clock-check` |
 | insertion delay, every sink | 3.5 ns | `clk` 3.421 ns at ss (79 ps of margin), 1.798 at tt, 1.183 at ff, SRAM clock pins 2.852 to 3.263 at ss; `pclk` 2.356 at ss (route_24: 3.547 at an SRAM pin, over) | route_25 (`a44ebe6`), `make clock-check` |
 | clock slew at tt | 150 ps | 133 ps | route_25 (`a44ebe6`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,119 failing lines of the trunk report over 257 trunk nets; on the trunk alone the tool's routers reached every pin with no violation but left 4,274 failing lines (jogs on met1 to met3) | route_25 (`a44ebe6`); trunk_25 (tree databases of `fe30aed`'s flow) |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,119 failing lines of the trunk report over 257 trunk nets; the trunk stage's route of the trunk alone has 35.2 mm on met4 and 15.4 mm on met5 at the double rule, no routing violation and no trunk net over the antenna ratio, but 4,477 failing lines (jogs on met1 to met3 at the pins) | route_25 (`a44ebe6`); trunk_26 and route_26's trunk stage (`2d85da1`) |
 | antenna | kit rules | no net over the ratio, 3,958 diodes | route_25 (`a44ebe6`), sign-off antenna |
 | slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.459 ns at ss (bank 7's `addr1[1]`) | route_25 (`a44ebe6`), sign-off electrical |
 | hold buffers at the tree stage | fixed at the cause | 155 (route_21: 497) | route_25 (`a44ebe6`) tree stage, `runs/derates_23.rst` |
