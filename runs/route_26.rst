@@ -68,6 +68,45 @@ next step started the stage again, and that rerun was stopped by hand, so its
 log holds only the restart and the first stage's detail of the placement
 fault was not kept.
 
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_25 (``a44ebe6``, trunk left to the routers)
+     - route_26 (``2d85da1``, trunk stage)
+   * - trunk wire on met4 and met5 at the double rule
+     - none on met5
+     - 35.2 mm and 15.4 mm
+   * - trunk report, failing lines
+     - 7,119 (earlier form) on the final database
+     - 4,477 of 8,115 on the trunk stage's database
+   * - diodes on trunk nets
+     - taken off by the global route stage's repair
+     - 16, locked
+   * - overflow, first and second global route
+     - 0 and 0
+     - 35 and 108
+   * - setup at ss before and after the global route repair
+     - -0.807 and -0.014 ns
+     - -2.791 and +0.157 ns
+   * - hold at ff after the global route repair
+     - +0.086 ns
+     - +0.057 ns
+   * - global route stage
+     - 535 s, passed
+     - 5,202 s, failed (DPL-0033)
+   * - stage reached
+     - sign-off, SIGNOFF PASS
+     - global route
+
+The layout picture of route_26 (``runs/route_26_trunk.png``) is of the trunk
+stage's database, the last one the run saved, with the trunk, the power grid
+and the strap cut. No routed database exists, so the README keeps
+release_2's picture.
+
 Outcome
 -------
 

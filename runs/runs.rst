@@ -529,6 +529,16 @@ something has a record of its own.
      - clean
      - 0.454
      - release_2.rst
+   * - trunk_26_pins
+     - d6229fe's pin survey on trunk_25's trial 4 database (read only), two threads
+     - every trunk pin tabulated: 1,200 of 1,227 jog, 639 of them on nets joined below met4, every pin at a met4 strap jogged
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - not measured
+     - trunk_26_pins.rst
    * - trunk_26_columns
      - 5e21faa on trunk_25's tree database (trunk cells moved to free met4 columns), trunk nets alone, four threads
      - detailed route of the trunk alone on met4 and met5, five iterations, not converged (3,908 violations, 25 outside the gain table)
