@@ -30,7 +30,9 @@ stage failed its placement check after repair (`runs/route_26.rst`).
 Release 1.2 was therefore not made, and main does not yet complete
 `make signoff`. `TRUNK_PREROUTE=0` gives the trunk back to the routers, but
 with the tree of main (80 um reach) that form was judged only at global
-route, where it missed the insertion delay limit (3.741 ns at ss).
+route, where it missed the insertion delay limit (3.741 ns at ss, trunk_26's
+trial on a copy of release_2's build at `2eea7ae` with the tree stage of
+`3857f4e` and an 80 um reach).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
