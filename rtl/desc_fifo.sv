@@ -11,6 +11,7 @@ module desc_fifo
 
   input  logic        clk,
   input  logic        read_rst_n,
+  output logic        read_flush,
   output logic        desc_valid,
   output descriptor_t desc,
   input  logic        desc_pop
@@ -140,6 +141,7 @@ module desc_fifo
   end
 
   assign read_open = !(core_flush || core_flushed || apb_flush_sync || apb_flushed_sync);
+  assign read_flush = !read_open;
 
   // read side, clk
   sync_3ff #(

@@ -3,6 +3,7 @@ module event_sync #(
 ) (
   input  logic             source_clk,
   input  logic             source_rst_n,
+  input  logic             source_flush,
   input  logic [WIDTH-1:0] source_pulse,
   input  logic             target_clk,
   input  logic             target_rst_n,
@@ -22,7 +23,10 @@ module event_sync #(
   // waits in pending and leaves with the next toggle, so none is lost. Pulses
   // closer together than one round trip (four target cycles and two source
   // cycles) merge into one target pulse, which is enough for sticky event bits.
-  assign launch = ~(toggle ^ acknowledge) & (pending | source_pulse);
+  // While the target side is being flushed, pending and new pulses are dropped,
+  // because its reset returns a stale acknowledge and a held pulse would
+  // otherwise leave after the flush and be recorded.
+  assign launch = source_flush ? '0 : ~(toggle ^ acknowledge) & (pending | source_pulse);
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
@@ -30,7 +34,7 @@ module event_sync #(
       pending <= '0;
     end else begin
       toggle <= toggle ^ launch;
-      pending <= (pending | source_pulse) & ~launch;
+      pending <= source_flush ? '0 : (pending | source_pulse) & ~launch;
     end
   end
 

@@ -58,6 +58,7 @@ module nakhodka_drm
   logic        event_count;
   logic        event_block_done;
   logic [3:0]  core_events;
+  logic        core_flush;
 
   // resets
   reset_sync u_core_reset (
@@ -105,6 +106,7 @@ module nakhodka_drm
     .ready      (core_ready),
     .clk        (clk),
     .read_rst_n (core_rst_n),
+    .read_flush (core_flush),
     .desc_valid (desc_valid),
     .desc       (desc),
     .desc_pop   (desc_pop)
@@ -115,6 +117,7 @@ module nakhodka_drm
   ) u_event_sync (
     .source_clk  (clk),
     .source_rst_n(core_rst_n),
+    .source_flush(core_flush),
     .source_pulse({event_count, event_index, event_last, event_block_done}),
     .target_clk  (pclk),
     .target_rst_n(apb_rst_n),
