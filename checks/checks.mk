@@ -138,6 +138,8 @@ trunk-clean-selftest:
 checks-selftest: longlife-selftest derates-selftest trunk-clean-selftest eco-selftest
 	$(call expect_failure,clock_skew,^clk ss_100C_1v60 skew [0-9.]+ ns .* fail$$,\
 		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SPEF= $(CLOCK_TREE))
+	$(call expect_failure,clock_transition,^clk ss_100C_1v60 transition [0-9.]+ ns limit 0.5$(comma) .* [1-9][0-9]* over fail$$,\
+		CHECK_DB=$(CASES)/clock_skewed_tree.def CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(CASES)/clock_case_slow_port.sdc CHECK_SPEF= $(CLOCK_TREE))
 	$(call expect_failure,clock_sram_sinks,^clk ss_100C_1v60 insertion 3.547 ns limit 3.5$(comma) latest at macro latest_sram/clk fail$$,\
 		CHECK_CORNER=ss_100C_1v60 CHECK_ARRIVALS=$(CASES)/clock_sinks_route_24.txt $(CLOCK_TREE))
 	$(call expect_failure,clock_spef_missing,^error: cannot read .*missing.spef$$,\

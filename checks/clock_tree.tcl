@@ -5,6 +5,7 @@ set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
 if {![dict exists $roles $corner]} { fail "corner $corner is none of [dict keys $roles]" }
 set limit_skew 0.6
 set limit_insertion 3.5
+set limit_transition 0.5
 set judged {clk pclk}
 set arrivals_file [expr {[info exists ::env(CHECK_ARRIVALS)] ? $::env(CHECK_ARRIVALS) : ""}]
 if {$arrivals_file ne "" && ![file readable $arrivals_file]} { fail "cannot read $arrivals_file" }
@@ -167,6 +168,66 @@ if {$spef ne ""} {
     if {$missing} { finish 1 }
 }
 
+# Every pin of a clock's network, from its port through the tree buffers and
+# clock gates down to the register, latch and SRAM clock pins.
+proc network_pins {clock} {
+    set pins {}
+    set nets {}
+    foreach source [get_property $clock sources] {
+        lappend pins $source
+        set net [get_nets -quiet [get_full_name $source]]
+        if {$net ne ""} { lappend nets $net }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        foreach pin [get_pins -quiet -of_objects $net] {
+            lappend pins $pin
+            if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                if {![sta::is_clock $output]} continue
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ne ""} { lappend nets $next }
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc transition {pin} {
+    set worst 0.0
+    foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {![string is double -strict $value]} { fail "no $edge transition at [get_full_name $pin] ($value)" }
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
+}
+
+proc judge_transition {clock_name corner pins} {
+    set worst 0.0
+    set worst_pin ""
+    set over {}
+    foreach pin $pins {
+        set value [transition $pin]
+        if {$value > $worst} {
+            set worst $value
+            set worst_pin [get_full_name $pin]
+        }
+        if {$value > $::limit_transition} { lappend over [list [get_full_name $pin] $value] }
+    }
+    foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+        puts [format "%s %s pin %s transition %.3f ns over %.1f" $clock_name $corner {*}$item $::limit_transition]
+    }
+    set verdict [expr {[llength $over] ? "fail" : "ok"}]
+    puts [format "%s %s transition %.3f ns limit %.1f, worst of %d network pins at %s, %d over %s" \
+        $clock_name $corner $worst $::limit_transition [llength $pins] $worst_pin [llength $over] $verdict]
+    return [expr {[llength $over] != 0}]
+}
+
 set failed 0
 foreach clock_name $judged {
     set clock [get_clocks -quiet $clock_name]
@@ -218,5 +279,6 @@ foreach clock_name $judged {
         lappend sinks macro [get_full_name $pin] [arrival $pin rise]
     }
     incr failed [judge $clock_name $corner $sinks]
+    incr failed [judge_transition $clock_name $corner [network_pins $clock]]
 }
 finish $failed
