@@ -280,7 +280,12 @@ proc place_over_gate {output gate} {
 # route. On the uncut grid the trunk's own detailed route stalled at 71
 # violations with 60 um and cleared with 80 um, and over the trunk stage's
 # strap cut 80 um gave every sink within the clock limits (trunk_26).
-set reach 80.0
+# With the trunk left to the routers (TRUNK_PREROUTE=0) each group buffer
+# stands 100 um from its gate towards its group instead, the tree of release
+# 1.1, because with the 80 um reach the routers' detours took the insertion
+# delay to 3.741 ns at ss at global route (trunk_26).
+set prerouted [expr {$::env(TRUNK_PREROUTE) != 0}]
+set reach [expr {$prerouted ? 80.0 : 1e6}]
 set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_x [microns [[[lindex [$block getRows] 0] getBBox] xMin]]
 set buffer_width [microns [[[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] getWidth]]
@@ -305,8 +310,16 @@ foreach iterm $gate_pins {
         set column [expr {max([tcl::mathfunc::max {*}$part_xs] - $reach, min([tcl::mathfunc::min {*}$part_xs] + $reach, $x))}]
         set column [expr {$row_x + round(($column - $buffer_width / 2 - $row_x) / $site) * $site}]
         set dy [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part] - $y}]
-        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 \
-            $column [expr {$y + max(-100.0, min(100.0, $dy))}] $branch]
+        if {$prerouted} {
+            set drive_x $column
+            set drive_y [expr {$y + max(-100.0, min(100.0, $dy))}]
+        } else {
+            set dx [expr {[tcl::mathop::+ {*}$part_xs] / [llength $part] - $x}]
+            set scale [expr {min(1.0, 100.0 / max(1.0, hypot($dx, $dy)))}]
+            set drive_x [expr {$x + $scale * $dx}]
+            set drive_y [expr {$y + $scale * $dy}]
+        }
+        set drive [new_buffer clock_gated_${count}_$group sky130_fd_sc_hd__clkbuf_16 $drive_x $drive_y $branch]
         foreach item $part {
             [lindex $item 0] connect $drive
         }

@@ -178,13 +178,18 @@ $(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/
 $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
 	$(call timed_stage,$(OPENROAD_STAGE) flow/scan.tcl,4_1_scan)
 
+# The trunk is routed alone on met4 and met5 and its wiring fixed before any
+# other net is routed. TRUNK_PREROUTE=0 leaves it to the routers with the
+# other nets instead, with the tree of the releases up to 1.1.
+TRUNK_PREROUTE ?= 1
+
 cts: $(FLOW_BUILD)/4_2_cts.odb
 
 $(FLOW_SUMS)/cts.md5: $(FLOW_BUILD)/4_1_scan.odb flow/setup.tcl flow/stages.tcl flow/cts.tcl constraints/func.sdc $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
-	$(call content_sum,)
+	$(call content_sum,TRUNK_PREROUTE=$(TRUNK_PREROUTE))
 
 $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_SUMS)/cts.md5
-	$(call timed_stage,$(OPENROAD_STAGE) flow/cts.tcl,4_2_cts)
+	$(call timed_stage,TRUNK_PREROUTE=$(TRUNK_PREROUTE) $(OPENROAD_STAGE) flow/cts.tcl,4_2_cts)
 
 trunk: $(FLOW_BUILD)/4_4_trunk.odb
 
@@ -194,11 +199,6 @@ $(FLOW_SUMS)/trunk.md5: $(FLOW_BUILD)/4_2_cts.odb flow/setup.tcl flow/trunk.py $
 $(FLOW_BUILD)/4_3_trunk.odb $(TRUNK_NETS) &: $(FLOW_SUMS)/trunk.md5
 	$(call timed_stage,FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) LONGLIFE_DIR=$(LONGLIFE_DIR) \
 		openroad -python -no_splash -exit -threads $(NUM_CORES) flow/trunk.py,4_3_trunk)
-
-# The trunk is routed alone on met4 and met5 and its wiring fixed before any
-# other net is routed. TRUNK_PREROUTE=0 leaves it to the routers with the
-# other nets instead, for comparison with the releases up to 1.1.
-TRUNK_PREROUTE ?= 1
 
 # The trunk's detailed route is held at four threads, with which its
 # convergence was measured, since the router's result depends on the count.
