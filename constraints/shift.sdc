@@ -84,13 +84,9 @@ set resets [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
-# clock domain crossings
-# clk and pclk are asynchronous, and every crossing enters a two- or
-# three-stage synchronizer or is a FIFO word behind one. Each direction is
-# bounded to the shorter period without clock latency, which keeps Gray
-# pointer skew under one source cycle, and has no hold check.
-set crossing_bound [expr {min($core_period, $apb_period)}]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# clock links
+# The tester drives clk and pclk from one clock in phase, and with scan_en
+# high the only paths between the two are the scan links (the lockup latch
+# into the first pclk flop of its chain, and that chain's last pclk flop to
+# its scan_out). They are timed as the synchronous transfers that they are,
+# with clock latency and hold, so this mode has no crossing exception.
