@@ -44,11 +44,32 @@ report_met5_guides
 # went from 11.4 fF to none).
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
+
+# The SRAM input drivers are held FIRM beside their pins, so a driver that
+# the repair resizes would not be legalized (route_26 stopped on three of them
+# at the placement check). They are released to the detailed placement and
+# held again after it.
+set sram_drivers {}
+foreach inst [$block getInsts] {
+    if {[string match sram_input_*_buffer [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend sram_drivers $inst [[$inst getMaster] getName] [$inst getLocation]
+    }
+}
 repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
+set resized 0
+set moved 0
+foreach {inst master location} $sram_drivers {
+    $inst setPlacementStatus FIRM
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    if {[$inst getLocation] ne $location} { incr moved }
+}
+puts "global route: [expr {[llength $sram_drivers] / 3}] SRAM input drivers, $resized resized and $moved moved by the repair"
+
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repaired.rpt
 report_met5_guides
 estimate_parasitics -global_routing
