@@ -85,8 +85,21 @@ set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # clock links
-# The tester drives clk and pclk from one clock in phase, and with scan_en
-# high the only paths between the two are the scan links (the lockup latch
-# into the first pclk flop of its chain, and that chain's last pclk flop to
-# its scan_out). They are timed as the synchronous transfers that they are,
-# with clock latency and hold, so this mode has no crossing exception.
+# The tester drives clk and pclk from one clock in phase, and the scan links
+# between the two (the lockup latch into the first pclk flop of its chain,
+# and that chain's last pclk flop to its scan_out) are timed as synchronous
+# transfers, with clock latency and hold.
+
+# functional crossings
+# With scan_en high every flop takes its scan input, so a functional path
+# from one clock into a D pin of the other carries nothing while the chains
+# shift. These paths keep the bound of the functional crossings (the shorter
+# period without clock latency) and have no hold check, and the scan links
+# into SCD pins and scan_out are left out of them.
+set crossing_bound [expr {min($core_period, $apb_period)}]
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set pclk_data_pins [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "lib_pin_name == D"]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $pclk_data_pins
+set_false_path -hold -from [get_clocks clk] -to $pclk_data_pins
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to $clk_data_pins
+set_false_path -hold -from [get_clocks pclk] -to $clk_data_pins
