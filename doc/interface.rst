@@ -326,7 +326,8 @@ Descriptor FIFO
 The FIFO holds four descriptors. The core takes the next descriptor when it has
 accepted the last beat of the current window, or at once when it holds none.
 With a descriptor waiting, the first beat of the next window is accepted in the
-cycle after the last beat of the previous one.
+cycle after the last beat of the previous one, unless a refusal caused by the
+previous window falls on it (see Equalizer stream).
 
 Operation
 ---------
@@ -334,11 +335,16 @@ Operation
 Equalizer stream
 ~~~~~~~~~~~~~~~~
 
-``eq_ready`` is low while the core holds no window descriptor. Within a window
-the core accepts two REs per cycle during every combining subframe and during
-QPSK final subframes. It applies back-pressure only while the LLR buffer
-(128 LLRs) is too full for the LLRs of the beat, or while the de-rate-matcher
-waits on a HARQ process that is still being read out (see Ordering rules).
+``eq_ready`` is low while the core holds no window descriptor. Otherwise the
+core accepts two REs per cycle, and only final subframes cause back-pressure.
+Back-pressure is applied while the LLR buffer (128 LLRs) is too full for the
+LLRs of a final-subframe beat, while the de-rate-matcher waits on a HARQ
+process that is still being read out (see Ordering rules), and, for the first
+beat of a final subframe, while the de-rate-matcher already holds as many
+windows as it can queue. ``eq_ready`` is registered behind a skid buffer, so
+the beat that has to wait is accepted and the refusal reaches the port up to
+two beats late. It can therefore fall on combining beats and on the first
+beats of the next window.
 
 The core delimits the subframes with its subframe and RE counters. A
 subframe ends with the beat on which its RE count reaches ``n_re``, whatever
@@ -445,8 +451,9 @@ Where two requests meet on one resource, the outcome is as follows.
        unaffected
    * - a window on a HARQ process whose previous block is waiting for or in
        readout
-     - the combining subframes of the window proceed, and its LLRs wait in the
-       LLR buffer until the readout of that process has finished
+     - the combining subframes of the window proceed. Its LLRs wait in the LLR
+       buffer as far as it has room, and the remaining beats wait at the port,
+       until the readout of that process has finished
    * - a window whose first positions are still being written by the previous
        window
      - the de-rate-matcher holds the new window until the writes have landed,
