@@ -479,36 +479,51 @@ Throughput and latency
 .. list-table::
    :header-rows: 1
 
-   * - Case (eight lanes)
-     - Rate, REs per cycle
-   * - combining subframes, QPSK final subframes, also while the other
+   * - Case
+     - Eight lanes, REs per cycle
+     - Four lanes, REs per cycle
+   * - combining subframes
+     - 2
+     - 2
+   * - QPSK final subframes
+     - 2
+     - 1.93 to 1.98
+   * - QPSK final subframes that add onto written positions while the other
        process's block is read out
      - 2
+     - about 1.03
    * - 16QAM final subframes back to back (one-subframe windows), K = 1,024,
        936 REs
-     - 1.94, set by eight circular-buffer positions a cycle, dummies included
+     - 1.938, set by eight circular-buffer positions a cycle, dummies included
+     - 0.97, set by four positions a cycle
+   * - 16QAM final subframes that add onto written positions while the other
+       process's block is read out, K = 1,024, 936 REs
+     - 1.01
+     - 0.64
    * - QPSK one-subframe blocks back to back on alternating processes,
        K = 1,024, 936 REs
      - 1.82, set by the decoder port (514 beats per 468 input beats)
+     - not measured
    * - QPSK and 16QAM one-subframe blocks in turn on alternating processes,
-       K = 1,024, 936 REs
-     - 1.73, see below
-   * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK and
-       16QAM in equal number)
+       K = 1,024, 936 REs, from the third block on
+     - 1.671, see below
+     - 1.26
+   * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK
+       and 16QAM in equal number)
      - at least 1.99
-
-With four lanes the de-rate-matcher places four positions a cycle, so 16QAM
-final subframes run at about one RE per cycle.
+     - 1.78
 
 A lane group that adds onto written positions reads its banks on port 1.
 While the block of the other process is read out, readout asks for six of the
 eight read ports in every cycle and the two take turns. Such groups then issue
-at most every second cycle. QPSK needs a group only about every second cycle
-and keeps two REs per cycle. A 16QAM window of 936 REs at K = 1,024 gives
-3,744 LLRs against 3,084 non-dummy positions. About 85 lane groups of its
-second pass therefore need a read of every bank, and those run at one group
-every second cycle while the readout lasts. Readout itself slows to about one
-beat every second cycle while the lanes ask for port 1.
+at most every second cycle. With eight lanes QPSK needs a group only about
+every second cycle and keeps two REs per cycle. A 16QAM window of 936 REs at
+K = 1,024 gives 3,744 LLRs against 3,084 non-dummy positions. About 85 lane
+groups of its second pass therefore need a read of every bank, and those run
+at one group every second cycle while the readout lasts. Readout itself slows
+to about one beat every second cycle while the lanes ask for port 1. Blocks in
+turn on alternating processes also wait, from the third block on, for the
+readout of their own process's previous block (see Ordering rules).
 
 Latency is counted from the later of two cycles, the transfer of a block's
 last RE and the transfer of the previous block's last decoder beat, to the

@@ -99,11 +99,18 @@ otherwise, and `runs/runs.rst` lists every run.
 | coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_25 (`a44ebe6`) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_25 (`a44ebe6`) |
 
-Other rates are printed by their own bench runs (route_25 (`a44ebe6`), sign-off): 1,862 REs per 1,000 cycles
-for one-subframe 16QAM windows, 2,000 for one-subframe QPSK windows, 1,726 for
-one-subframe blocks alternating QPSK and 16QAM on alternating processes, and
-1,010 for a 16QAM window during the other block's readout, where lanes and
-readout take turns on read port 1.
+Other rates are printed by their own bench runs (route_25 (`a44ebe6`),
+sign-off), each over its whole case. `onesub_qpsk` and `onesub_16qam` run two
+blocks of three one-subframe windows each, and the second block starts during
+the first block's readout. They give 2,000 REs per 1,000 cycles in QPSK and
+1,862 in 16QAM. `b2b_blocks` gives 1,726 over six one-subframe blocks
+alternating QPSK and 16QAM on alternating processes, start-up included, where
+the first two blocks wait for no readout of their own process.
+`readout_overlap` gives 1,010 for a 16QAM window during the other block's
+readout, where lanes and readout take turns on read port 1. The steady-state
+rates are those of "Nakhodka-DRM interface", section Throughput and latency:
+1.938 REs per cycle for 16QAM windows back to back and 1.671 for the
+alternating blocks from the third block on.
 
 Macro timing and power rest on the SRAMs' typical-only views and are
 estimates. The block is flat, so flat timing across levels does not apply.
