@@ -232,10 +232,12 @@ APB registers
 
 The slave is APB3 with 32-bit registers at word addresses. ``apb_pready`` is
 high except while the APB logic leaves reset (see Resets), and accesses
-complete without wait states. An access to an address not in the table, or to
-an address that is not a multiple of 4, completes with ``apb_pslverr`` high,
-and a read of it returns 0. Writes to read-only registers are ignored and
-complete without error.
+complete without wait states. A read returns the registers as they were in its
+setup phase. An access to an address not in the table, or to an address that
+is not a multiple of 4, completes with ``apb_pslverr`` high, a read of it
+returns 0 and a write has no effect. Writes to read-only registers are ignored
+and complete without error. Bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +251,17 @@ complete without error.
      - ``DESC0``
      - RW
      - 0
-     - descriptor word 0, bits [15:0] (bits [31:16] read 0)
+     - descriptor word 0, bits [15:0]
    * - 0x004
      - ``DESC1``
      - RW
      - 0
-     - descriptor word 1, bits [9:0] and [26:16] (others read 0)
+     - descriptor word 1, bits [9:0] and [26:16]
    * - 0x008
      - ``DESC2``
      - RW
      - 0
-     - descriptor word 2, bits [30:0] (bit 31 reads 0)
+     - descriptor word 2, bits [30:0]
    * - 0x00C
      - ``PUSH``
      - WO
@@ -285,9 +287,12 @@ complete without error.
 
 ``apb_irq`` is high while any ``EVENTS`` bit and its enable are both set.
 An event that arrives in the same cycle as a write of 1 to its ``EVENTS`` bit
-leaves the bit set. Core events cross to ``pclk`` with an acknowledge, so none
-is lost, but events of one kind closer together than one round trip (about
-four ``pclk`` and two ``clk`` cycles) set the bit once.
+leaves the bit set. Core events cross to ``pclk`` with an acknowledge, and
+none is lost. A core event (a beat fault, or the transfer of a block's last
+decoder beat) sets its ``EVENTS`` bit within one ``clk`` and four ``pclk``
+cycles, unless an earlier event of its kind is still crossing. Events of one
+kind that arrive while an earlier one is crossing set the bit again together,
+one round trip (about four ``pclk`` and two ``clk`` cycles) after it.
 
 ``STATUS[4]`` (core ready) is set when both sides of the descriptor FIFO are
 out of reset and the flush that follows a reset of either side has ended (see
