@@ -146,14 +146,15 @@ Equalizer beat
      - 
 
 A beat carries two REs of one resource block and symbol, or one RE (bit 70
-clear) where the RB holds an odd count in that symbol. A beat never spans two
-RBs, two symbols or two subframes. The REs of a subframe are numbered in
-arrival order from 0, and every subframe of a window brings the same N_RE REs
-in the same order. The beats of one RB and symbol are consecutive, each RB
-and symbol appears at most once in a subframe, and every beat of one RB and
-symbol carries the same gain. The symbol field must be 0 to 13 and the RB field
-0 to 5. A beat outside these ranges shares a gain-table entry with another RB
-and symbol, so the LLRs of both are undefined, but nothing else is affected.
+clear) where the RB holds an odd count in that symbol. The one-RE beat may be
+any beat of that RB and symbol. A beat never spans two RBs, two symbols or two
+subframes. The REs of a subframe are numbered in arrival order from 0, and
+every subframe of a window brings the same N_RE REs in the same order. The
+beats of one RB and symbol are consecutive, each RB and symbol appears at most
+once in a subframe, and every beat of one RB and symbol carries the same gain.
+The symbol field must be 0 to 13 and the RB field 0 to 5. A beat outside these
+ranges shares a gain-table entry with another RB and symbol, so the LLRs of
+both are undefined, but nothing else is affected.
 
 Decoder beat
 ------------
