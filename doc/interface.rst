@@ -329,11 +329,13 @@ the core side takes it, plus up to three ``pclk`` cycles of synchronization.
 Descriptor FIFO
 ---------------
 
-The FIFO holds four descriptors. The core takes the next descriptor when it has
-accepted the last beat of the current window, or at once when it holds none.
-With a descriptor waiting, the first beat of the next window is accepted in the
-cycle after the last beat of the previous one, unless a refusal caused by the
-previous window falls on it (see Equalizer stream).
+The FIFO holds four descriptors. A descriptor reaches the core side at the
+third ``clk`` edge after the ``pclk`` edge that completes its push. The core
+takes the next descriptor when it has accepted the last beat of the current
+window, or at once when it holds none. With a descriptor waiting, the first
+beat of the next window is accepted in the cycle after the last beat of the
+previous one, unless a refusal caused by the previous window falls on it (see
+Equalizer stream).
 
 Operation
 ---------
