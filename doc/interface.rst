@@ -589,7 +589,11 @@ edges still clears every register of its domain.
 
 A push that completes just before ``rst_n`` falls is discarded with the rest
 of the FIFO. Software must treat every descriptor pushed before a core reset as
-lost and push again after ``STATUS[4]`` is set.
+lost and push again after ``STATUS[4]`` is set. After a ``presetn`` reset,
+software pushes again, in order and once ``STATUS[4]`` is set, every
+descriptor that the core had not taken. The core has taken the descriptor of
+every window that it has started, and can also hold that of the next window
+before the window starts (see Descriptor FIFO).
 
 The SRAM contents are not cleared by either reset. Combiner words are always
 written before they are read within a window, and the soft buffer relies on its
