@@ -533,11 +533,13 @@ to about one beat every second cycle while the lanes ask for port 1. Blocks in
 turn on alternating processes also wait, from the third block on, for the
 readout of their own process's previous block (see Ordering rules).
 
-Latency is counted from the later of two cycles, the transfer of a block's
-last RE and the transfer of the previous block's last decoder beat, to the
-first cycle in which the block's first decoder beat is presented
-(``dec_valid`` high). It is at most 520 cycles with eight lanes and 980 with
-four.
+Latency is counted from the transfer of the last RE of a block's final window
+(the window's last beat at the equalizer port) to the first cycle in which the
+block's first decoder beat is presented (``dec_valid`` high). The limit is 520
+cycles with eight lanes and 980 with four. Because the blocks share one
+decoder port, a block whose final window ends while an earlier block is still
+being read out waits for that readout, and its latency then includes the rest
+of that readout.
 
 Resets
 ------
