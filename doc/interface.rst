@@ -146,14 +146,15 @@ Equalizer beat
      - 
 
 A beat carries two REs of one resource block and symbol, or one RE (bit 70
-clear) where the RB holds an odd count in that symbol. A beat never spans two
-RBs, two symbols or two subframes. The REs of a subframe are numbered in
-arrival order from 0, and every subframe of a window brings the same N_RE REs
-in the same order. The beats of one RB and symbol are consecutive, each RB
-and symbol appears at most once in a subframe, and every beat of one RB and
-symbol carries the same gain. The symbol field must be 0 to 13 and the RB field
-0 to 5. A beat outside these ranges shares a gain-table entry with another RB
-and symbol, so the LLRs of both are undefined, but nothing else is affected.
+clear) where the RB holds an odd count in that symbol. The one-RE beat may be
+any beat of that RB and symbol. A beat never spans two RBs, two symbols or two
+subframes. The REs of a subframe are numbered in arrival order from 0, and
+every subframe of a window brings the same N_RE REs in the same order. The
+beats of one RB and symbol are consecutive, each RB and symbol appears at most
+once in a subframe, and every beat of one RB and symbol carries the same gain.
+The symbol field must be 0 to 13 and the RB field 0 to 5. A beat outside these
+ranges shares a gain-table entry with another RB and symbol, so the LLRs of
+both are undefined, but nothing else is affected.
 
 Decoder beat
 ------------
@@ -232,10 +233,12 @@ APB registers
 
 The slave is APB3 with 32-bit registers at word addresses. ``apb_pready`` is
 high except while the APB logic leaves reset (see Resets), and accesses
-complete without wait states. An access to an address not in the table, or to
-an address that is not a multiple of 4, completes with ``apb_pslverr`` high,
-and a read of it returns 0. Writes to read-only registers are ignored and
-complete without error.
+complete without wait states. A read returns the registers as they were in its
+setup phase. An access to an address not in the table, or to an address that
+is not a multiple of 4, completes with ``apb_pslverr`` high, a read of it
+returns 0 and a write has no effect. Writes to read-only registers are ignored
+and complete without error. Bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +252,17 @@ complete without error.
      - ``DESC0``
      - RW
      - 0
-     - descriptor word 0, bits [15:0] (bits [31:16] read 0)
+     - descriptor word 0, bits [15:0]
    * - 0x004
      - ``DESC1``
      - RW
      - 0
-     - descriptor word 1, bits [9:0] and [26:16] (others read 0)
+     - descriptor word 1, bits [9:0] and [26:16]
    * - 0x008
      - ``DESC2``
      - RW
      - 0
-     - descriptor word 2, bits [30:0] (bit 31 reads 0)
+     - descriptor word 2, bits [30:0]
    * - 0x00C
      - ``PUSH``
      - WO
@@ -285,9 +288,12 @@ complete without error.
 
 ``apb_irq`` is high while any ``EVENTS`` bit and its enable are both set.
 An event that arrives in the same cycle as a write of 1 to its ``EVENTS`` bit
-leaves the bit set. Core events cross to ``pclk`` with an acknowledge, so none
-is lost, but events of one kind closer together than one round trip (about
-four ``pclk`` and two ``clk`` cycles) set the bit once.
+leaves the bit set. Core events cross to ``pclk`` with an acknowledge, and
+none is lost. A core event (a beat fault, or the transfer of a block's last
+decoder beat) sets its ``EVENTS`` bit within one ``clk`` and four ``pclk``
+cycles, unless an earlier event of its kind is still crossing. Events of one
+kind that arrive while an earlier one is crossing set the bit again together,
+one round trip (about four ``pclk`` and two ``clk`` cycles) after it.
 
 ``STATUS[4]`` (core ready) is set when both sides of the descriptor FIFO are
 out of reset and the flush that follows a reset of either side has ended (see
@@ -323,10 +329,13 @@ the core side takes it, plus up to three ``pclk`` cycles of synchronization.
 Descriptor FIFO
 ---------------
 
-The FIFO holds four descriptors. The core takes the next descriptor when it has
-accepted the last beat of the current window, or at once when it holds none.
-With a descriptor waiting, the first beat of the next window is accepted in the
-cycle after the last beat of the previous one.
+The FIFO holds four descriptors. A descriptor reaches the core side at the
+third ``clk`` edge after the ``pclk`` edge that completes its push. The core
+takes the next descriptor when it has accepted the last beat of the current
+window, or at once when it holds none. With a descriptor waiting, the first
+beat of the next window is accepted in the cycle after the last beat of the
+previous one, unless a refusal caused by the previous window falls on it (see
+Equalizer stream).
 
 Operation
 ---------
@@ -334,11 +343,16 @@ Operation
 Equalizer stream
 ~~~~~~~~~~~~~~~~
 
-``eq_ready`` is low while the core holds no window descriptor. Within a window
-the core accepts two REs per cycle during every combining subframe and during
-QPSK final subframes. It applies back-pressure only while the LLR buffer
-(128 LLRs) is too full for the LLRs of the beat, or while the de-rate-matcher
-waits on a HARQ process that is still being read out (see Ordering rules).
+``eq_ready`` is low while the core holds no window descriptor. Otherwise the
+core accepts two REs per cycle, and only final subframes cause back-pressure.
+Back-pressure is applied while the LLR buffer (128 LLRs) is too full for the
+LLRs of a final-subframe beat, while the de-rate-matcher waits on a HARQ
+process that is still being read out (see Ordering rules), and, for the first
+beat of a final subframe, while the de-rate-matcher already holds as many
+windows as it can queue. ``eq_ready`` is registered behind a skid buffer, so
+the beat that has to wait is accepted and the refusal reaches the port up to
+two beats late. It can therefore fall on combining beats and on the first
+beats of the next window.
 
 The core delimits the subframes with its subframe and RE counters. A
 subframe ends with the beat on which its RE count reaches ``n_re``, whatever
@@ -445,8 +459,9 @@ Where two requests meet on one resource, the outcome is as follows.
        unaffected
    * - a window on a HARQ process whose previous block is waiting for or in
        readout
-     - the combining subframes of the window proceed, and its LLRs wait in the
-       LLR buffer until the readout of that process has finished
+     - the combining subframes of the window proceed. Its LLRs wait in the LLR
+       buffer as far as it has room, and the remaining beats wait at the port,
+       until the readout of that process has finished
    * - a window whose first positions are still being written by the previous
        window
      - the de-rate-matcher holds the new window until the writes have landed,
@@ -472,42 +487,59 @@ Throughput and latency
 .. list-table::
    :header-rows: 1
 
-   * - Case (eight lanes)
-     - Rate, REs per cycle
-   * - combining subframes, QPSK final subframes, also while the other
+   * - Case
+     - Eight lanes, REs per cycle
+     - Four lanes, REs per cycle
+   * - combining subframes
+     - 2
+     - 2
+   * - QPSK final subframes
+     - 2
+     - 1.93 to 1.98
+   * - QPSK final subframes that add onto written positions while the other
        process's block is read out
      - 2
+     - about 1.03
    * - 16QAM final subframes back to back (one-subframe windows), K = 1,024,
        936 REs
-     - 1.94, set by eight circular-buffer positions a cycle, dummies included
+     - 1.938, set by eight circular-buffer positions a cycle, dummies included
+     - 0.97, set by four positions a cycle
+   * - 16QAM final subframes that add onto written positions while the other
+       process's block is read out, K = 1,024, 936 REs
+     - 1.01
+     - 0.64
    * - QPSK one-subframe blocks back to back on alternating processes,
        K = 1,024, 936 REs
      - 1.82, set by the decoder port (514 beats per 468 input beats)
+     - not measured
    * - QPSK and 16QAM one-subframe blocks in turn on alternating processes,
-       K = 1,024, 936 REs
-     - 1.73, see below
-   * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK and
-       16QAM in equal number)
+       K = 1,024, 936 REs, from the third block on
+     - 1.671, see below
+     - 1.26
+   * - sustained workload (K = 1,024, 936 REs, four-subframe windows, QPSK
+       and 16QAM in equal number)
      - at least 1.99
-
-With four lanes the de-rate-matcher places four positions a cycle, so 16QAM
-final subframes run at about one RE per cycle.
+     - 1.78
 
 A lane group that adds onto written positions reads its banks on port 1.
 While the block of the other process is read out, readout asks for six of the
 eight read ports in every cycle and the two take turns. Such groups then issue
-at most every second cycle. QPSK needs a group only about every second cycle
-and keeps two REs per cycle. A 16QAM window of 936 REs at K = 1,024 gives
-3,744 LLRs against 3,084 non-dummy positions. About 85 lane groups of its
-second pass therefore need a read of every bank, and those run at one group
-every second cycle while the readout lasts. Readout itself slows to about one
-beat every second cycle while the lanes ask for port 1.
+at most every second cycle. With eight lanes QPSK needs a group only about
+every second cycle and keeps two REs per cycle. A 16QAM window of 936 REs at
+K = 1,024 gives 3,744 LLRs against 3,084 non-dummy positions. About 85 lane
+groups of its second pass therefore need a read of every bank, and those run
+at one group every second cycle while the readout lasts. Readout itself slows
+to about one beat every second cycle while the lanes ask for port 1. Blocks in
+turn on alternating processes also wait, from the third block on, for the
+readout of their own process's previous block (see Ordering rules).
 
-Latency is counted from the later of two cycles, the transfer of a block's
-last RE and the transfer of the previous block's last decoder beat, to the
-first cycle in which the block's first decoder beat is presented
-(``dec_valid`` high). It is at most 520 cycles with eight lanes and 980 with
-four.
+Latency is counted from the transfer of the last RE of a block's final window
+(the window's last beat at the equalizer port) to the first cycle in which the
+block's first decoder beat is presented (``dec_valid`` high). The limit is 520
+cycles with eight lanes and 980 with four. Because the blocks share one
+decoder port, a block whose final window ends while an earlier block is still
+being read out waits for that readout, and its latency then includes the rest
+of that readout.
 
 Resets
 ------
@@ -559,7 +591,11 @@ edges still clears every register of its domain.
 
 A push that completes just before ``rst_n`` falls is discarded with the rest
 of the FIFO. Software must treat every descriptor pushed before a core reset as
-lost and push again after ``STATUS[4]`` is set.
+lost and push again after ``STATUS[4]`` is set. After a ``presetn`` reset,
+software pushes again, in order and once ``STATUS[4]`` is set, every
+descriptor that the core had not taken. The core has taken the descriptor of
+every window that it has started, and can also hold that of the next window
+before the window starts (see Descriptor FIFO).
 
 The SRAM contents are not cleared by either reset. Combiner words are always
 written before they are read within a window, and the soft buffer relies on its
