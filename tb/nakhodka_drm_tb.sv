@@ -29,6 +29,7 @@ module nakhodka_drm_tb;
   localparam int SWEEP_STEPS = 16;
   localparam int FLUSH_PCLK_CYCLES = 8;
   localparam int OVERLAP_FILL_CYCLES = 8;
+  localparam int LATENCY_LIMIT = 520 + 115 * (8 - DEFAULT_LANES);
 
   // ports
   logic clk = 1'b0;
@@ -152,10 +153,11 @@ module nakhodka_drm_tb;
   bit dec_held = 1'b0;
   logic [48:0] dec_held_beat = '0;
   int block_next = 0;
-  int previous_transfer = -1;
   int worst_latency = -1;
   string worst_case = "";
   int worst_block = -1;
+  int case_worst_latency = -1;
+  int case_worst_block = -1;
   int mismatches = 0;
   int transfer_block = 0;
   int block_transfer_first [MAX_BLOCKS];
@@ -195,8 +197,25 @@ module nakhodka_drm_tb;
 
   function automatic void case_summary();
     report_rate();
+    if (case_worst_latency >= 0)
+      $display("%s: worst latency %0d cycles, block %0d", test_name, case_worst_latency, case_worst_block);
     $display("%s: %0d beats taken of %0d, %0d decoder beats checked and %0d discarded of %0d, %0d mismatches, %0d errors",
              test_name, beats_taken, beat_count, dec_index - discarded, discarded, expected_count, mismatches, errors);
+  endfunction
+
+  // a block over the limit is reported here and judged by the sign-off goal on the figure
+  function automatic void note_latency(input int block, input int latency);
+    if (latency > LATENCY_LIMIT)
+      $display("block %0d of %s: latency %0d cycles, over the limit of %0d", block, test_name, latency, LATENCY_LIMIT);
+    if (latency > case_worst_latency) begin
+      case_worst_latency = latency;
+      case_worst_block = block;
+    end
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+      worst_case = test_name;
+      worst_block = block;
+    end
   endfunction
 
   function automatic void report_rate();
@@ -390,7 +409,6 @@ module nakhodka_drm_tb;
 
   // decoder sink and scoreboard
   always @(posedge clk) begin
-    int start;
     if (!rst_n) begin
       if (judging && dec_valid)
         fail("dec_valid high during core reset");
@@ -402,20 +420,12 @@ module nakhodka_drm_tb;
         fail($sformatf("decoder beat presented after a core reset, before any new beat was taken: last %0b data %012h",
                        dec_last, dec_data));
 
-      // latency, counted at the first cycle a block's first beat is presented
+      // latency, from the transfer of the block's last RE to the first cycle its first beat is presented
       if (dec_valid && block_next < block_count && dec_index == first_of(block_next)) begin
-        start = beat_cycle[last_of(block_next)];
         if (beat_next <= last_of(block_next))
           fail($sformatf("block %0d presented before its last RE (beat %0d) was taken", block_next, last_of(block_next)));
-        else begin
-          if (previous_transfer > start)
-            start = previous_transfer;
-          if (cycle - start > worst_latency) begin
-            worst_latency = cycle - start;
-            worst_case = test_name;
-            worst_block = block_next;
-          end
-        end
+        else
+          note_latency(block_next, cycle - beat_cycle[last_of(block_next)]);
         block_next++;
       end
 
@@ -437,7 +447,6 @@ module nakhodka_drm_tb;
           block_transfer_last[transfer_block] = cycle;
         end
         dec_index++;
-        previous_transfer = cycle;
       end
       dec_held = dec_valid && !dec_ready;
       dec_held_beat = {dec_last, dec_data};
@@ -851,7 +860,8 @@ module nakhodka_drm_tb;
     dec_index = 0;
     dec_held = 1'b0;
     block_next = 0;
-    previous_transfer = -1;
+    case_worst_latency = -1;
+    case_worst_block = -1;
     mismatches = 0;
     expect_quiet = 1'b0;
     discarded = 0;
@@ -958,7 +968,6 @@ module nakhodka_drm_tb;
     dec_index = resumed < block_count ? first_of(resumed) : expected_count;
     block_next = resumed;
     dec_held = 1'b0;
-    previous_transfer = -1;
     expect_quiet = 1'b1;
   endtask
 
@@ -1268,7 +1277,6 @@ module nakhodka_drm_tb;
         rst_n = 1'b0;
         skip_to_window(next + 1);
         expect_quiet = 1'b1;
-        previous_transfer = -1;
       end
     join
     if (cause != 0 && cause != CAUSE_NOT_READY)
