@@ -73,7 +73,7 @@
       "+test=odd_rb +dec_stall_pct=30",
       "+test=faults +eq_gap_pct=10",
       "+test=random +eq_gap_pct=25 +dec_stall_pct=40 +seed=7",
-      "+test=reset_core,reset_apb",
+      "+test=reset_core,reset_apb,flush_event",
       "+test=window_change_groups",
       "+test=reset_crossing",
       "+test=readout_overlap"

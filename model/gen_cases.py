@@ -474,6 +474,28 @@ def case_reset_crossing():
     return builder, run_model(builder.words, builder.beats)
 
 
+# beat 60 of every window carries subframe index 1 in subframe 0, and the bench resets the APB
+# logic from beat 40 on, so the fault is raised inside the flush
+FLUSH_WINDOWS = 4
+FLUSH_FAULT_BEAT = 60
+
+
+def case_flush_event():
+    builder = CaseBuilder(15)
+    cells = grid(range(9, 14), range(5))
+    planned = []
+    for _ in range(FLUSH_WINDOWS):
+        first, _ = builder.window(0, 1024, 0, False, 2, cells, True, True)
+        index = first + FLUSH_FAULT_BEAT
+        builder.beats[index] = replace(builder.beats[index], subframe=1)
+        planned.append(index)
+    result = run_model(builder.words, builder.beats)
+    faulty = [index for index, event in enumerate(result.events) if event]
+    if faulty != planned:
+        raise RuntimeError(f"fault events on beats {faulty}, planned on {planned}")
+    return builder, result
+
+
 CASES = {
     "workload": case_workload,
     "onesub_16qam": case_onesub_16qam,
@@ -490,6 +512,7 @@ CASES = {
     "window_change_groups": case_window_change_groups,
     "readout_overlap": case_readout_overlap,
     "reset_crossing": case_reset_crossing,
+    "flush_event": case_flush_event,
 }
 
 

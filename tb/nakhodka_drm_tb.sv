@@ -30,6 +30,9 @@ module nakhodka_drm_tb;
   localparam int FLUSH_PCLK_CYCLES = 8;
   localparam int OVERLAP_FILL_CYCLES = 8;
   localparam int LATENCY_LIMIT = 520 + 115 * (8 - DEFAULT_LANES);
+  localparam int FLUSH_FALL_BEAT = 40;
+  localparam int FLUSH_FAULT_BEAT = 60;
+  localparam int FLUSH_PCLK_WAIT = 20;
 
   // ports
   logic clk = 1'b0;
@@ -913,6 +916,7 @@ module nakhodka_drm_tb;
         "faults": run_faults();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();
+        "flush_event": run_flush_event();
         "reset_crossing": run_reset_crossing();
         "readout_overlap": begin
           run_traffic();
@@ -1109,6 +1113,53 @@ module nakhodka_drm_tb;
     for (int d = 6; d < descriptor_count; d++)
       push_descriptor(d);
     wait_traffic(beat_count, expected_count);
+    closing_checks();
+  endtask
+
+  // presetn falls once beat 40 of a window is taken, and the wrong subframe index of beat 60 reaches
+  // the event crossing inside the flush, where core events must not be recorded
+  task automatic run_flush_event();
+    logic [31:0] events;
+    int first;
+    int fault;
+    int fall_cycle;
+    int release_cycle;
+    power_on_reset();
+
+    for (int round = 0; round < descriptor_count; round++) begin
+      first = window_first[round];
+      fault = first + FLUSH_FAULT_BEAT;
+      if (beats[fault][69:67] == 3'd0)
+        fail($sformatf("round %0d: beat %0d carries the right subframe index", round + 1, FLUSH_FAULT_BEAT));
+      wait_core_ready();
+      beat_limit = window_first[round + 1];
+      push_descriptor(round);
+
+      // apb reset across the fault beat
+      wait (beat_next > first + FLUSH_FALL_BEAT);
+      #1 presetn = 1'b0;
+      fall_cycle = cycle;
+      repeat (FLUSH_PCLK_WAIT) @(posedge pclk);
+      #1 presetn = 1'b1;
+      release_cycle = cycle;
+      expected_cause = 0;
+      refused_since_clear = 1'b0;
+      if (beat_next <= fault || beat_cycle[fault] <= fall_cycle || beat_cycle[fault] >= release_cycle)
+        fail($sformatf("round %0d: beat %0d not taken between the fall (clk cycle %0d) and the release (%0d)",
+                       round + 1, FLUSH_FAULT_BEAT, fall_cycle, release_cycle));
+
+      repeat (FLUSH_PCLK_WAIT) @(posedge pclk);
+      read_register(EVENTS, events);
+      $display("round %0d: presetn low from clk cycle %0d to %0d, beat %0d taken in %0d, EVENTS reads %08h",
+               round + 1, fall_cycle, release_cycle, FLUSH_FAULT_BEAT, beat_cycle[fault], events);
+      if (events[2])
+        fail($sformatf("round %0d: EVENTS[2] set by the fault beat taken inside the flush", round + 1));
+
+      // the held window runs to its end, and its block done is recorded
+      wait_traffic(window_first[round + 1], round + 1 < block_count ? first_of(round + 1) : expected_count);
+      repeat (8) @(posedge pclk);
+      expect_register(EVENTS, 32'h1F, 32'h1, $sformatf("round %0d, EVENTS after the block", round + 1));
+    end
     closing_checks();
   endtask
 
