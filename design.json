@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=onesub_16qam,onesub_qpsk",
-      "+test=b2b_blocks,short_after_long",
+      "+test=b2b_blocks,short_after_long,latency_short_block",
       "+test=rv_sweep",
       "+test=r1_window_change",
       "+test=odd_rb +dec_stall_pct=30",

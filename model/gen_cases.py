@@ -496,6 +496,15 @@ def case_flush_event():
     return builder, result
 
 
+# a one-subframe 16QAM block, then a short QPSK block on the other process that waits for the
+# first block's readout
+def case_latency_short_block():
+    builder = CaseBuilder(16)
+    builder.window(0, 1024, 0, True, 1, grid(FULL_SYMBOLS, NARROWBAND), True, True)
+    builder.window(1, 512, 0, False, 1, grid([13], [0, 1]), True, True)
+    return builder, run_model(builder.words, builder.beats)
+
+
 CASES = {
     "workload": case_workload,
     "onesub_16qam": case_onesub_16qam,
@@ -513,6 +522,7 @@ CASES = {
     "readout_overlap": case_readout_overlap,
     "reset_crossing": case_reset_crossing,
     "flush_event": case_flush_event,
+    "latency_short_block": case_latency_short_block,
 }
 
 
