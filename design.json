@@ -67,13 +67,13 @@
     "plusargs": [
       "+test=workload",
       "+test=onesub_16qam,onesub_qpsk",
-      "+test=b2b_blocks,short_after_long",
+      "+test=b2b_blocks,short_after_long,latency_short_block",
       "+test=rv_sweep",
       "+test=r1_window_change",
       "+test=odd_rb +dec_stall_pct=30",
       "+test=faults +eq_gap_pct=10",
       "+test=random +eq_gap_pct=25 +dec_stall_pct=40 +seed=7",
-      "+test=reset_core,reset_apb",
+      "+test=reset_core,reset_apb,flush_event",
       "+test=window_change_groups",
       "+test=reset_crossing",
       "+test=readout_overlap"

@@ -474,6 +474,37 @@ def case_reset_crossing():
     return builder, run_model(builder.words, builder.beats)
 
 
+# beat 60 of every window carries subframe index 1 in subframe 0, and the bench resets the APB
+# logic from beat 40 on, so the fault is raised inside the flush
+FLUSH_WINDOWS = 4
+FLUSH_FAULT_BEAT = 60
+
+
+def case_flush_event():
+    builder = CaseBuilder(15)
+    cells = grid(range(9, 14), range(5))
+    planned = []
+    for _ in range(FLUSH_WINDOWS):
+        first, _ = builder.window(0, 1024, 0, False, 2, cells, True, True)
+        index = first + FLUSH_FAULT_BEAT
+        builder.beats[index] = replace(builder.beats[index], subframe=1)
+        planned.append(index)
+    result = run_model(builder.words, builder.beats)
+    faulty = [index for index, event in enumerate(result.events) if event]
+    if faulty != planned:
+        raise RuntimeError(f"fault events on beats {faulty}, planned on {planned}")
+    return builder, result
+
+
+# a one-subframe 16QAM block, then a short QPSK block on the other process that waits for the
+# first block's readout
+def case_latency_short_block():
+    builder = CaseBuilder(16)
+    builder.window(0, 1024, 0, True, 1, grid(FULL_SYMBOLS, NARROWBAND), True, True)
+    builder.window(1, 512, 0, False, 1, grid([13], [0, 1]), True, True)
+    return builder, run_model(builder.words, builder.beats)
+
+
 CASES = {
     "workload": case_workload,
     "onesub_16qam": case_onesub_16qam,
@@ -490,6 +521,8 @@ CASES = {
     "window_change_groups": case_window_change_groups,
     "readout_overlap": case_readout_overlap,
     "reset_crossing": case_reset_crossing,
+    "flush_event": case_flush_event,
+    "latency_short_block": case_latency_short_block,
 }
 
 

@@ -29,6 +29,10 @@ module nakhodka_drm_tb;
   localparam int SWEEP_STEPS = 16;
   localparam int FLUSH_PCLK_CYCLES = 8;
   localparam int OVERLAP_FILL_CYCLES = 8;
+  localparam int LATENCY_LIMIT = 520 + 115 * (8 - DEFAULT_LANES);
+  localparam int FLUSH_FALL_BEAT = 40;
+  localparam int FLUSH_FAULT_BEAT = 60;
+  localparam int FLUSH_PCLK_WAIT = 20;
 
   // ports
   logic clk = 1'b0;
@@ -152,10 +156,11 @@ module nakhodka_drm_tb;
   bit dec_held = 1'b0;
   logic [48:0] dec_held_beat = '0;
   int block_next = 0;
-  int previous_transfer = -1;
   int worst_latency = -1;
   string worst_case = "";
   int worst_block = -1;
+  int case_worst_latency = -1;
+  int case_worst_block = -1;
   int mismatches = 0;
   int transfer_block = 0;
   int block_transfer_first [MAX_BLOCKS];
@@ -195,8 +200,25 @@ module nakhodka_drm_tb;
 
   function automatic void case_summary();
     report_rate();
+    if (case_worst_latency >= 0)
+      $display("%s: worst latency %0d cycles, block %0d", test_name, case_worst_latency, case_worst_block);
     $display("%s: %0d beats taken of %0d, %0d decoder beats checked and %0d discarded of %0d, %0d mismatches, %0d errors",
              test_name, beats_taken, beat_count, dec_index - discarded, discarded, expected_count, mismatches, errors);
+  endfunction
+
+  // a block over the limit is reported here and judged by the sign-off goal on the figure
+  function automatic void note_latency(input int block, input int latency);
+    if (latency > LATENCY_LIMIT)
+      $display("block %0d of %s: latency %0d cycles, over the limit of %0d", block, test_name, latency, LATENCY_LIMIT);
+    if (latency > case_worst_latency) begin
+      case_worst_latency = latency;
+      case_worst_block = block;
+    end
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+      worst_case = test_name;
+      worst_block = block;
+    end
   endfunction
 
   function automatic void report_rate();
@@ -390,7 +412,6 @@ module nakhodka_drm_tb;
 
   // decoder sink and scoreboard
   always @(posedge clk) begin
-    int start;
     if (!rst_n) begin
       if (judging && dec_valid)
         fail("dec_valid high during core reset");
@@ -402,20 +423,12 @@ module nakhodka_drm_tb;
         fail($sformatf("decoder beat presented after a core reset, before any new beat was taken: last %0b data %012h",
                        dec_last, dec_data));
 
-      // latency, counted at the first cycle a block's first beat is presented
+      // latency, from the transfer of the block's last RE to the first cycle its first beat is presented
       if (dec_valid && block_next < block_count && dec_index == first_of(block_next)) begin
-        start = beat_cycle[last_of(block_next)];
         if (beat_next <= last_of(block_next))
           fail($sformatf("block %0d presented before its last RE (beat %0d) was taken", block_next, last_of(block_next)));
-        else begin
-          if (previous_transfer > start)
-            start = previous_transfer;
-          if (cycle - start > worst_latency) begin
-            worst_latency = cycle - start;
-            worst_case = test_name;
-            worst_block = block_next;
-          end
-        end
+        else
+          note_latency(block_next, cycle - beat_cycle[last_of(block_next)]);
         block_next++;
       end
 
@@ -437,7 +450,6 @@ module nakhodka_drm_tb;
           block_transfer_last[transfer_block] = cycle;
         end
         dec_index++;
-        previous_transfer = cycle;
       end
       dec_held = dec_valid && !dec_ready;
       dec_held_beat = {dec_last, dec_data};
@@ -851,7 +863,8 @@ module nakhodka_drm_tb;
     dec_index = 0;
     dec_held = 1'b0;
     block_next = 0;
-    previous_transfer = -1;
+    case_worst_latency = -1;
+    case_worst_block = -1;
     mismatches = 0;
     expect_quiet = 1'b0;
     discarded = 0;
@@ -903,6 +916,7 @@ module nakhodka_drm_tb;
         "faults": run_faults();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();
+        "flush_event": run_flush_event();
         "reset_crossing": run_reset_crossing();
         "readout_overlap": begin
           run_traffic();
@@ -958,7 +972,6 @@ module nakhodka_drm_tb;
     dec_index = resumed < block_count ? first_of(resumed) : expected_count;
     block_next = resumed;
     dec_held = 1'b0;
-    previous_transfer = -1;
     expect_quiet = 1'b1;
   endtask
 
@@ -1100,6 +1113,53 @@ module nakhodka_drm_tb;
     for (int d = 6; d < descriptor_count; d++)
       push_descriptor(d);
     wait_traffic(beat_count, expected_count);
+    closing_checks();
+  endtask
+
+  // presetn falls once beat 40 of a window is taken, and the wrong subframe index of beat 60 reaches
+  // the event crossing inside the flush, where core events must not be recorded
+  task automatic run_flush_event();
+    logic [31:0] events;
+    int first;
+    int fault;
+    int fall_cycle;
+    int release_cycle;
+    power_on_reset();
+
+    for (int round = 0; round < descriptor_count; round++) begin
+      first = window_first[round];
+      fault = first + FLUSH_FAULT_BEAT;
+      if (beats[fault][69:67] == 3'd0)
+        fail($sformatf("round %0d: beat %0d carries the right subframe index", round + 1, FLUSH_FAULT_BEAT));
+      wait_core_ready();
+      beat_limit = window_first[round + 1];
+      push_descriptor(round);
+
+      // apb reset across the fault beat
+      wait (beat_next > first + FLUSH_FALL_BEAT);
+      #1 presetn = 1'b0;
+      fall_cycle = cycle;
+      repeat (FLUSH_PCLK_WAIT) @(posedge pclk);
+      #1 presetn = 1'b1;
+      release_cycle = cycle;
+      expected_cause = 0;
+      refused_since_clear = 1'b0;
+      if (beat_next <= fault || beat_cycle[fault] <= fall_cycle || beat_cycle[fault] >= release_cycle)
+        fail($sformatf("round %0d: beat %0d not taken between the fall (clk cycle %0d) and the release (%0d)",
+                       round + 1, FLUSH_FAULT_BEAT, fall_cycle, release_cycle));
+
+      repeat (FLUSH_PCLK_WAIT) @(posedge pclk);
+      read_register(EVENTS, events);
+      $display("round %0d: presetn low from clk cycle %0d to %0d, beat %0d taken in %0d, EVENTS reads %08h",
+               round + 1, fall_cycle, release_cycle, FLUSH_FAULT_BEAT, beat_cycle[fault], events);
+      if (events[2])
+        fail($sformatf("round %0d: EVENTS[2] set by the fault beat taken inside the flush", round + 1));
+
+      // the held window runs to its end, and its block done is recorded
+      wait_traffic(window_first[round + 1], round + 1 < block_count ? first_of(round + 1) : expected_count);
+      repeat (8) @(posedge pclk);
+      expect_register(EVENTS, 32'h1F, 32'h1, $sformatf("round %0d, EVENTS after the block", round + 1));
+    end
     closing_checks();
   endtask
 
@@ -1268,7 +1328,6 @@ module nakhodka_drm_tb;
         rst_n = 1'b0;
         skip_to_window(next + 1);
         expect_quiet = 1'b1;
-        previous_transfer = -1;
       end
     join
     if (cause != 0 && cause != CAUSE_NOT_READY)
