@@ -74,11 +74,14 @@ may list several.
        block B (104 REs, QPSK) on the other process. B waits for the 514
        output beats of A, 530 to 560 cycles after its last RE.
      - medium
-     - Latency is counted from the later of the block's last RE and the
-       previous block's last output beat, because the blocks share one decoder
-       port. Read port 1 is shared by turns (R12).
-     - ``short_after_long`` (prints ``block_latency_cycles``), and the worst
-       block of every run held by the locked latency goal
+     - Latency is counted from the block's last RE, as the requirements
+       count it. The blocks share one decoder port, so such a block B misses
+       the 520-cycle limit: 537 cycles for a 24-RE B in
+       ``latency_short_block``, 497 in ``short_after_long``. The miss is
+       listed in the pending file. Read port 1 is shared by turns (R12).
+     - ``latency_short_block`` and ``short_after_long`` (each prints its
+       worst block), and the worst block of every run held by the locked
+       latency goal (fails at -17)
    * - R7
      - At 46% utilization counted as the tools count it, the core is
        5.7 mm2 and the macros cover 39%, whereas the requirements state that
