@@ -133,10 +133,15 @@ Clocks and modes
      - 40 ns
      - ``test_mode`` = 1, ``scan_en`` = 1
 
-Hold uncertainty is 50 ps on both clocks. ``clk`` and ``pclk`` are
-asynchronous. Every crossing between them lies inside the block, enters a
-synchronizer and is bounded by ``set_max_delay`` to the shorter period, so
-the top level needs no exception between them for this block. ``clk`` must
+Hold uncertainty is 50 ps on both clocks. In functional mode ``clk`` and
+``pclk`` are asynchronous. Every crossing between them lies inside the block,
+enters a synchronizer and is bounded by ``set_max_delay`` to the shorter
+period, so the top level needs no exception between them for this block. In
+shift mode both come from one tester clock in phase. The scan links between
+them (the lockup latch into the first ``pclk`` flip-flop and that chain's
+last ``pclk`` flip-flop to its ``scan_out``) are then timed as synchronous
+paths with clock latency and hold, and only the functional paths into D pins,
+which carry nothing while ``scan_en`` is 1, keep the crossing bound. ``clk`` must
 have a duty cycle near 50%, because the SRAMs launch read data after the
 falling edge. Setup was closed at ss_100C_1v60 and hold at ff_n40C_1v95 and
 ss_100C_1v60, with the kit's RC extremes. Sign-off timing of route_25 gave
