@@ -189,8 +189,9 @@ proc network_pins {clock} {
             if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
             foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
                 if {![sta::is_clock $output]} continue
+                # an open output (the tree's dummy loads) gives a null net
                 set next [get_nets -quiet -of_objects $output]
-                if {$next ne ""} { lappend nets $next }
+                if {$next ne "" && $next ne "NULL"} { lappend nets $next }
             }
         }
     }
