@@ -22,13 +22,43 @@ set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations" $setup $hold $electrical]
 
+# A register that the tree builder left on one of its branch nets, beside
+# the tree's own buffers, arrives a level before the rest of its tree:
+# in route_27 the pclk tree put u_desc_fifo/words[31] on
+# clkbuf_2_1_0_clock_apb_root, 0.32 ns before every other pclk sink at ss
+# (skew 0.613 ns against 0.6). Each such register moves to the nearest leaf
+# buffer of the same tree.
+set branch_sinks {}
+foreach clock {clk pclk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set buffers 0
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {[$other isOutputSignal]} {
+                set driver $name
+            } elseif {[string match clkbuf_* $name]} {
+                incr buffers
+            }
+        }
+        if {$buffers && [regexp {^clkbuf_[0-9][0-9_]*?_+(?:f_)?([a-z].*)$} $driver -> root]} {
+            lappend branch_sinks $iterm $root
+        }
+    }
+}
+puts "eco: [expr {[llength $branch_sinks] / 2}] registers on branch nets of the tree builder"
+
 # ECO_BUFFER_NETS names signal nets that get a buf_8 at their driver even
 # with nothing to repair. It is empty in the flow and serves trials of the
 # ECO's own steps on a routed database.
 set forced {}
 if {[info exists ::env(ECO_BUFFER_NETS)]} { set forced $::env(ECO_BUFFER_NETS) }
 
-if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0} {
+if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0 || [llength $branch_sinks] > 0} {
     # The antenna repair below names its diodes from the first free
     # ANTENNA_<n> upwards and crashed on a gap in route_7, so the route
     # stage's diodes are renamed before the detailed router reads the design.
@@ -76,6 +106,31 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0} {
         if {$inst ne "NULL"} { set_dont_touch [sta::find_instance [$inst getName]] }
     }
     puts "eco: [llength $avoid] cells kept clear from earlier attempts"
+
+    # registers off the branch nets, before the repairs time them
+    set branch_nets {}
+    foreach {iterm root} $branch_sinks {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set nearest NULL
+        set distance 0
+        foreach leaf [$block getInsts] {
+            if {![string match clkbuf_leaf_*_$root [$leaf getName]]} continue
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "NULL" || $span < $distance} {
+                set nearest $leaf
+                set distance $span
+            }
+        }
+        if {$nearest eq "NULL"} { error "eco: no leaf buffer of $root for [$inst getName]" }
+        set branch_net [$iterm getNet]
+        lappend branch_nets $branch_net
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm X] getNet]
+        puts [format "eco: %s moved from %s to %s, %.1f um away" [$inst getName] [$branch_net getName] \
+            [[[$nearest findITerm X] getNet] getName] [microns $distance]]
+    }
     repair_design -slew_margin 10 -cap_margin 10
 
     # The repair estimates each net's wire from placement, so a signal net
@@ -195,6 +250,10 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0} {
             }
         }
     }
+    foreach net $branch_nets {
+        dict set touched [$net getName] $net
+        log_net [$net getName] "register moved off"
+    }
     # The detailed router can also find a pin without an access point on a
     # net that the ECO did not touch, boxed in by its neighbours' wires. In
     # route_12 a flop's RESET_B in the written flags, 900 um from the two
@@ -244,9 +303,13 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0} {
     # already dropped the block's wires and rerouted all of it, so the stage
     # records the pin's cell and stops. make then starts the stage again from
     # the routed database, and that attempt keeps new cells away from it.
+    # With the other nets held, violations against a held net stay through
+    # every iteration (3 to 4 for 40 iterations on route_27's clock sink
+    # move, 2.5 minutes each), so the attempt ends after 16 and the next one
+    # reroutes the held nets recorded below.
     set_routing_layers -signal met1-met4 -clock met3-met4
     hold_wires $touched
-    if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1} message]} {
+    if {[catch {detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
         flush stdout
         set log [open $build/logs/6_eco.log]
         set text [read $log]
