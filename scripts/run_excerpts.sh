@@ -11,7 +11,7 @@ grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF ' "$build/signoff-run/signoff.
 echo
 echo "## clock tree (checks/clock_tree.tcl, flow SPEF)"
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
-  grep -E '^p?clk .*(insertion|skew|clock pins arrive)' "$build/checks/clock_$corner.log"
+  grep -E '^p?clk .*(insertion|skew|transition|clock pins arrive)' "$build/checks/clock_$corner.log"
 done
 echo
 echo "## opens in the extracted networks (checks/spef_opens.py)"
