@@ -178,10 +178,12 @@ $(FLOW_SUMS)/scan.md5: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def flow/
 $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_SUMS)/scan.md5
 	$(call timed_stage,$(OPENROAD_STAGE) flow/scan.tcl,4_1_scan)
 
-# The trunk is routed alone on met4 and met5 and its wiring fixed before any
-# other net is routed. TRUNK_PREROUTE=0 leaves it to the routers with the
-# other nets instead, with the tree of the releases up to 1.1.
-TRUNK_PREROUTE ?= 1
+# TRUNK_PREROUTE=1 routes the trunk alone on met4 and met5 and fixes its
+# wiring before any other net is routed. It is off by default, because the
+# route stage does not yet run after it (DRT-0155 on the trunk's met5 guides
+# in route_28), and the trunk is left to the routers with the other nets,
+# with the tree of the releases up to 1.1.
+TRUNK_PREROUTE ?= 0
 
 cts: $(FLOW_BUILD)/4_2_cts.odb
 

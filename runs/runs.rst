@@ -569,3 +569,23 @@ something has a record of its own.
      - not routed
      - not measured
      - route_26.rst
+   * - route_27
+     - 80d9bfc, fresh clone beside the locked limits, empty build folder, eight threads, TRUNK_PREROUTE=0, --record; took 604bd45 before its global route and up to c95706c before its checks
+     - sign-off: SIGNOFF FAIL (clocks: 275 ps at tt at a pclk register on a branch net), goals open (latency 537 cycles); clock check failed (clk transition 0.569 ns at ss, pclk skew 0.613 ns), trunk report failed
+     - +0.065
+     - 0
+     - +0.084
+     - 0 (global route)
+     - 0
+     - 0.456
+     - route_27.rst
+   * - route_28
+     - 604bd45, fresh clone beside the locked limits, empty build folder, six threads (trunk stage at four), --record; restarted at the trunk stage on c95706c
+     - trunk stage clean (10 diodes); global route stage passed its placement check; route stage stopped at DRT-0155 on the trunk's met5 guides
+     - +0.168 (global route, after repair)
+     - 0
+     - -0.249 (global route, after repair)
+     - 752 (second global route)
+     - not routed
+     - not measured
+     - route_28.rst
