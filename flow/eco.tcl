@@ -112,16 +112,29 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0 || [llen
     foreach {iterm root} $branch_sinks {
         set inst [$iterm getInst]
         lassign [$inst getLocation] x y
+        # the leaf with the fewest loads within 100 um, else the nearest, since
+        # the nearest one in route_27 went to 151.4 ps at tt with one load more
         set nearest NULL
         set distance 0
+        set lightest NULL
         foreach leaf [$block getInsts] {
             if {![string match clkbuf_leaf_*_$root [$leaf getName]]} continue
             lassign [$leaf getLocation] leaf_x leaf_y
             set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            set loads [llength [[[$leaf findITerm X] getNet] getITerms]]
             if {$nearest eq "NULL" || $span < $distance} {
                 set nearest $leaf
                 set distance $span
             }
+            if {$span <= [dbu 100.0] && ($lightest eq "NULL" || $loads < $fewest)} {
+                set lightest $leaf
+                set lightest_span $span
+                set fewest $loads
+            }
+        }
+        if {$lightest ne "NULL"} {
+            set nearest $lightest
+            set distance $lightest_span
         }
         if {$nearest eq "NULL"} { error "eco: no leaf buffer of $root for [$inst getName]" }
         set branch_net [$iterm getNet]
@@ -330,6 +343,43 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0 || [llen
         error "eco: detailed route stopped: $message"
     }
     release_wires
+
+    # The router reads the held nets as special wiring and judged a rerouted
+    # net beside one of them more loosely than the sign-off routing check: in
+    # eco_27 it reported no violation where that check found a met1 spacing
+    # fault between a rerouted and a held net. The rerouted nets' area is
+    # checked again with every net back as ordinary wiring, and each fault
+    # above li1 on a rerouted net joins the router's own.
+    set xs {}
+    set ys {}
+    foreach net [dict values $touched] {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+    }
+    set margin [dbu 10.0]
+    drt::check_drc -output_file $build/6_eco_check.rpt -marker_name eco_check -box [list \
+        [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set channel [open $build/6_eco_check.rpt]
+    set found [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end]
+    close $channel
+    set kept 0
+    set channel [open $build/6_eco_drc.rpt a]
+    foreach violation $found {
+        if {[regexp {on Layer li1} $violation]} continue
+        set ours 0
+        foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
+            if {[dict exists $touched $name] || [dict exists $touched [string map {\\ {}} $name]]} { set ours 1 }
+        }
+        if {!$ours} continue
+        puts -nonewline $channel "violation type:$violation"
+        incr kept
+    }
+    close $channel
+    puts "eco: [llength $found] faults in the rerouted nets' area, $kept above li1 on a rerouted net"
 
     # The held wiring cannot make room, so a new cell whose pin lies under
     # another net's wire is left with a short (in eco_25 a new buf_8's output
