@@ -117,9 +117,11 @@ estimates. The block is flat, so flat timing across levels does not apply.
 
 ## RTL freeze
 
-The RTL is frozen from commit `00fc1a2`, the last RTL change, which the
-sign-off rtl check called for. From then on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit message.
+The RTL is frozen from commit `00fc1a2`, which the sign-off rtl check called
+for. From then on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message. The last RTL change is
+`ab3db46`: the event crossing drops core events while the core side sees a
+descriptor FIFO flush, for the failing bench case `flush_event`.
 
 ## Tools
 
@@ -202,18 +204,15 @@ tree databases of `fe30aed`'s flow. Open and known:
 
 - Not signed off: the trunk report fails in release_2 (6,174 lines) and
   route_25 (below), although the sign-off command passes.
-- The clock trunk is not on met4 and met5 at double width. The tool's
-  routers on the trunk alone (trunk_25) reached every pin of all 256 trunk
-  nets with no routing violation once the group buffers behind the clock
-  gates were moved vertically, the met5 straps cut over the gain table and
-  met4 over the macros closed to the global router. That route still has
-  13.3 mm of jogs on met1 to met3 at the pins, which fail the trunk report
-  (4,274 lines on the trunk alone), and 7 nets over the antenna ratio, and
-  its tree missed the clock slew limit at tt on 11 pins. Holding the
-  detailed router to met4 and met5 did not converge. The project's own
-  search reached at most 161 of 262 nets (route_6, route_12). The flow
-  therefore leaves the trunk to the routers, and routing the other nets
-  around a fixed trunk was not tried.
+- The clock trunk is not on met4 and met5 at double width in any complete
+  run. The trunk stage (`TRUNK_PREROUTE=1`) routes it there alone, clean
+  and within the clock limits, with jogs on met1 to met3 at the pins
+  (trunk_26, route_28). Around the fixed trunk the global route stage
+  leaves overflow in the gain table (752 after the antenna repair in
+  route_28) and hold at ff at -0.249 ns after repair, and the route stage
+  stops at once on the trunk's met5 guides (DRT-0155), so the stage is off
+  by default. Holding the trunk's detailed route to met4 and met5 did not
+  converge (trunk_26_columns).
 - The global router misreads the double rule's track use (GRT-0228, usage
   202 against a limit of 200 in a gcell at the west end of the spine). The
   smallest case was not found: each of the six nets through that gcell
@@ -268,8 +267,12 @@ tree databases of `fe30aed`'s flow. Open and known:
 - `window_change_groups` passes even with the hazard compare removed,
   because its shared groups are read one edge after their writes; the
   soft-buffer order checker and `r1_window_change` catch that fault.
-- Core events raised during a reset flush are not recorded, as the interface
-  specification states.
+- `flush_event` covers one event kind (a subframe-index fault) raised
+  inside a `presetn` flush. The other kinds, and events inside a flush that
+  `rst_n` starts, have no case of their own.
+- The bench runs eight lanes only, so neither latency case has run at four
+  lanes. Its latency figure includes decoder stalls, so `random` (40% stalls)
+  reaches 497 cycles and another seed could pass 520 from stalls alone.
 - The scan bench's functional phase (the assertion behind the scan_in
   multicycle) runs one pattern for 16 cycles with the other inputs idle, in
   two-state simulation (`runs/scan_bench_1.rst`).
