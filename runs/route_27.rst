@@ -155,4 +155,34 @@ Before and after
      - 6,617 s
      - 6,813 s
 
+ECO again: eco_27
+-----------------
+
+eco_27 is ``make signoff SIGNOFF_ARGS=--record`` in a clone of ``d2825b0``
+on a copy of route_27's build, in which ``make eco`` had run the ECO stage
+again with the first form of the branch-net move (``6782933``). The stages
+before the ECO had the same inputs and were not run again. The first attempt
+of the held detailed route ended after 16 iterations with 4 violations
+against held nets, and the second, with those nets released, routed clean::
+
+    eco: u_desc_fifo/words\[31\]$_DFFE_PP_ moved from clknet_2_1_0_clock_apb_root to clknet_leaf_10_clock_apb_root, 37.1 um away
+    eco: 13 nets rerouted
+    nets before 43599, new 0, unchanged 43588, changed as logged 11, changed outside the logged nets 0
+    trunk nets 264, changed 0
+
+pclk's skew at ss fell to 0.182 ns (0.107 at tt, 0.067 at ff), but the
+sign-off command ended::
+
+    SIGNOFF FAIL nakhodka_drm (not signed off): 25 passed; failed: routing, drc, clocks; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The nearest leaf net took the register 37 um away and reached 151.43 ps at
+tt at ``u_apb_regs/desc0[6]`` (2 pins over 150). One rerouted net,
+``net8235``, ended under the 0.14 um met1 spacing from the held
+``u_desc_fifo/net7161`` at (1318.50, 441.83) um, which the routing check and the DRC deck
+both found (``m1.2``) while the router had reported no violation. The router
+reads held nets as special wiring. The ECO stage now takes the leaf with the
+fewest loads within 100 um and checks the rerouted nets' area again with
+``drt::check_drc`` once every net is ordinary wiring again (``7cc97fc``,
+whose check found that fault on eco_27's database).
+
 Not run: the trunk stage (``TRUNK_PREROUTE=0``), a release run.
