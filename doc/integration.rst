@@ -30,6 +30,17 @@ tree stage, still name route_24. The figures of the trunk pre-route come
 from route_6c, route_12 and trunk_25, and those of the ECO's held route from
 eco_25.
 
+Runs since release 1.1 change what follows for the top level, and their
+figures do not replace this edition's. The event crossing drops core events
+raised while a ``presetn`` flush is in progress. In shift mode the scan links
+between ``clk`` and ``pclk`` are timed as synchronous paths (see Clocks and
+modes). Latency is counted from a block's last RE, and a block whose final
+window ends during an earlier block's readout can take 537 cycles (bench
+case ``latency_short_block``). In eco_27b (run record route_27) the middle
+third of the ``clk`` spine reaches 0.569 ns of transition at ss, over the
+0.5 ns clock-net target, and every other figure of its clock trees is within
+the limits.
+
 Outline and pins
 ----------------
 

@@ -185,4 +185,38 @@ fewest loads within 100 um and checks the rerouted nets' area again with
 ``drt::check_drc`` once every net is ordinary wiring again (``7cc97fc``,
 whose check found that fault on eco_27's database).
 
+eco_27b
+-------
+
+eco_27b is ``make signoff SIGNOFF_ARGS=--record`` in a clone of ``7c450c6``
+on another copy of route_27's build, in which ``make eco`` at eight threads
+had run the ECO stage in its new form. The first attempt ended after 16
+iterations with violations against one held net, and the second routed
+clean::
+
+    eco: u_desc_fifo/words\[31\]$_DFFE_PP_ moved from clknet_2_1_0_clock_apb_root to clknet_leaf_7_clock_apb_root, 90.8 um away
+    eco: 0 faults in the rerouted nets' area, 0 above li1 on a rerouted net
+    nets before 43599, new 0, unchanged 43590, changed as logged 9, changed outside the logged nets 0
+    trunk nets 264, changed 0
+
+The sign-off command ended::
+
+    SIGNOFF FAIL nakhodka_drm (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+with routing and DRC clean. The clock slew at tt failed at 151.43 ps on two
+pins of ``clknet_leaf_2_clock_apb_root``, which were already over in
+route_27 behind ``words[31]``. That leaf's dummy load, ``clkload17``, stands
+227 um from its driver on the spine's south edge, and every dummy load of
+the APB tree stands 34 to 232 um from its leaf buffer. The miss is in
+``signoff/pending``. The clock check failed only on the clock-net
+transition at ss (pclk skew 0.181 ns at ss), and the trunk report failed as
+in route_27. ``eco_27b_excerpts.txt`` holds its excerpts and ``eco_27b.png``
+its ``6_final.png``.
+
+eco_27c, a trial on a third copy of route_27's build and not committed, also
+moved the 13 APB dummy loads over 50 um from their drivers beside them. The
+ECO stage stopped in all three attempts on pins without access
+(``clkbuf_leaf_8_clock_apb_root/X`` among them) and made no database. The
+dummy loads need placing at the tree stage.
+
 Not run: the trunk stage (``TRUNK_PREROUTE=0``), a release run.

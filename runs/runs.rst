@@ -589,3 +589,33 @@ something has a record of its own.
      - not routed
      - not measured
      - route_28.rst
+   * - eco_27
+     - d2825b0 on a copy of route_27's build, ECO stage and everything after it run again (first form of the branch-net move, 6782933), --record
+     - sign-off: SIGNOFF FAIL (routing and DRC: one met1 spacing fault beside a held net; clocks: 151.4 ps at tt); pclk skew 0.182 ns at ss
+     - +0.065
+     - 0
+     - +0.084
+     - 0 (global route)
+     - 1 (sign-off routing check)
+     - 0.456
+     - route_27.rst
+   * - eco_27b
+     - 7c450c6 on a copy of route_27's build, ECO stage and everything after it run again, --record; second sign-off pass at e373743 with the clock slew row pending
+     - sign-off: SIGNOFF FAIL on clocks (151.4 ps at tt on one APB leaf), goals open (latency); clock check failed (clk transition 0.569 ns at ss), trunk report failed; every other check passed
+     - +0.065
+     - 0
+     - +0.084
+     - 0 (global route)
+     - 0
+     - 0.456
+     - route_27.rst
+   * - eco_27c
+     - trial on a copy of route_27's build: eco_27b's ECO stage with the 13 APB dummy loads over 50 um moved beside their drivers, not committed
+     - ECO stopped on pins without access (DRT-1231) in all three attempts
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - route_27.rst

@@ -9,30 +9,31 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/release_2.png" alt="final layout of release_2 (commit 2eea7ae)" width="640">
+<img src="runs/eco_27b.png" alt="final layout of eco_27b (commit 7c450c6)" width="640">
 
 ## Status
 
 The block is **not signed off**. Releases 1.0 and 1.1 pass the sign-off
-command, but one of the project's own checks, the clock-trunk report, fails,
-because in those releases the clock trunk is routed with the other nets on
-met1 to met4. That row stays in `signoff/pending`.
+command but fail the project's clock-trunk report, and no release has been
+made since. The latest complete run, eco_27b (below), leaves four misses,
+each a row of `signoff/pending`:
 
-Since release 1.1 the flow has a trunk stage, on by default, that routes the
-trunk alone on met4 and met5 at the double rule, with diodes of its own,
-before any other net (`runs/trunk_26.rst`). On the trunk alone every round is
-clean and every clock sink is within the limits at every corner, but the
-pins still jog on met1 to met3 (4,477 failing lines of the trunk report),
-and the first full run with the stage, route_26 (`2d85da1`, with `a810dce`
-and `2ccec8a` taken before its global route), stopped in the global route
-stage: the trunk's congestion in the gain table left overflow, and the
-stage failed its placement check after repair (`runs/route_26.rst`).
-Release 1.2 was therefore not made, and main does not yet complete
-`make signoff`. `TRUNK_PREROUTE=0` gives the trunk back to the routers, but
-with the tree of main (80 um reach) that form was judged only at global
-route, where it missed the insertion delay limit (3.741 ns at ss, trunk_26's
-trial on a copy of release_2's build at `2eea7ae` with the tree stage of
-`3857f4e` and an 80 um reach).
+- the block latency goal: 537 cycles against 520 at eight lanes, now that
+  the bench counts from the block's last RE as the requirement does, because
+  the blocks share one decoder port (`latency_short_block`);
+- the clock-net transition at ss: 0.569 ns against 0.5 on the middle spine
+  net `clock_spine_1`, a target that the project's clock check has judged
+  since this run;
+- the clock slew at tt: 151.4 ps against 150 on two pins of one APB leaf
+  net, whose dummy load stands 227 um from its driver;
+- the clock-trunk report: the trunk is routed with the other nets on met1 to
+  met4.
+
+The trunk stage, which routes the trunk alone on met4 and met5 before any
+other net (`TRUNK_PREROUTE=1`), is off by default again: in route_28 it ran
+clean and the global route stage after it passed for the first time, but the
+route stage stopped at once on the trunk's met5 guides (DRT-0155,
+`runs/route_28.rst`).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -42,64 +43,63 @@ trial on a copy of release_2's build at `2eea7ae` with the tree stage of
 Releases are named by commit. A tag made for release 1.0 was local to one
 checkout and does not travel with a clone.
 
-The latest complete run is still **route_25**: `make signoff SIGNOFF_ARGS=--record`
-at eight threads in a fresh clone of `a44ebe6` beside the locked limits,
-with an empty build folder (`runs/route_25.rst`). The sign-off command ended
+The latest complete run is **eco_27b** (`runs/route_27.rst`). route_27
+was `make signoff TRUNK_PREROUTE=0 SIGNOFF_ARGS=--record` at eight threads
+in a fresh clone of `80d9bfc` beside the locked limits, with an empty build
+folder, which took later commits of main as they landed (up to `c95706c`)
+before the stages that they changed. Its sign-off command failed on clock
+slew at tt at one pclk register that the tree builder had left on a branch
+net (275 ps against 150), and the clock check on the same register's skew
+(pclk 0.613 ns at ss). The ECO stage now moves such a register to a leaf
+buffer. eco_27 ran that ECO on a copy of route_27's build and failed on a
+met1 spacing fault beside a held net and on 151.4 ps at tt. eco_27b is
+`make signoff SIGNOFF_ARGS=--record` on another copy of route_27's build at
+`7c450c6`, where only the ECO stage and what follows it ran again. Its
+sign-off command ended
 
-    SIGNOFF PASS nakhodka_drm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL nakhodka_drm (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-and every project check passed but the trunk report (7,119 failing lines
-over the 257 trunk nets). route_25 is the first run whose clock check
-judges every sink of `clk` and `pclk`, SRAM clock pins included. Against
-route_24, whose SRAM clock pins reached 3.547 ns at ss (over the 3.5 ns
-limit, with 0.623 ns of skew over all sinks), the tree stage now feeds the
-far SRAM clock pin one level up with a buffer halfway, and route_25 has an
-insertion delay of 3.421 ns and a skew of 0.569 ns over all sinks at ss.
-Its ECO resized one cell and cut three trunk nets that it had not touched,
-which showed the cause of the trunk spacing faults seen after earlier ECOs
-(`runs/route_25.rst`). The ECO stage now holds every other net during its
-route and fails on any trunk net changed (`449e021`, `runs/eco_25.rst`).
-Release 1.1 is `2eea7ae`, judged by release_2 (`runs/release_2.rst`):
-`SIGNOFF PASS nakhodka_drm: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`, with the ECO's route held (0 trunk nets changed), every
-clock sink within the limits (insertion delay 3.413 ns at ss, 87 ps of
-margin) and the trunk report failing in its new form (6,174 of 9,025
-lines). The figures in the table below are route_25's unless the row says
-otherwise, and `runs/runs.rst` lists every run.
+on 151.4 ps of clock slew at tt on two pins of one APB leaf, and `make
+signoff` ended `signoff: 11 passed, 3 failed`: the clock check failed on the
+clock-net transition at ss and the trunk report failed, and every other
+project check passed. That clock slew is now a row of `signoff/pending`
+too. OPEN_PASS The figures in the table below are eco_27b's unless
+the row says otherwise, and `runs/runs.rst` lists every run.
 
 ## Targets
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.393 ns setup slack, sign-off timing (route_24: +0.349) | route_25 (`a44ebe6`) |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.078 ns at ff, +0.334 at ss, sign-off timing | route_25 (`a44ebe6`) |
-| APB clock, shift mode | 40 ns | met in both modes at every corner | route_25 (`a44ebe6`) |
-| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_25 (`a44ebe6`) sign-off |
-| latency, last RE to first output beat | at most 520 cycles | 41, the worst block of all runs (34 in the workload) | bench, in route_25 (`a44ebe6`) sign-off |
-| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_25 (`a44ebe6`) sign-off |
-| lanes | 4 to 8 | 8 | bench, in route_25 (`a44ebe6`) sign-off |
-| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,688,981 um2, 1.988 (core 3,342.4 x 1,670.1 um) | route_25 (`a44ebe6`), floorplan check |
-| spine, corridors | logic off the outer strips | spine 668.1 um, corridors with no row or cell | route_25 (`a44ebe6`), floorplan check |
-| signals | met1 to met4 | no net outside the trunk has met5 wire | route_25 (`a44ebe6`), `make layer-check` |
-| SRAM input drivers | within 100 um, 330 um along a corridor | all on the placed and the final database | route_25 (`a44ebe6`), floorplan check |
-| skew, every sink of `clk` and `pclk` | 0.6 ns | `clk` 0.569 ns at ss (set by bank 3's `clk1`), 0.283 at tt, 0.181 at ff; `pclk` 0.291, 0.159, 0.106 | route_25 (`a44ebe6`), `make clock-check` |
-| insertion delay, every sink | 3.5 ns | `clk` 3.421 ns at ss (79 ps of margin), 1.798 at tt, 1.183 at ff, SRAM clock pins 2.852 to 3.263 at ss; `pclk` 2.356 at ss (route_24: 3.547 at an SRAM pin, over) | route_25 (`a44ebe6`), `make clock-check` |
-| clock slew at tt | 150 ps | 133 ps | route_25 (`a44ebe6`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,119 failing lines of the trunk report over 257 trunk nets; the trunk stage's route of the trunk alone has 35.2 mm on met4 and 15.4 mm on met5 at the double rule, no routing violation and no trunk net over the antenna ratio, but 4,477 failing lines (jogs on met1 to met3 at the pins) | route_25 (`a44ebe6`); trunk_26 and route_26's trunk stage (`2d85da1`) |
-| antenna | kit rules | no net over the ratio, 3,958 diodes | route_25 (`a44ebe6`), sign-off antenna |
-| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.459 ns at ss (bank 7's `addr1[1]`) | route_25 (`a44ebe6`), sign-off electrical |
-| hold buffers at the tree stage | fixed at the cause | 155 (route_21: 497) | route_25 (`a44ebe6`) tree stage, `runs/derates_23.rst` |
-| ECO | leaves the trunk and every net outside its log unchanged | held route and wire comparison from `449e021`: 0 trunk nets and 0 unlogged nets changed on a two-buffer edit (257 and 27 without the hold); route_25's ECO, before it, cut 3 trunk nets | eco_25 (route database of `fe30aed`'s flow), route_25 (`a44ebe6`) |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_25 (`a44ebe6`), `make scan-check` |
-| static IR drop per rail | 2% | 0.677% (12.2 mV) VPWR, 0.667% (12 mV) VGND, at 104.0 mW, fed at the met5 strap ends only | route_25 (`a44ebe6`) |
-| routing rules | router's checker | clean | route_25 (`a44ebe6`) |
-| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_25 (`a44ebe6`) |
-| LVS | kit deck | clean, SRAMs as black boxes | route_25 (`a44ebe6`) |
-| opens | none | none in the extracted networks of every corner, terminals counted | route_25 (`a44ebe6`), `make open-check` |
-| coverage | 90% of lines and branches | 100% of 1,010 lines and 379 branches | sign-off `coverage` in route_25 (`a44ebe6`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_25 (`a44ebe6`) |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.065 ns setup slack, sign-off timing (route_25: +0.393) | eco_27b (`7c450c6`) |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.084 ns at ff, +0.363 at ss, sign-off timing | eco_27b (`7c450c6`) |
+| APB clock, shift mode | 40 ns | met in both modes at every corner, with the scan links between `clk` and `pclk` timed with clock latency and hold | eco_27b (`7c450c6`) |
+| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in eco_27b (`7c450c6`) sign-off |
+| latency, last RE to first output beat | at most 520 cycles | **537 (miss)**, block B of `latency_short_block`, which waits for the rest of block A's readout on the shared decoder port; 497 in `short_after_long` and `random`, 34 in the workload | bench, in eco_27b (`7c450c6`) sign-off |
+| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in eco_27b (`7c450c6`) sign-off |
+| lanes | 4 to 8 | 8 | bench, in eco_27b (`7c450c6`) sign-off |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,689,759 um2, 1.988 (core 3,342.8 x 1,670.1 um) | eco_27b (`7c450c6`), floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.1 um, corridors with no row or cell | eco_27b (`7c450c6`), floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire | eco_27b (`7c450c6`), `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all on the placed and the final database | eco_27b (`7c450c6`), floorplan check |
+| skew, every sink of `clk` and `pclk` | 0.6 ns | `clk` 0.548 ns at ss, 0.272 at tt, 0.189 at ff; `pclk` 0.181, 0.106, 0.067 (route_27, before the ECO moved one register off a branch net: 0.613 at ss) | eco_27b (`7c450c6`), `make clock-check` |
+| insertion delay, every sink | 3.5 ns | `clk` 3.439 ns at ss (61 ps of margin, at bank 3's `clk1`), 1.807 at tt, 1.198 at ff, SRAM clock pins 2.934 to 3.439 at ss; `pclk` 2.081 at ss | eco_27b (`7c450c6`), `make clock-check` |
+| clock-net transition, every pin of both clock networks | 0.5 ns at every corner | **0.569 ns at ss (miss)** on 28 pins of `clock_spine_1`; 0.350 at tt, 0.262 at ff; `pclk` 0.387, 0.249, 0.182 | eco_27b (`7c450c6`), `make clock-check` |
+| clock slew at tt | 150 ps | **151.4 ps (miss)** on 2 pins of `clknet_leaf_2_clock_apb_root` (route_27: 275 ps at the register the ECO moved) | eco_27b (`7c450c6`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,199 of 10,455 lines of the trunk report fail over 264 trunk nets; the trunk stage (off by default) routes the trunk alone there, clean, with 4,905 failing lines (jogs on met1 to met3 at the pins), but the route stage does not yet run after it | eco_27b (`7c450c6`); route_28 (`c95706c`) |
+| antenna | kit rules | no net over the ratio, 4,184 diodes | eco_27b (`7c450c6`), sign-off antenna |
+| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.486 ns at ss (bank 3's `addr1[0]`) | eco_27b (`7c450c6`), sign-off electrical |
+| hold buffers at the tree stage | fixed at the cause | 113 (route_25: 155) | route_27 (`c95706c`) tree stage |
+| ECO | leaves the trunk and every net outside its log unchanged | one register moved off a branch net and one buffer resized, 10 nets rerouted with 43,589 held: 0 trunk nets and 0 unlogged nets changed | eco_27b (`7c450c6`) |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | eco_27b (`7c450c6`), `make scan-check` |
+| static IR drop per rail | 2% | 0.681% (12.3 mV) VPWR, 0.671% (12.1 mV) VGND, at 104.6 mW, fed at the met5 strap ends only | eco_27b (`7c450c6`) |
+| routing rules | router's checker | clean | eco_27b (`7c450c6`) |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | eco_27b (`7c450c6`) |
+| LVS | kit deck | clean, SRAMs as black boxes | eco_27b (`7c450c6`) |
+| opens | none | none in the extracted networks of every corner, terminals counted | eco_27b (`7c450c6`), `make open-check` |
+| coverage | 90% of lines and branches | 100% of 1,011 lines and 383 branches | sign-off `coverage` in eco_27b (`7c450c6`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in eco_27b (`7c450c6`) |
 
-Other rates are printed by their own bench runs (route_25 (`a44ebe6`),
+Other rates are printed by their own bench runs (eco_27b (`7c450c6`),
 sign-off), each over its whole case. `onesub_qpsk` and `onesub_16qam` run two
 blocks of three one-subframe windows each, and the second block starts during
 the first block's readout. They give 2,000 REs per 1,000 cycles in QPSK and
@@ -168,7 +168,9 @@ changes. A complete `make signoff` from an empty build folder took 2 hours
 the final database, of which the route stage took 78 minutes, then the
 project's checks and the sign-off command (`runs/route_24.rst`). route_25
 (`a44ebe6`) took 3 hours 53 minutes beside a second flow build and trials
-on the same machine, its route stage 110 minutes.
+on the same machine, its route stage 110 minutes. route_27 (`80d9bfc`
+moved to `c95706c`) took about 2 hours 35 minutes beside another flow build, its
+route stage 114 minutes.
 
 ## Layout of the repository
 
@@ -188,11 +190,12 @@ on the same machine, its route stage 110 minutes.
 
 ## Open items
 
-`signoff/pending` holds the one miss of the latest run (release_2,
-`2eea7ae`), the trunk report, with its figure and cause. The project's own
+`signoff/pending` holds the four misses of the latest run (eco_27b,
+`7c450c6`), each with its figure and cause: the latency goal, the clock slew
+at tt, the clock-net transition and the trunk report. The project's own
 checks stand in for the targets that the sign-off command does not measure:
-`checks/clock_tree.tcl` (skew and insertion delay over every clock sink at
-every corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
+`checks/clock_tree.tcl` (skew, insertion delay and clock-net transition over
+every clock sink and network pin at every corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
 `checks/spef_opens.py`, `checks/scan_shift.tcl`, `checks/eco_wires.tcl` (the
 ECO stage's wire comparison) and `flow/check_floorplan.tcl`. The runs named
 below are those of `runs/runs.rst`: route_25 ran `a44ebe6`, route_24
@@ -200,10 +203,11 @@ below are those of `runs/runs.rst`: route_25 ran `a44ebe6`, route_24
 `a788654`, route_18 the flow of `f7cc6d6`, route_16 the tree of `c618d96`,
 route_12's tree `3a231e2`, route_6a to 6c `9738091`, route_10 `368f82c`,
 route_3 `8d7fac6` (its ECO, route_3c), route_22 `616c24a`, and trunk_25 the
-tree databases of `fe30aed`'s flow. Open and known:
+tree databases of `fe30aed`'s flow, route_27 `80d9bfc` moved to `c95706c`,
+eco_27b `7c450c6` and route_28 `604bd45` moved to `c95706c`. Open and known:
 
-- Not signed off: the trunk report fails in release_2 (6,174 lines) and
-  route_25 (below), although the sign-off command passes.
+- Not signed off: eco_27b's sign-off command fails on the clock slew at tt
+  and its latency goal is open, and the clock check and trunk report fail.
 - The clock trunk is not on met4 and met5 at double width in any complete
   run. The trunk stage (`TRUNK_PREROUTE=1`) routes it there alone, clean
   and within the clock limits, with jogs on met1 to met3 at the pins
@@ -217,11 +221,20 @@ tree databases of `fe30aed`'s flow. Open and known:
   202 against a limit of 200 in a gcell at the west end of the spine). The
   smallest case was not found: each of the six nets through that gcell
   routes alone without it (`runs/trunk_25.rst`).
-- Bank 3's `clk1` is the earliest clock sink at every corner, 0.102 ns
-  before the earliest register at ss in route_25, and sets the skew over
-  all sinks (0.569 ns against 0.6). The offset is not intended.
-- Insertion delay at ss is 3.421 ns against 3.5 in route_25, a margin of
-  79 ps (route_24: 50 ps over registers alone).
+- Bank 3's `clk1` is the latest clock sink at ss in eco_27b (3.439 ns
+  against 3.5, a margin of 61 ps), and the earliest in route_25. The
+  offset is not intended.
+- The tree builder leaves the APB tree's dummy loads 34 to 232 um from
+  their leaf buffers, on the spine's south edge. Moving the 13 of them over
+  50 um beside their drivers in the ECO stage stopped on pins without access
+  (DRT-1231) in all three attempts (eco_27c, a trial left out of the flow).
+- In shift mode a stitch that skipped the lockup latch would still meet
+  hold into the first `pclk` flop, because the `clk` tree arrives about 1 ns
+  later than the `pclk` tree at ss, so timing alone does not show such a
+  stitch.
+- The cause of route_26's placement check failure (DPL-0033 on three SRAM
+  input drivers) is not confirmed: route_28 passed the check with the
+  drivers released to the detailed placement, but no driver was resized.
 - route_25's ECO (the code of `a44ebe6`) resized one cell, cut three trunk
   nets that it had not touched (`clk`, `pclk`, `clock_gated_63`), which one
   opens round routed again, and laid the resized cell's output net 0.455 um
