@@ -372,7 +372,7 @@ report on the trunk alone, from jogs on met1 to met3 at the pins and their
 met3 areas, and 7 nets over the antenna ratio, and its tree missed the clock
 slew limit at tt on 11 pins. Release 1.1 therefore keeps the pre-route off.
 
-After release 1.1 the flow gained a trunk stage, on by default, which routes
+After release 1.1 the flow gained a trunk stage, off by default, which routes
 the trunk alone with the tool's routers, cuts the met5 straps and their vias
 over the gain table's clock gates (x 620 to 880 um, y 370 to 930 um), places
 a diode beside each trunk input over the antenna ratio and fixes the wiring
@@ -380,8 +380,9 @@ before any other net is routed (trunk_26). On route_26's trunk stage the
 trunk has 35.2 mm of met4 and 15.4 mm of met5 at the double rule and 16
 diodes, and every sink arrives within the limits on the trunk's own
 extraction (insertion 3.178 ns and skew 0.569 ns at ss). That run stopped in
-its global route stage, so no hand-off view, IR drop or timing figure of this
-manual comes from it, and the strap cut's IR drop has not been analysed.
+its global route stage, and route_28 in its route stage, so no hand-off view,
+IR drop or timing figure of this manual comes from the stage, and the strap
+cut's IR drop has not been analysed.
 
 The trunk report (``make trunk-report``, ``checks/trunk_report.tcl``) reads
 every trunk net of the routed database, the router's min-area patches

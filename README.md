@@ -141,11 +141,12 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 | `make handoff` | the hand-off views in `build/flow/handoff/` from the routed database, with the pin and port-timing checks (`doc/integration.rst`); `make handoff-selftest` shows both checks refusing a bad input |
 | `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, opens in the extracted networks, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
 
-The trunk stage (`make trunk`, `build/flow/4_4_trunk.odb`) routes the clock
-trunk alone on met4 and met5 at the double rule before any other net and is
-on by default. `TRUNK_PREROUTE=0` on any make command leaves the trunk to the
-routers with the other nets instead, as in releases 1.0 and 1.1
-(`runs/trunk_26.rst`).
+With `TRUNK_PREROUTE=1` on any make command, the trunk stage (`make trunk`,
+`build/flow/4_4_trunk.odb`) routes the clock trunk alone on met4 and met5 at
+the double rule before any other net (`runs/trunk_26.rst`). It is off by
+default, since the route stage does not yet run after it (route_28), and the
+trunk is then left to the routers with the other nets, as in releases 1.0
+and 1.1.
 
 The clock probe reads one flow database at one corner and prints the
 register and macro clock pins over 150 ps (tt) or the clock arrivals of the
