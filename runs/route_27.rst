@@ -211,7 +211,12 @@ the APB tree stands 34 to 232 um from its leaf buffer. The miss is in
 ``signoff/pending``. The clock check failed only on the clock-net
 transition at ss (pclk skew 0.181 ns at ss), and the trunk report failed as
 in route_27. ``eco_27b_excerpts.txt`` holds its excerpts and ``eco_27b.png``
-its ``6_final.png``.
+its ``6_final.png``. A second pass of the sign-off command alone on the same
+build at ``6579966``, with the clock slew row in ``signoff/pending``, ended::
+
+    SIGNOFF OPEN nakhodka_drm (not signed off): 28 passed; open: clocks, goals; not applicable: frozen, rebuilt, levels, faults
+
+with the record check at 27 of 27 against eco_27b's ``runs/signoff.csv``.
 
 eco_27c, a trial on a third copy of route_27's build and not committed, also
 moved the 13 APB dummy loads over 50 um from their drivers beside them. The

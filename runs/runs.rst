@@ -600,7 +600,7 @@ something has a record of its own.
      - 0.456
      - route_27.rst
    * - eco_27b
-     - 7c450c6 on a copy of route_27's build, ECO stage and everything after it run again, --record; second sign-off pass at e373743 with the clock slew row pending
+     - 7c450c6 on a copy of route_27's build, ECO stage and everything after it run again, --record; second sign-off pass at 6579966 with the clock slew row pending (SIGNOFF OPEN, record 27 of 27)
      - sign-off: SIGNOFF FAIL on clocks (151.4 ps at tt on one APB leaf), goals open (latency); clock check failed (clk transition 0.569 ns at ss), trunk report failed; every other check passed
      - +0.065
      - 0

@@ -63,7 +63,12 @@ on 151.4 ps of clock slew at tt on two pins of one APB leaf, and `make
 signoff` ended `signoff: 11 passed, 3 failed`: the clock check failed on the
 clock-net transition at ss and the trunk report failed, and every other
 project check passed. That clock slew is now a row of `signoff/pending`
-too. OPEN_PASS The figures in the table below are eco_27b's unless
+too. A second pass of the sign-off command on the same build at `6579966`,
+with that row, ended
+
+    SIGNOFF OPEN nakhodka_drm (not signed off): 28 passed; open: clocks, goals; not applicable: frozen, rebuilt, levels, faults
+
+with the record check at 27 of 27 against eco_27b's recorded figures. The figures in the table below are eco_27b's unless
 the row says otherwise, and `runs/runs.rst` lists every run.
 
 ## Targets
