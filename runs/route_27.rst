@@ -220,8 +220,42 @@ with the record check at 27 of 27 against eco_27b's ``runs/signoff.csv``.
 
 eco_27c, a trial on a third copy of route_27's build and not committed, also
 moved the 13 APB dummy loads over 50 um from their drivers beside them. The
-ECO stage stopped in all three attempts on pins without access
-(``clkbuf_leaf_8_clock_apb_root/X`` among them) and made no database. The
-dummy loads need placing at the tree stage.
+ECO stage stopped in all three attempts on pins without access and made no
+database::
+
+    eco: 15 cells new, resized or moved: u_desc_fifo/words\[31\]$_DFFE_PP_ sky130_fd_sc_hd__sedfxbp_1, ...
+    eco: clkbuf_leaf_8_clock_apb_root/X has no access point; recorded for the next attempt
+    Error: eco.tcl, 451 eco: detailed route stopped: DRT-1231
+
+The dummy loads need placing at the tree stage.
+
+.. list-table:: route_27 against eco_27b
+   :header-rows: 1
+
+   * - Figure
+     - route_27
+     - eco_27b
+   * - sign-off command
+     - SIGNOFF FAIL (clocks), goals open
+     - SIGNOFF FAIL (clocks), goals open; SIGNOFF OPEN on the second pass
+   * - clock slew at tt
+     - 275.25 ps at ``words[31]``, 3 pins over
+     - 151.43 ps at ``desc0[6]``, 2 pins over
+   * - pclk skew and insertion at ss
+     - 0.613 ns (over), 2.203 ns
+     - 0.181 ns, 2.081 ns
+   * - clk transition at ss
+     - 0.569 ns (over)
+     - 0.569 ns (over)
+   * - ECO
+     - one buffer resized, 2 nets rerouted
+     - also one register moved off a branch net, 10 nets rerouted, 0
+       trunk and 0 unlogged nets changed
+   * - routing check, DRC
+     - clean
+     - clean (eco_27: one met1 spacing fault)
+   * - setup at ss, hold at ff
+     - +0.065, +0.084 ns
+     - +0.065, +0.084 ns
 
 Not run: the trunk stage (``TRUNK_PREROUTE=0``), a release run.
