@@ -76,9 +76,12 @@ may list several.
      - medium
      - Latency is counted from the block's last RE, as the requirements
        count it. The blocks share one decoder port, so such a block B misses
-       the 520-cycle limit: 537 cycles for a 24-RE B in
+       the requirements' 520 cycles: 537 cycles for a 24-RE B in
        ``latency_short_block``, 497 in ``short_after_long``. The miss is
-       listed in the pending file. Read port 1 is shared by turns (R12).
+       listed in the pending file. The interface specification counts the
+       limit for a block that ends before an earlier block's readout has
+       ended from that readout's last beat. Read port 1 is shared by turns
+       (R12).
      - ``latency_short_block`` and ``short_after_long`` (each prints its
        worst block), and the worst block of every run held by the locked
        latency goal (fails at -17)

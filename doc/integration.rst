@@ -34,9 +34,11 @@ Runs since release 1.1 change what follows for the top level, and their
 figures do not replace this edition's. The event crossing drops core events
 raised while a ``presetn`` flush is in progress. In shift mode the scan links
 between ``clk`` and ``pclk`` are timed as synchronous paths (see Clocks and
-modes). Latency is counted from a block's last RE, and a block whose final
-window ends during an earlier block's readout can take 537 cycles (bench
-case ``latency_short_block``). In eco_27b (run record route_27) the middle
+modes). Latency is counted from a block's last RE. A block whose final window
+ends before an earlier block's readout has ended waits for that readout, and
+the limit then counts from that readout's last beat; counted from its own
+last RE, such a block can take 537 cycles (bench case
+``latency_short_block``). In eco_27b (run record route_27) the middle
 third of the ``clk`` spine reaches 0.569 ns of transition at ss, over the
 0.5 ns clock-net target, and every other figure of its clock trees is within
 the limits.

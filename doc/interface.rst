@@ -493,11 +493,11 @@ Throughput and latency
    * - combining subframes
      - 2
      - 2
-   * - QPSK final subframes
+   * - QPSK final subframes, K = 1,024, 936 REs
      - 2
      - 1.93 to 1.98
    * - QPSK final subframes that add onto written positions while the other
-       process's block is read out
+       process's block is read out, K = 1,024, 936 REs
      - 2
      - about 1.03
    * - 16QAM final subframes back to back (one-subframe windows), K = 1,024,
@@ -511,7 +511,7 @@ Throughput and latency
    * - QPSK one-subframe blocks back to back on alternating processes,
        K = 1,024, 936 REs
      - 1.82, set by the decoder port (514 beats per 468 input beats)
-     - not measured
+     - 1.82, set by the decoder port
    * - QPSK and 16QAM one-subframe blocks in turn on alternating processes,
        K = 1,024, 936 REs, from the third block on
      - 1.671, see below
@@ -524,22 +524,25 @@ Throughput and latency
 A lane group that adds onto written positions reads its banks on port 1.
 While the block of the other process is read out, readout asks for six of the
 eight read ports in every cycle and the two take turns. Such groups then issue
-at most every second cycle. With eight lanes QPSK needs a group only about
-every second cycle and keeps two REs per cycle. A 16QAM window of 936 REs at
+at most every second cycle. With eight lanes and K = 1,024, QPSK needs a
+group only about every second cycle and keeps two REs per cycle. A 16QAM window of 936 REs at
 K = 1,024 gives 3,744 LLRs against 3,084 non-dummy positions. About 85 lane
 groups of its second pass therefore need a read of every bank, and those run
 at one group every second cycle while the readout lasts. Readout itself slows
 to about one beat every second cycle while the lanes ask for port 1. Blocks in
 turn on alternating processes also wait, from the third block on, for the
-readout of their own process's previous block (see Ordering rules).
+readout of their own process's previous block (see Ordering rules). At
+smaller K more of the positions are dummies, so QPSK final subframes fall
+below two REs per cycle where four lanes place them or where their lane groups
+take turns with readout (1.46 REs per cycle at K = 40).
 
 Latency is counted from the transfer of the last RE of a block's final window
 (the window's last beat at the equalizer port) to the first cycle in which the
 block's first decoder beat is presented (``dec_valid`` high). The limit is 520
 cycles with eight lanes and 980 with four. Because the blocks share one
-decoder port, a block whose final window ends while an earlier block is still
-being read out waits for that readout, and its latency then includes the rest
-of that readout.
+decoder port, a block whose final window ends before an earlier block's
+readout has ended waits for that readout, and the limit then counts from that
+readout's last beat.
 
 Resets
 ------

@@ -20,7 +20,10 @@ each a row of `signoff/pending`:
 
 - the block latency goal: 537 cycles against 520 at eight lanes, now that
   the bench counts from the block's last RE as the requirement does, because
-  the blocks share one decoder port (`latency_short_block`);
+  the blocks share one decoder port (`latency_short_block`); the interface
+  specification counts the limit for a block that ends before an earlier
+  block's readout has ended from that readout's last beat, a bound that the
+  bench does not measure;
 - the clock-net transition at ss: 0.569 ns against 0.5 on the middle spine
   net `clock_spine_1`, a target that the project's clock check has judged
   since this run;
