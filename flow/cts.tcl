@@ -154,14 +154,22 @@ puts "cts: [llength $spine_pins] registers on $taps spine taps, [llength $channe
 
 # Three spine drivers at the top of the rise, for the west, middle and east
 # thirds of the taps in x, so that no spine net carries more than three taps.
-# The middle third lies close to the drivers, so its driver is the smaller
-# clkbuf_8, which brings its taps level with the outer ones.
+# The middle third lies close to the drivers, so its clkbuf_16 is fed through
+# a clkbuf_4, which brings its taps level with the outer ones. A clkbuf_8
+# alone there drove the middle spine net (two taps and four delay buffers
+# over 960 um, 0.214 pF) at 0.569 ns of transition at ss, over the 0.5 ns
+# clock-net limit; a clkbuf_16 in its place gave 0.342 ns but took the middle
+# taps 0.23 ns earlier (route_27).
 set outer_west [expr {min($tap_x(0), $gate_x)}]
 set middle_x [expr {round((($outer_west + $tap_x([expr {$taps - 1}])) / 2 - 0.46) / 0.92) * 0.92 + 0.46}]
 set spine_loads [lsort -real -index 1 [concat [lmap tap [lsort -integer [array names tap_x]] {list $tap $tap_x($tap)}] [list [list gates $gate_x]]]]
 set groups 3
-foreach group {0 1 2} offset {-5.52 0.0 5.52} master {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} {
-    set spine($group) [new_buffer clock_spine_$group $master [expr {$middle_x + $offset}] $spine_middle $rise]
+foreach group {0 1 2} offset {-5.52 0.0 5.52} {
+    set feed $rise
+    if {$group == 1} {
+        set feed [new_buffer clock_spine_1_feed sky130_fd_sc_hd__clkbuf_4 $middle_x [expr {$spine_middle - 2.72}] $rise]
+    }
+    set spine($group) [new_buffer clock_spine_$group sky130_fd_sc_hd__clkbuf_16 [expr {$middle_x + $offset}] $spine_middle $feed]
 }
 set tap_nets {}
 set position 0
@@ -353,14 +361,23 @@ clock_tree_synthesis -clk_nets $clock_nets \
 # legalizes it. Moving the APB clock's two inner buffers to the centres of
 # their loads as well left the leaf buffers' input slew as it was (0.25 and
 # 0.38 ns at tt at global route, trial before route_18), since their nets
-# must reach the same places.
+# must reach the same places. The tree builder's dummy load on a leaf net
+# (clkload*) counts in no centre and goes with its leaf buffer: left where
+# the tree builder put it, it stood 30 to 232 um from the moved buffer, and
+# its wire gave a register on that leaf 151.4 ps of slew at tt (eco_27b).
 set moved 0
+set dummies_moved 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
     set xs {}
     set ys {}
+    set dummies {}
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+            continue
+        }
         lassign [centre $iterm] x y
         lappend xs $x
         lappend ys $y
@@ -370,10 +387,15 @@ foreach inst [$block getInsts] {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     lassign [centre [$inst findITerm X]] leaf_x leaf_y
     if {hypot($x - $leaf_x, $y - $leaf_y) <= 50.0} continue
-    $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+    set leaf_width [microns [[$inst getMaster] getWidth]]
+    $inst setLocation [dbu [expr {$x - $leaf_width / 2}]] [dbu $y]
+    foreach dummy $dummies {
+        $dummy setLocation [dbu [expr {$x + $leaf_width / 2}]] [dbu $y]
+        incr dummies_moved
+    }
     incr moved
 }
-puts "cts: $moved leaf buffers moved to the centre of their registers"
+puts "cts: $moved leaf buffers moved to the centre of their registers, $dummies_moved dummy loads beside them"
 
 # Registers that the tree builder hung on an inner net of a tap's tree
 # arrive one buffer early. Each such group gets buffers of its own down to
