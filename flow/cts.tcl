@@ -518,6 +518,31 @@ foreach pin $sram_clocks {
             if {$upper ne "NULL" && [$upper getNet] ne "NULL"} { set parent [$upper getNet] }
         }
     }
+    # A buffer that stands more than 300 um from the driver of the net that
+    # feeds it gets a driver of its own beside that one, at the same depth
+    # and fed from the net above, so that its run leaves the shared net. Bank
+    # 6's clk0 buffer stood at the channel's outer end 700 um north of the
+    # tap-7 net that fed it, with 13 leaf buffers, and that net's pins had
+    # 0.547 ns of transition at ss (route_29; 0.549 in eco_27b). A tap's own
+    # net is left alone, since its buffer is taken out below.
+    if {$distance <= 250.0} {
+        set feeder ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal]} { set feeder $iterm }
+        }
+        if {$feeder ne ""} {
+            lassign [centre $feeder] feed_x feed_y
+            set upper [[$feeder getInst] findITerm A]
+            if {abs($feed_x - $leaf_x) + abs($feed_y - $leaf_y) > 300.0 && $upper ne "NULL" && [$upper getNet] ne "NULL"
+                && ![string match clock_tap_* [[$upper getNet] getName]]} {
+                set parent [new_buffer clock_sram_${count}_feed [[[$feeder getInst] getMaster] getName] \
+                    [expr {$feed_x + 3.0}] $feed_y [$upper getNet]]
+                puts [format "cts: %s/%s fed by a driver of its own beside %s, %.0f um from its buffer" \
+                    [[$pin getInst] getName] [[$pin getMTerm] getName] [[$feeder getInst] getName] \
+                    [expr {abs($feed_x - $leaf_x) + abs($feed_y - $leaf_y)}]]
+            }
+        }
+    }
     set leaf [new_buffer clock_sram_$count sky130_fd_sc_hd__clkbuf_16 $leaf_x $leaf_y $parent]
     # A pin more than 250 um from its leaf buffer gets a clkbuf_8 beside
     # it, outside the macro edge that holds the pin, because bank 3's clk1,
@@ -685,6 +710,45 @@ for {set round 0} {$round < 5} {incr round} {
     if {$early == 0} break
     estimate_parasitics -placement
 }
+
+# The taps are aligned on their latest register, and an SRAM clock pin
+# keeps the arrival of the net it hangs on. Bank 3's clk0 came 0.08 ns before
+# the earliest register and set clk's skew at ss to 0.624 ns on the routed
+# database (route_29). Each SRAM clock pin that arrives early at ss gets
+# clkbuf_4 stages ahead of its first buffer, as many as bring it nearest the
+# median register arrival of the tree.
+set register_times {}
+dict for {root pins} $tap_registers {
+    foreach pin $pins { lappend register_times [get_property $pin arrival_max_rise] }
+}
+set register_times [lsort -real $register_times]
+set median_register [lindex $register_times [expr {[llength $register_times] / 2}]]
+set macro_stages 0
+foreach pin $sram_clocks {
+    set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set arrival [get_property $sta_pin arrival_max_rise]
+    set stages [expr {int(($median_register - $arrival) / 0.23 + 0.5)}]
+    if {$stages < 1} continue
+    # the first of the pin's own buffers
+    set head ""
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clock_sram_* [$driver getName]]} break
+        set head $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$head eq ""} { error "cts: no SRAM clock buffer above [[$pin getInst] getName]" }
+    delay_tap [$head getName] $stages
+    incr macro_stages $stages
+    puts [format "cts: %s/%s at %.3f ns against a median register at %.3f ns, %d stages" \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $median_register $stages]
+}
+puts "cts: $macro_stages delay buffers ahead of SRAM clock pins"
+estimate_parasitics -placement
 
 set earliest {}
 set latest {}
