@@ -385,11 +385,8 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0 || [llen
     # another net's wire is left with a short (in eco_25 a new buf_8's output
     # net against net592 on met1, through all the router's iterations). Each
     # held net in a violation is recorded, and the next attempt reroutes it
-    # with the neighbours of pins without access. The signal nets of every
-    # cell within 3 um of the violation are recorded with it: in route_29
-    # three attempts each freed the one held net of their violation and met
-    # the next held net beside it in the gain table. A violation between
-    # nets that were rerouted anyway, or against a trunk net, stops the stage.
+    # with the neighbours of pins without access. A violation between nets
+    # that were rerouted anyway, or against a trunk net, stops the stage.
     set channel [open $build/6_eco_drc.rpt]
     set violations [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end]
     close $channel
@@ -397,27 +394,12 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || [llength $forced] > 0 || [llen
         set recorded {}
         foreach violation $violations {
             if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $violation -> x y]} { error "eco: unparsed violation in 6_eco_drc.rpt: $violation" }
-            set against_held 0
             foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
                 set net [$block findNet $name]
                 if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
                 if {$net eq "NULL" || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} continue
                 if {[$net getSigType] in {POWER GROUND}} continue
                 dict set recorded [$net getName] "$x $y"
-                set against_held 1
-            }
-            if {!$against_held} continue
-            foreach inst [$block getInsts] {
-                if {[[$inst getMaster] isBlock]} continue
-                set box [$inst getBBox]
-                if {[microns [$box xMax]] < $x - 3 || [microns [$box xMin]] > $x + 3} continue
-                if {[microns [$box yMax]] < $y - 3 || [microns [$box yMin]] > $y + 3} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-                    if {[dict exists $touched [$net getName]] || [dict exists $recorded [$net getName]]} continue
-                    dict set recorded [$net getName] "$x $y, a neighbour"
-                }
             }
         }
         set channel [open $avoid_file a]

@@ -287,6 +287,9 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_SUMS)/eco.md5
 		$(OPENROAD_STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_route_extract_$$corner.log 2>&1 || exit 1; \
 	done
 	rm -f $(FLOW_BUILD)/6_eco_avoid.txt $(FLOW_BUILD)/6_eco_wires.txt $(FLOW_BUILD)/6_eco_nets.txt
+	@# Each attempt reroutes the held nets that the earlier ones met: on
+	@# route_29's database the buf_8 at a gain-table driver met three held
+	@# nets in turn, and the fourth attempt routed clean.
 	@for attempt in 1 2 3 4 5; do \
 		echo "6_eco attempt $$attempt"; \
 		$(MAKE) --no-print-directory eco-attempt NUM_CORES=$(NUM_CORES) FLOW_BUILD=$(FLOW_BUILD) \
