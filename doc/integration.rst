@@ -38,10 +38,12 @@ modes). Latency is counted from a block's last RE. A block whose final window
 ends before an earlier block's readout has ended waits for that readout, and
 the limit then counts from that readout's last beat; counted from its own
 last RE, such a block can take 537 cycles (bench case
-``latency_short_block``). In eco_27b (run record route_27) the middle
-third of the ``clk`` spine reaches 0.569 ns of transition at ss, over the
-0.5 ns clock-net target, and every other figure of its clock trees is within
-the limits.
+``latency_short_block``). In route_30 (commit ``4082cea``) the tree stage
+gives far SRAM clock buffers drivers of their own and brings early SRAM clock
+pins to the median register arrival: ``clk`` insertion delay 3.265 ns, skew
+0.513 ns and clock-net transition 0.466 ns at ss, ``pclk`` 2.104, 0.200 and
+0.408 ns, and setup slack +0.031 ns at ss on the port path ``apb_penable`` to
+``apb_pslverr``.
 
 Outline and pins
 ----------------

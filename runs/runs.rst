@@ -619,3 +619,23 @@ something has a record of its own.
      - not routed
      - not measured
      - route_27.rst
+   * - route_29
+     - 355f968 on a copy of route_27's build, tree stage and everything after it run again, eight threads, TRUNK_PREROUTE=0, --record; its ECO stage failed in three attempts, was tried with 579f2de and a keep-away form, and ran clean with 4082cea's five attempts (fourth attempt), after which make signoff ran at six threads
+     - sign-off: SIGNOFF FAIL on clocks (only the pending clock slew row, nothing failing under it: 130.8 ps at tt), goals open (latency); clock check failed (clk skew 0.623 ns and transition 0.547 ns at ss), trunk report failed
+     - +0.162
+     - 0
+     - +0.085
+     - 0 (global route)
+     - 0
+     - 0.456
+     - route_29.rst
+   * - route_30
+     - 0172089 on a copy of route_29's build without its route and ECO results, tree stage and global route at six threads, the rest at eight, TRUNK_PREROUTE=0, --record; took 4082cea before its ECO stage; second sign-off pass at 8da562b with the clock slew and clock-net transition rows taken out
+     - sign-off: SIGNOFF FAIL on clocks (only the pending clock slew row, nothing failing under it: 139.1 ps at tt), goals open (latency); second pass SIGNOFF OPEN (29 passed, open: goals, record 27 of 27); clock check passed; trunk report failed; every other check passed
+     - +0.031
+     - 0
+     - +0.088
+     - 0 (global route)
+     - 0
+     - 0.457
+     - route_30.rst

@@ -9,13 +9,13 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/eco_27b.png" alt="final layout of eco_27b (commit 7c450c6)" width="640">
+<img src="runs/route_30.png" alt="final layout of route_30 (commit 4082cea)" width="640">
 
 ## Status
 
 The block is **not signed off**. Releases 1.0 and 1.1 pass the sign-off
 command but fail the project's clock-trunk report, and no release has been
-made since. The latest complete run, eco_27b (below), leaves four misses,
+made since. The latest complete run, route_30 (below), leaves two misses,
 each a row of `signoff/pending`:
 
 - the block latency goal: 537 cycles against 520 at eight lanes, now that
@@ -24,11 +24,6 @@ each a row of `signoff/pending`:
   specification counts the limit for a block that ends before an earlier
   block's readout has ended from that readout's last beat, a bound that the
   bench does not measure;
-- the clock-net transition at ss: 0.569 ns against 0.5 on the middle spine
-  net `clock_spine_1`, a target that the project's clock check has judged
-  since this run;
-- the clock slew at tt: 151.4 ps against 150 on two pins of one APB leaf
-  net, whose dummy load stands 227 um from its driver;
 - the clock-trunk report: the trunk is routed with the other nets on met1 to
   met4.
 
@@ -46,68 +41,67 @@ route stage stopped at once on the trunk's met5 guides (DRT-0155,
 Releases are named by commit. A tag made for release 1.0 was local to one
 checkout and does not travel with a clone.
 
-The latest complete run is **eco_27b** (`runs/route_27.rst`). route_27
-was `make signoff TRUNK_PREROUTE=0 SIGNOFF_ARGS=--record` at eight threads
-in a fresh clone of `80d9bfc` beside the locked limits, with an empty build
-folder, which took later commits of main as they landed (up to `c95706c`)
-before the stages that they changed. Its sign-off command failed on clock
-slew at tt at one pclk register that the tree builder had left on a branch
-net (275 ps against 150), and the clock check on the same register's skew
-(pclk 0.613 ns at ss). The ECO stage now moves such a register to a leaf
-buffer. eco_27 ran that ECO on a copy of route_27's build and failed on a
-met1 spacing fault beside a held net and on 151.4 ps at tt. eco_27b is
-`make signoff SIGNOFF_ARGS=--record` on another copy of route_27's build at
-`7c450c6`, where only the ECO stage and what follows it ran again. Its
+The latest complete run is **route_30** (`runs/route_30.rst`): a clone of
+`0172089` beside the locked limits on a copy of route_29's build without its
+route and ECO results, so that synthesis through scan were not run again;
+the tree stage and global route ran at six threads as a trial, and `make
+signoff TRUNK_PREROUTE=0 SIGNOFF_ARGS=--record` at eight threads ran the
+rest, with `4082cea`'s ECO stage. Its tree stage gives each SRAM clock
+buffer far from its feed a driver of its own and brings early SRAM clock
+pins to the median register arrival, on top of route_29's changes (the
+middle spine driver, and the dummy loads moved with their leaf buffers). Its
 sign-off command ended
 
     SIGNOFF FAIL nakhodka_drm (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-on 151.4 ps of clock slew at tt on two pins of one APB leaf, and `make
-signoff` ended `signoff: 11 passed, 3 failed`: the clock check failed on the
-clock-net transition at ss and the trunk report failed, and every other
-project check passed. That clock slew is now a row of `signoff/pending`
-too. A second pass of the sign-off command on the same build at `6579966`,
-with that row, ended
+only because nothing failed any more under the pending row for clock slew at
+tt (139.1 ps against 150), and `make signoff` ended `signoff: 12 passed, 2
+failed` (trunk report and the sign-off command); the project's clock check
+passed at every corner. A second pass of the sign-off command on the same
+build at `8da562b`, with that row and the clock-net transition row taken
+out, ended
 
-    SIGNOFF OPEN nakhodka_drm (not signed off): 28 passed; open: clocks, goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN nakhodka_drm (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-with the record check at 27 of 27 against eco_27b's recorded figures. The figures in the table below are eco_27b's unless
-the row says otherwise, and `runs/runs.rst` lists every run.
+with the record check at 27 of 27 against route_30's recorded figures. The
+figures in the table below are route_30's unless the row says otherwise, and
+`runs/runs.rst` lists every run. The head differs from `4082cea` only in
+documents, records and `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.065 ns setup slack, sign-off timing (route_25: +0.393) | eco_27b (`7c450c6`) |
-| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.084 ns at ff, +0.363 at ss, sign-off timing | eco_27b (`7c450c6`) |
-| APB clock, shift mode | 40 ns | met in both modes at every corner, with the scan links between `clk` and `pclk` timed with clock latency and hold | eco_27b (`7c450c6`) |
-| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in eco_27b (`7c450c6`) sign-off |
-| latency, last RE to first output beat | at most 520 cycles | **537 (miss)**, block B of `latency_short_block`, which waits for the rest of block A's readout on the shared decoder port; 497 in `short_after_long` and `random`, 34 in the workload | bench, in eco_27b (`7c450c6`) sign-off |
-| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in eco_27b (`7c450c6`) sign-off |
-| lanes | 4 to 8 | 8 | bench, in eco_27b (`7c450c6`) sign-off |
-| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,689,759 um2, 1.988 (core 3,342.8 x 1,670.1 um) | eco_27b (`7c450c6`), floorplan check |
-| spine, corridors | logic off the outer strips | spine 668.1 um, corridors with no row or cell | eco_27b (`7c450c6`), floorplan check |
-| signals | met1 to met4 | no net outside the trunk has met5 wire | eco_27b (`7c450c6`), `make layer-check` |
-| SRAM input drivers | within 100 um, 330 um along a corridor | all on the placed and the final database | eco_27b (`7c450c6`), floorplan check |
-| skew, every sink of `clk` and `pclk` | 0.6 ns | `clk` 0.548 ns at ss, 0.272 at tt, 0.189 at ff; `pclk` 0.181, 0.106, 0.067 (route_27, before the ECO moved one register off a branch net: 0.613 at ss) | eco_27b (`7c450c6`), `make clock-check` |
-| insertion delay, every sink | 3.5 ns | `clk` 3.439 ns at ss (61 ps of margin, at bank 3's `clk1`), 1.807 at tt, 1.198 at ff, SRAM clock pins 2.934 to 3.439 at ss; `pclk` 2.081 at ss | eco_27b (`7c450c6`), `make clock-check` |
-| clock-net transition, every pin of both clock networks | 0.5 ns at every corner | **0.569 ns at ss (miss)** on 28 pins of `clock_spine_1`; 0.350 at tt, 0.262 at ff; `pclk` 0.387, 0.249, 0.182 | eco_27b (`7c450c6`), `make clock-check` |
-| clock slew at tt | 150 ps | **151.4 ps (miss)** on 2 pins of `clknet_leaf_2_clock_apb_root` (route_27: 275 ps at the register the ECO moved) | eco_27b (`7c450c6`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 7,199 of 10,455 lines of the trunk report fail over 264 trunk nets; the trunk stage (off by default) routes the trunk alone there, clean, with 4,905 failing lines (jogs on met1 to met3 at the pins), but the route stage does not yet run after it | eco_27b (`7c450c6`); route_28 (`c95706c`) |
-| antenna | kit rules | no net over the ratio, 4,184 diodes | eco_27b (`7c450c6`), sign-off antenna |
-| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.486 ns at ss (bank 3's `addr1[0]`) | eco_27b (`7c450c6`), sign-off electrical |
-| hold buffers at the tree stage | fixed at the cause | 113 (route_25: 155) | route_27 (`c95706c`) tree stage |
-| ECO | leaves the trunk and every net outside its log unchanged | one register moved off a branch net and one buffer resized, 10 nets rerouted with 43,589 held: 0 trunk nets and 0 unlogged nets changed | eco_27b (`7c450c6`) |
-| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | eco_27b (`7c450c6`), `make scan-check` |
-| static IR drop per rail | 2% | 0.681% (12.3 mV) VPWR, 0.671% (12.1 mV) VGND, at 104.6 mW, fed at the met5 strap ends only | eco_27b (`7c450c6`) |
-| routing rules | router's checker | clean | eco_27b (`7c450c6`) |
-| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | eco_27b (`7c450c6`) |
-| LVS | kit deck | clean, SRAMs as black boxes | eco_27b (`7c450c6`) |
-| opens | none | none in the extracted networks of every corner, terminals counted | eco_27b (`7c450c6`), `make open-check` |
-| coverage | 90% of lines and branches | 100% of 1,011 lines and 383 branches | sign-off `coverage` in eco_27b (`7c450c6`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in eco_27b (`7c450c6`) |
+| core clock, ss_100C_1v60, long-life derates | 12.5 ns | +0.031 ns setup slack, sign-off timing, on the port path `apb_penable` to `apb_pslverr` (+0.480 between registers; eco_27b +0.065) | route_30 (`4082cea`) |
+| hold, ss and ff_n40C_1v95 | 50 ps uncertainty | +0.088 ns at ff, +0.390 at ss, sign-off timing | route_30 (`4082cea`) |
+| APB clock, shift mode | 40 ns | met in both modes at every corner, with the scan links between `clk` and `pclk` timed with clock latency and hold | route_30 (`4082cea`) |
+| throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_30 (`4082cea`) sign-off |
+| latency, last RE to first output beat | at most 520 cycles | **537 (miss)**, block B of `latency_short_block`, which waits for the rest of block A's readout on the shared decoder port; 497 in `short_after_long` and `random`, 34 in the workload | bench, in route_30 (`4082cea`) sign-off |
+| QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_30 (`4082cea`) sign-off |
+| lanes | 4 to 8 | 8 | bench, in route_30 (`4082cea`) sign-off |
+| outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,689,759 um2, 1.988 (core 3,342.8 x 1,670.1 um) | route_30 (`4082cea`), floorplan check |
+| spine, corridors | logic off the outer strips | spine 668.1 um, corridors with no row or cell | route_30 (`4082cea`), floorplan check |
+| signals | met1 to met4 | no net outside the trunk has met5 wire | route_30 (`4082cea`), `make layer-check` |
+| SRAM input drivers | within 100 um, 330 um along a corridor | all on the placed and the final database | route_30 (`4082cea`), floorplan check |
+| skew, every sink of `clk` and `pclk` | 0.6 ns | `clk` 0.513 ns at ss, 0.271 at tt, 0.181 at ff; `pclk` 0.200, 0.123, 0.077 | route_30 (`4082cea`), `make clock-check` |
+| insertion delay, every sink | 3.5 ns | `clk` 3.265 ns at ss, 1.735 at tt, 1.148 at ff, SRAM clock pins 2.752 to 3.213 at ss; `pclk` 2.104 at ss | route_30 (`4082cea`), `make clock-check` |
+| clock-net transition, every pin of both clock networks | 0.5 ns at every corner | `clk` 0.466 ns at ss, 0.298 at tt, 0.217 at ff; `pclk` 0.408, 0.267, 0.194 | route_30 (`4082cea`), `make clock-check` |
+| clock slew at tt | 150 ps | 139.1 ps (eco_27b: 151.4) | route_30 (`4082cea`), sign-off clocks |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 6,930 of 10,119 lines of the trunk report fail over 265 trunk nets; the trunk stage (off by default) routes the trunk alone there, clean, with 4,905 failing lines (jogs on met1 to met3 at the pins), but the route stage does not yet run after it | route_30 (`4082cea`); route_28 (`c95706c`) |
+| antenna | kit rules | no net over the ratio, 4,239 diode cells | route_30 (`4082cea`), sign-off antenna |
+| slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.448 ns at ss (bank 5's `addr1[1]`) | route_30 (`4082cea`), sign-off electrical |
+| hold buffers at the tree stage | fixed at the cause | 121 (route_27: 113) | route_30 (`4082cea`) tree stage |
+| ECO | leaves the trunk and every net outside its log unchanged | one register moved off a branch net, 7 nets rerouted with 43,604 held: 0 trunk nets and 0 unlogged nets changed | route_30 (`4082cea`) |
+| scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_30 (`4082cea`), `make scan-check` |
+| static IR drop per rail | 2% | 0.682% (12.3 mV) VPWR, 0.672% (12.1 mV) VGND, at 104.7 mW, fed at the met5 strap ends only | route_30 (`4082cea`) |
+| routing rules | router's checker | clean | route_30 (`4082cea`) |
+| DRC | kit deck | clean (KLayout deck; density not checked), SRAMs as black boxes | route_30 (`4082cea`) |
+| LVS | kit deck | clean, SRAMs as black boxes | route_30 (`4082cea`) |
+| opens | none | none in the extracted networks of every corner, terminals counted | route_30 (`4082cea`), `make open-check` |
+| coverage | 90% of lines and branches | 100% of 1,011 lines and 383 branches | sign-off `coverage` in route_30 (`4082cea`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (the survivor looks equivalent), 20 of 20 | sign-off `mutants` in route_30 (`4082cea`) |
 
-Other rates are printed by their own bench runs (eco_27b (`7c450c6`),
+Other rates are printed by their own bench runs (route_30 (`4082cea`),
 sign-off), each over its whole case. `onesub_qpsk` and `onesub_16qam` run two
 blocks of three one-subframe windows each, and the second block starts during
 the first block's readout. They give 2,000 REs per 1,000 cycles in QPSK and
@@ -199,9 +193,9 @@ route stage 114 minutes.
 
 ## Open items
 
-`signoff/pending` holds the four misses of the latest run (eco_27b,
-`7c450c6`), each with its figure and cause: the latency goal, the clock slew
-at tt, the clock-net transition and the trunk report. The project's own
+`signoff/pending` holds the two misses of the latest run (route_30,
+`4082cea`), each with its figure and cause: the latency goal and the trunk
+report. The project's own
 checks stand in for the targets that the sign-off command does not measure:
 `checks/clock_tree.tcl` (skew, insertion delay and clock-net transition over
 every clock sink and network pin at every corner), `checks/signal_layers.tcl`, `checks/trunk_report.tcl`,
@@ -213,10 +207,23 @@ below are those of `runs/runs.rst`: route_25 ran `a44ebe6`, route_24
 route_12's tree `3a231e2`, route_6a to 6c `9738091`, route_10 `368f82c`,
 route_3 `8d7fac6` (its ECO, route_3c), route_22 `616c24a`, and trunk_25 the
 tree databases of `fe30aed`'s flow, route_27 `80d9bfc` moved to `c95706c`,
-eco_27b `7c450c6` and route_28 `604bd45` moved to `c95706c`. Open and known:
+eco_27b `7c450c6`, route_28 `604bd45` moved to `c95706c`, route_29 the tree
+of `355f968` with the ECO of `4082cea`, and route_30 `0172089` moved to
+`4082cea`. Open and known:
 
-- Not signed off: eco_27b's sign-off command fails on the clock slew at tt
-  and its latency goal is open, and the clock check and trunk report fail.
+- Not signed off: route_30's latency goal is open and the trunk report
+  fails.
+- Setup slack at ss is +0.031 ns, on the port path `apb_penable` to
+  `apb_pslverr` (eco_27b +0.065, route_29 +0.162), against the port budgets
+  of the constraints; paths between registers have +0.480 ns.
+- The tree stage's SRAM clock balance and the far SRAM buffers' drivers (`0172089`)
+  were judged at global route and in route_30 only; the
+  global-route estimate read clk skew 0.11 ns below the routed extraction
+  in route_29, so the 0.087 ns left under the skew limit is thin.
+- The ECO stage's held detailed route needed four attempts on route_29's
+  database (a buf_8 at a gain-table driver met three held nets in turn), and
+  the stage stops after five. Releasing the neighbours of a violation, or
+  keeping new cells away from it, made it worse (`runs/route_29.rst`).
 - The clock trunk is not on met4 and met5 at double width in any complete
   run. The trunk stage (`TRUNK_PREROUTE=1`) routes it there alone, clean
   and within the clock limits, with jogs on met1 to met3 at the pins
@@ -230,13 +237,6 @@ eco_27b `7c450c6` and route_28 `604bd45` moved to `c95706c`. Open and known:
   202 against a limit of 200 in a gcell at the west end of the spine). The
   smallest case was not found: each of the six nets through that gcell
   routes alone without it (`runs/trunk_25.rst`).
-- Bank 3's `clk1` is the latest clock sink at ss in eco_27b (3.439 ns
-  against 3.5, a margin of 61 ps), and the earliest in route_25. The
-  offset is not intended.
-- The tree builder leaves the APB tree's dummy loads 34 to 232 um from
-  their leaf buffers, on the spine's south edge. Moving the 13 of them over
-  50 um beside their drivers in the ECO stage stopped on pins without access
-  (DRT-1231) in all three attempts (eco_27c, a trial left out of the flow).
 - In shift mode a stitch that skipped the lockup latch would still meet
   hold into the first `pclk` flop, because the `clk` tree arrives about 1 ns
   later than the `pclk` tree at ss, so timing alone does not show such a
