@@ -97,12 +97,27 @@ rerouted nets (``net7285``, ``net7266``, ``net7286``), and the run stopped.
 Two other ways of recording a violation were tried on copies of the same
 build, each from the route stage's database:
 
-- releasing also the nets of every cell within 3 um of a violation
-  (``579f2de``): 4, 4, 16 and 28 violations in four attempts, stopped by
+- eco_29a, releasing also the nets of every cell within 3 um of a
+  violation (``579f2de``): 4, 4, 16 and 28 violations in four attempts, stopped by
   hand;
-- keeping new cells 5 um from the changed cell nearest a violation (not
-  committed): 4 and 8 violations, and the third attempt stopped on RSZ-3003,
-  since the kept cell was the driver that the repair resizes.
+- eco_29b, keeping new cells 5 um from the changed cell nearest a
+  violation (not committed): 4 and 8 violations, and the third attempt
+  stopped on RSZ-3003, since the kept cell was the nor2_8 driving
+  ``_0665_``, held dont_touch, after which the slew buffer could not be
+  inserted.
+
+The tool's lines of the three failed forms, in order of attempts::
+
+    Error: eco.tcl, 424 eco: detailed route left 4 violations      (stage, 355f968)
+    Error: eco.tcl, 424 eco: detailed route left 2 violations
+    Error: eco.tcl, 424 eco: detailed route left 4 violations
+    Error: eco.tcl, 442 eco: detailed route left 4 violations      (eco_29a, 579f2de)
+    Error: eco.tcl, 442 eco: detailed route left 4 violations
+    Error: eco.tcl, 442 eco: detailed route left 16 violations
+    Error: eco.tcl, 442 eco: detailed route left 28 violations
+    Error: eco.tcl, 453 eco: detailed route left 4 violations      (eco_29b)
+    Error: eco.tcl, 453 eco: detailed route left 8 violations
+    [ERROR RSZ-3003] insertBufferAfterDriver: Failed to insert buffer after driver for net u_symbol_path/u_gain_table/_0665_
 
 Both were taken back. With the held nets alone and five attempts
 (``4082cea``) the fourth attempt routed clean::
@@ -112,4 +127,38 @@ Both were taken back. With the held nets alone and five attempts
     trunk nets 260, changed 0
 
 That ECO ran in a clone of ``4082cea`` with the tree stage of ``355f968``,
-and the rest of ``make signoff`` ran on its database (below).
+and the rest of ``make signoff`` ran on its database (figures at the top).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco_27b (``7c450c6``)
+     - route_29
+   * - setup at ss, hold at ff
+     - +0.065, +0.084 ns
+     - +0.162, +0.085 ns
+   * - clk insertion and skew at ss over every sink
+     - 3.439, 0.548 ns
+     - 3.390, 0.623 ns (over)
+   * - clk transition at ss
+     - 0.569 ns (over), driver of ``clock_spine_1`` at 0.567 ns
+     - 0.547 ns (over, tap 7's net), driver of ``clock_spine_1`` at 0.316 ns
+   * - pclk skew at ss
+     - 0.181 ns
+     - 0.089 ns
+   * - clock slew at tt (sign-off)
+     - 151.43 ps (over)
+     - 130.82 ps
+   * - trunk report
+     - 7,199 of 10,455
+     - 6,814 of 9,927
+   * - route stage
+     - 6,813 s
+     - 5,424 s
+   * - ECO attempts to a clean route
+     - 2
+     - 4 (of five; the stage's three failed)

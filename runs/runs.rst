@@ -639,3 +639,23 @@ something has a record of its own.
      - 0
      - 0.457
      - route_30.rst
+   * - eco_29a
+     - 579f2de trial on a copy of route_29's build: ECO stage with the nets of every cell within 3 um of a violation released as well
+     - ECO stopped by hand after 4, 4, 16 and 28 violations in four attempts; the form was taken back in 4082cea
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - route_29.rst
+   * - eco_29b
+     - trial on a copy of route_29's build, not committed: ECO stage keeping new cells 5 um from the changed cell nearest a violation
+     - 4 and 8 violations, third attempt stopped on RSZ-3003 (the kept cell was the slow net's driver, held dont_touch, so its buffer could not be inserted)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - route_29.rst

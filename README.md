@@ -90,7 +90,7 @@ documents, records and `signoff/pending`.
 | clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 6,930 of 10,119 lines of the trunk report fail over 265 trunk nets; the trunk stage (off by default) routes the trunk alone there, clean, with 4,905 failing lines (jogs on met1 to met3 at the pins), but the route stage does not yet run after it | route_30 (`4082cea`); route_28 (`c95706c`) |
 | antenna | kit rules | no net over the ratio, 4,239 diode cells | route_30 (`4082cea`), sign-off antenna |
 | slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.448 ns at ss (bank 5's `addr1[1]`) | route_30 (`4082cea`), sign-off electrical |
-| hold buffers at the tree stage | fixed at the cause | 121 (route_27: 113) | route_30 (`4082cea`) tree stage |
+| hold buffers at the tree stage | fixed at the cause | 121 (route_27: 113) | route_30 (`0172089`) tree stage |
 | ECO | leaves the trunk and every net outside its log unchanged | one register moved off a branch net, 7 nets rerouted with 43,604 held: 0 trunk nets and 0 unlogged nets changed | route_30 (`4082cea`) |
 | scan | eight chains at 25 MHz | eight chains of 821 and 822 flops shift, and scan_in changes no flop in functional mode | route_30 (`4082cea`), `make scan-check` |
 | static IR drop per rail | 2% | 0.682% (12.3 mV) VPWR, 0.672% (12.1 mV) VGND, at 104.7 mW, fed at the met5 strap ends only | route_30 (`4082cea`) |
