@@ -534,7 +534,8 @@ turn on alternating processes also wait, from the third block on, for the
 readout of their own process's previous block (see Ordering rules). At
 smaller K more of the positions are dummies, so QPSK final subframes fall
 below two REs per cycle where four lanes place them or where their lane groups
-take turns with readout (1.46 REs per cycle at K = 40).
+take turns with readout (1.46 REs per cycle at K = 40, and 0.85 where both
+apply).
 
 Latency is counted from the transfer of the last RE of a block's final window
 (the window's last beat at the equalizer port) to the first cycle in which the
