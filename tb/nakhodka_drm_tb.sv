@@ -989,6 +989,9 @@ module nakhodka_drm_tb;
     beat_limit = window_first[6];
     for (int d = 0; d < 6; d++)
       push_descriptor(d);
+
+    // window 5 is taken with window 4's last beat, which four lanes or equalizer gaps delay
+    wait_traffic(window_first[5], 0);
     fifo_drained();
 
     // core reset in the middle of window 5, with beats streaming and window 4's block in readout
@@ -1291,9 +1294,10 @@ module nakhodka_drm_tb;
     end
     if (ran <= held)
       fail($sformatf("%s: window %0d, held at the fall, did not run to its end", what, held));
-    if (ran > held + 1 && beat_cycle[window_first[ran - 1]] > fall_cycle + 2)
+    // date the take by the held window's last beat, since the next first beat can wait behind the LLR buffer
+    if (ran > held + 1 && beat_cycle[window_first[ran - 1] - 1] > fall_cycle + 1)
       fail($sformatf("%s: window %0d taken in clk cycle %0d, after the fall in cycle %0d emptied the FIFO", what,
-                     ran - 1, beat_cycle[window_first[ran - 1]], fall_cycle));
+                     ran - 1, beat_cycle[window_first[ran - 1] - 1], fall_cycle));
     if (ran > next)
       fail($sformatf("%s: %0d windows ran, only %0d were pushed", what, ran, next));
     if (dec_index != first_of(ran))
