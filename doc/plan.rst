@@ -769,10 +769,20 @@ coverage and draw mutants.
 
 The sign-off command refuses a bench that reaches inside the design, so two
 checkers run in a second build of the same bench (``make assertions``). One
-requires that a lane read of a soft-buffer word comes after the write of every
-earlier lane group to that word. The other requires that every signal one
+requires that a lane read of a word of a soft-buffer bank comes after the
+write of every earlier lane group to that word of that bank. Order is judged
+per bank because with four lanes the two lane groups of a word own disjoint
+banks and may be in flight together. The other requires that every signal one
 clock domain reads from the other changes only on the reader's clock edge
 while the other domain's reset falls.
+
+The sign-off command's bench runs the package's lane count (eight). The
+same build at four lanes (``make assertions-lanes``) compiles a run-time copy
+of the package with ``DEFAULT_LANES`` at 4, runs all twelve runs with both
+checkers, and holds the worst block latency to 980 cycles and the workload to
+1,750 REs per 1,000 cycles. The bench's own limits follow the lane count,
+including the rate of a QPSK window during the other process's readout
+(1.03 REs per cycle at four lanes).
 
 A four-state simulation in Icarus (tb/xcheck) checks that the control outputs
 are known after reset.

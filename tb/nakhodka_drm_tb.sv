@@ -29,6 +29,8 @@ module nakhodka_drm_tb;
   localparam int SWEEP_STEPS = 16;
   localparam int FLUSH_PCLK_CYCLES = 8;
   localparam int OVERLAP_FILL_CYCLES = 8;
+  // REs per 1000 cycles for a QPSK window that adds onto written positions during a readout
+  localparam int OVERLAP_QPSK_RATE = (DEFAULT_LANES == 8) ? 2000 : 1030;
   localparam int LATENCY_LIMIT = 520 + 115 * (8 - DEFAULT_LANES);
   localparam int FLUSH_FALL_BEAT = 40;
   localparam int FLUSH_FAULT_BEAT = 60;
@@ -1174,7 +1176,7 @@ module nakhodka_drm_tb;
       int first_cycle = beat_cycle[window_first[d]];
       int last_cycle = beat_cycle[window_first[d + 1] - 1];
       int span = last_cycle - first_cycle + 1;
-      int full_rate_span = (n_re_of(d) + 1) / 2;
+      int expected_span = (1000 * n_re_of(d) + OVERLAP_QPSK_RATE - 1) / OVERLAP_QPSK_RATE;
       int other = 0;
       bit qam16 = desc_words[3 * d][5];
       string name = qam16 ? "16QAM" : "QPSK";
@@ -1197,10 +1199,11 @@ module nakhodka_drm_tb;
         fail($sformatf("readout of block %0d (cycles %0d to %0d) does not cover QPSK window %0d (cycles %0d to %0d)",
                        other, block_transfer_first[other], block_transfer_last[other], d, first_cycle, last_cycle));
 
-      // two REs per cycle, with eight cycles for filling the pipeline at the window's start and end
-      if (span > full_rate_span + OVERLAP_FILL_CYCLES)
+      // the interface specification's rate for the lane count, with eight cycles for filling the pipeline
+      // at the window's start and end
+      if (span > expected_span + OVERLAP_FILL_CYCLES)
         fail($sformatf("QPSK window %0d took %0d cycles during the other process's readout, more than %0d + %0d",
-                       d, span, full_rate_span, OVERLAP_FILL_CYCLES));
+                       d, span, expected_span, OVERLAP_FILL_CYCLES));
     end
   endtask
 
