@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
 
-steps=(model-test cases-check bench-mutants xcheck assertions derates-selftest place flow-check flow-check-selftest early)
+steps=(model-test cases-check bench-mutants xcheck assertions assertions-lanes derates-selftest place flow-check flow-check-selftest early)
 passed=0
 failed=0
 

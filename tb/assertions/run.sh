@@ -15,6 +15,22 @@ else
   runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
+# a lane count other than the package's takes a run-time copy of the package
+lanes=${LANES:-}
+if [ -n "$lanes" ]; then
+  case "$lanes" in
+    4|8) ;;
+    *) echo "ASSERTIONS FAIL LANES=$lanes, the design takes 4 or 8"; exit 1 ;;
+  esac
+  sed -e "s/localparam int DEFAULT_LANES = [0-9]*;/localparam int DEFAULT_LANES = $lanes;/" \
+    rtl/nakhodka_pkg.sv > "$out/nakhodka_pkg.sv"
+  if ! grep -q "localparam int DEFAULT_LANES = $lanes;" "$out/nakhodka_pkg.sv"; then
+    echo "ASSERTIONS FAIL no DEFAULT_LANES in rtl/nakhodka_pkg.sv"
+    exit 1
+  fi
+  sources=$(echo "$sources" | sed -e "s|rtl/nakhodka_pkg.sv|$out/nakhodka_pkg.sv|")
+fi
+
 # run-time copies of the kit's SRAM models that do not print every access
 models=""
 for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8; do
@@ -40,10 +56,12 @@ fi
 # every run must pass the bench and both checkers
 failed=0
 count=0
+logs=""
 echo "$runs" > "$out/runs.txt"
 while IFS= read -r run; do
   count=$((count + 1))
   log="$out/run_$count.log"
+  logs="$logs $log"
   # shellcheck disable=SC2086
   timeout 120 "$out/obj/bench" $run +period_ns=12.5 > "$log" 2>&1
   status=$?
@@ -62,3 +80,9 @@ if [ $failed -ne 0 ]; then
   exit 1
 fi
 echo "ASSERTIONS PASS $count runs"
+
+# the requirement's throughput and latency at the lane count asked for
+if [ -n "$lanes" ]; then
+  # shellcheck disable=SC2086
+  python3 tb/assertions/lane_goals.py "$lanes" $logs || exit 1
+fi

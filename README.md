@@ -136,9 +136,10 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, case check, the sign-off function checks with coverage and mutants, the four-state check, the bench with its two checkers bound in, the derate copies' self-test, synthesis through placement, the floorplan check and its self-test, and `signoff run --early` on the placed database |
+| `make check` | the test command: model tests, case check, the sign-off function checks with coverage and mutants, the four-state check, the bench with its two checkers bound in at eight and at four lanes, the derate copies' self-test, synthesis through placement, the floorplan check and its self-test, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make assertions` | the bench again with the soft-buffer order and crossing-edge checkers |
+| `make assertions-lanes` | the same at four lanes, with the four-lane latency (980 cycles) and workload (1,750 REs per 1,000 cycles) limits, after the figure check refuses its bad cases |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow/` |
 | `make handoff` | the hand-off views in `build/flow/handoff/` from the routed database, with the pin and port-timing checks (`doc/integration.rst`); `make handoff-selftest` shows both checks refusing a bad input |
 | `make signoff` | rebuilds to GDS and hand-off views, runs the project's own checks (four-state simulation, checkers, floorplan, clock tree, opens in the extracted networks, signal layers, trunk report, scan shift) and the whole sign-off run; `SIGNOFF_ARGS=--record` records it |
@@ -292,9 +293,17 @@ of `355f968` with the ECO of `4082cea`, and route_30 `0172089` moved to
 - `flush_event` covers one event kind (a subframe-index fault) raised
   inside a `presetn` flush. The other kinds, and events inside a flush that
   `rst_n` starts, have no case of their own.
-- The bench runs eight lanes only, so neither latency case has run at four
-  lanes. Its latency figure includes decoder stalls, so `random` (40% stalls)
-  reaches 497 cycles and another seed could pass 520 from stalls alone.
+- The sign-off command's bench, coverage and mutants run eight lanes only.
+  Four lanes run in `make assertions-lanes`, outside the sign-off command and
+  without coverage or mutants. There the 16QAM window during the other
+  process's readout is printed, not checked, and the reset sweep of
+  `reset_crossing`, timed for eight lanes, puts only three of its sixteen
+  resets on the edge that takes the next window.
+- The soft-buffer order checker skips a lane read whose bank port readout
+  takes at another address.
+- The bench's latency figure includes decoder stalls, so `random` (40%
+  stalls) reaches 497 cycles and another seed could pass 520 from stalls
+  alone.
 - The scan bench's functional phase (the assertion behind the scan_in
   multicycle) runs one pattern for 16 cycles with the other inputs idle, in
   two-state simulation (`runs/scan_bench_1.rst`).
