@@ -78,7 +78,7 @@ documents, records and `signoff/pending`.
 | throughput, sustained workload | at least 1,990 REs per 1,000 cycles | 1,996 | bench `workload`, in route_30 (`4082cea`) sign-off |
 | latency, last RE to first output beat | at most 520 cycles | **537 (miss)**, block B of `latency_short_block`, which waits for the rest of block A's readout on the shared decoder port; 497 in `short_after_long` and `random`, 34 in the workload | bench, in route_30 (`4082cea`) sign-off |
 | QPSK window during the other block's readout | 2 REs per cycle | 2.00 (936 REs in 468 cycles) | bench `readout_overlap`, in route_30 (`4082cea`) sign-off |
-| lanes | 4 to 8 | 8 | bench, in route_30 (`4082cea`) sign-off |
+| lanes | 4 to 8 | 8 in the layout; at four lanes all 12 bench runs pass with both checkers, worst block latency 553 cycles against 980, workload 1,776 REs per 1,000 cycles against 1,750 | eight: bench, in route_30 (`4082cea`) sign-off; four: `make assertions-lanes` at `318d134` |
 | outline | die area at most 5,700,000 um2, aspect 1.9 to 2.1 | 5,689,759 um2, 1.988 (core 3,342.8 x 1,670.1 um) | route_30 (`4082cea`), floorplan check |
 | spine, corridors | logic off the outer strips | spine 668.1 um, corridors with no row or cell | route_30 (`4082cea`), floorplan check |
 | signals | met1 to met4 | no net outside the trunk has met5 wire | route_30 (`4082cea`), `make layer-check` |
