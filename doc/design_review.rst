@@ -101,7 +101,8 @@ may list several.
        about 1,770 REs per 1,000 cycles against a fixed 1,990.
      - medium
      - The locked throughput and latency goals depend on the lane count.
-     - ``workload`` (figures ``lanes`` and ``re_per_kcycle``)
+     - ``workload`` (figures ``lanes`` and ``re_per_kcycle``); at four lanes
+       ``make assertions-lanes`` measured 1,776 against 1,750
    * - R9
      - Seven of ten addr1 pins of a 1024x8 bank and five of nine of a 512x32
        macro sit on the east edge, and C0 and C1 have their port-0 pins on
