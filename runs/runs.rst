@@ -659,3 +659,13 @@ something has a record of its own.
      - not routed
      - not measured
      - route_29.rst
+   * - lanes_1
+     - 318d134, bench and checkers from a four-lane copy of the package
+     - bench with both checkers at four lanes, and four bad inputs of the figure check
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - not measured
+     - lanes_1.rst
