@@ -669,3 +669,13 @@ something has a record of its own.
      - not routed
      - not measured
      - lanes_1.rst
+   * - route_31
+     - 49eb7e8, empty build, eight threads, TRUNK_PREROUTE=0, --record
+     - sign-off: SIGNOFF OPEN (28 passed, open: goals, the latency row); clock check passed; trunk report failed; every database byte for byte route_30's
+     - +0.031
+     - 0
+     - +0.088
+     - 0 (global route)
+     - 0
+     - 0.457
+     - route_31.rst

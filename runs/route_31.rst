@@ -1,0 +1,94 @@
+route_31: the head from an empty build
+======================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of ``49eb7e8``
+beside the locked limits, with an empty build folder and the defaults
+(eight threads, ``TRUNK_PREROUTE=0``). Its flow is route_30's, whose tree
+stage and global route ran at six threads on databases copied from earlier
+builds. The run asked whether the committed files alone, at the pinned
+thread count, give the same block.
+
+They do. Every database that the flow writes came out equal, byte for byte,
+to route_30's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - MD5, first 12 digits, route_30 and route_31
+   * - ``1_synth.v``
+     - bb72975d6a94
+   * - ``4_place.odb``
+     - 50c1036917af
+   * - ``4_2_cts.odb``
+     - 79674663c246
+   * - ``5_route.odb``
+     - 7b874e0158d9
+   * - ``6_final.odb``
+     - 194ca904d678
+   * - ``6_final.v``
+     - 893969b0fa52
+
+The GDS files differ only in the stream's time stamp (byte 18). The tree
+stage and global route therefore give the same result at six and at eight
+threads on this machine. The sign-off command ended::
+
+    SIGNOFF OPEN nakhodka_drm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+with the latency goal alone open. The record check was not applicable
+because ``--record`` wrote the figures, and ``runs/signoff.csv`` came out
+equal to route_30's, so every recorded figure is the same.
+``route_31_excerpts.txt`` holds the command's line for each check, the
+clock check, the opens, the trunk report and the ECO
+(``scripts/run_excerpts.sh``). The layout picture is route_30's
+(``route_30.png``), since the final database is the same.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (eight threads)
+     - Figures
+   * - synthesis, floorplan, power grid, placement, scan
+     - 41 s, 1 s, 10 s, 424 s, 20 s
+     - 39,223 synthesized cells, macros included
+   * - tree, trunk list
+     - 68 s, 1 s
+     - as route_30: 17 leaf buffers moved, target 3.434 ns, 24 delay
+       buffers at the taps and 4 at SRAM pins, 265 trunk nets
+   * - global route
+     - 291 s
+     - overflow 0; setup -1.317 ns at ss before repair and +0.147 after,
+       hold +0.054 ns at ff; 232 SRAM input drivers, 0 resized and 15 moved
+   * - route
+     - 5,996 s
+     - antenna rounds on 135, 11 and 1 nets (875, 101 and 27 diodes), 15
+       diodes on trunk nets
+   * - ECO
+     - 109 s, first attempt
+     - setup +0.032 ns, hold +0.090 ns; ``u_desc_fifo/words[31]`` moved off
+       a branch net, 7 nets rerouted with 43,604 held, 0 outside the log
+   * - whole run, to the sign-off verdict
+     - about 2 hours 39 minutes, beside a CI run and bench simulations
+       of four to eight threads
+     -
+
+Checks
+------
+
+``make signoff`` ended ``signoff: 13 passed, 1 failed``, the trunk report. The project's clock check passed at
+every corner with route_30's figures (``clk`` 3.265 ns insertion, 0.513 ns
+skew and 0.466 ns transition at ss). The trunk report failed with route_30's
+6,930 of 10,119 lines.
+The sign-off command's figures are route_30's: setup slack +0.031 ns at ss
+(the port path ``apb_penable`` to ``apb_pslverr``), hold +0.088 ns at ff,
+clock slew at tt 139.12 ps, IR drop 0.682%, DRC (1,273 s), LVS, antenna,
+routing, gate-level simulation, coverage and mutants passed. The run's
+bench is ``49eb7e8``'s, from before the bench and checker changes of
+``runs/lanes_1.rst``, which leave the eight-lane figures as they were.
+
+Not run: ``--release`` (the latency goal is open), and the route stage at a
+thread count other than eight.

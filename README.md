@@ -9,13 +9,13 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/route_30.png" alt="final layout of route_30 (commit 4082cea)" width="640">
+<img src="runs/route_30.png" alt="final layout of route_30 (commit 4082cea), the same database as route_31 (49eb7e8)" width="640">
 
 ## Status
 
 The block is **not signed off**. Releases 1.0 and 1.1 pass the sign-off
 command but fail the project's clock-trunk report, and no release has been
-made since. The latest complete run, route_30 (below), leaves two misses,
+made since. The latest complete run, route_31 (below), leaves two misses,
 each a row of `signoff/pending`:
 
 - the block latency goal: 537 cycles against 520 at eight lanes, now that
@@ -41,32 +41,23 @@ route stage stopped at once on the trunk's met5 guides (DRT-0155,
 Releases are named by commit. A tag made for release 1.0 was local to one
 checkout and does not travel with a clone.
 
-The latest complete run is **route_30** (`runs/route_30.rst`): a clone of
-`0172089` beside the locked limits on a copy of route_29's build without its
-route and ECO results, so that synthesis through scan were not run again;
-the tree stage and global route ran at six threads as a trial, and `make
-signoff TRUNK_PREROUTE=0 SIGNOFF_ARGS=--record` at eight threads ran the
-rest, with `4082cea`'s ECO stage. Its tree stage gives each SRAM clock
-buffer far from its feed a driver of its own and brings early SRAM clock
-pins to the median register arrival, on top of route_29's changes (the
-middle spine driver, and the dummy loads moved with their leaf buffers). Its
-sign-off command ended
+The latest complete run is **route_31** (`runs/route_31.rst`): `make
+signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clone of
+`49eb7e8` at eight threads. Its sign-off command ended
 
-    SIGNOFF FAIL nakhodka_drm (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN nakhodka_drm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-only because nothing failed any more under the pending row for clock slew at
-tt (139.1 ps against 150), and `make signoff` ended `signoff: 12 passed, 2
-failed` (trunk report and the sign-off command); the project's clock check
-passed at every corner. A second pass of the sign-off command on the same
-build at `8da562b`, with that row and the clock-net transition row taken
-out, ended
-
-    SIGNOFF OPEN nakhodka_drm (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
-
-with the record check at 27 of 27 against route_30's recorded figures. The
-figures in the table below are route_30's unless the row says otherwise, and
-`runs/runs.rst` lists every run. The head differs from `4082cea` only in
-documents, records and `signoff/pending`.
+and `make signoff` ended `signoff: 13 passed, 1 failed` (the trunk report).
+Every database that it wrote is byte for byte that of route_30
+(`runs/route_30.rst`), the run that brought in the current tree stage on
+databases copied from earlier builds, with its tree stage and global route
+at six threads. That tree stage gives each SRAM clock buffer far from its
+feed a driver of its own and brings early SRAM clock pins to the median
+register arrival. The figures in the table below are therefore both runs';
+they name route_30 where that run made them first, and `runs/runs.rst`
+lists every run. Since `49eb7e8` the head has changed the bench, its
+checkers and the four-lane run (`runs/lanes_1.rst`), documents and records,
+and nothing that the layout reads.
 
 ## Targets
 
@@ -174,7 +165,10 @@ project's checks and the sign-off command (`runs/route_24.rst`). route_25
 (`a44ebe6`) took 3 hours 53 minutes beside a second flow build and trials
 on the same machine, its route stage 110 minutes. route_27 (`80d9bfc`
 moved to `c95706c`) took about 2 hours 35 minutes beside another flow build, its
-route stage 114 minutes.
+route stage 114 minutes. route_31 (`49eb7e8`) took about 2 hours 39 minutes
+beside a CI run and bench simulations, its route stage 100 minutes, and
+wrote the same databases as route_30, whose tree stage and global route ran
+at six threads.
 
 ## Layout of the repository
 
