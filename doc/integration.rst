@@ -43,7 +43,10 @@ gives far SRAM clock buffers drivers of their own and brings early SRAM clock
 pins to the median register arrival: ``clk`` insertion delay 3.265 ns, skew
 0.513 ns and clock-net transition 0.466 ns at ss, ``pclk`` 2.104, 0.200 and
 0.408 ns, and setup slack +0.031 ns at ss on the port path ``apb_penable`` to
-``apb_pslverr``.
+``apb_pslverr``. route_31, a ``make signoff`` from an empty build of commit
+``49eb7e8``, wrote the same databases byte for byte. The RTL can be built
+with four lanes, and the bench passes there with a worst block latency of
+553 cycles against 980 (run record lanes_1).
 
 Outline and pins
 ----------------

@@ -188,8 +188,8 @@ at six threads.
 
 ## Open items
 
-`signoff/pending` holds the two misses of the latest run (route_30,
-`4082cea`), each with its figure and cause: the latency goal and the trunk
+`signoff/pending` holds the two misses of the latest run (route_31,
+`49eb7e8`, the same database as route_30), each with its figure and cause: the latency goal and the trunk
 report. The project's own
 checks stand in for the targets that the sign-off command does not measure:
 `checks/clock_tree.tcl` (skew, insertion delay and clock-net transition over
