@@ -255,7 +255,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_SUMS)/global_route.md5
 
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/route.tcl $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
+$(FLOW_SUMS)/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/stages.tcl flow/eco_wires.tcl flow/route.tcl $(FLOW_LIBS) flow/derates.tcl $(DERATED_LIBS) FORCE
 	$(call content_sum,)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_SUMS)/route.md5

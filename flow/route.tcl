@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/stages.tcl
+source flow/eco_wires.tcl
 open_corners 5_1_grt
 set block [ord::get_db_block]
 
@@ -20,7 +21,18 @@ foreach inst [$block getInsts] {
 }
 
 # detailed route
-if {[trunk_prerouted]} { add_trunk_keepouts }
+# A pre-routed trunk keeps its met5 guides, which stop the router (DRT-0155
+# in route_28), so the trunk is held as special wiring through every round.
+if {[trunk_prerouted]} {
+    add_trunk_keepouts
+    set trunk {}
+    foreach name [trunk_names] { dict set trunk $name 1 }
+    set others {}
+    foreach net [$block getNets] {
+        if {![dict exists $trunk [$net getName]]} { dict set others [$net getName] 1 }
+    }
+    hold_wires $others
+}
 set drc_report $build/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
@@ -37,6 +49,7 @@ for {set round 1} {$round <= 5} {incr round} {
     detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $build/5_route_antennas.rpt
+if {[trunk_prerouted]} { release_wires }
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
