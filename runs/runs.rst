@@ -679,3 +679,13 @@ something has a record of its own.
      - 0
      - 0.457
      - route_31.rst
+   * - route_32
+     - 18a1af9, TRUNK_PREROUTE=1, copy of route_31's build through scan, trial
+     - route stage with the trunk held: routed, 909 violations after eleven iterations of the first detailed route, stopped by hand
+     - +0.261 (global route)
+     - 0 (global route)
+     - +0.049 (global route)
+     - 59, 704 after the antenna repair
+     - not finished
+     - not measured
+     - route_32.rst

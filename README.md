@@ -28,10 +28,12 @@ each a row of `signoff/pending`:
   met4.
 
 The trunk stage, which routes the trunk alone on met4 and met5 before any
-other net (`TRUNK_PREROUTE=1`), is off by default again: in route_28 it ran
-clean and the global route stage after it passed for the first time, but the
-route stage stopped at once on the trunk's met5 guides (DRT-0155,
-`runs/route_28.rst`).
+other net (`TRUNK_PREROUTE=1`), is off by default: in route_28 the route
+stage stopped at once on the trunk's met5 guides (DRT-0155). Since `18a1af9`
+the route stage holds the pre-routed trunk as special wiring, and in the
+trial route_32 it routed, but its violations fell only to 909 in eleven
+iterations, against 22 without the trunk stage, when it was stopped
+(`runs/route_32.rst`).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -78,7 +80,7 @@ and nothing that the layout reads.
 | insertion delay, every sink | 3.5 ns | `clk` 3.265 ns at ss, 1.735 at tt, 1.148 at ff, SRAM clock pins 2.752 to 3.213 at ss; `pclk` 2.104 at ss | route_30 (`4082cea`), `make clock-check` |
 | clock-net transition, every pin of both clock networks | 0.5 ns at every corner | `clk` 0.466 ns at ss, 0.298 at tt, 0.217 at ff; `pclk` 0.408, 0.267, 0.194 | route_30 (`4082cea`), `make clock-check` |
 | clock slew at tt | 150 ps | 139.1 ps (eco_27b: 151.4) | route_30 (`4082cea`), sign-off clocks |
-| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 6,930 of 10,119 lines of the trunk report fail over 265 trunk nets; the trunk stage (off by default) routes the trunk alone there, clean, with 4,905 failing lines (jogs on met1 to met3 at the pins), but the route stage does not yet run after it | route_30 (`4082cea`); route_28 (`c95706c`) |
+| clock trunks | met4 and met5, double width and spacing | **not met (miss)**: 6,930 of 10,119 lines of the trunk report fail over 265 trunk nets; the trunk stage (off by default) routes the trunk alone there, clean, with 4,905 failing lines (jogs on met1 to met3 at the pins), and the route stage after it routes with the trunk held but had not converged when stopped (909 violations after eleven iterations) | route_30 (`4082cea`); route_28 (`c95706c`); route_32 (`18a1af9`) |
 | antenna | kit rules | no net over the ratio, 4,239 diode cells | route_30 (`4082cea`), sign-off antenna |
 | slew, capacitance | Liberty and SDC limits, 1.0 ns data slew | no pin over at any corner, worst 0.448 ns at ss (bank 5's `addr1[1]`) | route_30 (`4082cea`), sign-off electrical |
 | hold buffers at the tree stage | fixed at the cause | 121 (route_27: 113) | route_30 (`0172089`) tree stage |
@@ -138,9 +140,9 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit with
 With `TRUNK_PREROUTE=1` on any make command, the trunk stage (`make trunk`,
 `build/flow/4_4_trunk.odb`) routes the clock trunk alone on met4 and met5 at
 the double rule before any other net (`runs/trunk_26.rst`). It is off by
-default, since the route stage does not yet run after it (route_28), and the
-trunk is then left to the routers with the other nets, as in releases 1.0
-and 1.1.
+default, since no run has yet completed the route stage after it
+(route_32 was stopped with 909 violations left), and the trunk is then left
+to the routers with the other nets, as in releases 1.0 and 1.1.
 
 The clock probe reads one flow database at one corner and prints the
 register and macro clock pins over 150 ps (tt) or the clock arrivals of the
@@ -224,9 +226,12 @@ of `355f968` with the ECO of `4082cea`, and route_30 `0172089` moved to
   and within the clock limits, with jogs on met1 to met3 at the pins
   (trunk_26, route_28). Around the fixed trunk the global route stage
   leaves overflow in the gain table (752 after the antenna repair in
-  route_28) and hold at ff at -0.249 ns after repair, and the route stage
-  stops at once on the trunk's met5 guides (DRT-0155), so the stage is off
-  by default. Holding the trunk's detailed route to met4 and met5 did not
+  route_28, 704 in route_32), and hold at ff after repair was -0.249 ns in
+  route_28 and +0.049 in route_32. The route stage, which stopped at once on the
+  trunk's met5 guides in route_28 (DRT-0155), holds the trunk since
+  `18a1af9`, and in route_32 it routed but converged slowly (909
+  violations after eleven iterations, stopped), so the stage is off by
+  default. Holding the trunk's detailed route to met4 and met5 did not
   converge (trunk_26_columns).
 - The global router misreads the double rule's track use (GRT-0228, usage
   202 against a limit of 200 in a gcell at the west end of the spine). The
