@@ -14,20 +14,27 @@ to route_30's:
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - MD5, first 12 digits, route_30 and route_31
-   * - ``1_synth.v``
-     - bb72975d6a94
-   * - ``4_place.odb``
-     - 50c1036917af
-   * - ``4_2_cts.odb``
-     - 79674663c246
-   * - ``5_route.odb``
-     - 7b874e0158d9
-   * - ``6_final.odb``
-     - 194ca904d678
-   * - ``6_final.v``
-     - 893969b0fa52
+   * - Figure
+     - before: route_30 (``4082cea``, copied databases)
+     - after: route_31 (``49eb7e8``, empty build)
+   * - MD5 of ``1_synth.v``, ``4_place.odb``, ``4_2_cts.odb``
+     - bb72975d6a94, 50c1036917af, 79674663c246
+     - the same
+   * - MD5 of ``5_route.odb``, ``6_final.odb``, ``6_final.v``
+     - 7b874e0158d9, 194ca904d678, 893969b0fa52
+     - the same
+   * - setup at ss, hold at ff (sign-off)
+     - +0.031, +0.088 ns
+     - +0.031, +0.088 ns
+   * - ``clk`` insertion, skew, transition at ss (clock check)
+     - 3.265, 0.513, 0.466 ns
+     - 3.265, 0.513, 0.466 ns
+   * - trunk report
+     - 6,930 of 10,119 lines failing
+     - 6,930 of 10,119 lines failing
+   * - sign-off verdict
+     - SIGNOFF FAIL (stale pending row), OPEN in the second pass
+     - SIGNOFF OPEN
 
 The GDS files differ only in the stream's time stamp (byte 18). The tree
 stage and global route therefore give the same result at six and at eight
@@ -40,8 +47,13 @@ because ``--record`` wrote the figures, and ``runs/signoff.csv`` came out
 equal to route_30's, so every recorded figure is the same.
 ``route_31_excerpts.txt`` holds the command's line for each check, the
 clock check, the opens, the trunk report and the ECO
-(``scripts/run_excerpts.sh``). The layout picture is route_30's
-(``route_30.png``), since the final database is the same.
+(``scripts/run_excerpts.sh``), and ``route_31.png`` is its ``6_final.png``,
+byte for byte ``route_30.png``. Lines from the flow's log::
+
+    5_route 5996 s, exit 0, 8 threads
+    eco: setup 0.032 ns, hold 0.090 ns, 0 slew or capacitance violations
+    eco: 7 nets rerouted
+    signoff: 13 passed, 1 failed
 
 Stages
 ------

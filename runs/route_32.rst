@@ -45,6 +45,13 @@ Stages
      - no DRT-0155; 263 trunk nets held (10,241 shapes), 3,787 keep-outs
        on the trunk's met4 and met5 shapes
 
+The route stage's log reads::
+
+    trunk: 3787 keep-outs on met4 and met5 trunk shapes
+    eco: 263 nets held as special wiring (10241 shapes), 44062 nets left to the router
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 33709.
+
 The route stage now reads the design and routes. Its first detailed route
 against route_31's, which has no pre-routed trunk:
 

@@ -9,7 +9,7 @@ the turbo decoder in trellis order. Descriptors arrive over APB on their own
 clock. The block is one flat level, `nakhodka_drm`, on sky130hd, closed to a
 long-life view of the kit at 80 MHz.
 
-<img src="runs/route_30.png" alt="final layout of route_30 (commit 4082cea), the same database as route_31 (49eb7e8)" width="640">
+<img src="runs/route_31.png" alt="final layout of route_31 (commit 49eb7e8), the same database as route_30 (4082cea)" width="640">
 
 ## Status
 
